@@ -7,6 +7,7 @@ module shama3df_tb;
 
   localparam int LANES = DEFAULT_LANES;
   localparam int LATENCY_LIMIT = 128;
+  localparam int HEADER_SPACING = 48;
   localparam int APB_WAIT_LIMIT = 60;
   localparam int ERROR_LIMIT = 10;
   localparam int WATCHDOG_CYCLES = 2000;
@@ -57,6 +58,7 @@ module shama3df_tb;
   typedef struct packed {
     int last_cycle;
     int records;
+    logic spacing_kept;
   } west_event_t;
 
   typedef enum logic [1:0] {
@@ -142,6 +144,8 @@ module shama3df_tb;
   int west_records;
   int west_record;
   int west_position;
+  int west_header_cycle;
+  bit west_spacing_kept;
   west_event_t west_events[$];
 
   // East event under way
@@ -167,7 +171,9 @@ module shama3df_tb;
   int apb_waited;
   bit apb_cut;
   int apb_reset_edges;
+  int apb_running_edges;
   bit apb_checks_on;
+  bit apb_expect_no_wait;
 
   // Messages and verdict
 
@@ -401,6 +407,15 @@ module shama3df_tb;
     int count;
     kind = word[63:62];
 
+    if (kind == 2'b01) begin
+      if (west_spacing_kept && west_header_cycle >= 0 && cycle - west_header_cycle < HEADER_SPACING) begin
+        west_spacing_kept = 0;
+        $display("note: cycle %0d: header %0d cycles after the last one, latency limit not judged until core reset",
+                 cycle, cycle - west_header_cycle);
+      end
+      west_header_cycle = cycle;
+    end
+
     if (west_in_event) begin
       if (west_position == 0 && kind == 2'b10) begin
         west_position = 1;
@@ -414,7 +429,7 @@ module shama3df_tb;
           west_position = 0;
         end else begin
           west_in_event = 0;
-          west_events.push_back('{last_cycle: cycle, records: west_records});
+          west_events.push_back('{last_cycle: cycle, records: west_records, spacing_kept: west_spacing_kept});
         end
         return;
       end
@@ -427,7 +442,7 @@ module shama3df_tb;
     if (count > LANES)
       return;
     if (count == 0) begin
-      west_events.push_back('{last_cycle: cycle, records: 0});
+      west_events.push_back('{last_cycle: cycle, records: 0, spacing_kept: west_spacing_kept});
       return;
     end
     west_in_event = 1;
@@ -489,6 +504,8 @@ module shama3df_tb;
             core_release = cycle + entry.data;
             core_active_cycle = 32'h7fff_ffff;
             west_in_event = 0;
+            west_header_cycle = -1;
+            west_spacing_kept = 1;
             west_events.delete();
             east_open = 0;
           end
@@ -544,7 +561,7 @@ module shama3df_tb;
                              west_events[match].records, east_words));
     if (model_latency >= 0 && latency != model_latency)
       report_error($sformatf("cycle %0d: latency %0d, expected %0d", at_cycle, latency, model_latency));
-    if (latency > LATENCY_LIMIT)
+    if (latency > LATENCY_LIMIT && west_events[match].spacing_kept)
       report_error($sformatf("cycle %0d: latency %0d is over %0d", at_cycle, latency, LATENCY_LIMIT));
     if (latency > worst_latency)
       worst_latency = latency;
@@ -662,6 +679,15 @@ module shama3df_tb;
                              apb_current.data, apb_current.mask));
   endtask
 
+  // Reads of these answer in the access phase. Writes to the constant and
+  // table registers may wait for a transfer to the core.
+  function automatic bit simple_register(input logic [31:0] address);
+    case (address[15:2])
+      14'h000, 14'h001, 14'h004, 14'h005, 14'h006, 14'h007, 14'h00c, 14'h00d, 14'h00e, 14'h010, 14'h011: return 1;
+      default: return 0;
+    endcase
+  endfunction
+
   task automatic drive_apb();
     logic ready;
     logic ready_error;
@@ -685,6 +711,9 @@ module shama3df_tb;
         apb_state = APB_ACCESS;
         apb_waited = 0;
       end else if (apb_state == APB_ACCESS) begin
+        if (ready !== 1'b1 && apb_waited == 0 && apb_expect_no_wait)
+          report_error($sformatf("cycle %0d: APB read of %h (stimulus line %0d) has a wait state", cycle,
+                                 apb_current.address, apb_current.line));
         if (ready === 1'b1) begin
           complete_apb(ready_error, ready_data);
           apb_state = APB_IDLE;
@@ -703,6 +732,7 @@ module shama3df_tb;
         apb_current = apb_queue.pop_front();
         apb_state = APB_SETUP;
         apb_cut = 0;
+        apb_expect_no_wait = !apb_current.write && simple_register(apb_current.address) && apb_running_edges >= 4;
       end
 
       #1;
@@ -734,6 +764,7 @@ module shama3df_tb;
           apb_checks_on = 1;
         apb_reset_edges = 0;
       end
+      apb_running_edges = (rst_apb_n === 1'b1) ? apb_running_edges + 1 : 0;
       @(negedge clk_apb);
       if (apb_reset_edges >= 2 && {apb_pready, apb_pslverr, apb_prdata} !== '0)
         report_error($sformatf("cycle %0d: APB outputs not 0 during rst_apb_n (pready %b pslverr %b prdata %h)",
@@ -782,6 +813,8 @@ module shama3df_tb;
     west_records = 0;
     west_record = 0;
     west_position = 0;
+    west_header_cycle = -1;
+    west_spacing_kept = 1;
     east_open = 0;
     east_words = 0;
     east_last_lane = 0;
@@ -799,7 +832,9 @@ module shama3df_tb;
     apb_waited = 0;
     apb_cut = 0;
     apb_reset_edges = 0;
+    apb_running_edges = 0;
     apb_checks_on = 0;
+    apb_expect_no_wait = 0;
 
     // settings
     test_name = "";
