@@ -1,0 +1,269 @@
+Shama-3DF verification plan
+===========================
+
+The top-level testbench (``tb/shama3df_tb.sv``) runs the RTL of ``shama3df``
+against cases written by the reference model. Each case is a stimulus file,
+which the bench plays cycle by cycle on the west port, the APB port and the
+two resets, and a file of the east words that the model expects. The bench
+compares every east word with the model, and it also checks by itself the
+rules of *Shama-3DF interface* that need no arithmetic, so that a fault shared
+by the model and the RTL still has a chance to show.
+
+The bench was written from the interface and the specification alone,
+without reading the RTL. It builds with Verilator (``--binary --timing``) and
+with the four-state simulator, and uses no DPI, writes no file and never looks
+inside ``dut``.
+
+Structure
+---------
+
+The bench is one module. It instantiates ``shama3df`` with its default
+``LANES`` (``shama3df_pkg::DEFAULT_LANES``) and reads its case from
+``tests/cases/lanes<LANES>/<test>/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Function
+   * - Clocks
+     - ``clk_core`` at ``+period_ns`` (7.86 ns by default), ``clk_apb`` at
+       20 ns with its first rising edge 3.3 ns into the simulation, so the two
+       never keep a fixed phase
+   * - Case reader
+     - Reads ``stimulus.txt`` and ``expected.txt`` at time 0 and fails the run
+       on a missing file, an unreadable line or a stimulus out of cycle order
+   * - Core driver
+     - Drives ``seg_valid``, ``seg_data``, ``rst_core_n`` and ``rst_apb_n``
+       1 ns after each ``clk_core`` edge, and queues APB commands
+   * - APB master
+     - APB3 master on ``clk_apb``: takes queued commands in order, one at a
+       time, and checks ``apb_pslverr`` and the read data
+   * - West framing
+     - Frames the west words as the unpacker must, to find the last west word
+       of each event for the latency
+   * - East monitor
+     - Samples ``trk_valid`` and ``trk_data`` in the middle of each cycle and
+       hands every word to the scoreboard
+   * - Scoreboard
+     - Compares words and cycles with ``expected.txt``, checks framing and
+       latency, and prints the figures
+   * - Watchdog
+     - Fails the run if the ``END`` cycle is not reached within 2000 cycles
+       of the last stimulus line
+
+The scan inputs (``scan_en``, ``scan_mode``, ``scan_in``) are held at 0.
+Every input and every bench variable is set at time 0, so the bench does not
+depend on the simulator's start values, and no output is judged before a
+reset has been applied at a clock edge. The same bench therefore runs on
+netlists from random start states.
+
+A run ends at the ``END`` cycle with ``BENCH PASS``, or with ``BENCH FAIL``
+and the first error as the last line. Up to ten errors are printed as
+``error:`` lines, and the run stops at the tenth.
+
+Case files
+----------
+
+Both files are plain text. Numbers are hexadecimal without prefix, cycles and
+lengths are decimal, and a line that starts with ``#`` is a comment.
+
+Cycles count the rising edges of ``clk_core`` from 0. Cycle ``c`` is the
+period that begins with edge ``c``. The bench drives the inputs of cycle
+``c`` 1 ns after edge ``c``, so the design samples them at edge ``c + 1``, and
+an output "in cycle c" is the value that edge ``c + 1`` would sample. Because
+east outputs come from flip-flops, the bench takes that value in the middle of
+cycle ``c``, which avoids any race with the design's updates at the edge.
+
+.. list-table:: Stimulus lines, sorted by cycle
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``<cycle> W <word>``
+     - ``seg_valid`` high with ``seg_data = word`` in that cycle. In other
+       cycles ``seg_valid`` is low and ``seg_data`` keeps its last word.
+   * - ``<cycle> RC <length>``
+     - ``rst_core_n`` low from that cycle for ``length`` cycles. Both resets
+       are low when the simulation starts.
+   * - ``<cycle> RA <length>``
+     - The same for ``rst_apb_n``, still counted in core cycles.
+   * - ``<cycle> AW <addr> <data> <err>``
+     - APB write queued in that cycle, with the expected ``apb_pslverr``.
+   * - ``<cycle> AR <addr> <expected> <mask> <err> <alternative>``
+     - APB read, passed when ``prdata & mask`` equals ``expected`` or
+       ``alternative``.
+   * - ``<cycle> END``
+     - The last cycle of the run.
+
+``err`` is 0 or 1, or 2 where either is right (a command that a reset may
+cut). Read data is checked whenever ``apb_pslverr`` is 0.
+
+Each line of ``expected.txt`` is ``<word> <cycle> <latency>``: the east word,
+the cycle in which it must appear (-1 where the model cannot tell, for
+example after a core reset, whose constant transfer depends on the APB clock
+phase) and, on an event's last word, the event's latency (else -1). Lines
+that start with ``C`` hold counter values that the stimulus also reads back
+over APB, and the bench skips them.
+
+APB master
+~~~~~~~~~~
+
+A queued command starts at the next rising edge of ``clk_apb`` at which
+``rst_apb_n`` is high and no transfer is under way. The setup phase is driven
+1 ns after that edge, the access phase one edge later, and ``apb_pready`` is
+sampled in the middle of each access cycle. A command that ``rst_apb_n`` cuts
+is dropped at the next edge, as the bus master of a chip that shares the APB
+reset would do, and must have ``err`` 2 in the stimulus.
+
+Runs
+----
+
+Each run is named by its ``+test`` plusarg. Every run loads the x-t tables
+over APB, but only the bins that its hits can reach, plus bins 0 and 511 of
+every table, since table loading is the slow part of a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic
+     - Covers
+   * - ``workload``
+     - About 60 events, one every 48 cycles, most with ``LANES`` candidates
+       and all nine segments
+     - Sustained throughput (``FIGURE event_cycles``) and the activity for
+       power
+   * - ``arith``
+     - Directed events
+     - The sign of the T0 step with T0 offsets of +10 and -10 ns (R1), equal
+       z sums with different spread (R2), corrected times of -0.25, 0, 511.5,
+       512.0 and 515.6 ns (R11), a record with no stereo hit (singular), an
+       event with no axial hit, empty events, the worked example of the
+       specification, the largest z (saturation), a clipped T0 step, and the
+       chi-square of four hits on a straight line (second review, case 3)
+   * - ``bunched``
+     - Headers exactly 48 cycles apart: an event spread over its whole
+       window, a one-word event, contiguous events, one-candidate events and
+       gaps
+     - The phase schedule at its worst wait and the latency bound (R4)
+   * - ``commit``
+     - Sustained traffic with a ``COMMIT`` of new constants every few events
+     - Each event fitted with the set in force at its header, commits
+       completing during data taking, constant readback (R5)
+   * - ``table``
+     - Table writes during traffic to bins that no event in flight reads,
+       then events that read them
+     - Table writes in free SRAM slots, readback of the written bins
+   * - ``core_reset``
+     - ``rst_core_n`` alone in mid-traffic, a west event and an APB command
+       in the first cycle after release
+     - Events in flight lost, the early event dropped, the early command
+       ending with ``apb_pslverr``, the automatic constant transfer, traffic
+       fitted again, tables kept (R6)
+   * - ``apb_reset``
+     - ``rst_apb_n`` alone in mid-traffic, an APB access in the first cycle
+       after release
+     - The fitter running on through the reset, ``committed`` cleared,
+       constants and tables kept (R6)
+   * - ``reset_edges``
+     - Resets placed just before the core samples a held request, and a
+       constant set half rewritten before a core reset
+     - ``rst_apb_n`` before the core samples a held table write and a commit
+       (R7), ``rst_core_n`` before the SRAM write edge of a table write
+       (second review, case 1), the shadow staying invalid after a core reset
+       with an uncommitted set (second review, case 2), then readback of
+       every constant and touched bin
+   * - ``protocol``
+     - Wrong word types, a wrong segment index, a header inside a record,
+       ``n > LANES``, abandoned events, empty events back to back until no
+       context is free
+     - Framing and error recovery, drops for lack of a context, the three
+       counters
+   * - ``random``
+     - Random legal traffic: random ``n``, random present bits and random
+       gaps within the 48-cycle windows
+     - Cases that no directed run thought of
+
+Lane counts
+~~~~~~~~~~~
+
+Signoff runs the bench at the default ``LANES`` only. The script
+``scripts/lanes_regression.sh`` builds the bench against a copy of the package
+with another ``DEFAULT_LANES`` in ``build/tb/lanes/`` and runs ``arith``,
+``bunched``, ``random`` and ``workload`` at 3, 4 and 7 lanes and at the
+default. Three and four lanes are the counts with three hit units per lane
+(R3), and seven is the largest schedule. The variables ``LANES_LIST``,
+``RUNS`` and ``CASES`` choose other lane counts, runs or a case folder. The
+script prints a table of verdicts and exits with 1 when a build or a run fails
+or a case folder is missing.
+
+Checks
+------
+
+The bench checks these rules by itself, in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - East framing
+     - An event's words come in consecutive cycles, lanes 0, 1, 2 and so on,
+       with ``last`` on the final word only, so words of two events never
+       interleave. The word count equals the event's ``n`` (one word for an
+       empty event).
+   * - Word contents
+     - ``lane`` is below ``LANES``. An empty event's word has only ``last``,
+       ``empty`` and ``t0`` set. A ``singular`` word has ``chi2`` and
+       ``cot`` at 0. ``t0`` and ``no_axial`` are equal on every word of an
+       event.
+   * - Latency
+     - At most 128 cycles from the event's last west word to its last east
+       word, while the headers keep their 48-cycle spacing
+   * - Reset
+     - ``trk_valid`` is 0 during ``rst_core_n``, and ``apb_pready``,
+       ``apb_pslverr`` and ``apb_prdata`` are 0 during ``rst_apb_n``
+   * - Unknowns
+     - ``trk_valid``, ``apb_pready`` and ``apb_pslverr`` are never X or Z once
+       the first reset has been released
+   * - APB timing
+     - Reads of the simple registers answer in the access phase with no wait
+       state (except in the first cycles after ``rst_apb_n``), and every
+       transfer ends within 60 ``clk_apb`` cycles of its access phase
+   * - Scan
+     - ``scan_out`` is 0 while ``scan_mode`` is 0
+
+From the model the bench takes every east word bit for bit, its cycle, each
+event's latency, the ``apb_pslverr`` of every command and the read data with
+its mask. The model's latency also ties a result to its west event where the
+cycle alone would not, for example after a core reset or a dropped event.
+
+Figures
+~~~~~~~
+
+Every run prints ``FIGURE latency_cycles N``, the worst latency it measured.
+The ``workload`` run also prints ``FIGURE event_cycles N``, the mean spacing
+of events at the east port: the cycles from the first event's first word to
+the last event's last word, divided by the number of events less one, rounded
+to an integer. Both are printed only when the run reaches its ``END`` cycle.
+
+Not covered
+-----------
+
+- Scan shift, the chains and the test-mode paths. ``scan_mode`` and
+  ``scan_en`` stay at 0, and the shift simulation through every chain is a
+  check of its own.
+- Timing, the SRAM's own setup and hold, and the hazard of an asynchronous
+  reset edge inside the SRAM's window (second review, case 1). RTL simulation
+  clears every flip-flop at once, so the ``reset_edges`` run shows only that
+  no bin is written by mistake in zero-delay simulation.
+- The physical findings (R8 to R10, R12, R13 and the second review's case 4),
+  which the timing, floorplan and rule checks cover.
+- The APB clock phase. It is fixed in every run, so crossings are seen at one
+  phase only. The model's alternatives and the ``err`` value 2 allow for the
+  outcomes that depend on it.
+- ``STATUS`` bits that cross through synchronizers are checked only where the
+  model can tell their value.
+- Header spacing below 48 cycles. The bench notes it and stops judging the
+  latency limit until the next core reset.
