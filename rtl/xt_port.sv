@@ -1,0 +1,211 @@
+// x-t port of one superlayer. It holds the superlayer's drift time of every
+// lane in each of the four contexts. In each slot it subtracts the phase's T0
+// from the drift time of lane (SUPERLAYER + slot) mod LANES, clips the result
+// to the table, reads the bin and interpolates, so the read bus is valid three
+// cycles after the SRAM address. APB table commands are served in free slots.
+module xt_port
+  import shama3df_pkg::*;
+#(
+  parameter int LANES = DEFAULT_LANES,
+  parameter int SUPERLAYER = 0
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               rst_sram_n,
+  input  logic               scan_en,
+
+  // loading
+  input  logic               load_clear,
+  input  logic               load_hit,
+  input  logic [1:0]         load_context,
+  input  logic [2:0]         load_lane,
+  input  logic               load_present,
+  input  logic               load_lr,
+  input  logic [8:0]         load_drift,
+
+  // schedule
+  input  logic               ahead_valid,
+  input  logic [1:0]         ahead_context,
+  input  logic [2:0]         ahead_slot,
+  input  logic               ahead_free,
+  input  logic [1:0]         tag_phase,
+  input  logic signed [15:0] t0_phase [3],
+
+  // table commands
+  input  logic               table_request,
+  input  logic               table_write,
+  input  logic [3:0]         table_superlayer,
+  input  logic [8:0]         table_bin,
+  input  logic [63:0]        table_wdata,
+  output logic               table_done,
+  output logic [63:0]        table_rdata,
+
+  // read bus
+  output logic [16:0]        xt_distance,
+  output logic [15:0]        xt_velocity,
+  output logic               xt_saturated
+);
+
+  // context storage, one gated register per context and lane
+  logic [10:0] stored [CONTEXTS][LANES];
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      logic write_enable;
+      logic entry_clk;
+      logic [10:0] entry;
+
+      assign write_enable = load_context == 2'(c) && (load_clear || (load_hit && load_lane == 3'(l)));
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(write_enable),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      // A header clears the present bits, so lanes without a record give no hits.
+      always_ff @(posedge entry_clk) begin
+        entry <= {load_hit && load_present, load_lr, load_drift};
+      end
+
+      assign stored[c][l] = entry;
+    end
+  end
+
+  // slot's hit, one cycle ahead
+  localparam int FIRST_LANE = SUPERLAYER % LANES;
+
+  logic [3:0] lane_sum;
+  logic [2:0] ahead_lane;
+  logic present;
+  logic lr;
+  logic [8:0] drift;
+
+  assign lane_sum = 4'(FIRST_LANE) + {1'b0, ahead_slot};
+  assign ahead_lane = 32'(lane_sum) >= LANES ? 3'(32'(lane_sum) - LANES) : lane_sum[2:0];
+
+  always_ff @(posedge clk) begin
+    {present, lr, drift} <= stored[ahead_context][ahead_lane];
+  end
+
+  // corrected time, clip, bin and fraction
+  logic signed [17:0] drift_time;
+  logic signed [17:0] t0;
+  logic signed [17:0] corrected;
+  logic below;
+  logic above;
+  logic [14:0] clipped;
+  logic [8:0] lane_bin;
+
+  assign drift_time = {3'b000, drift, 6'b000000};
+  assign t0 = {{2{t0_phase[tag_phase][15]}}, t0_phase[tag_phase]};
+  assign corrected = drift_time - t0;
+  assign below = corrected[17];
+  assign above = !corrected[17] && corrected[16:15] != 2'b00;
+  assign clipped = below ? 15'd0 : above ? 15'h7fff : corrected[14:0];
+  assign lane_bin = clipped[14:6];
+
+  // table command
+  logic issue;
+  logic [1:0] table_step;
+  logic table_busy;
+
+  assign table_busy = table_step != 2'b00 || table_done;
+  assign issue = table_request && table_superlayer == 4'(SUPERLAYER) && !table_busy && ahead_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_step <= '0;
+      table_done <= 1'b0;
+    end else begin
+      table_step <= {table_step[0], issue};
+      table_done <= table_step[1];
+    end
+  end
+
+  // SRAM pins
+  // The enable flip-flops take the synchronous reset, so that a reset asserted
+  // during a table write can only stop the write at a clock edge. Address and
+  // data are held by flip-flops without reset.
+  logic sram_enable;
+  logic sram_write;
+  logic table_select;
+  logic [8:0] table_address;
+  logic [63:0] write_data;
+  logic [8:0] sram_address;
+  logic [63:0] sram_rdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sram_n) begin
+      sram_enable <= 1'b0;
+      sram_write <= 1'b0;
+      table_select <= 1'b0;
+    end else begin
+      sram_enable <= ahead_valid || issue;
+      sram_write <= issue && table_write;
+      table_select <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_address <= table_bin;
+    write_data <= table_wdata;
+  end
+
+  assign sram_address = table_select ? table_address : lane_bin;
+
+  xt_sram u_sram (
+    .clk(clk),
+    .enable(sram_enable),
+    .write(sram_write),
+    .address(sram_address),
+    .wdata(write_data),
+    .rdata(sram_rdata)
+  );
+
+  // capture at the macro outputs
+  logic [63:0] captured;
+
+  always_ff @(posedge clk) begin
+    captured <= sram_rdata;
+  end
+
+  assign table_rdata = captured;
+
+  // hit attributes to the interpolation stage
+  logic [5:0] fraction [2];
+  logic [1:0] right;
+  logic [1:0] present_stage;
+  logic [1:0] saturated_stage;
+
+  always_ff @(posedge clk) begin
+    fraction[0] <= clipped[5:0];
+    fraction[1] <= fraction[0];
+    right <= {right[0], lr};
+    present_stage <= {present_stage[0], present};
+    saturated_stage <= {saturated_stage[0], below || above};
+  end
+
+  // left or right, interpolation, read bus
+  logic [15:0] start_distance;
+  logic [15:0] velocity;
+  logic [21:0] slope_product;
+  logic [7:0] slope_step;
+  logic [16:0] distance;
+  logic usable;
+
+  assign start_distance = right[1] ? captured[31:16] : captured[15:0];
+  assign velocity = captured[47:32];
+  assign slope_product = velocity * fraction[1];
+  assign slope_step = 8'((slope_product + 22'd8192) >> 14);
+  assign distance = {1'b0, start_distance} + {9'd0, slope_step};
+  assign usable = present_stage[1] && !saturated_stage[1];
+
+  always_ff @(posedge clk) begin
+    xt_distance <= distance;
+    xt_velocity <= usable ? velocity : 16'd0;
+    xt_saturated <= present_stage[1] && saturated_stage[1];
+  end
+
+endmodule
