@@ -300,18 +300,27 @@ module event_seq
 
   // slot tags
   logic window;
+  logic window_valid;
   logic [1:0] window_phase;
+  logic [1:0] window_context;
   logic [2:0] window_slot;
+  logic [1:0] window_iteration;
 
   always_comb begin
     window = 1'b0;
+    window_valid = 1'b0;
     window_phase = '0;
+    window_context = '0;
     window_slot = '0;
+    window_iteration = '0;
     for (int p = 0; p < PHASES; p++) begin
       if (32'(frame_ahead) >= p * SPACING && 32'(frame_ahead) < p * SPACING + LANES) begin
         window = 1'b1;
+        window_valid = phase_active[p];
         window_phase = 2'(p);
+        window_context = phase_context[p];
         window_slot = 3'(32'(frame_ahead) - p * SPACING);
+        window_iteration = phase_iteration[p];
       end
     end
   end
@@ -333,12 +342,12 @@ module event_seq
       tag_slot <= '0;
       tag_iteration <= '0;
     end else begin
-      ahead_valid <= window && phase_active[window_phase];
+      ahead_valid <= window_valid;
       ahead_free <= !window;
       ahead_phase <= window_phase;
-      ahead_context <= phase_context[window_phase];
+      ahead_context <= window_context;
       ahead_slot <= window_slot;
-      ahead_iteration <= phase_iteration[window_phase];
+      ahead_iteration <= window_iteration;
       tag_valid <= ahead_valid;
       tag_phase <= ahead_phase;
       tag_context <= ahead_context;

@@ -283,7 +283,15 @@ module shama3df
   end
 
   assign table_done = port_done != '0;
-  assign table_rdata = port_rdata[table_superlayer];
+
+  always_comb begin
+    table_rdata = '0;
+    for (int s = 0; s < SUPERLAYERS; s++) begin
+      if (table_superlayer == 4'(s)) begin
+        table_rdata = port_rdata[s];
+      end
+    end
+  end
 
   // fit lanes
   logic [LANES-1:0] sum_valid;

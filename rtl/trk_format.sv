@@ -52,11 +52,19 @@ module trk_format
 
   localparam int PHASES = 3;
   localparam int LANE_BITS = 46;
-  localparam int SOLVER_BITS = 18;
+  localparam int SOLVER_BITS = 14;
+
+  // T0 above 32759 rounds to 2048, which wraps in the 12-bit field.
+  function automatic logic [11:0] t0_field(input logic [15:0] t0);
+    return 12'((t0 + 16'd8) >> 4);
+  endfunction
 
   // per-phase result store
   logic [LANE_BITS-1:0] lane_store [PHASES][LANES];
   logic [SOLVER_BITS-1:0] solver_store [PHASES];
+  logic [SOLVER_BITS-1:0] solver_arriving;
+
+  assign solver_arriving = {result_t0_clipped, result_no_axial, t0_field(result_t0)};
 
   for (genvar p = 0; p < PHASES; p++) begin : g_phase
     for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -94,69 +102,65 @@ module trk_format
     );
 
     always_ff @(posedge solver_clk) begin
-      solver_stored <= {result_t0_clipped, result_no_axial, result_t0};
+      solver_stored <= solver_arriving;
     end
 
     assign solver_store[p] = solver_stored;
   end
 
-  // event order
-  logic [1:0] queue [CONTEXTS];
-  logic [1:0] queue_head;
-  logic [1:0] queue_tail;
-  logic [2:0] queue_count;
-  logic [2:0] event_count [CONTEXTS];
-  logic [1:0] event_phase [CONTEXTS];
-  logic [CONTEXTS-1:0] event_ready;
+  // event queue, head in entry 0
+  typedef struct packed {
+    logic valid;
+    logic ready;
+    logic [1:0] context_index;
+    logic [2:0] count;
+    logic [1:0] phase;
+  } entry_t;
+
+  entry_t [CONTEXTS-1:0] queue;
+  entry_t [CONTEXTS:0] marked;
+  entry_t [CONTEXTS-1:0] moved;
+  logic [CONTEXTS:0] filled_below;
   logic pop;
+
+  always_comb begin
+    marked[CONTEXTS] = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      marked[i] = queue[i];
+      if (empty_ready_valid && empty_ready_context == queue[i].context_index) begin
+        marked[i].ready = 1'b1;
+      end
+      if (finish_valid && finish_context == queue[i].context_index) begin
+        marked[i].ready = 1'b1;
+        marked[i].phase = finish_phase;
+      end
+    end
+    for (int i = 0; i < CONTEXTS; i++) begin
+      moved[i] = pop ? marked[i + 1] : marked[i];
+      filled_below[i + 1] = moved[i].valid;
+    end
+    filled_below[0] = 1'b1;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_head <= '0;
-      queue_tail <= '0;
-      queue_count <= '0;
-      event_ready <= '0;
+      queue <= '0;
     end else begin
-      if (done_valid) begin
-        queue_tail <= queue_tail + 2'd1;
-      end
-      if (pop) begin
-        queue_head <= queue_head + 2'd1;
-      end
-      if (done_valid && !pop) begin
-        queue_count <= queue_count + 3'd1;
-      end else if (pop && !done_valid) begin
-        queue_count <= queue_count - 3'd1;
-      end
-      for (int c = 0; c < CONTEXTS; c++) begin
-        if (done_valid && load_context == 2'(c)) begin
-          event_ready[c] <= 1'b0;
-        end else if ((empty_ready_valid && empty_ready_context == 2'(c)) || (finish_valid && finish_context == 2'(c))) begin
-          event_ready[c] <= 1'b1;
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (done_valid && !moved[i].valid && filled_below[i]) begin
+          queue[i] <= '{valid: 1'b1, ready: 1'b0, context_index: load_context, count: done_count, phase: 2'd0};
+        end else begin
+          queue[i] <= moved[i];
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (done_valid) begin
-      queue[queue_tail] <= load_context;
-      event_count[load_context] <= done_count;
-    end
-    if (finish_valid) begin
-      event_phase[finish_context] <= finish_phase;
-    end
-  end
-
   // next word
-  logic sending;
   logic [1:0] current_context;
   logic [2:0] current_count;
   logic [1:0] current_phase;
-  logic [2:0] current_word;
-  logic [1:0] head_context;
-  logic head_finishing;
-  logic head_ready;
+  logic [2:0] following_word;
   logic more;
   logic word_valid;
   logic [1:0] word_context;
@@ -166,27 +170,22 @@ module trk_format
   logic word_empty;
   logic word_last;
 
-  assign head_context = queue[queue_head];
-  assign head_finishing = finish_valid && finish_context == head_context;
-  assign head_ready = queue_count != 3'd0 && (event_ready[head_context] || head_finishing || (empty_ready_valid && empty_ready_context == head_context));
-  assign more = sending && current_word + 3'd1 < current_count;
-  assign pop = !more && head_ready;
+  assign more = trk_valid && !trk_data[63];
+  assign pop = !more && marked[0].valid && marked[0].ready;
   assign word_valid = more || pop;
 
-  assign word_context = more ? current_context : head_context;
-  assign word_count = more ? current_count : event_count[head_context];
-  assign word_phase = more ? current_phase : head_finishing ? finish_phase : event_phase[head_context];
-  assign word_index = more ? current_word + 3'd1 : 3'd0;
+  assign word_context = more ? current_context : marked[0].context_index;
+  assign word_count = more ? current_count : marked[0].count;
+  assign word_phase = more ? current_phase : marked[0].phase;
+  assign word_index = more ? following_word : 3'd0;
   assign word_empty = word_count == 3'd0;
   assign word_last = word_empty || word_index + 3'd1 == word_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sending <= 1'b0;
       trk_valid <= 1'b0;
       release_valid <= 1'b0;
     end else begin
-      sending <= word_valid;
       trk_valid <= word_valid;
       release_valid <= word_valid && word_last;
     end
@@ -196,7 +195,7 @@ module trk_format
     current_context <= word_context;
     current_count <= word_count;
     current_phase <= word_phase;
-    current_word <= word_index;
+    following_word <= word_index + 3'd1;
     release_context <= word_context;
   end
 
@@ -206,44 +205,59 @@ module trk_format
   logic [LANE_BITS-1:0] lane_live [LANES];
   logic [LANE_BITS-1:0] lane_result;
   logic [SOLVER_BITS-1:0] solver_result;
+  logic [15:0] empty_t0;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
+      lane_live[l] = '0;
+      for (int p = 0; p < PHASES; p++) begin
+        if (word_phase == 2'(p)) begin
+          lane_live[l] = lane_store[p][l];
+        end
+      end
       if (fit_valid[l] && fit_phase[l] == word_phase) begin
         lane_live[l] = {fit_value_saturated[l], fit_hit_saturated[l], fit_singular[l], fit_chi2[l], fit_z0[l], fit_cot[l]};
-      end else begin
-        lane_live[l] = lane_store[word_phase][l];
       end
     end
-    lane_result = lane_live[word_index];
+    lane_result = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (word_index == 3'(l)) begin
+        lane_result = lane_live[l];
+      end
+    end
+    solver_result = '0;
+    for (int p = 0; p < PHASES; p++) begin
+      if (word_phase == 2'(p)) begin
+        solver_result = solver_store[p];
+      end
+    end
     if (result_valid && result_phase == word_phase) begin
-      solver_result = {result_t0_clipped, result_no_axial, result_t0};
-    end else begin
-      solver_result = solver_store[word_phase];
+      solver_result = solver_arriving;
+    end
+    empty_t0 = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (marked[0].context_index == 2'(c)) begin
+        empty_t0 = context_t0_init[c];
+      end
     end
   end
 
   // word
-  logic [15:0] t0_value;
-  logic [11:0] t0_field;
   logic [63:0] word;
-
-  // T0 above 32759 rounds to 2048, which wraps in the 12-bit field.
-  assign t0_value = word_empty ? context_t0_init[word_context] : solver_result[15:0];
-  assign t0_field = 12'((t0_value + 16'd8) >> 4);
 
   always_comb begin
     word = '0;
     word[63] = word_last;
-    word[54:43] = t0_field;
     if (word_empty) begin
       word[55] = 1'b1;
+      word[54:43] = t0_field(empty_t0);
     end else begin
       word[62:60] = word_index;
-      word[59] = lane_result[45] || solver_result[17];
+      word[59] = lane_result[45] || solver_result[13];
       word[58] = lane_result[44];
-      word[57] = solver_result[16];
+      word[57] = solver_result[12];
       word[56] = lane_result[43];
+      word[54:43] = solver_result[11:0];
       word[42:0] = lane_result[42:0];
     end
   end

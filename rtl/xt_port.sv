@@ -85,11 +85,25 @@ module xt_port
   assign lane_sum = 4'(FIRST_LANE) + {1'b0, ahead_slot};
   assign ahead_lane = 32'(lane_sum) >= LANES ? 3'(32'(lane_sum) - LANES) : lane_sum[2:0];
 
+  logic [10:0] ahead_entry;
+
+  always_comb begin
+    ahead_entry = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (ahead_context == 2'(c) && ahead_lane == 3'(l)) begin
+          ahead_entry = stored[c][l];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    {present, lr, drift} <= stored[ahead_context][ahead_lane];
+    {present, lr, drift} <= ahead_entry;
   end
 
   // corrected time, clip, bin and fraction
+  logic signed [15:0] phase_t0;
   logic signed [17:0] drift_time;
   logic signed [17:0] t0;
   logic signed [17:0] corrected;
@@ -99,7 +113,8 @@ module xt_port
   logic [8:0] lane_bin;
 
   assign drift_time = {3'b000, drift, 6'b000000};
-  assign t0 = {{2{t0_phase[tag_phase][15]}}, t0_phase[tag_phase]};
+  assign phase_t0 = tag_phase == 2'd2 ? t0_phase[2] : tag_phase == 2'd1 ? t0_phase[1] : t0_phase[0];
+  assign t0 = {{2{phase_t0[15]}}, phase_t0};
   assign corrected = drift_time - t0;
   assign below = corrected[17];
   assign above = !corrected[17] && corrected[16:15] != 2'b00;
