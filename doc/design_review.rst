@@ -1,0 +1,174 @@
+Shama-3DF design review
+=======================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and worked only from the requirements and the plan. A second review of
+the plan followed, and the specification that came out of both was reviewed
+again in the same way. Each row gives the failing case as it was shown, its
+severity, the fix that is now in the specification, and the test or run that
+covers it. Bench runs are named by their ``+test`` name (see *Shama-3DF
+verification plan*). A row whose test does not pass yet is listed in
+``tb/pending`` or ``signoff/pending``.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - medium
+     - With ``r = d_expected - d`` and ``T0 += sum(r*v) / sum(v*v)``, a T0
+       that is 10 ns low moves to -10, -30, -70 ns over three iterations.
+     - The step is ``-sum(r*v) / sum(v*v)``, and its sign is derived in the
+       specification (Arithmetic, T0 solve).
+     - Model self-test (+10 and -10 ns, error shrinks in every iteration);
+       bench run ``arith``.
+   * - R2
+     - medium
+     - Two sums per iteration cannot give chi-square: z = {1, 3} and
+       z = {2, 2} at the same s give equal ``S_z`` and ``S_sz`` but chi-square
+       2 and 0.
+     - Chi-square is summed from the residuals of the fitted line (see the
+       second review, case 3), so no sum of z alone stands for the spread.
+     - Model self-test; bench run ``arith``.
+   * - R3
+     - high
+     - With rotated slots, four lanes send superlayers 0, 4 and 8 to one lane
+       in one slot, and three lanes send three hits to every lane in every
+       slot, so two hit units drop a hit.
+     - ``ceil(9 / LANES)`` hit units per lane.
+     - Elaboration assertion in ``fit_lane``; own regression at LANES = 3, 4
+       and 7 against the model.
+   * - R4
+     - high
+     - A spread event, a one-word event and a short one at 48-cycle spacing
+       wait 46 cycles for one of two phases, 129 cycles of latency.
+     - Three phases ``P / 3`` apart, four contexts, events started in
+       arrival order, empty events not iterated.
+     - ``model/check_schedule.py`` over random and bunched traffic; bench run
+       ``bunched`` with ``FIGURE latency_cycles``.
+   * - R5
+     - high
+     - At 48-cycle spacing events always overlap, so a shadow that loads only
+       between events never loads, or loads while an event is half loaded.
+     - The shadow loads on a commit, at any cycle; every event copies the
+       constant set at its header.
+     - Bench run ``commit``.
+   * - R6
+     - high
+     - After ``rst_core_n`` alone the shadow holds reset values while APB
+       reads back the programmed set.
+     - Constant registers are not reset; after its reset the core asks for
+       the committed set and drops events until it has it.
+     - Bench run ``core_reset``.
+   * - R7
+     - high
+     - ``rst_apb_n`` just before the core samples a held table write clears
+       address and data while the request is still seen, and writes a bin
+       nobody addressed.
+     - Held address, data and constants have no reset; only request,
+       acknowledge and protocol state are reset.
+     - Bench run ``reset_edges``.
+   * - R8
+     - high
+     - After stitching, ``scan_out`` is driven by a flip-flop in ``func`` with
+       no output delay, and a 10 ns shift budget exceeds the 7.86 ns period.
+     - Each ``scan_out`` leaves through an AND gate with ``scan_mode``.
+     - ``signoff run --only timing`` in both modes on the stitched netlist
+       (not run yet: scan is stitched in the first full pass).
+   * - R9
+     - high
+     - A 0.62 um reserved-track blockage plus the router's spacing leaves one
+       Metal5 track in four usable, and a 0.48 um Metal5 track pitch does not
+       align with a 1.68 um reservation.
+     - A 0.20 um blockage on each reserved centre line, the project's own
+       Metal5 tracks at 0.42 um on the reserved grid.
+     - Floorplan check (usable tracks per 1.68 um); rule report (not built
+       yet).
+   * - R10
+     - medium
+     - Three SRAMs with four 100 um gaps need 2,753 um, more than a small
+       core gives.
+     - Rows flush with the west and east core edges, two inner gaps of at
+       least 100 um, minimum core width 2,553 um.
+     - Floorplan check (row width against core width).
+   * - R11
+     - medium
+     - With only the bin clamped, t = -0.25 reads bin 0 with fraction 0.75,
+       times above 511 give a sawtooth, and a clamped hit still feeds its
+       slope to the T0 sums.
+     - The corrected time is clipped before it is split, and a clipped hit
+       enters the T0 sums with ``v = 0``.
+     - Model self-test; bench run ``arith`` (t = -0.25, 0, 511.5, 512.0,
+       515.6 ns).
+   * - R12
+     - medium
+     - A ``cells`` limit of twice the plan lets synthesis reach 312,000
+       cells, more than sign-off fits on this machine.
+     - None to the limit, which is a ceiling. The cell count of the first
+       synthesis sets ``LANES``.
+     - Cell counts in the run records.
+   * - R13
+     - low
+     - The core centre lies over the middle SRAM, so the solver cannot stand
+       at the centre beside a gap.
+     - ``t0_solver`` and ``event_seq`` in the south band below the centre
+       of the middle row.
+     - Layout picture of the first placement.
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - high
+     - ``rst_core_n`` falls about 100 ps before the SRAM clock edge during a
+       table write. The clear reaches the address flip-flop before the write
+       enable's, so the address moves inside the macro's window while the
+       write is enabled, and the tables are never reloaded after the reset.
+     - The SRAM enables are cleared by a reset that is synchronous in both
+       edges, and the address and data flip-flops have no reset.
+     - Bench run ``reset_edges`` (a core reset at the write edge, then
+       readback). RTL simulation clears every flip-flop at once and cannot
+       show the hazard itself, so a structural check of the netlist stands
+       beside it (planned with the first full pass).
+   * - 2
+     - high
+     - Set A committed, half of set B written, then ``rst_core_n`` alone: the
+       core asks for the committed set and gets half A and half B.
+     - ``committed`` is cleared by every constant write and set only when a
+       transfer is acknowledged; constant writes wait during a transfer; the
+       shadow stays invalid without a committed set.
+     - Bench run ``reset_edges``.
+   * - 3
+     - medium
+     - ``chi2 = S_zz - z0 * S_z - cot * S_sz`` for four hits on a line at
+       s = 400 to 1000 mm gives about 33 instead of 0, because rounding cot by
+       2^-14 moves ``cot * S_sz`` by 33.
+     - The fit keeps the z values of the third iteration and sums the
+       weighted squared residuals of the fitted line.
+     - Model self-test against floating point; bench run ``arith``.
+   * - 4
+     - medium
+     - A 1.06 um Metal5 stripe between reserved tracks leaves 0.21 um to a
+       chip wire on a reserved track, and the kit asks 0.24 um beside a wide
+       shape with a long parallel run.
+     - Metal5 stripes and wide via pads at most 1.00 um wide, centred
+       between reserved tracks.
+     - Rule report, which checks wide shapes against 0.24 um from the
+       reserved wire (not built yet).
