@@ -1,4 +1,9 @@
-// One fit lane: candidate geometry, z-fit coefficients, hit units, lane sums, z fit
+// One fit lane. While an event loads, three geometry units turn each segment
+// word into expected distances and stereo z offsets, the arc-length unit adds
+// the stereo hits into the z-fit sums, and the coefficient engine then solves
+// for the fit coefficients of that context. In every slot the hit units take
+// the lane's hits off the x-t buses, sum the axial products for the T0 solver,
+// and in the third iteration store the stereo z values for the z fit.
 module fit_lane
   import shama3df_pkg::*;
 #(
@@ -23,10 +28,16 @@ module fit_lane
   input  logic [23:0] load_phi0,
   input  logic [19:0] load_curv,
   input  logic [1:0] load_word_index,
+  // drift times are kept by the x-t ports
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [19:0] load_segment [3],
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic load_abandon,
   input  logic [1:0] abandon_context,
+  // T0_INIT is the solver's
+  /* verilator lint_off UNUSEDSIGNAL */
   input  constants_t context_constants [CONTEXTS],
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // x-t read buses
   input  logic [16:0] xt_distance [SUPERLAYERS],
@@ -50,17 +61,559 @@ module fit_lane
   output logic fit_value_saturated
 );
 
-  assign sum_valid = 1'b0;
-  assign sum_phase = '0;
-  assign sum_rv = '0;
-  assign sum_vv = '0;
-  assign fit_valid = 1'b0;
-  assign fit_phase = '0;
-  assign fit_z0 = '0;
-  assign fit_cot = '0;
-  assign fit_chi2 = '0;
-  assign fit_singular = 1'b0;
-  assign fit_hit_saturated = 1'b0;
-  assign fit_value_saturated = 1'b0;
+  localparam int HIT_UNITS = hit_units(LANES);
+  localparam int STEREO_HITS = 4;
+
+  // Every slot brings a lane the superlayers congruent to (lane - slot) mod LANES
+  if (LANES < 3 || LANES > 7 || HIT_UNITS * LANES < SUPERLAYERS || (HIT_UNITS - 1) * LANES >= SUPERLAYERS) begin : hit_unit_count
+    $fatal(1, "fit_lane: %0d hit units do not match LANES = %0d", HIT_UNITS, LANES);
+  end
+
+  // constants of each context
+  logic [7:0] stereo_weight [CONTEXTS][STEREO_HITS];
+  logic [7:0] effective_weight [CONTEXTS][STEREO_HITS];
+  logic [7:0] pseudo_weight [CONTEXTS];
+  logic signed [15:0] pseudo_z [CONTEXTS];
+  logic [4:0] chi2_shift [CONTEXTS];
+
+  // load input registers
+  logic candidate_load;
+  logic [1:0] loaded_context;
+  logic [23:0] candidate_phi0;
+  logic signed [19:0] candidate_curv;
+  logic segment_load;
+  logic [1:0] segment_word;
+  logic [10:0] segment [3];
+  logic abandon;
+  logic [1:0] abandoned_context;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_load <= 1'b0;
+      segment_load <= 1'b0;
+      abandon <= 1'b0;
+    end else begin
+      candidate_load <= load_candidate;
+      segment_load <= load_segments;
+      abandon <= load_abandon;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    loaded_context <= load_context;
+    if (load_candidate) begin
+      candidate_phi0 <= load_phi0;
+      candidate_curv <= load_curv;
+    end
+    segment_word <= load_word_index;
+    for (int k = 0; k < 3; k++)
+      segment[k] <= load_segment[k][19:9];
+    abandoned_context <= abandon_context;
+  end
+
+  // geometry of the three segments of a word
+  logic geometry_write [3];
+  logic [1:0] geometry_write_context [3];
+  logic [3:0] geometry_write_superlayer [3];
+  logic signed [17:0] geometry_write_value [3];
+  logic turn_valid [3];
+  logic [1:0] turn_context [3];
+  logic [3:0] turn_superlayer [3];
+  logic signed [15:0] turn [3];
+  logic [CONTEXTS-1:0] geometry_busy [3];
+
+  for (genvar k = 0; k < 3; k++) begin : position
+    geometry_unit #(
+      .POSITION(k)
+    ) u_geometry (
+      .clk(clk),
+      .rst_n(rst_n),
+      .segment_valid(segment_load),
+      .segment_context(loaded_context),
+      .word_index(segment_word),
+      .segment_lr(segment[k][9]),
+      .segment_wire(segment[k][8:0]),
+      .phi0(candidate_phi0),
+      .curv(candidate_curv),
+      .kill(abandon),
+      .kill_context(abandoned_context),
+      .turn_valid(turn_valid[k]),
+      .turn_context(turn_context[k]),
+      .turn_superlayer(turn_superlayer[k]),
+      .turn(turn[k]),
+      .write_valid(geometry_write[k]),
+      .write_context(geometry_write_context[k]),
+      .write_superlayer(geometry_write_superlayer[k]),
+      .write_value(geometry_write_value[k]),
+      .busy(geometry_busy[k])
+    );
+  end
+
+  // Superlayers 3 and 5 come in one word, and 7 may follow in the next cycle.
+  // We hold 5 and 7 back by one cycle so that the arc-length unit takes one
+  // stereo segment per cycle, in superlayer order.
+  logic held_valid;
+  logic [1:0] held_context;
+  logic [3:0] held_superlayer;
+  logic signed [15:0] held_turn;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      held_valid <= 1'b0;
+    else
+      held_valid <= ((turn_valid[2] && turn_superlayer[2] == 4'd5) || (turn_valid[1] && turn_superlayer[1] == 4'd7)) && !(abandon && abandoned_context == (turn_valid[2] ? turn_context[2] : turn_context[1]));
+  end
+
+  always_ff @(posedge clk) begin
+    held_context <= turn_valid[2] ? turn_context[2] : turn_context[1];
+    held_superlayer <= turn_valid[2] ? turn_superlayer[2] : turn_superlayer[1];
+    held_turn <= turn_valid[2] ? turn[2] : turn[1];
+  end
+
+  logic stereo_valid;
+  logic [1:0] stereo_context;
+  logic [3:0] stereo_superlayer;
+  logic signed [15:0] stereo_turn;
+  logic [1:0] stereo_index;
+
+  always_comb begin
+    stereo_valid = held_valid;
+    stereo_context = held_context;
+    stereo_superlayer = held_superlayer;
+    stereo_turn = held_turn;
+    if (turn_valid[1] && turn_superlayer[1] == 4'd1) begin
+      stereo_valid = 1'b1;
+      stereo_context = turn_context[1];
+      stereo_superlayer = turn_superlayer[1];
+      stereo_turn = turn[1];
+    end else if (turn_valid[0]) begin
+      stereo_valid = 1'b1;
+      stereo_context = turn_context[0];
+      stereo_superlayer = turn_superlayer[0];
+      stereo_turn = turn[0];
+    end
+  end
+
+  assign stereo_index = 2'(stereo_superlayer >> 1);
+
+  // arc length and the z-fit sums
+  logic arc_valid;
+  logic [1:0] arc_context;
+  logic [1:0] arc_index;
+  logic [11:0] arc_value;
+  logic [7:0] arc_weight;
+  logic [19:0] arc_weighted;
+  logic moment_valid;
+  logic [1:0] moment_context;
+  logic moment_last;
+  logic [31:0] moment;
+  logic [CONTEXTS-1:0] arc_busy;
+
+  arc_length_unit u_arc_length (
+    .clk(clk),
+    .rst_n(rst_n),
+    .item_valid(stereo_valid),
+    .item_context(stereo_context),
+    .item_index(stereo_index),
+    .turn(stereo_turn),
+    .weight(effective_weight[stereo_context][stereo_index]),
+    .kill(abandon),
+    .kill_context(abandoned_context),
+    .arc_valid(arc_valid),
+    .arc_context(arc_context),
+    .arc_index(arc_index),
+    .arc_length(arc_value),
+    .arc_weight(arc_weight),
+    .arc_weighted(arc_weighted),
+    .moment_valid(moment_valid),
+    .moment_context(moment_context),
+    .moment_last(moment_last),
+    .moment(moment),
+    .busy(arc_busy)
+  );
+
+  // coefficient jobs
+  logic [CONTEXTS-1:0] pending;
+  logic engine_pick;
+  logic [1:0] engine_pick_context;
+  logic engine_busy;
+  logic [1:0] engine_context;
+  logic singular_write;
+  logic singular_value;
+  logic coefficient_write;
+  logic coefficient_cot;
+  logic [2:0] coefficient_item;
+  logic signed [19:0] coefficient;
+
+  logic [11:0] arc_length [CONTEXTS][STEREO_HITS];
+  logic [10:0] sum_weight [CONTEXTS];
+  logic [21:0] sum_arc [CONTEXTS];
+  logic [33:0] sum_arc_squared [CONTEXTS];
+  logic signed [19:0] z0_weight [CONTEXTS][5];
+  logic signed [19:0] cot_weight [CONTEXTS][5];
+  logic singular [CONTEXTS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (abandon && abandoned_context == 2'(c))
+          pending[c] <= 1'b0;
+        else if (moment_valid && moment_last && moment_context == 2'(c))
+          pending[c] <= 1'b1;
+        else if (engine_pick && engine_pick_context == 2'(c))
+          pending[c] <= 1'b0;
+      end
+    end
+  end
+
+  coefficient_engine u_coefficients (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pending(pending),
+    .sum_weight(sum_weight),
+    .sum_arc(sum_arc),
+    .sum_arc_squared(sum_arc_squared),
+    .arc_length(arc_length),
+    .weight(effective_weight),
+    .pseudo_weight(pseudo_weight),
+    .pick(engine_pick),
+    .pick_context(engine_pick_context),
+    .busy(engine_busy),
+    .job_context(engine_context),
+    .singular_write(singular_write),
+    .singular(singular_value),
+    .coefficient_write(coefficient_write),
+    .coefficient_cot(coefficient_cot),
+    .coefficient_item(coefficient_item),
+    .coefficient(coefficient)
+  );
+
+  // context registers, each context behind its own clock gate
+  logic fit_done;
+  logic [1:0] fit_context;
+  logic [CONTEXTS-1:0] context_enable;
+  logic context_clock [CONTEXTS];
+  logic signed [17:0] geometry_value [CONTEXTS][SUPERLAYERS];
+  logic [SUPERLAYERS-1:0] present [CONTEXTS];
+  logic [STEREO_HITS-1:0] stereo_lr [CONTEXTS];
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : context_store
+    logic segment_here;
+    logic candidate_here;
+    logic clear_here;
+    logic arc_here;
+    logic moment_here;
+    logic engine_here;
+    logic [2:0] geometry_here;
+
+    assign segment_here = segment_load && loaded_context == 2'(c);
+    assign candidate_here = candidate_load && loaded_context == 2'(c);
+    assign clear_here = (abandon && abandoned_context == 2'(c)) || (fit_done && fit_context == 2'(c));
+    assign arc_here = arc_valid && arc_context == 2'(c);
+    assign moment_here = moment_valid && moment_context == 2'(c);
+    assign engine_here = (coefficient_write || singular_write) && engine_context == 2'(c);
+    for (genvar k = 0; k < 3; k++) begin : geometry_target
+      assign geometry_here[k] = geometry_write[k] && geometry_write_context[k] == 2'(c);
+    end
+
+    assign context_enable[c] = segment_here || candidate_here || clear_here || arc_here || moment_here || engine_here || (geometry_here != '0);
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(context_enable[c]),
+      .test_enable(scan_en),
+      .gated_clk(context_clock[c])
+    );
+
+    // constants
+    assign stereo_weight[c][0] = context_constants[c].weight1;
+    assign stereo_weight[c][1] = context_constants[c].weight3;
+    assign stereo_weight[c][2] = context_constants[c].weight5;
+    assign stereo_weight[c][3] = context_constants[c].weight7;
+    assign pseudo_weight[c] = context_constants[c].pseudo_weight;
+    assign pseudo_z[c] = context_constants[c].pseudo_z;
+    assign chi2_shift[c] = context_constants[c].chi2_shift;
+    for (genvar i = 0; i < STEREO_HITS; i++) begin : stereo_hit
+      assign effective_weight[c][i] = present[c][2 * i + 1] ? stereo_weight[c][i] : '0;
+    end
+
+    // hit presence
+    logic [SUPERLAYERS-1:0] present_bits;
+
+    always_ff @(posedge context_clock[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        present_bits <= '0;
+      end else if (clear_here) begin
+        present_bits <= '0;
+      end else if (segment_here) begin
+        for (int k = 0; k < 3; k++)
+          present_bits[3 * int'(segment_word) + k] <= segment[k][10];
+      end
+    end
+
+    assign present[c] = present_bits;
+
+    // segment geometry; position k writes superlayers k, k + 3 and k + 6
+    logic signed [17:0] geometry_bits [SUPERLAYERS];
+    logic [STEREO_HITS-1:0] lr_bits;
+
+    always_ff @(posedge context_clock[c]) begin
+      for (int s = 0; s < SUPERLAYERS; s++) begin
+        if (geometry_here[s % 3] && geometry_write_superlayer[s % 3] == 4'(s))
+          geometry_bits[s] <= geometry_write_value[s % 3];
+      end
+      for (int i = 0; i < STEREO_HITS; i++) begin
+        if (segment_here && segment_word == 2'((2 * i + 1) / 3))
+          lr_bits[i] <= segment[(2 * i + 1) % 3][9];
+      end
+    end
+
+    assign geometry_value[c] = geometry_bits;
+    assign stereo_lr[c] = lr_bits;
+
+    // z-fit sums
+    logic [11:0] arc_bits [STEREO_HITS];
+    logic [10:0] weight_sum;
+    logic [21:0] arc_sum;
+    logic [33:0] arc_squared_sum;
+
+    always_ff @(posedge context_clock[c]) begin
+      if (candidate_here) begin
+        weight_sum <= 11'(pseudo_weight[c]);
+        arc_sum <= '0;
+        arc_squared_sum <= '0;
+      end else begin
+        if (arc_here) begin
+          arc_bits[arc_index] <= arc_value;
+          weight_sum <= weight_sum + 11'(arc_weight);
+          arc_sum <= arc_sum + 22'(arc_weighted);
+        end
+        if (moment_here)
+          arc_squared_sum <= arc_squared_sum + 34'(moment);
+      end
+    end
+
+    assign arc_length[c] = arc_bits;
+    assign sum_weight[c] = weight_sum;
+    assign sum_arc[c] = arc_sum;
+    assign sum_arc_squared[c] = arc_squared_sum;
+
+    // fit coefficients
+    logic signed [19:0] z0_bits [5];
+    logic signed [19:0] cot_bits [5];
+    logic singular_bit;
+
+    always_ff @(posedge context_clock[c]) begin
+      if (engine_here && singular_write)
+        singular_bit <= singular_value;
+      if (engine_here && coefficient_write) begin
+        if (coefficient_cot)
+          cot_bits[coefficient_item] <= coefficient;
+        else
+          z0_bits[coefficient_item] <= coefficient;
+      end
+    end
+
+    assign z0_weight[c] = z0_bits;
+    assign cot_weight[c] = cot_bits;
+    assign singular[c] = singular_bit;
+  end
+
+  // slot tag pipeline: slot j's hits are on the buses in cycle j + 3
+  typedef struct packed {
+    logic [1:0] phase;
+    logic [1:0] context_index;
+    logic first;
+    logic last;
+    logic final_iteration;
+    logic [2:0] offset;
+  } slot_tag_t;
+
+  logic slot_valid [1:6];
+  slot_tag_t tag [1:6];
+  slot_tag_t tag_in;
+
+  assign tag_in.phase = tag_phase;
+  assign tag_in.context_index = tag_context;
+  assign tag_in.first = tag_slot == 3'd0;
+  assign tag_in.last = tag_slot == 3'(LANES - 1);
+  assign tag_in.final_iteration = tag_iteration == 2'd2;
+  assign tag_in.offset = 3'((4'(LANE_INDEX) >= {1'b0, tag_slot}) ? 4'(LANE_INDEX) - {1'b0, tag_slot} : 4'(LANE_INDEX + LANES) - {1'b0, tag_slot});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int t = 1; t <= 6; t++)
+        slot_valid[t] <= 1'b0;
+    end else begin
+      slot_valid[1] <= tag_valid;
+      for (int t = 2; t <= 6; t++)
+        slot_valid[t] <= slot_valid[t - 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag[1] <= tag_in;
+    for (int t = 2; t <= 6; t++)
+      tag[t] <= tag[t - 1];
+  end
+
+  // hit units
+  logic signed [34:0] product_rv [HIT_UNITS];
+  logic [31:0] product_vv [HIT_UNITS];
+  logic signed [17:0] hit_z [HIT_UNITS];
+  logic hit_saturated [HIT_UNITS];
+
+  for (genvar u = 0; u < HIT_UNITS; u++) begin : unit
+    localparam int FIRST = u * LANES;
+
+    logic exists;
+    logic [3:0] superlayer;
+    logic select_present;
+    logic select_stereo;
+    logic signed [17:0] select_geometry;
+    logic signed [13:0] select_drift_z;
+    logic [16:0] select_distance;
+    logic [15:0] select_velocity;
+    logic select_saturated;
+
+    assign superlayer = 4'(FIRST) + 4'(tag[3].offset);
+    assign exists = superlayer < 4'(SUPERLAYERS);
+
+    // context and bus of the unit's superlayer
+    always_comb begin
+      select_present = 1'b0;
+      select_stereo = 1'b0;
+      select_geometry = '0;
+      select_drift_z = '0;
+      select_distance = '0;
+      select_velocity = '0;
+      select_saturated = 1'b0;
+      for (int o = 0; o < LANES; o++) begin
+        if (FIRST + o < SUPERLAYERS && int'(tag[3].offset) == o) begin
+          select_present = present[tag[3].context_index][FIRST + o];
+          select_stereo = STEREO[FIRST + o];
+          select_geometry = geometry_value[tag[3].context_index][FIRST + o];
+          if (STEREO[FIRST + o])
+            select_drift_z = stereo_lr[tag[3].context_index][(FIRST + o) >> 1] ? 14'(-DRIFT_Z[FIRST + o]) : 14'(DRIFT_Z[FIRST + o]);
+          select_distance = xt_distance[FIRST + o];
+          select_velocity = xt_velocity[FIRST + o];
+          select_saturated = xt_saturated[FIRST + o];
+        end
+      end
+    end
+
+    hit_unit u_hit (
+      .clk(clk),
+      .present(select_present && exists && slot_valid[3]),
+      .stereo(select_stereo),
+      .geometry(select_geometry),
+      .drift_z(select_drift_z),
+      .distance(select_distance),
+      .velocity(select_velocity),
+      .saturated(select_saturated),
+      .product_rv(product_rv[u]),
+      .product_vv(product_vv[u]),
+      .z(hit_z[u]),
+      .hit_saturated(hit_saturated[u])
+    );
+  end
+
+  // lane sums over the slots of an iteration
+  logic signed [37:0] slot_rv;
+  logic [35:0] slot_vv;
+  logic slot_saturated;
+
+  always_comb begin
+    slot_rv = '0;
+    slot_vv = '0;
+    slot_saturated = 1'b0;
+    for (int u = 0; u < HIT_UNITS; u++) begin
+      slot_rv = slot_rv + 38'(product_rv[u]);
+      slot_vv = slot_vv + 36'(product_vv[u]);
+      slot_saturated = slot_saturated || hit_saturated[u];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sum_valid <= 1'b0;
+    else
+      sum_valid <= slot_valid[6] && tag[6].last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_valid[6]) begin
+      sum_phase <= tag[6].phase;
+      sum_rv <= (tag[6].first ? '0 : sum_rv) + slot_rv;
+      sum_vv <= (tag[6].first ? '0 : sum_vv) + slot_vv;
+    end
+  end
+
+  // third iteration: z of each stereo hit and the clipped-hit flag, per phase
+  logic signed [17:0] z_store [3][STEREO_HITS];
+  logic phase_hit_saturated [3];
+
+  always_ff @(posedge clk) begin
+    if (slot_valid[6] && tag[6].final_iteration) begin
+      phase_hit_saturated[tag[6].phase] <= (!tag[6].first && phase_hit_saturated[tag[6].phase]) || slot_saturated;
+      for (int u = 0; u < HIT_UNITS; u++) begin
+        if (u * LANES + int'(tag[6].offset) < SUPERLAYERS && STEREO[u * LANES + int'(tag[6].offset)])
+          z_store[tag[6].phase][(u * LANES + int'(tag[6].offset)) >> 1] <= hit_z[u];
+      end
+    end
+  end
+
+  // z fit
+  z_fit u_z_fit (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(slot_valid[6] && tag[6].final_iteration && tag[6].last),
+    .start_phase(tag[6].phase),
+    .start_context(tag[6].context_index),
+    .z_store(z_store),
+    .hit_saturated(phase_hit_saturated),
+    .z0_weight(z0_weight),
+    .cot_weight(cot_weight),
+    .arc_length(arc_length),
+    .weight(effective_weight),
+    .pseudo_weight(pseudo_weight),
+    .pseudo_z(pseudo_z),
+    .chi2_shift(chi2_shift),
+    .singular(singular),
+    .fit_valid(fit_done),
+    .fit_phase(fit_phase),
+    .fit_context(fit_context),
+    .fit_z0(fit_z0),
+    .fit_cot(fit_cot),
+    .fit_chi2(fit_chi2),
+    .fit_singular(fit_singular),
+    .fit_hit_saturated(fit_hit_saturated),
+    .fit_value_saturated(fit_value_saturated)
+  );
+
+  assign fit_valid = fit_done;
+
+  // deadlines: geometry before the first read of a context, coefficients before the third iteration
+  logic [CONTEXTS-1:0] geometry_loading;
+  logic [CONTEXTS-1:0] coefficients_loading;
+
+  always_comb begin
+    geometry_loading = geometry_busy[0] | geometry_busy[1] | geometry_busy[2];
+    if (segment_load)
+      geometry_loading[loaded_context] = 1'b1;
+    coefficients_loading = geometry_loading | arc_busy | pending;
+    if (held_valid)
+      coefficients_loading[held_context] = 1'b1;
+    if (engine_busy)
+      coefficients_loading[engine_context] = 1'b1;
+  end
+
+  geometry_ready : assert property (@(posedge clk)
+    slot_valid[3] |-> !geometry_loading[tag[3].context_index]);
+
+  coefficients_ready : assert property (@(posedge clk)
+    tag_valid && tag_iteration == 2'd2 && tag_slot == 3'd0 |-> !coefficients_loading[tag_context]);
 
 endmodule
