@@ -1,0 +1,141 @@
+// Core side of the APB crossing. A synchronized request starts the command
+// that apb_regs holds: a constant transfer loads the shadow, a table access is
+// handed to the addressed x-t port, and a counter fetch returns the three
+// event counters. The acknowledge then stays high with its answer held until
+// the request falls.
+module core_link
+  import shama3df_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // crossing from apb_regs
+  input  logic cross_request,
+  input  command_op_t cross_op,
+  input  logic [3:0] cross_superlayer,
+  input  logic [8:0] cross_bin,
+  input  logic [63:0] cross_wdata,
+  input  constants_t cross_constants,
+  output logic cross_acknowledge,
+  output logic [63:0] cross_answer,
+  output logic core_ready,
+  output logic core_wants_constants,
+
+  // constant shadow
+  output constants_t shadow,
+  output logic shadow_valid,
+
+  // table access
+  output logic table_request,
+  output logic table_write,
+  output logic [3:0] table_superlayer,
+  output logic [8:0] table_bin,
+  output logic [63:0] table_wdata,
+  input  logic table_done,
+  input  logic [63:0] table_rdata,
+
+  // event counters
+  input  logic count_accepted,
+  input  logic count_dropped,
+  input  logic count_protocol
+);
+
+  logic request;
+  logic abandoned;
+  logic [2:0][15:0] counts;
+
+  sync_2ff u_request_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(cross_request),
+    .q(request)
+  );
+
+  // Command decode
+  wire start = request && !cross_acknowledge && !table_request;
+  wire load_constants = start && cross_op == OP_CONSTANTS;
+  wire fetch_counters = start && cross_op == OP_COUNTERS;
+  wire start_table = start && (cross_op == OP_TABLE_WRITE || cross_op == OP_TABLE_READ);
+  wire table_finished = table_request && table_done;
+
+  // Handshake
+  // A table access whose request fell while it waited for a free slot is
+  // still completed, but not acknowledged. The APB side has given it up and
+  // may already hold a new command, which must not take this answer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cross_acknowledge <= 1'b0;
+      table_request <= 1'b0;
+      abandoned <= 1'b0;
+    end else begin
+      if (load_constants || fetch_counters)
+        cross_acknowledge <= 1'b1;
+      else if (table_finished)
+        cross_acknowledge <= request && !abandoned;
+      else if (!request)
+        cross_acknowledge <= 1'b0;
+
+      if (start_table)
+        table_request <= 1'b1;
+      else if (table_done)
+        table_request <= 1'b0;
+
+      if (start_table)
+        abandoned <= 1'b0;
+      else if (table_request && !request)
+        abandoned <= 1'b1;
+    end
+  end
+
+  // Table command, captured once
+  always_ff @(posedge clk) begin
+    if (start_table) begin
+      table_write <= cross_op == OP_TABLE_WRITE;
+      table_superlayer <= cross_superlayer;
+      table_bin <= cross_bin;
+      table_wdata <= cross_wdata;
+    end
+  end
+
+  // Answer
+  always_ff @(posedge clk) begin
+    if (fetch_counters)
+      cross_answer <= {15'b0, shadow_valid, counts};
+    else if (table_finished && !table_write)
+      cross_answer <= table_rdata;
+  end
+
+  // Constant shadow
+  always_ff @(posedge clk) begin
+    if (load_constants)
+      shadow <= cross_constants;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_valid <= 1'b0;
+      core_wants_constants <= 1'b0;
+      core_ready <= 1'b0;
+    end else begin
+      if (load_constants)
+        shadow_valid <= 1'b1;
+      core_wants_constants <= !shadow_valid && !load_constants;
+      core_ready <= 1'b1;
+    end
+  end
+
+  // Saturating counters: protocol, dropped, accepted
+  wire [2:0] increments = {count_protocol, count_dropped, count_accepted};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counts <= '0;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        if (increments[i] && counts[i] != 16'hFFFF)
+          counts[i] <= counts[i] + 16'd1;
+      end
+    end
+  end
+
+endmodule
