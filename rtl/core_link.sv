@@ -87,6 +87,9 @@ module core_link
     end
   end
 
+  // Only the addressed x-t port answers, and only while it is asked
+  assert property (@(posedge clk) disable iff (!core_ready) table_done |-> table_request);
+
   // Table command, captured once
   always_ff @(posedge clk) begin
     if (start_table) begin
