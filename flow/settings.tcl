@@ -1,0 +1,33 @@
+# Layout settings of shama3df, by stage
+
+# Floorplan
+set core_utilization 0.62
+set die_aspect 1.6
+set core_margin {7.68 7.56}
+set placed_growth 1.06
+set core_size {}
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_gap_min 100.0
+set sram_halo {5.0 10.0}
+set middle_row_shift 60.0
+
+# Reserved Metal5 tracks
+set reserved_pitch 1.68
+set reserved_offset 0.0
+set reserved_width 0.20
+
+# Power grid
+set rail_width 0.44
+set top_stripe_width 2.20
+set top_stripe_pitch 75.60
+set top_stripe_offset 13.60
+set sram_stripe_width 1.00
+set sram_stripe_pitch 20.16
+
+# Placement
+set place_density 0.70
+set padded_pin_count 5
+set port_depth_min 60.0
+set end_zone_min 150.0
+set solver_zone_width 600.0
+set guide_density 0.5
