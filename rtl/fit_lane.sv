@@ -79,10 +79,9 @@ module fit_lane
   // load input registers
   logic candidate_load;
   logic [1:0] loaded_context;
-  logic [23:0] candidate_phi0;
-  logic signed [19:0] candidate_curv;
   logic segment_load;
   logic [1:0] segment_word;
+  logic segment_set;
   logic [10:0] segment [3];
   logic abandon;
   logic [1:0] abandoned_context;
@@ -101,100 +100,204 @@ module fit_lane
 
   always_ff @(posedge clk) begin
     loaded_context <= load_context;
-    if (load_candidate) begin
-      candidate_phi0 <= load_phi0;
-      candidate_curv <= load_curv;
-    end
     segment_word <= load_word_index;
+    segment_set <= newest;
     for (int k = 0; k < 3; k++)
       segment[k] <= load_segment[k][19:9];
     abandoned_context <= abandon_context;
   end
 
-  // geometry of the three segments of a word
-  logic geometry_write [3];
-  logic [1:0] geometry_write_context [3];
-  logic [3:0] geometry_write_superlayer [3];
-  logic signed [17:0] geometry_write_value [3];
-  logic turn_valid [3];
-  logic [1:0] turn_context [3];
-  logic [3:0] turn_superlayer [3];
-  logic signed [15:0] turn [3];
-  logic [CONTEXTS-1:0] geometry_busy [3];
-
-  for (genvar k = 0; k < 3; k++) begin : position
-    geometry_unit #(
-      .POSITION(k)
-    ) u_geometry (
-      .clk(clk),
-      .rst_n(rst_n),
-      .segment_valid(segment_load),
-      .segment_context(loaded_context),
-      .word_index(segment_word),
-      .segment_lr(segment[k][9]),
-      .segment_wire(segment[k][8:0]),
-      .phi0(candidate_phi0),
-      .curv(candidate_curv),
-      .kill(abandon),
-      .kill_context(abandoned_context),
-      .turn_valid(turn_valid[k]),
-      .turn_context(turn_context[k]),
-      .turn_superlayer(turn_superlayer[k]),
-      .turn(turn[k]),
-      .write_valid(geometry_write[k]),
-      .write_context(geometry_write_context[k]),
-      .write_superlayer(geometry_write_superlayer[k]),
-      .write_value(geometry_write_value[k]),
-      .busy(geometry_busy[k])
-    );
-  end
-
-  // Superlayers 3 and 5 come in one word, and 7 may follow in the next cycle.
-  // We hold 5 and 7 back by one cycle so that the arc-length unit takes one
-  // stereo segment per cycle, in superlayer order.
-  logic held_valid;
-  logic [1:0] held_context;
-  logic [3:0] held_superlayer;
-  logic signed [15:0] held_turn;
+  // The next candidate of the lane can arrive while the last segments of the
+  // previous one still wait for a geometry unit, so we keep the two latest.
+  logic newest;
+  logic [23:0] candidate_phi0 [2];
+  logic signed [19:0] candidate_curv [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      held_valid <= 1'b0;
-    else
-      held_valid <= ((turn_valid[2] && turn_superlayer[2] == 4'd5) || (turn_valid[1] && turn_superlayer[1] == 4'd7)) && !(abandon && abandoned_context == (turn_valid[2] ? turn_context[2] : turn_context[1]));
+      newest <= 1'b0;
+    else if (load_candidate)
+      newest <= !newest;
   end
 
-  always_ff @(posedge clk) begin
-    held_context <= turn_valid[2] ? turn_context[2] : turn_context[1];
-    held_superlayer <= turn_valid[2] ? turn_superlayer[2] : turn_superlayer[1];
-    held_turn <= turn_valid[2] ? turn[2] : turn[1];
+  for (genvar k = 0; k < 2; k++) begin : candidate_set
+    logic set_clock;
+    logic [23:0] phi0;
+    logic signed [19:0] curv;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(load_candidate && newest != 1'(k)),
+      .test_enable(scan_en),
+      .gated_clk(set_clock)
+    );
+
+    always_ff @(posedge set_clock) begin
+      phi0 <= load_phi0;
+      curv <= load_curv;
+    end
+
+    assign candidate_phi0[k] = phi0;
+    assign candidate_curv[k] = curv;
   end
 
-  logic stereo_valid;
-  logic [1:0] stereo_context;
-  logic [3:0] stereo_superlayer;
-  logic signed [15:0] stereo_turn;
-  logic [1:0] stereo_index;
+  // geometry requests
+  typedef struct packed {
+    logic [1:0] context_index;
+    logic [2:0] index;
+    logic lr;
+    logic [8:0] wire_index;
+    logic set;
+  } segment_request_t;
+
+  function automatic segment_request_t request_of(input logic [1:0] position, input logic [2:0] index);
+    segment_request_t request;
+    request.context_index = loaded_context;
+    request.index = index;
+    request.lr = segment[position][9];
+    request.wire_index = segment[position][8:0];
+    request.set = segment_set;
+    return request;
+  endfunction
+
+  // Axial segments come two, one and two per word and leave one per cycle, so
+  // they wait in a queue of three; abandoned ones may run, since they only
+  // write geometry that the next record of the context writes again.
+  segment_request_t axial_queue [3];
+  logic [2:0] axial_queued;
+  segment_request_t axial_new [2];
+  logic [1:0] axial_new_count;
 
   always_comb begin
-    stereo_valid = held_valid;
-    stereo_context = held_context;
-    stereo_superlayer = held_superlayer;
-    stereo_turn = held_turn;
-    if (turn_valid[1] && turn_superlayer[1] == 4'd1) begin
-      stereo_valid = 1'b1;
-      stereo_context = turn_context[1];
-      stereo_superlayer = turn_superlayer[1];
-      stereo_turn = turn[1];
-    end else if (turn_valid[0]) begin
-      stereo_valid = 1'b1;
-      stereo_context = turn_context[0];
-      stereo_superlayer = turn_superlayer[0];
-      stereo_turn = turn[0];
+    axial_new[0] = request_of(2'd0, 3'd0);
+    axial_new[1] = request_of(2'd2, 3'd1);
+    axial_new_count = segment_load ? 2'd2 : 2'd0;
+    if (segment_word == 2'd1) begin
+      axial_new[0] = request_of(2'd1, 3'd2);
+      axial_new_count = segment_load ? 2'd1 : 2'd0;
+    end else if (segment_word == 2'd2) begin
+      axial_new[0] = request_of(2'd0, 3'd3);
+      axial_new[1] = request_of(2'd2, 3'd4);
     end
   end
 
-  assign stereo_index = 2'(stereo_superlayer >> 1);
+  logic [1:0] axial_kept;
+  int axial_kept_count;
+
+  assign axial_kept = axial_queued[2:1];
+  assign axial_kept_count = int'(axial_kept[0]) + int'(axial_kept[1]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axial_queued <= '0;
+    end else begin
+      for (int e = 0; e < 3; e++)
+        axial_queued[e] <= e < axial_kept_count + int'(axial_new_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 3; e++) begin
+      if (e < axial_kept_count)
+        axial_queue[e] <= axial_queue[e + 1 < 3 ? e + 1 : 2];
+      else if (e == axial_kept_count)
+        axial_queue[e] <= axial_new[0];
+      else
+        axial_queue[e] <= axial_new[1];
+    end
+  end
+
+  // Stereo segments come one, two and one per word. We hold superlayers 5 and
+  // 7 back by one cycle, so the stereo unit takes one per cycle in superlayer
+  // order and the arc-length unit sees them in that order too.
+  logic stereo_held;
+  segment_request_t stereo_hold;
+  logic stereo_valid;
+  segment_request_t stereo_request;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      stereo_held <= 1'b0;
+    else
+      stereo_held <= segment_load && segment_word != 2'd0 && !(abandon && abandoned_context == loaded_context);
+  end
+
+  always_ff @(posedge clk) begin
+    stereo_hold <= (segment_word == 2'd1) ? request_of(2'd2, 3'd2) : request_of(2'd1, 3'd3);
+  end
+
+  always_comb begin
+    stereo_valid = stereo_held;
+    stereo_request = stereo_hold;
+    if (!stereo_held) begin
+      stereo_valid = segment_load && segment_word != 2'd2;
+      stereo_request = (segment_word == 2'd0) ? request_of(2'd1, 3'd0) : request_of(2'd0, 3'd1);
+    end
+  end
+
+  // geometry units
+  logic geometry_write [2];
+  logic [1:0] geometry_write_context [2];
+  logic [3:0] geometry_write_superlayer [2];
+  logic signed [17:0] geometry_write_value [2];
+  logic [CONTEXTS-1:0] geometry_busy [2];
+  logic turn_valid;
+  logic [1:0] turn_context;
+  logic [1:0] turn_index;
+  logic signed [15:0] turn;
+
+  geometry_unit #(
+    .STEREO_KIND(1'b0)
+  ) u_axial_geometry (
+    .clk(clk),
+    .rst_n(rst_n),
+    .segment_valid(axial_queued[0]),
+    .segment_context(axial_queue[0].context_index),
+    .segment_index(axial_queue[0].index),
+    .segment_lr(axial_queue[0].lr),
+    .segment_wire(axial_queue[0].wire_index),
+    .phi0(candidate_phi0[axial_queue[0].set]),
+    .curv(candidate_curv[axial_queue[0].set]),
+    .kill(1'b0),
+    .kill_context(2'd0),
+    // the axial unit has no turn
+    /* verilator lint_off PINCONNECTEMPTY */
+    .turn_valid(),
+    .turn_context(),
+    .turn_index(),
+    .turn(),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .write_valid(geometry_write[0]),
+    .write_context(geometry_write_context[0]),
+    .write_superlayer(geometry_write_superlayer[0]),
+    .write_value(geometry_write_value[0]),
+    .busy(geometry_busy[0])
+  );
+
+  geometry_unit #(
+    .STEREO_KIND(1'b1)
+  ) u_stereo_geometry (
+    .clk(clk),
+    .rst_n(rst_n),
+    .segment_valid(stereo_valid),
+    .segment_context(stereo_request.context_index),
+    .segment_index(stereo_request.index),
+    .segment_lr(stereo_request.lr),
+    .segment_wire(stereo_request.wire_index),
+    .phi0(candidate_phi0[stereo_request.set]),
+    .curv(candidate_curv[stereo_request.set]),
+    .kill(abandon),
+    .kill_context(abandoned_context),
+    .turn_valid(turn_valid),
+    .turn_context(turn_context),
+    .turn_index(turn_index),
+    .turn(turn),
+    .write_valid(geometry_write[1]),
+    .write_context(geometry_write_context[1]),
+    .write_superlayer(geometry_write_superlayer[1]),
+    .write_value(geometry_write_value[1]),
+    .busy(geometry_busy[1])
+  );
 
   // arc length and the z-fit sums
   logic arc_valid;
@@ -212,11 +315,11 @@ module fit_lane
   arc_length_unit u_arc_length (
     .clk(clk),
     .rst_n(rst_n),
-    .item_valid(stereo_valid),
-    .item_context(stereo_context),
-    .item_index(stereo_index),
-    .turn(stereo_turn),
-    .weight(effective_weight[stereo_context][stereo_index]),
+    .item_valid(turn_valid),
+    .item_context(turn_context),
+    .item_index(turn_index),
+    .turn(turn),
+    .weight(effective_weight[turn_context][turn_index]),
     .kill(abandon),
     .kill_context(abandoned_context),
     .arc_valid(arc_valid),
@@ -290,11 +393,10 @@ module fit_lane
     .coefficient(coefficient)
   );
 
-  // context registers, each context behind its own clock gate
+  // Context registers. A word is written only while its event loads, so each
+  // word has its own clock gate and needs no hold multiplexer.
   logic fit_done;
   logic [1:0] fit_context;
-  logic [CONTEXTS-1:0] context_enable;
-  logic context_clock [CONTEXTS];
   logic signed [17:0] geometry_value [CONTEXTS][SUPERLAYERS];
   logic [SUPERLAYERS-1:0] present [CONTEXTS];
   logic [STEREO_HITS-1:0] stereo_lr [CONTEXTS];
@@ -305,27 +407,16 @@ module fit_lane
     logic clear_here;
     logic arc_here;
     logic moment_here;
-    logic engine_here;
-    logic [2:0] geometry_here;
+    logic singular_here;
+    logic coefficient_here;
 
     assign segment_here = segment_load && loaded_context == 2'(c);
     assign candidate_here = candidate_load && loaded_context == 2'(c);
     assign clear_here = (abandon && abandoned_context == 2'(c)) || (fit_done && fit_context == 2'(c));
     assign arc_here = arc_valid && arc_context == 2'(c);
     assign moment_here = moment_valid && moment_context == 2'(c);
-    assign engine_here = (coefficient_write || singular_write) && engine_context == 2'(c);
-    for (genvar k = 0; k < 3; k++) begin : geometry_target
-      assign geometry_here[k] = geometry_write[k] && geometry_write_context[k] == 2'(c);
-    end
-
-    assign context_enable[c] = segment_here || candidate_here || clear_here || arc_here || moment_here || engine_here || (geometry_here != '0);
-
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(context_enable[c]),
-      .test_enable(scan_en),
-      .gated_clk(context_clock[c])
-    );
+    assign singular_here = singular_write && engine_context == 2'(c);
+    assign coefficient_here = coefficient_write && engine_context == 2'(c);
 
     // constants
     assign stereo_weight[c][0] = context_constants[c].weight1;
@@ -339,10 +430,20 @@ module fit_lane
       assign effective_weight[c][i] = present[c][2 * i + 1] ? stereo_weight[c][i] : '0;
     end
 
-    // hit presence
+    // hit presence, stereo sides, singular fit
+    logic record_clock;
     logic [SUPERLAYERS-1:0] present_bits;
+    logic [STEREO_HITS-1:0] lr_bits;
+    logic singular_bit;
 
-    always_ff @(posedge context_clock[c] or negedge rst_n) begin
+    clock_gate u_record_gate (
+      .clk(clk),
+      .enable(segment_here || clear_here || singular_here),
+      .test_enable(scan_en),
+      .gated_clk(record_clock)
+    );
+
+    always_ff @(posedge record_clock or negedge rst_n) begin
       if (!rst_n) begin
         present_bits <= '0;
       end else if (clear_here) begin
@@ -353,72 +454,123 @@ module fit_lane
       end
     end
 
-    assign present[c] = present_bits;
-
-    // segment geometry; position k writes superlayers k, k + 3 and k + 6
-    logic signed [17:0] geometry_bits [SUPERLAYERS];
-    logic [STEREO_HITS-1:0] lr_bits;
-
-    always_ff @(posedge context_clock[c]) begin
-      for (int s = 0; s < SUPERLAYERS; s++) begin
-        if (geometry_here[s % 3] && geometry_write_superlayer[s % 3] == 4'(s))
-          geometry_bits[s] <= geometry_write_value[s % 3];
-      end
+    always_ff @(posedge record_clock) begin
       for (int i = 0; i < STEREO_HITS; i++) begin
         if (segment_here && segment_word == 2'((2 * i + 1) / 3))
           lr_bits[i] <= segment[(2 * i + 1) % 3][9];
       end
+      if (singular_here)
+        singular_bit <= singular_value;
     end
 
-    assign geometry_value[c] = geometry_bits;
+    assign present[c] = present_bits;
     assign stereo_lr[c] = lr_bits;
+    assign singular[c] = singular_bit;
 
-    // z-fit sums
-    logic [11:0] arc_bits [STEREO_HITS];
+    // expected distances and z offsets; even superlayers from the axial unit
+    for (genvar s = 0; s < SUPERLAYERS; s++) begin : geometry_word
+      logic word_clock;
+      logic signed [17:0] word;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(geometry_write[s % 2] && geometry_write_context[s % 2] == 2'(c) && geometry_write_superlayer[s % 2] == 4'(s)),
+        .test_enable(scan_en),
+        .gated_clk(word_clock)
+      );
+
+      always_ff @(posedge word_clock) begin
+        word <= geometry_write_value[s % 2];
+      end
+
+      assign geometry_value[c][s] = word;
+    end
+
+    // arc lengths
+    for (genvar i = 0; i < STEREO_HITS; i++) begin : arc_word
+      logic word_clock;
+      logic [11:0] word;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(arc_here && arc_index == 2'(i)),
+        .test_enable(scan_en),
+        .gated_clk(word_clock)
+      );
+
+      always_ff @(posedge word_clock) begin
+        word <= arc_value;
+      end
+
+      assign arc_length[c][i] = word;
+    end
+
+    // z-fit sums, cleared to the pseudo-point at the candidate
+    logic first_sums_clock;
+    logic second_sum_clock;
     logic [10:0] weight_sum;
     logic [21:0] arc_sum;
     logic [33:0] arc_squared_sum;
 
-    always_ff @(posedge context_clock[c]) begin
-      if (candidate_here) begin
-        weight_sum <= 11'(pseudo_weight[c]);
-        arc_sum <= '0;
-        arc_squared_sum <= '0;
-      end else begin
-        if (arc_here) begin
-          arc_bits[arc_index] <= arc_value;
-          weight_sum <= weight_sum + 11'(arc_weight);
-          arc_sum <= arc_sum + 22'(arc_weighted);
-        end
-        if (moment_here)
-          arc_squared_sum <= arc_squared_sum + 34'(moment);
-      end
+    clock_gate u_first_sums_gate (
+      .clk(clk),
+      .enable(candidate_here || arc_here),
+      .test_enable(scan_en),
+      .gated_clk(first_sums_clock)
+    );
+
+    clock_gate u_second_sum_gate (
+      .clk(clk),
+      .enable(candidate_here || moment_here),
+      .test_enable(scan_en),
+      .gated_clk(second_sum_clock)
+    );
+
+    always_ff @(posedge first_sums_clock) begin
+      weight_sum <= candidate_here ? 11'(pseudo_weight[c]) : weight_sum + 11'(arc_weight);
+      arc_sum <= candidate_here ? '0 : arc_sum + 22'(arc_weighted);
     end
 
-    assign arc_length[c] = arc_bits;
+    always_ff @(posedge second_sum_clock) begin
+      arc_squared_sum <= candidate_here ? '0 : arc_squared_sum + 34'(moment);
+    end
+
     assign sum_weight[c] = weight_sum;
     assign sum_arc[c] = arc_sum;
     assign sum_arc_squared[c] = arc_squared_sum;
 
     // fit coefficients
-    logic signed [19:0] z0_bits [5];
-    logic signed [19:0] cot_bits [5];
-    logic singular_bit;
+    for (genvar i = 0; i < 5; i++) begin : coefficient_word
+      logic z0_clock;
+      logic cot_clock;
+      logic signed [19:0] z0_word;
+      logic signed [19:0] cot_word;
 
-    always_ff @(posedge context_clock[c]) begin
-      if (engine_here && singular_write)
-        singular_bit <= singular_value;
-      if (engine_here && coefficient_write) begin
-        if (coefficient_cot)
-          cot_bits[coefficient_item] <= coefficient;
-        else
-          z0_bits[coefficient_item] <= coefficient;
+      clock_gate u_z0_gate (
+        .clk(clk),
+        .enable(coefficient_here && !coefficient_cot && coefficient_item == 3'(i)),
+        .test_enable(scan_en),
+        .gated_clk(z0_clock)
+      );
+
+      clock_gate u_cot_gate (
+        .clk(clk),
+        .enable(coefficient_here && coefficient_cot && coefficient_item == 3'(i)),
+        .test_enable(scan_en),
+        .gated_clk(cot_clock)
+      );
+
+      always_ff @(posedge z0_clock) begin
+        z0_word <= coefficient;
       end
-    end
 
-    assign z0_weight[c] = z0_bits;
-    assign cot_weight[c] = cot_bits;
-    assign singular[c] = singular_bit;
+      always_ff @(posedge cot_clock) begin
+        cot_word <= coefficient;
+      end
+
+      assign z0_weight[c][i] = z0_word;
+      assign cot_weight[c][i] = cot_word;
+    end
   end
 
   // slot tag pipeline: slot j's hits are on the buses in cycle j + 3
@@ -600,15 +752,22 @@ module fit_lane
   logic [CONTEXTS-1:0] coefficients_loading;
 
   always_comb begin
-    geometry_loading = geometry_busy[0] | geometry_busy[1] | geometry_busy[2];
+    geometry_loading = geometry_busy[0] | geometry_busy[1];
+    for (int e = 0; e < 3; e++) begin
+      if (axial_queued[e])
+        geometry_loading[axial_queue[e].context_index] = 1'b1;
+    end
+    if (stereo_held)
+      geometry_loading[stereo_hold.context_index] = 1'b1;
     if (segment_load)
       geometry_loading[loaded_context] = 1'b1;
     coefficients_loading = geometry_loading | arc_busy | pending;
-    if (held_valid)
-      coefficients_loading[held_context] = 1'b1;
     if (engine_busy)
       coefficients_loading[engine_context] = 1'b1;
   end
+
+  axial_queue_room : assert property (@(posedge clk)
+    axial_kept_count + int'(axial_new_count) <= 3);
 
   geometry_ready : assert property (@(posedge clk)
     slot_valid[3] |-> !geometry_loading[tag[3].context_index]);

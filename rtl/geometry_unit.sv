@@ -1,16 +1,16 @@
-// Wire geometry of one segment position (superlayers 3m + POSITION)
+// Wire geometry of the axial (STEREO_KIND = 0) or stereo segments of a lane
 module geometry_unit
   import shama3df_pkg::*;
 #(
-  parameter int POSITION = 0
+  parameter bit STEREO_KIND = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
 
-  // segment and its candidate
+  // segment of superlayer 2 * index + STEREO_KIND, and its candidate
   input  logic segment_valid,
   input  logic [1:0] segment_context,
-  input  logic [1:0] word_index,
+  input  logic [2:0] segment_index,
   input  logic segment_lr,
   input  logic [8:0] segment_wire,
   input  logic [23:0] phi0,
@@ -20,10 +20,10 @@ module geometry_unit
   input  logic kill,
   input  logic [1:0] kill_context,
 
-  // azimuth change at the superlayer, for the arc length
+  // azimuth change at a stereo superlayer, for the arc length
   output logic turn_valid,
   output logic [1:0] turn_context,
-  output logic [3:0] turn_superlayer,
+  output logic [1:0] turn_index,
   output logic signed [15:0] turn,
 
   // expected distance (axial) or z offset (stereo)
@@ -35,6 +35,8 @@ module geometry_unit
   // contexts with a segment in flight
   output logic [CONTEXTS-1:0] busy
 );
+
+  localparam int SEGMENTS = STEREO_KIND ? 4 : 5;
 
   function automatic logic signed [31:0] saturate(input logic signed [31:0] value, input int bits);
     logic signed [31:0] high;
@@ -48,22 +50,35 @@ module geometry_unit
     return value;
   endfunction
 
-  // wire and bend
-  logic [3:0] superlayer;
+  function automatic int superlayer_of(input logic [2:0] index);
+    return 2 * int'(index) + int'(STEREO_KIND);
+  endfunction
+
+  // constants of the unit's superlayers, selected by a compare each
   logic [10:0] radius;
   logic [16:0] pitch;
+
+  always_comb begin
+    radius = '0;
+    pitch = '0;
+    for (int i = 0; i < SEGMENTS; i++) begin
+      if (int'(segment_index) == i) begin
+        radius = 11'(RADIUS_MM[2 * i + int'(STEREO_KIND)]);
+        pitch = 17'(WIRE_PITCH[2 * i + int'(STEREO_KIND)]);
+      end
+    end
+  end
+
+  // bend and wire azimuth
   logic signed [30:0] bend;
   logic [23:0] wire_phase;
 
-  assign superlayer = 4'(3 * word_index + POSITION);
-  assign radius = 11'(RADIUS_MM[superlayer]);
-  assign pitch = 17'(WIRE_PITCH[superlayer]);
   assign bend = curv * $signed({1'b0, radius});
   assign wire_phase = segment_wire * pitch;
 
   logic bend_valid;
   logic [1:0] bend_context;
-  logic [3:0] bend_superlayer;
+  logic [2:0] bend_index;
   logic bend_lr;
   logic signed [30:0] bend_value;
   logic [23:0] bend_base;
@@ -77,53 +92,79 @@ module geometry_unit
 
   always_ff @(posedge clk) begin
     bend_context <= segment_context;
-    bend_superlayer <= superlayer;
+    bend_index <= segment_index;
     bend_lr <= segment_lr;
     bend_value <= bend;
     bend_base <= phi0 - wire_phase;
   end
 
-  // track minus wire, and the turn for the arc length
+  // track minus wire
   logic [23:0] bend_rounded;
-  logic signed [30:0] turn_wide;
   logic signed [23:0] delta;
+  logic signed [15:0] gain;
 
   assign bend_rounded = 24'((bend_value + 31'sd8) >>> 4);
-  assign turn_wide = (bend_value + 31'sd2056) >>> 12;
   assign delta = bend_base - bend_rounded;
+
+  always_comb begin
+    gain = '0;
+    for (int i = 0; i < SEGMENTS; i++) begin
+      if (int'(bend_index) == i)
+        gain = 16'(GAIN[2 * i + int'(STEREO_KIND)]);
+    end
+  end
 
   logic delta_valid;
   logic [1:0] delta_context;
-  logic [3:0] delta_superlayer;
+  logic [2:0] delta_index;
   logic delta_lr;
   logic signed [23:0] delta_value;
   logic signed [15:0] delta_gain;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       delta_valid <= 1'b0;
-      turn_valid <= 1'b0;
-    end else begin
+    else
       delta_valid <= bend_valid && !(kill && kill_context == bend_context);
-      turn_valid <= bend_valid && STEREO[bend_superlayer] && !(kill && kill_context == bend_context);
-    end
   end
 
   always_ff @(posedge clk) begin
     delta_context <= bend_context;
-    delta_superlayer <= bend_superlayer;
+    delta_index <= bend_index;
     delta_lr <= bend_lr;
     delta_value <= delta;
-    delta_gain <= 16'(GAIN[bend_superlayer]);
-    turn_context <= bend_context;
-    turn_superlayer <= bend_superlayer;
-    turn <= 16'(saturate(32'(turn_wide), 16));
+    delta_gain <= gain;
+  end
+
+  // turn = sat(rshr(rshr(curv * R, 4), 8), 16), and the two roundings fold into one add
+  if (STEREO_KIND) begin : stereo_turn
+    logic signed [30:0] turn_wide;
+
+    assign turn_wide = (bend_value + 31'sd2056) >>> 12;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        turn_valid <= 1'b0;
+      else
+        turn_valid <= bend_valid && !(kill && kill_context == bend_context);
+    end
+
+    always_ff @(posedge clk) begin
+      turn_context <= bend_context;
+      turn_index <= 2'(bend_index);
+      turn <= 16'(saturate(32'(turn_wide), 16));
+    end
+  end else begin : no_turn
+    assign turn_valid = 1'b0;
+    assign turn_context = '0;
+    assign turn_index = '0;
+    assign turn = '0;
   end
 
   // gain
   logic product_valid;
   logic [1:0] product_context;
-  logic [3:0] product_superlayer;
+  logic [2:0] product_index;
   logic product_lr;
   logic signed [39:0] product;
 
@@ -136,12 +177,12 @@ module geometry_unit
 
   always_ff @(posedge clk) begin
     product_context <= delta_context;
-    product_superlayer <= delta_superlayer;
+    product_index <= delta_index;
     product_lr <= delta_lr;
     product <= delta_value * delta_gain;
   end
 
-  // round, clip, side of the wire
+  // round and clip; an axial distance also takes the side of the wire
   logic signed [23:0] scaled;
   logic signed [17:0] distance;
   logic signed [18:0] mirrored;
@@ -152,8 +193,8 @@ module geometry_unit
 
   assign write_valid = product_valid && !(kill && kill_context == product_context);
   assign write_context = product_context;
-  assign write_superlayer = product_superlayer;
-  assign write_value = STEREO[product_superlayer] ? distance : 18'(saturate(32'(mirrored), 18));
+  assign write_superlayer = 4'(superlayer_of(product_index));
+  assign write_value = STEREO_KIND ? distance : 18'(saturate(32'(mirrored), 18));
 
   always_comb begin
     busy = '0;
