@@ -263,7 +263,11 @@ only, WO write only. A write to an RO register, a read of a WO register, and
 any access to an unlisted address end with ``apb_pslverr`` and change nothing.
 A read of a WO register returns 0.
 
-Simple registers answer in the access phase with no wait state. Commands
+Simple registers answer in the access phase with no wait state, except in
+the four ``clk_apb`` cycles after ``rst_apb_n`` is released or after a command
+was refused mid-way, while the crossing's synchronizers settle. Then every
+access waits. The slave decodes each transfer in its setup phase, so
+``apb_penable`` is not needed to tell the phases apart. Commands
 (``COMMIT``, ``TBL_CMD`` and the reads of the core counters) are carried to
 the core and hold ``apb_pready`` low until the core has answered.
 
@@ -379,9 +383,11 @@ STATUS bits
   ``T0_INIT``, ``WEIGHTS``, ``PSEUDO`` or ``FORMAT`` and by ``rst_apb_n``.
 - ``core_ready`` is 1 while the core is out of reset, as seen through a
   synchronizer.
-- ``core_wants_constants`` is 1 while the core's shadow is invalid, as seen
-  through a synchronizer.
-- ``busy`` is 1 while a transfer to the core is in flight.
+- ``core_wants_constants`` is 1 while the core is out of reset and its shadow
+  is invalid, as seen through a synchronizer.
+- ``busy`` is 1 from the start of a transfer to the core until its
+  acknowledge has fallen again, which is a few cycles after the APB transfer
+  that carried it has ended.
 
 Table word
 ~~~~~~~~~~
@@ -441,8 +447,11 @@ is synchronized, and the core leaves reset at the second rising edge of
 then, and drops events (counted in ``DROPPED``) until the shadow is valid
 again.
 
-``rst_apb_n`` clears the APB protocol state, ``committed``, and the request
-and acknowledge flip-flops of the crossing, and nothing else. While it is
+``rst_apb_n`` clears the APB protocol state, ``committed``, the request
+flip-flop of the crossing and the APB side's synchronizers, and nothing else.
+The acknowledge flip-flop belongs to the core and is cleared only by
+``rst_core_n``. A register write cut by ``rst_apb_n`` may or may not have
+taken effect. While it is
 asserted, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 and no
 transfer completes. The fitter keeps running on its shadow. The constant and
 table registers keep their values.
@@ -477,8 +486,12 @@ Requests that can meet
        to three ``clk_apb`` cycles after the core leaves reset, and is handled
        normally after that.
    * - ``rst_core_n`` while a command is in flight
-     - The command ends, either normally or with ``apb_pslverr``. A table
-       write or commit that it carried is then done in full or not at all.
+     - The command ends normally if its answer arrives first, and with
+       ``apb_pslverr`` once ``core_ready`` reads 0 otherwise. A table write or
+       commit that it carried is then done in full or not at all. A ``COMMIT``
+       that ends with ``apb_pslverr`` does not set ``committed``, even if the
+       core loaded the set, and a table read that ends so leaves
+       ``TBL_RDATA_*`` as they were.
    * - ``rst_apb_n`` while a command is in flight
      - The command is abandoned. The core completes it in full or not at all,
        and the APB side starts no new command until the acknowledge has fallen.
