@@ -88,18 +88,14 @@ module coefficient_engine
     return 11'(weight[context_index][item]);
   endfunction
 
-  // Sums of the job
+  // sums of the job, which stay put until the event of the context is done
   logic [21:0] arc_sum;
   logic [10:0] weight_sum;
   logic [33:0] arc_squared_sum;
 
-  always_ff @(posedge clk) begin
-    if (pick) begin
-      arc_sum <= sum_arc[pick_context];
-      weight_sum <= sum_weight[pick_context];
-      arc_squared_sum <= sum_arc_squared[pick_context];
-    end
-  end
+  assign arc_sum = sum_arc[job_context];
+  assign weight_sum = sum_weight[job_context];
+  assign arc_squared_sum = sum_arc_squared[job_context];
 
   // Multiplier A: Ss * s_i and Sw * s_i, first Ss * Ss in two halves
   logic [21:0] a_multiplicand;

@@ -401,6 +401,15 @@ module fit_lane
   logic [SUPERLAYERS-1:0] present [CONTEXTS];
   logic [STEREO_HITS-1:0] stereo_lr [CONTEXTS];
 
+  // one adder per sum serves all contexts, since each stage of the arc-length unit holds one segment
+  logic [10:0] weight_sum_next;
+  logic [21:0] arc_sum_next;
+  logic [33:0] arc_squared_sum_next;
+
+  assign weight_sum_next = sum_weight[arc_context] + 11'(arc_weight);
+  assign arc_sum_next = sum_arc[arc_context] + 22'(arc_weighted);
+  assign arc_squared_sum_next = sum_arc_squared[moment_context] + 34'(moment);
+
   for (genvar c = 0; c < CONTEXTS; c++) begin : context_store
     logic segment_here;
     logic candidate_here;
@@ -527,12 +536,12 @@ module fit_lane
     );
 
     always_ff @(posedge first_sums_clock) begin
-      weight_sum <= candidate_here ? 11'(pseudo_weight[c]) : weight_sum + 11'(arc_weight);
-      arc_sum <= candidate_here ? '0 : arc_sum + 22'(arc_weighted);
+      weight_sum <= candidate_here ? 11'(pseudo_weight[c]) : weight_sum_next;
+      arc_sum <= candidate_here ? '0 : arc_sum_next;
     end
 
     always_ff @(posedge second_sum_clock) begin
-      arc_squared_sum <= candidate_here ? '0 : arc_squared_sum + 34'(moment);
+      arc_squared_sum <= candidate_here ? '0 : arc_squared_sum_next;
     end
 
     assign sum_weight[c] = weight_sum;
@@ -708,12 +717,31 @@ module fit_lane
   logic phase_hit_saturated [3];
 
   always_ff @(posedge clk) begin
-    if (slot_valid[6] && tag[6].final_iteration) begin
+    if (slot_valid[6] && tag[6].final_iteration)
       phase_hit_saturated[tag[6].phase] <= (!tag[6].first && phase_hit_saturated[tag[6].phase]) || slot_saturated;
-      for (int u = 0; u < HIT_UNITS; u++) begin
-        if (u * LANES + int'(tag[6].offset) < SUPERLAYERS && STEREO[u * LANES + int'(tag[6].offset)])
-          z_store[tag[6].phase][(u * LANES + int'(tag[6].offset)) >> 1] <= hit_z[u];
+  end
+
+  // z of stereo superlayer s comes from hit unit s / LANES when the slot's offset is s mod LANES
+  for (genvar p = 0; p < 3; p++) begin : phase_store
+    for (genvar i = 0; i < STEREO_HITS; i++) begin : z_word
+      localparam int SUPERLAYER = 2 * i + 1;
+      localparam int UNIT = SUPERLAYER / LANES;
+
+      logic word_clock;
+      logic signed [17:0] word;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(slot_valid[6] && tag[6].final_iteration && tag[6].phase == 2'(p) && tag[6].offset == 3'(SUPERLAYER % LANES)),
+        .test_enable(scan_en),
+        .gated_clk(word_clock)
+      );
+
+      always_ff @(posedge word_clock) begin
+        word <= hit_z[UNIT];
       end
+
+      assign z_store[p][i] = word;
     end
   end
 
