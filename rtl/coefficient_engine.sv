@@ -80,12 +80,12 @@ module coefficient_engine
     return arc_length[context_index][item];
   endfunction
 
-  function automatic logic [10:0] item_weight_of(input logic [1:0] context_index, input int item);
+  function automatic logic [7:0] item_weight_of(input logic [1:0] context_index, input int item);
     if (item < 0)
       return '0;
     if (item >= 4)
-      return 11'(pseudo_weight[context_index]);
-    return 11'(weight[context_index][item]);
+      return pseudo_weight[context_index];
+    return weight[context_index][item];
   endfunction
 
   // sums of the job, which stay put until the event of the context is done
@@ -116,40 +116,39 @@ module coefficient_engine
     product_a <= a_multiplicand * a_multiplier;
   end
 
-  // det = Sw * Sss - Ss * Ss
+  // det = Sw * Sss - Ss * Ss, with Sw * Sss from multiplier D1 in two halves
   logic signed [46:0] det_partial;
   logic [45:0] det;
 
   always_ff @(posedge clk) begin
-    det_partial <= $signed({1'b0, product_c[45:0]}) - $signed({13'd0, product_a});
-    det <= 46'(det_partial - $signed({2'd0, product_a, 11'd0}));
+    det_partial <= $signed({7'd0, product_d1[39:0]}) - $signed({13'd0, product_a});
+    det <= 46'(det_partial + $signed({product_d1[24:0], 22'd0}) - $signed({2'd0, product_a, 11'd0}));
   end
 
-  // Multiplier C: w_i * U_i and w_i * V_i, first Sw * Sss
+  // Multiplier C: w_i * U_i and w_i * V_i
   logic signed [34:0] c_multiplicand;
-  logic [10:0] c_multiplier;
-  logic signed [45:0] product_c_wide;
-  logic signed [45:0] product_c;
+  logic [7:0] c_multiplier;
+  logic signed [42:0] product_c_wide;
+  logic signed [42:0] product_c;
   logic signed [42:0] numerator;
   int weight_item;
 
   assign weight_item = (int'(step) - 6) >>> 1;
   assign product_c_wide = c_multiplicand * $signed({1'b0, c_multiplier});
-  assign numerator = product_c[42:0];
+  assign numerator = product_c;
 
+  // Sss passes through product_c at the pick, so that D1 takes it in halves like na_i
   always_ff @(posedge clk) begin
-    if (pick) begin
-      c_multiplicand <= $signed({1'b0, sum_arc_squared[pick_context]});
-      c_multiplier <= sum_weight[pick_context];
-    end else begin
-      // U_i = Sss - Ss * s_i before odd steps, V_i = Sw * s_i - Ss before even ones
-      if (step[0] == 1'b0)
-        c_multiplicand <= $signed({1'b0, arc_squared_sum}) - $signed({1'b0, product_a});
-      else
-        c_multiplicand <= $signed({1'b0, product_a}) - $signed({13'd0, arc_sum});
-      c_multiplier <= item_weight_of(job_context, weight_item);
-    end
-    product_c <= product_c_wide;
+    // U_i = Sss - Ss * s_i before odd steps, V_i = Sw * s_i - Ss before even ones
+    if (step[0] == 1'b0)
+      c_multiplicand <= $signed({1'b0, arc_squared_sum}) - $signed({1'b0, product_a});
+    else
+      c_multiplicand <= $signed({1'b0, product_a}) - $signed({13'd0, arc_sum});
+    c_multiplier <= item_weight_of(job_context, weight_item);
+    if (pick)
+      product_c <= $signed({9'd0, sum_arc_squared[pick_context]});
+    else
+      product_c <= product_c_wide;
   end
 
   // na_i stays one more cycle for its high half, and so does nb_i
@@ -216,11 +215,13 @@ module coefficient_engine
       remainder <= second_digit[15:0];
     end
     quotient <= {quotient[7:0], first_digit[17:16], second_digit[17:16]};
-    if (busy && step == 5'd7)
+    if (pick)
+      reciprocal <= 18'(sum_weight[pick_context]);
+    else if (busy && step == 5'd7)
       reciprocal <= exact_power ? 18'h20000 : {2'b01, quotient[11:0], first_digit[17:16], second_digit[17:16]};
   end
 
-  // Multiplier D1: na_i * r in two halves, low 22 bits then the signed rest
+  // Multiplier D1: na_i * r in two halves, low 22 bits then the signed rest, first Sss * Sw
   logic signed [22:0] d1_multiplicand;
   logic signed [41:0] product_d1;
   logic [39:0] product_d1_delayed;
