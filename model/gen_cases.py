@@ -16,7 +16,7 @@ from shama3df_model import (  # noqa: E402
     DROPPED, FORMAT, HEADER_SPACING, ID, LANE_COUNTS, PROTOCOL, PSEUDO, RADIUS, SIMPLE_SPACING,
     STATUS, STEREO, SUPERLAYERS, SYNC_WINDOW, T0_INIT, TAN_STEREO, TBL_ADDR, TBL_CMD, TBL_RDATA_HI,
     TBL_RDATA_LO, TBL_WDATA_HI, TBL_WDATA_LO, WEIGHTS, WIRE_COUNT, Candidate, Constants, Segment,
-    Shama3DF, candidate_word, fit_event, header_word, interpolate, period, segment_word, stereo_geometry,
+    READY_LATEST, Shama3DF, candidate_word, fit_event, header_word, interpolate, period, segment_word, stereo_geometry,
     stereo_z, table_address,
 )
 import check_schedule  # noqa: E402
@@ -194,29 +194,32 @@ class Run:
         self.registers = {}
         self.loaded = {}
         self.acknowledge_wait = False
+        self.apb_release = -100
         self.figures = {}
         self.notes = []
 
     # resets
 
-    def core_reset(self, cycle, length=5):
-        assert length <= 9
+    def core_reset(self, cycle, length=12):
         self.items.append((cycle, "RC", length))
 
     def apb_reset(self, cycle, length=5):
-        assert length <= 9
         self.items.append((cycle, "RA", length))
         self.apb = cycle + length
         self.acknowledge_wait = cycle > 0
+        self.apb_release = cycle + length
 
     # APB
 
-    def at(self, cycle):
+    def at(self, cycle, command=False):
+        """A command waits until core_ready has settled after rst_apb_n."""
         cycle = self.apb if cycle is None else max(cycle, self.apb)
+        if command:
+            cycle = max(cycle, self.apb_release + READY_LATEST + 1)
         return cycle
 
     def write(self, address, data, cycle=None):
-        cycle = self.at(cycle)
+        cycle = self.at(cycle, address in (COMMIT, TBL_CMD))
         self.items.append((cycle, "AW", address, data))
         self.advance(cycle, address in (COMMIT, TBL_CMD))
         if address in CONSTANT_REGISTERS or address in (TBL_ADDR, TBL_WDATA_LO, TBL_WDATA_HI):
@@ -224,7 +227,7 @@ class Run:
         return cycle
 
     def read(self, address, cycle=None):
-        cycle = self.at(cycle)
+        cycle = self.at(cycle, address in (ACCEPTED, DROPPED, PROTOCOL, CORE_STATUS))
         self.items.append((cycle, "AR", address))
         self.advance(cycle, address in (ACCEPTED, DROPPED, PROTOCOL, CORE_STATUS))
         return cycle
@@ -378,7 +381,7 @@ def workload(run):
     for candidates in events:
         run.send(candidates, header)
         header += HEADER_SPACING
-    run.figures["event_cycles"] = HEADER_SPACING
+    run.figures["event_cycles"] = "event_cycles"
 
 
 def flat_event(constants):
@@ -666,7 +669,7 @@ def core_reset(run):
     while any(reset - 3 <= cycle <= reset + 3 for cycle in busy):
         reset += 1
     run.items = [item for item in run.items if item[1] != "W" or item[0] < reset]
-    length = 5
+    length = 12
     run.core_reset(reset, length)
     release = reset + length
     active = release + 2
@@ -732,8 +735,8 @@ def reset_edges(run):
 
     # table write cut by rst_core_n between the request and the SRAM write
     cut = run.write_bin(*spare, 0x5555_6666_7777_8888)
-    run.core_reset(cut + 12, 5)
-    run.apb = cut + 12 + 5 + 2 + SYNC_WINDOW + 3 * COMMAND_WINDOW
+    run.core_reset(cut + 12)
+    run.apb = cut + 12 + 12 + 2 + SYNC_WINDOW + 3 * COMMAND_WINDOW
     run.read_bin(*spare)
 
     # table write, then COMMIT, cut by rst_apb_n before the core samples them
@@ -757,8 +760,8 @@ def reset_edges(run):
     run.write(T0_INIT, late.registers()[T0_INIT])
     run.write(WEIGHTS, late.registers()[WEIGHTS])
     reset = run.apb + 20
-    run.core_reset(reset, 5)
-    run.apb = reset + 5 + 2 + 3 * SYNC_WINDOW
+    run.core_reset(reset)
+    run.apb = reset + 12 + 2 + 3 * SYNC_WINDOW
     header = run.apb
     for candidates in events[2:]:
         run.send(candidates, header)
@@ -917,6 +920,9 @@ def write_case(run, model, folder):
     expected = [GENERATED, f"# run {run.name}, LANES {run.lanes}, {len(events)} events, {len(words)} words"]
     expected.append(f"# FIGURE latency_cycles {model.worst_latency()}")
     for name, value in run.figures.items():
+        if value == "event_cycles":
+            # mean spacing at the east port, as the bench measures it
+            value = round((events[-1].cycles[-1] - events[0].cycles[0]) / (len(events) - 1))
         expected.append(f"# FIGURE {name} {value}")
     expected += [f"{word:016x} {cycle} {latency}" for word, cycle, latency in words]
     counters = counter_line(model)

@@ -586,12 +586,22 @@ WRITE_ONLY = (COMMIT, TBL_CMD)
 COUNTERS = {ACCEPTED: "accepted", DROPPED: "dropped", PROTOCOL: "protocol"}
 LISTED = set(REGISTER_MASK) | set(READ_ONLY) | set(WRITE_ONLY)
 
-# APB timing seen in core cycles. A transfer starts within one clk_apb cycle
-# (2.55 core cycles) of its queue cycle, a simple one ends two clk_apb cycles
-# later and a command within 60 clk_apb cycles (152.7 core cycles).
+# APB timing seen in core cycles (one clk_apb cycle is 2.54 of them). A
+# transfer starts within one clk_apb cycle of its queue cycle, the slave
+# decodes it one clk_apb cycle later, a simple transfer ends after two and a
+# command within 60 (152.7 core cycles). A command's effect on the core falls
+# inside the transfer, and busy falls a few cycles after it ends.
 SIMPLE_SPACING = 10
 COMMAND_SPACING = 156
 COMMAND_WINDOW = 154
+BUSY_TAIL = 16
+DECODE_EARLIEST = 2
+DECODE_LATEST = 6
+
+# core_ready at the APB side: two clk_apb flip-flops after the core side, at
+# most three clk_apb cycles after it. It drops with either reset.
+READY_EARLIEST = 5
+READY_LATEST = 11
 SYNC_WINDOW = 10
 
 # The automatic transfer crosses to the APB side and back through two
@@ -700,6 +710,7 @@ class Shama3DF:
             happenings.append((reset.active, 1, "core active", reset))
         for reset in self.apb_resets:
             happenings.append((reset.assert_cycle, 0, "apb reset", reset))
+            happenings.append((reset.release, 1, "apb active", reset))
         for order, item in enumerate(self.stimulus):
             if item[1] in ("AW", "AR"):
                 happenings.append((item[0], 2, "access", item))
@@ -710,19 +721,29 @@ class Shama3DF:
         self.busy_until = -1
         self.previous = -1
         self.waits_for_acknowledge = False
+        core_out = apb_out = False
         for cycle, _, kind, what in happenings:
             if kind == "core reset":
+                core_out = False
                 self.shadow.set(cycle, cycle, None)
                 if cycle > 0:
-                    self.ready.set(cycle, cycle + SYNC_WINDOW, False)
+                    self.ready.set(cycle + 2, cycle + 8, False)
             elif kind == "core active":
-                self.ready.set(cycle, cycle + SYNC_WINDOW, True)
+                core_out = True
+                if apb_out:
+                    self.ready.set(cycle + READY_EARLIEST, cycle + READY_LATEST, True)
                 self.automatic_transfer(what)
             elif kind == "apb reset":
+                apb_out = False
+                self.ready.set(cycle, cycle, False)
                 self.committed.cut(cycle)
                 self.committed.set(cycle, cycle, False)
                 if self.busy_until > cycle:
                     self.waits_for_acknowledge = True
+            elif kind == "apb active":
+                apb_out = True
+                if core_out:
+                    self.ready.set(cycle + READY_EARLIEST, cycle + READY_LATEST, True)
             else:
                 self.access(what)
 
@@ -783,7 +804,7 @@ class Shama3DF:
         if after_cut or self.waits_for_acknowledge:
             window_end += COMMAND_WINDOW
         self.waits_for_acknowledge = False
-        ready = self.ready.possible(cycle, cycle + 7)
+        ready = self.ready.possible(cycle + DECODE_EARLIEST, cycle + DECODE_LATEST)
         cut_by_core = self.core_reset_in(cycle, window_end)
         cut_by_apb = self.apb_reset_in(cycle + 1, window_end)
         if ready == {False} and not cut_by_core:
@@ -848,24 +869,23 @@ class Shama3DF:
 
     def resolve_status(self, access):
         first, last = access.cycle, access.cycle + SIMPLE_SPACING - 2
-        bits = (
-            self.committed.possible(first, last),
-            self.ready.possible(first, last),
-            frozenset(constants is None for constants in self.shadow.possible(first - SYNC_WINDOW, last)),
-            frozenset([any(start <= last and end >= first for start, end in self.commands)]),
-        )
+        ready = self.ready.possible(first, last)
+        wants = {
+            out and constants is None
+            for out in self.ready.possible(first - SYNC_WINDOW, last)
+            for constants in self.shadow.possible(first - SYNC_WINDOW, last)
+        }
+        busy = any(start <= last and end + BUSY_TAIL >= first for start, end in self.commands)
+        bits = (self.committed.possible(first, last), ready, wants, {busy})
         value = 0
         mask = 0
         for position, possible in enumerate(bits):
             if len(possible) == 1:
                 mask |= 1 << position
                 value |= int(next(iter(possible))) << position
-        # core_wants_constants is not defined while the core is in reset
-        if self.ready.possible(first - SYNC_WINDOW, last) != {True}:
-            mask &= ~4
-            value &= ~4
+
         # busy is not checked while a transfer may still run
-        if bits[3] == {True}:
+        if busy:
             mask &= ~8
             value &= ~8
         access.expected = value
