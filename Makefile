@@ -37,7 +37,7 @@ MAX_ROUTING_LAYER := Metal5
 FLOW_SCRIPTS := $(wildcard flow/*.tcl)
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-.PHONY: synth floorplan place clean
+.PHONY: synth floorplan place check-floorplan unit-map clean
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -54,6 +54,18 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(SDC_FILES) $(FLOW_SCRIPTS
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(FLOW_SCRIPTS)
 	$(call layout,$(BUILD_DIR)/logs/3_place,flow/place.tcl)
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(BUILD_DIR)/3_place.odb
+	CHECK_DB=$< CHECK_REPORT=$(BUILD_DIR)/reports/floorplan_check.txt \
+	    $(call layout,$(BUILD_DIR)/logs/check_floorplan,scripts/check_floorplan.tcl); \
+	    status=$$?; cat $(BUILD_DIR)/reports/floorplan_check.txt; exit $$status
+
+# Map of the placed cells by unit
+unit-map: $(BUILD_DIR)/3_place.odb
+	MAP_DB=$< MAP_CELLS=$(BUILD_DIR)/reports/3_place_units.txt \
+	    $(call layout,$(BUILD_DIR)/logs/unit_map,scripts/unit_map.tcl)
+	python3 scripts/unit_map.py $(BUILD_DIR)/reports/3_place_units.txt $(BUILD_DIR)/reports/3_place_units.png
 
 clean:
 	rm -rf $(BUILD_DIR)
