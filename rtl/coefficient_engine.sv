@@ -75,17 +75,23 @@ module coefficient_engine
 
   // item operands: four stereo hits, then the pseudo-point at arc length 0
   function automatic logic [11:0] item_arc_of(input logic [1:0] context_index, input int item);
-    if (item < 0 || item >= 4)
-      return '0;
-    return arc_length[context_index][item];
+    logic [11:0] arc;
+    arc = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (item == i)
+        arc = arc_length[context_index][i];
+    end
+    return arc;
   endfunction
 
   function automatic logic [7:0] item_weight_of(input logic [1:0] context_index, input int item);
-    if (item < 0)
-      return '0;
-    if (item >= 4)
-      return pseudo_weight[context_index];
-    return weight[context_index][item];
+    logic [7:0] result;
+    result = (item >= 4) ? pseudo_weight[context_index] : '0;
+    for (int i = 0; i < 4; i++) begin
+      if (item == i)
+        result = weight[context_index][i];
+    end
+    return result;
   endfunction
 
   // sums of the job, which stay put until the event of the context is done
@@ -117,6 +123,7 @@ module coefficient_engine
   end
 
   // det = Sw * Sss - Ss * Ss, with Sw * Sss from multiplier D1 in two halves
+  logic signed [41:0] product_d1;
   logic signed [46:0] det_partial;
   logic [45:0] det;
 
@@ -223,7 +230,6 @@ module coefficient_engine
 
   // Multiplier D1: na_i * r in two halves, low 22 bits then the signed rest, first Sss * Sw
   logic signed [22:0] d1_multiplicand;
-  logic signed [41:0] product_d1;
   logic [39:0] product_d1_delayed;
 
   assign d1_multiplicand = step[0] ? 23'($signed(numerator_high[42:22])) : $signed({1'b0, numerator[21:0]});

@@ -77,6 +77,7 @@ module fit_lane
   logic [4:0] chi2_shift [CONTEXTS];
 
   // load input registers
+  logic newest;
   logic candidate_load;
   logic [1:0] loaded_context;
   logic segment_load;
@@ -109,7 +110,6 @@ module fit_lane
 
   // The next candidate of the lane can arrive while the last segments of the
   // previous one still wait for a geometry unit, so we keep the two latest.
-  logic newest;
   logic [23:0] candidate_phi0 [2];
   logic signed [19:0] candidate_curv [2];
 
@@ -717,8 +717,10 @@ module fit_lane
   logic phase_hit_saturated [3];
 
   always_ff @(posedge clk) begin
-    if (slot_valid[6] && tag[6].final_iteration)
-      phase_hit_saturated[tag[6].phase] <= (!tag[6].first && phase_hit_saturated[tag[6].phase]) || slot_saturated;
+    for (int p = 0; p < 3; p++) begin
+      if (slot_valid[6] && tag[6].final_iteration && int'(tag[6].phase) == p)
+        phase_hit_saturated[p] <= (!tag[6].first && phase_hit_saturated[p]) || slot_saturated;
+    end
   end
 
   // z of stereo superlayer s comes from hit unit s / LANES when the slot's offset is s mod LANES

@@ -88,11 +88,9 @@ module t0_solver
   end
 
   always_ff @(posedge clk) begin
-    if (captured) begin
-      summed_phase <= captured_phase;
-      total_rv <= lanes_rv;
-      total_vv <= lanes_vv;
-    end
+    summed_phase <= captured_phase;
+    total_rv <= lanes_rv;
+    total_vv <= lanes_vv;
   end
 
   // first step: q >= 4096 exactly when 4 |Srv| >= Svv
@@ -166,7 +164,24 @@ module t0_solver
   logic update_clipped;
 
   assign update = dividing && divide_count == 3'd6;
-  assign t0_current = t0_phase[divide_phase];
+  // phase selects are written as compares, since phase 3 does not exist
+  logic [1:0] solves [3];
+  logic clipped [3];
+  logic [1:0] phase_solves;
+  logic phase_clipped;
+
+  always_comb begin
+    t0_current = t0_phase[0];
+    phase_solves = solves[0];
+    phase_clipped = clipped[0];
+    for (int p = 1; p < 3; p++) begin
+      if (int'(divide_phase) == p) begin
+        t0_current = t0_phase[p];
+        phase_solves = solves[p];
+        phase_clipped = clipped[p];
+      end
+    end
+  end
 
   always_comb begin
     if (no_axial)
@@ -189,8 +204,6 @@ module t0_solver
   end
 
   // per phase: the event's T0, its solves so far and its clip flag
-  logic [1:0] solves [3];
-  logic clipped [3];
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 3; p++) begin
@@ -225,7 +238,7 @@ module t0_solver
     if (!rst_n)
       result_valid <= 1'b0;
     else
-      result_valid <= update && solves[divide_phase] == 2'd2;
+      result_valid <= update && phase_solves == 2'd2;
   end
 
   always_ff @(posedge clk) begin
@@ -233,7 +246,7 @@ module t0_solver
       result_phase <= divide_phase;
       result_t0 <= t0_next;
       result_no_axial <= no_axial;
-      result_t0_clipped <= clipped[divide_phase] || step_clipped || update_clipped;
+      result_t0_clipped <= phase_clipped || step_clipped || update_clipped;
     end
   end
 

@@ -95,10 +95,13 @@ module z_fit
   always_ff @(posedge clk) begin
     operand_a <= z0_weight[sum_context][sum_item];
     operand_b <= cot_weight[sum_context][sum_item];
-    if (sum_item == 4)
-      operand_z <= 18'(pseudo_z[sum_context]);
-    else
-      operand_z <= z_store[sum_phase][sum_item];
+    operand_z <= 18'(pseudo_z[sum_context]);
+    for (int p = 0; p < 3; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (int'(sum_phase) == p && sum_item == i)
+          operand_z <= z_store[p][i];
+      end
+    end
   end
 
   // products
@@ -153,14 +156,18 @@ module z_fit
   assign residual_item = item_of(stage[10:6]);
 
   always_ff @(posedge clk) begin
-    if (residual_item == 4) begin
-      residual_arc <= '0;
-      residual_z <= 18'(pseudo_z[residual_context]);
-      residual_weight <= pseudo_weight[residual_context];
-    end else begin
-      residual_arc <= arc_length[residual_context][residual_item];
-      residual_z <= z_store[residual_phase][residual_item];
-      residual_weight <= weight[residual_context][residual_item];
+    residual_arc <= '0;
+    residual_z <= 18'(pseudo_z[residual_context]);
+    residual_weight <= pseudo_weight[residual_context];
+    for (int i = 0; i < 4; i++) begin
+      if (residual_item == i) begin
+        residual_arc <= arc_length[residual_context][i];
+        residual_weight <= weight[residual_context][i];
+      end
+      for (int p = 0; p < 3; p++) begin
+        if (int'(residual_phase) == p && residual_item == i)
+          residual_z <= z_store[p][i];
+      end
     end
   end
 
@@ -285,7 +292,7 @@ module z_fit
       fit_cot <= cot_field;
       fit_chi2 <= chi2_field;
       fit_singular <= output_singular;
-      fit_hit_saturated <= hit_saturated[output_phase];
+      fit_hit_saturated <= (output_phase == 2'd0 && hit_saturated[0]) || (output_phase == 2'd1 && hit_saturated[1]) || (output_phase == 2'd2 && hit_saturated[2]);
       fit_value_saturated <= z0_clipped || cot_clipped || chi2_clipped;
     end
   end
