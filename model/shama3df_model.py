@@ -35,10 +35,6 @@ def phase_spacing(lanes):
     return period(lanes) // 3
 
 
-def hit_units(lanes):
-    return -(-SUPERLAYERS // lanes)
-
-
 def derived_geometry(s):
     """Constants of superlayer s computed from R, N and the stereo angle."""
     radius = RADIUS[s]
@@ -83,10 +79,6 @@ def wrap(x, bits):
     return x - (1 << bits) if x >> (bits - 1) else x
 
 
-def signed(x, bits):
-    return wrap(x, bits)
-
-
 # west words
 
 @dataclass(frozen=True)
@@ -111,8 +103,8 @@ def header_word(count, reserved=0):
     return (1 << 62) | (count & 7) << 56 | reserved
 
 
-def candidate_word(candidate, reserved=0):
-    return (2 << 62) | (candidate.phi0 & 0xFFFFFF) << 32 | (candidate.curv & 0xFFFFF) | reserved
+def candidate_word(candidate):
+    return (2 << 62) | (candidate.phi0 & 0xFFFFFF) << 32 | (candidate.curv & 0xFFFFF)
 
 
 def segment_field(segment):
@@ -130,13 +122,6 @@ def candidate_words(candidate):
     words = [candidate_word(candidate)]
     for index in range(3):
         words.append(segment_word(index, candidate.segments[3 * index:3 * index + 3]))
-    return words
-
-
-def event_words(candidates):
-    words = [header_word(len(candidates))]
-    for candidate in candidates:
-        words.extend(candidate_words(candidate))
     return words
 
 
@@ -171,10 +156,10 @@ class Constants:
     @classmethod
     def from_registers(cls, t0_init, weights, pseudo, chi2_format):
         return cls(
-            signed(t0_init, 16),
+            wrap(t0_init, 16),
             tuple((weights >> (8 * index)) & 0xFF for index in range(4)),
             pseudo & 0xFF,
-            signed(pseudo >> 16, 16),
+            wrap(pseudo >> 16, 16),
             chi2_format & 0x1F,
         )
 
@@ -348,8 +333,8 @@ def pack_result(fields):
 def unpack_result(word):
     return ResultFields(
         (word >> 63) & 1, (word >> 60) & 7, (word >> 59) & 1, (word >> 58) & 1,
-        (word >> 57) & 1, (word >> 56) & 1, (word >> 55) & 1, signed(word >> 43, 12),
-        (word >> 31) & 0xFFF, signed(word >> 16, 15), signed(word, 16))
+        (word >> 57) & 1, (word >> 56) & 1, (word >> 55) & 1, wrap(word >> 43, 12),
+        (word >> 31) & 0xFFF, wrap(word >> 16, 15), wrap(word, 16))
 
 
 def output_fields(line, chi2_shift):
@@ -639,7 +624,6 @@ class Event:
     words: list = field(default_factory=list)
     cycles: list = field(default_factory=list)
     start: int = None
-    fit: object = None
 
 
 @dataclass
@@ -649,7 +633,7 @@ class Reset:
 
     @property
     def active(self):
-        """First cycle after the core (or APB side) leaves reset."""
+        """First cycle after the core leaves reset."""
         return self.release + 2
 
 
@@ -660,7 +644,6 @@ class Shama3DF:
         assert lanes in LANE_COUNTS
         self.lanes = lanes
         self.fit = fit
-        self.period = period(lanes)
 
     def run(self, stimulus):
         self.stimulus = sorted(stimulus, key=lambda item: item[0])
@@ -674,7 +657,6 @@ class Shama3DF:
         self.accesses = []
         self.counters = {name: Counter() for name in COUNTERS.values()}
         self.events = []
-        self.reads = []
         self.apb_side()
         self.core_side()
         for access in self.accesses:
@@ -711,7 +693,7 @@ class Shama3DF:
         for reset in self.apb_resets:
             happenings.append((reset.assert_cycle, 0, "apb reset", reset))
             happenings.append((reset.release, 1, "apb active", reset))
-        for order, item in enumerate(self.stimulus):
+        for item in self.stimulus:
             if item[1] in ("AW", "AR"):
                 happenings.append((item[0], 2, "access", item))
         happenings.sort(key=lambda happening: happening[:2])
@@ -937,7 +919,6 @@ class Shama3DF:
         def read(s, bin_index, iteration, lane):
             cycle = read_cycle(start, iteration, lane, s, self.lanes)
             values = self.table(s, bin_index).possible(cycle - 1, cycle + 2)
-            self.reads.append((s, bin_index))
             if None in values:
                 raise OpenPoint(f"event at {event.header}: superlayer {s} bin {bin_index} read at {cycle} was never written")
             if len(values) > 1:
@@ -1052,7 +1033,7 @@ class CoreState:
         for segment_bits in segment_words:
             for position in range(3):
                 segments.append(decode_segment((segment_bits >> (20 * position)) & 0xFFFFF))
-        candidate = Candidate((candidate_bits >> 32) & 0xFFFFFF, signed(candidate_bits, 20), tuple(segments))
+        candidate = Candidate((candidate_bits >> 32) & 0xFFFFFF, wrap(candidate_bits, 20), tuple(segments))
         self.event.candidates.append(candidate)
         self.record = []
         if len(self.event.candidates) < self.event.count:
@@ -1104,7 +1085,6 @@ class CoreState:
                 else:
                     reader = model.table_reader(event, event.start)
                     fit = fit_event(event.candidates, constants, self.lanes, reader)
-                    event.fit = fit
                     results.add(tuple(fit.words))
             if len(results) > 1:
                 raise Ambiguous(f"event at {event.header} depends on when the shadow changes")
