@@ -22,11 +22,12 @@ if [ -z "$default_lanes" ]; then
   exit 1
 fi
 
-sources=$(python3 -c 'import json; print(" ".join(json.load(open("designs/shama3df.json"))["files"]))') || exit 1
-bench=$(python3 -c 'import json; print(" ".join(json.load(open("designs/shama3df.json"))["bench"]["files"]))') || exit 1
+design=${DESIGN_JSON:-designs/shama3df.json}
+sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
+bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") || exit 1
 sram_models="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-cell_models=$(ls tb/models/*.v 2>/dev/null)
+cell_models=$(ls tb/models/*.v tb/models/*.sv 2>/dev/null)
 
 failures=0
 summary=""
