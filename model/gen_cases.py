@@ -285,6 +285,7 @@ class Run:
     def start(self, constants):
         self.apb_reset(0, 4)
         self.core_reset(0, 4)
+        self.origin = 4 + 2
         self.apb = 30
         self.read(ID)
         self.set_constants(constants)
@@ -527,9 +528,9 @@ def bunched(run):
 
     # R4: a spread event, a one-word event, contiguous and one-candidate events, gaps
     patterns = [(lanes, "spread"), (0, "contiguous"), (lanes, "contiguous"), (1, "contiguous"),
-              (lanes, "spread"), (1, "contiguous"), (lanes, "spread"), (lanes, "spread"),
-              (1, "contiguous"), (0, "contiguous"), (lanes, "gaps"), (lanes, "spread"),
-              (0, "contiguous"), (0, "contiguous"), (lanes, "spread"), (1, "contiguous")]
+                (lanes, "spread"), (1, "contiguous"), (lanes, "spread"), (lanes, "spread"),
+                (1, "contiguous"), (0, "contiguous"), (lanes, "gaps"), (lanes, "spread"),
+                (0, "contiguous"), (0, "contiguous"), (lanes, "spread"), (1, "contiguous")]
     pattern_events = [(event(count), layout) for count, layout in patterns]
 
     # the worst latency that the schedule search found, at its frame position
@@ -546,8 +547,7 @@ def bunched(run):
         header += HEADER_SPACING
     header += 3 * HEADER_SPACING
 
-    origin = 6
-    header += (frame - (header - origin)) % p
+    header += (frame - (header - run.origin)) % p
     for candidates, offset, gap in worst_events:
         words = 1 + 4 * len(candidates)
         offsets = list(range(words - 1)) + [offset] if words > 1 else [0]
