@@ -7,6 +7,11 @@
     "rtl/clock_gate.sv",
     "rtl/xt_sram.sv",
     "rtl/xt_port.sv",
+    "rtl/geometry_unit.sv",
+    "rtl/arc_length_unit.sv",
+    "rtl/coefficient_engine.sv",
+    "rtl/hit_unit.sv",
+    "rtl/z_fit.sv",
     "rtl/fit_lane.sv",
     "rtl/t0_solver.sv",
     "rtl/seg_unpack.sv",
@@ -18,25 +23,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.86, "target_ns": 7.86},
-    {"port": "clk_apb", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.86,
+      "target_ns": 7.86
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_apb_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "shama3df_tb",
-    "files": ["tb/shama3df_tb.sv"],
+    "files": [
+      "tb/shama3df_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=arith", "+test=bunched", "+test=commit", "+test=table",
-                 "+test=core_reset", "+test=apb_reset", "+test=reset_edges", "+test=protocol", "+test=random"]
+    "plusargs": [
+      "+test=workload",
+      "+test=arith",
+      "+test=bunched",
+      "+test=commit",
+      "+test=table",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_edges",
+      "+test=protocol",
+      "+test=random"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/shama3df_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
