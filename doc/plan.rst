@@ -272,7 +272,8 @@ lane with the current ``T0_k`` (signed 16-bit, units of 1/64 ns):
    v_eff = saturated ? 0 : v
 
 Because t is clipped before it is split, a corrected time of -0.25 ns reads
-bin 0 with fraction 0, and one of 515.6 ns reads bin 511 with fraction 63/64.
+bin 0 with fraction 0, and one of 515.59375 ns (t = 32998) reads bin 511 with
+fraction 63/64.
 A clipped hit does not move with T0, so it enters the T0 sums with ``v_eff =
 0``.
 
@@ -328,15 +329,18 @@ Output fields
 
 .. code-block:: text
 
-   t0 field   = rshr(T0_4, 4)                 never clips
+   t0 field   = sat(rshr(T0_4, 4), 12)       clips only for T0_4 >= 32760
    z0 field   = sat(z0, 15)
    cot field  = sat(rshr(cot, 4), 16)
    chi2 field = usat(rshr(chi2, CHI2_SHIFT), 12)     rshr with shift 0 is the value itself
 
 A record with ``singular`` set gives ``z0 = z_ip``, ``cot = 0`` and ``chi2 =
-0``. ``value_saturated`` is set on a word when one of its three clips changes
-the value, and on every word of the event when any of its three solves
-clipped its step or its T0 update.
+0``. ``value_saturated`` is set on a word when one of its field clips (``t0``,
+``z0``, ``cot``, ``chi2``) changes the value, and on every word of the event
+when any of its three solves clipped its step or its T0 update. The clips
+inside the arithmetic (``x``, ``d_exp``, ``a_z``, ``res``, ``z``, ``z0`` to 24
+bits, ``cot`` to 20 bits, ``e``) set no flag. An empty event's word carries
+``t0 = sat(rshr(T0_INIT, 4), 12)``.
 
 Worked example
 ~~~~~~~~~~~~~~
@@ -473,16 +477,46 @@ Latency
 ~~~~~~~
 
 Headers are at least 48 cycles apart and an event's last word comes before
-the next header, so event n - 3 became ready at least 89 cycles before
-the header of event n, started at most ``P - 1`` cycles later and freed its
-phase ``3P`` cycles after that, at most ``4P - 90`` cycles after event n's
-header. Event n is ready at least 8 cycles after its header, so for ``P <= 24``
-only events n - 1 and n - 2 can hold a phase when event n is ready, and a free
-phase start comes within ``P`` cycles of the later of its ready cycle and the
-start of event n - 1. The bound of ``P - 1`` cycles on the wait, used in the
-table below, is the one that the model measures over random and bunched
-traffic (section *Verification*). A wait of ``P - 1 + Q`` cycles would still
-give 122 cycles at six lanes.
+the next header, so event n - 3 became ready at least 89 cycles before the
+header of event n, started at most ``P - 1`` cycles later and freed its phase
+``3P`` cycles after that, at most ``4P - 90`` cycles after event n's header.
+Event n is ready at least 8 cycles after its header, so for ``P <= 24`` only
+events n - 1 and n - 2 can hold a phase when event n is ready. This argument
+alone does not give the bound, and it fails at seven lanes, so the wait is
+bounded by search: ``model/check_schedule.py`` explores every state of the
+schedule under legal traffic and finds the worst wait and latency below. The
+``bunched`` bench run replays the worst sequence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - P
+     - Worst wait (bound P - 1)
+     - Worst latency
+   * - 3
+     - 21
+     - 16
+     - 93
+   * - 4
+     - 22
+     - 20
+     - 100
+   * - 5
+     - 23
+     - 22
+     - 105
+   * - 6
+     - 24
+     - 23
+     - 109
+   * - 7
+     - 25
+     - 24
+     - 114
+
+The budget below adds the largest value of each step, so it lies above the
+worst case that the search finds.
 
 .. list-table::
    :header-rows: 1
@@ -566,8 +600,8 @@ request, and a header copies the shadow into its context in the header's
 cycle, so an event sees exactly one constant set.
 
 A reset never changes a register that the other domain may be sampling.
-``rst_apb_n`` clears only the APB protocol state, ``committed`` and the
-request flip-flop. ``rst_core_n`` clears the core's state, including the
+``rst_apb_n`` clears only the APB protocol state, ``committed``, the
+request flip-flop and the APB side's synchronizers. ``rst_core_n`` clears the core's state, including the
 acknowledge flip-flop, but not the SRAM contents. Each reset is asserted
 asynchronously and released through a ``reset_sync`` of two flip-flops in its
 own domain. The SRAM enables use the fully synchronous reset described under
