@@ -187,7 +187,13 @@ and ``DROPPED`` counts it once. A header with ``n > LANES`` is a protocol error:
 ``PROTOCOL`` counts it and the unpacker waits for the next header.
 
 Any word whose type, or segment word index, is not the expected one is a
-protocol error and ``PROTOCOL`` counts it once. The event being read is then
+protocol error and ``PROTOCOL`` counts it once. While the unpacker waits for
+a header (after reset, a complete event or an error) every other word is
+such an error and is counted. The records of a dropped event are framed like
+any others, and an unexpected word in them is a protocol error. A header with
+``n > LANES`` is a protocol error whether or not the shadow is valid or a
+context is free, and is not counted in ``DROPPED``. ``ACCEPTED`` counts
+accepted headers, including events that are abandoned later. The event being read is then
 abandoned: it gives no result and its context is freed. If the unexpected word
 is a header, it starts a new event, otherwise the unpacker waits for the next
 header. Words with ``seg_valid`` low are ignored. While ``rst_core_n`` is
@@ -233,7 +239,7 @@ event's last word.
      - ``empty``: an empty event
    * - 54:43
      - ``t0``, signed, the event's T0 after the third solve, in units of
-       0.25 ns (T0 of the constants for an empty event)
+       0.25 ns
    * - 42:31
      - ``chi2``, unsigned, chi-square scaled by ``2^-CHI2_SHIFT``
    * - 30:16
@@ -382,7 +388,9 @@ STATUS bits
   automatic transfer after a core reset completes), and cleared by any write to
   ``T0_INIT``, ``WEIGHTS``, ``PSEUDO`` or ``FORMAT`` and by ``rst_apb_n``.
 - ``core_ready`` is 1 while the core is out of reset, as seen through a
-  synchronizer.
+  synchronizer. It reads 1 within three ``clk_apb`` cycles after the core
+  leaves reset, and 0 within three ``clk_apb`` cycles after ``rst_core_n``
+  falls.
 - ``core_wants_constants`` is 1 while the core is out of reset and its shadow
   is invalid, as seen through a synchronizer.
 - ``busy`` is 1 from the start of a transfer to the core until its
@@ -414,7 +422,8 @@ Commands
 --------
 
 ``COMMIT`` copies ``T0_INIT``, ``WEIGHTS``, ``PSEUDO`` and ``FORMAT`` into the
-core's constant shadow and sets ``committed``. ``TBL_CMD`` with bit 0 set
+core's constant shadow and sets ``committed``. The shadow is loaded before the
+``COMMIT`` ends. ``TBL_CMD`` with bit 0 set
 writes the 64-bit word ``TBL_WDATA_HI:TBL_WDATA_LO`` to bin ``TBL_ADDR[8:0]``
 of table ``TBL_ADDR[19:16]``. ``TBL_CMD`` with bit 0 clear reads that word into
 ``TBL_RDATA_HI:TBL_RDATA_LO``. A read of ``ACCEPTED``, ``DROPPED``,
