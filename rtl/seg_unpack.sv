@@ -84,8 +84,8 @@ module seg_unpack
 
   // context choice
   // Our own header and abandon pulses reach event_seq one edge later, so the
-  // free mask is corrected for them here. An abandoned context is free again
-  // for a header that arrives in the same word.
+  // free mask is corrected for them here. A header that abandons an event may
+  // take that event's context.
   logic [CONTEXTS-1:0] pending_taken;
   logic [CONTEXTS-1:0] pending_freed;
   logic [CONTEXTS-1:0] abandoned;
