@@ -2,7 +2,7 @@
 // A job forms det, normalizes it to 16 bits and takes the reciprocal r with a
 // radix-4 divider, then streams the five items (four stereo hits and the
 // pseudo-point) through four multipliers, one item every two cycles. Every
-// product is exact: wide operands are split over two cycles, and the shared
+// product is exact, with wide operands split over two cycles, and a shared
 // rounder applies rshr and the 20-bit clip. A job takes 21 cycles and the next
 // one can be picked in its last cycle.
 module coefficient_engine
@@ -260,7 +260,8 @@ module coefficient_engine
     full_b <= (50'(product_d2) <<< 16) + $signed({16'd0, product_d2_delayed});
   end
 
-  // rshr by k and clip to 20 bits; b uses nb_i * r * 2^8, since rshr(x, 8 + e) = rshr(x * 2^8, 16 + e)
+  // rshr by k and clip to 20 bits. A cot weight goes in as nb_i * r * 2^8,
+  // since rshr(x, 8 + e) = rshr(x * 2^8, 16 + e) also where 8 + e <= 0.
   logic signed [59:0] rounder_input;
   logic signed [59:0] shifted;
   logic signed [60:0] rounded;
@@ -278,7 +279,7 @@ module coefficient_engine
       coefficient = 20'(rounded);
   end
 
-  // writes: z0 weight of item (n - 11) / 2 on odd steps, cot weight of item (n - 12) / 2 on even ones
+  // z0 weight of item (n - 11) / 2 on odd steps, cot weight of item (n - 12) / 2 on even ones
   assign coefficient_write = busy && step >= 5'd11;
   assign coefficient_cot = !step[0];
   assign coefficient_item = 3'((int'(step) - 11) >>> 1);

@@ -1,9 +1,9 @@
-// One fit lane. While an event loads, three geometry units turn each segment
-// word into expected distances and stereo z offsets, the arc-length unit adds
+// One fit lane. While an event loads, the axial and stereo geometry units turn
+// its segments into expected distances and z offsets, the arc-length unit adds
 // the stereo hits into the z-fit sums, and the coefficient engine then solves
 // for the fit coefficients of that context. In every slot the hit units take
-// the lane's hits off the x-t buses, sum the axial products for the T0 solver,
-// and in the third iteration store the stereo z values for the z fit.
+// the lane's hits off the x-t buses and sum the axial products for the T0
+// solver, and in the third iteration they give the stereo z values for the fit.
 module fit_lane
   import shama3df_pkg::*;
 #(
@@ -161,8 +161,8 @@ module fit_lane
   endfunction
 
   // Axial segments come two, one and two per word and leave one per cycle, so
-  // they wait in a queue of three; abandoned ones may run, since they only
-  // write geometry that the next record of the context writes again.
+  // they wait in a queue of three. Segments of an abandoned record may still
+  // run, because they only write geometry that the next record writes again.
   segment_request_t axial_queue [3];
   logic [2:0] axial_queued;
   segment_request_t axial_new [2];
@@ -401,7 +401,7 @@ module fit_lane
   logic [SUPERLAYERS-1:0] present [CONTEXTS];
   logic [STEREO_HITS-1:0] stereo_lr [CONTEXTS];
 
-  // one adder per sum serves all contexts, since each stage of the arc-length unit holds one segment
+  // one adder per sum for all contexts
   logic [10:0] weight_sum_next;
   logic [21:0] arc_sum_next;
   logic [33:0] arc_squared_sum_next;
@@ -476,7 +476,7 @@ module fit_lane
     assign stereo_lr[c] = lr_bits;
     assign singular[c] = singular_bit;
 
-    // expected distances and z offsets; even superlayers from the axial unit
+    // expected distances and z offsets
     for (genvar s = 0; s < SUPERLAYERS; s++) begin : geometry_word
       logic word_clock;
       logic signed [17:0] word;

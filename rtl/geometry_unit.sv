@@ -182,7 +182,7 @@ module geometry_unit
     product <= delta_value * delta_gain;
   end
 
-  // round and clip; an axial distance also takes the side of the wire
+  // round, clip, and mirror an axial distance by the side of the wire
   logic signed [23:0] scaled;
   logic signed [17:0] distance;
   logic signed [18:0] mirrored;

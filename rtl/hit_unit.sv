@@ -28,7 +28,7 @@ module hit_unit (
   logic in_saturated;
 
   // An absent hit reads whatever its table bin holds, which may never have
-  // been written: we zero it here so that its terms stay defined.
+  // been written, so we zero it here to keep its terms defined.
   always_ff @(posedge clk) begin
     in_present <= present;
     in_stereo <= stereo;

@@ -1,4 +1,4 @@
-// Event-time solver. Lane sums arrive in iteration cycle P - 12; we register
+// Event-time solver. Lane sums arrive in iteration cycle P - 12. We register
 // them, add them over the lanes, and divide |Srv| * 2^14 by Svv with two
 // quotient bits per cycle after a first step that tests for a clipped step.
 // The signed, clipped update lands in t0_phase of its phase at edge P - 2,
@@ -93,7 +93,7 @@ module t0_solver
     total_vv <= lanes_vv;
   end
 
-  // first step: q >= 4096 exactly when 4 |Srv| >= Svv
+  // q >= 4096 exactly when 4 |Srv| >= Svv
   logic [RV_BITS-1:0] magnitude;
   logic [RV_BITS+1:0] magnitude_times_four;
 

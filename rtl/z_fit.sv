@@ -1,7 +1,7 @@
 // z fit, chi-square and output fields of one lane after the third iteration.
 // The five items (four stereo hits and the pseudo-point) stream through two
-// pipelines, one item per cycle: the first sums a_i * z_i and b_i * z_i into
-// z0 and cot, the second forms each residual of the fitted line and sums
+// pipelines, one item per cycle. The first sums a_i * z_i and b_i * z_i into
+// z0 and cot, and the second forms each residual of the fitted line and sums
 // w_i * e_i * e_i. A one-hot step register tracks each fit, so that fits of
 // phases Q cycles apart overlap without sharing a stage.
 module z_fit
@@ -233,7 +233,7 @@ module z_fit
     end
   end
 
-  // output fields; a singular record gives z0 = z_ip, cot = 0, chi2 = 0
+  // output fields, where a singular record gives z0 = z_ip, cot = 0 and chi2 = 0
   logic output_singular;
   logic signed [23:0] z0_value;
   logic signed [19:0] cot_value;
