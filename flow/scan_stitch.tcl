@@ -5,9 +5,11 @@
 # cut into eight chains of nearly equal length, so each chain stays local.
 set chains 8
 set strip [expr {round(100.0 * $dbu)}]
+# The timer and the database escape brackets in names differently, so both
+# sides are compared without escapes.
 set apb_registers {}
 foreach cell [all_registers -clock clk_apb -cells] {
-    dict set apb_registers [get_full_name $cell] 1
+    dict set apb_registers [string map {\\ {}} [get_full_name $cell]] 1
 }
 set registers {}
 foreach inst [$block getInsts] {
@@ -24,9 +26,12 @@ set registers [lmap entry $registers { lindex $entry 2 }]
 # Synchronizer pairs
 # The first stage of a synchronizer may feed only its second stage, so the
 # second stage always follows it in the chain and no chain ends between them.
+# A first stage loads a constant or a reset port (reset synchronizers) or a
+# register of the other clock, also through the buffers that placement has
+# added, and its second stage has its own clock.
 proc register_domain {inst} {
     upvar apb_registers apb_registers
-    expr {[dict exists $apb_registers [$inst getName]] ? "apb" : "core"}
+    expr {[dict exists $apb_registers [string map {\\ {}} [$inst getName]]] ? "apb" : "core"}
 }
 set follower {}
 foreach inst $registers {
@@ -39,14 +44,23 @@ foreach inst $registers {
     if {[llength $loads] != 1 || [llength [$q getBTerms]]} continue
     set load [lindex $loads 0]
     if {[[$load getMTerm] getName] ne "D" || ![string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} continue
+    if {[register_domain [$load getInst]] ne [register_domain $inst]} continue
     set source [[$inst findITerm D] getNet]
     set foreign 0
-    foreach iterm [$source getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
+    while {$source ne "NULL"} {
+        foreach bterm [$source getBTerms] {
+            if {[$bterm getName] in {rst_core_n rst_apb_n}} { set foreign 1 }
+        }
+        set driver ""
+        foreach iterm [$source getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
         set master [[$driver getMaster] getName]
         if {[string match sg13g2_tie* $master]} { set foreign 1 }
         if {[string match sg13g2_sdf* $master] && [register_domain $driver] ne [register_domain $inst]} { set foreign 1 }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} break
+        set source [[$driver findITerm A] getNet]
     }
     if {$foreign} { dict set follower $inst [$load getInst] }
 }
@@ -145,4 +159,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $gate setLocation {*}[[lindex [concat $apb_part $core_part] end] getLocation]
     puts "scan chain $chain: [llength $apb_part] APB and [llength $core_part] core registers"
 }
-puts "scan: $chains chains, $lockups lockup latches"
+puts "scan: $chains chains, $lockups lockup latches, [dict size $follower] synchronizer first stages followed by their second"

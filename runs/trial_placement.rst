@@ -74,11 +74,14 @@ logic between them takes the unit of most of its neighbours (all but 10 of
 Placement
 ---------
 
-The eight scan chains hold all 35,319 scan flip-flops, 4,414 or 4,415 each,
-with one lockup latch where a chain passes from the APB to the core clock.
-The placed utilization (padding not counted) is 60.9%. The tool's
-routability estimate found no blocking overflow: the tightest 28 um tile asks
-for 128% of easy detailed-routing capacity, and 3% of the die for over 100%.
+The eight scan chains hold all 35,319 scan flip-flops, 4,414 or 4,415 each.
+Chain 0 holds the 272 registers of the APB clock first and reaches the core
+registers through one lockup latch, and each of the seven synchronizer first
+stages (four ``sync_2ff``, three reset synchronizers) is followed in its chain
+by its own second stage. The placed utilization (padding not counted) is
+61.0%. The tool's routability estimate found no blocking overflow: the
+tightest 28 um tile asks for 128% of easy detailed-routing capacity, and 3% of
+the die for over 100%.
 
 The first run missed setup by 0.70 ns. Every failing path started at
 ``scan_mode``, which layout timed at the core period through the reset bypass
@@ -91,8 +94,21 @@ into the recovery checks of the whole core::
 
 ``scan_mode`` only changes between modes with the clocks stopped, and the
 sign-off modes hold it by case analysis, so the layout constraints now cut
-its paths (``constraints/layout_scan.sdc``). The worst path is then inside a
-lane's coefficient engine.
+its paths (``constraints/layout_scan.sdc``). The worst paths are then inside
+the lanes, such as the z fit's chi-square in run 3 (-0.15 ns), and one from
+an x-t port's table answer into ``core_link`` (-0.04 ns), all on estimated
+wires with ideal clocks.
+
+Run 2 also showed that the stitching took only 12 of the 272 APB registers
+for what they are: the timer names registers without the escapes that the
+database puts before brackets, so every register with an index in its name
+fell to the core clock and sat in a core chain without a lockup latch. Run 3
+compares the names without escapes. It also follows the buffers that
+placement puts on the constant net of the reset synchronizers, which had hidden
+their first stages, takes a first stage that loads a reset port, and pairs
+only stages of one clock (four first stages found in run 2, seven in run 3).
+The floorplan check now traces each register's clock to its port and fails a
+chain that changes clock without a lockup latch.
 
 .. list-table::
    :header-rows: 1
@@ -100,21 +116,27 @@ lane's coefficient engine.
    * - Figure
      - Run 1
      - Run 2
+     - Run 3
    * - Setup WNS (ns)
      - -0.70
      - -0.21
+     - -0.15
    * - Setup TNS (ns)
      - -15.96
      - -0.27
+     - -0.18
    * - Worst hold before the tree (ns)
      - -0.70
      - -0.71
+     - -0.70
    * - Cells after repair
      - 314,732
      - 314,056
+     - 314,640
    * - Area with SRAMs (um2)
      - 6,175,286
      - 6,172,915
+     - 6,178,759
 
 Each step took about two minutes or less: synthesis 30 s, floorplan with the
 grid 20 s, placement with both global placements, scan stitching and repair
@@ -123,14 +145,17 @@ under two minutes.
 Checks
 ------
 
-``make check-floorplan`` passed everything but the die area on run 2
+``make check-floorplan`` passed everything but the die area on run 3
 (aspect, utilization, SRAM rows and keep-outs, pin sides, routing layers,
 Metal5 tracks and blockages, eight balanced chains). It was seen to fail on a
-copy of the database with superlayer 7 turned to R0 and one scan input cut::
+copy of the database with superlayer 7 turned to R0 and one scan input cut,
+and on another with the lockup latch taken out of chain 0::
 
     FAIL sram_rows        superlayer 7 is R0, not MX; superlayer 7 not against the south edge
-    FAIL keepouts         5729 cells inside an SRAM halo of 5.0 x 10.0 um
-    FAIL scan_chains      chain 1 ends after 2780 registers (open)
+    FAIL keepouts         5585 cells inside an SRAM halo of 5.0 x 10.0 um
+    FAIL scan_chains      chain 1 ends after 3950 registers (open)
+
+    FAIL scan_chains      chain 0 passes from clk_apb to clk_core without a lockup latch
 
 Not run yet: clock tree synthesis, routing, the rule report, the sign-off
 command's early run on this placement with the project's own configuration,

@@ -145,7 +145,8 @@ verdict reserved_tracks [expr {!$missing && [dict size $lines]}] "[dict size $li
 
 # Scan chains
 # Each chain runs from scan_in through the scan inputs of its flip-flops,
-# buffers and inverter pairs allowed, to the AND gate that drives scan_out.
+# buffers and inverter pairs allowed, to the AND gate that drives scan_out,
+# and has a lockup latch wherever it passes to another clock.
 proc next_stage {net} {
     set queue [list [list $net 0]]
     while {[llength $queue]} {
@@ -167,15 +168,45 @@ proc next_stage {net} {
     }
     return {}
 }
+# The clock port behind a register, through buffers, inverters and clock gates
+proc clock_root {net} {
+    global roots
+    if {[info exists roots($net)]} { return $roots($net) }
+    set root ""
+    foreach bterm [$net getBTerms] { set root [$bterm getName] }
+    foreach iterm [$net getITerms] {
+        if {$root ne "" || ![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        foreach pin {A CLK} {
+            set input [$driver findITerm $pin]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} { set root [clock_root [$input getNet]]; break }
+        }
+    }
+    set roots($net) $root
+    return $root
+}
 set lengths {}
 set broken {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
+    set domain ""
+    set latched 0
     while {1} {
         lassign [next_stage $net] kind net
-        if {$kind eq "register"} { incr length; continue }
-        if {$kind eq "latch"} continue
+        if {$kind eq "register"} {
+            incr length
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set clock [clock_root [[[$iterm getInst] findITerm CLK] getNet]] }
+            }
+            if {$domain ne "" && $clock ne $domain && !$latched} {
+                lappend broken "chain $chain passes from $domain to $clock without a lockup latch"
+            }
+            set domain $clock
+            set latched 0
+            continue
+        }
+        if {$kind eq "latch"} { set latched 1; continue }
         break
     }
     if {$kind ne "gate"} {
