@@ -401,7 +401,7 @@ phases 0, 1 and 2.
 Event start
 ~~~~~~~~~~~
 
-An event becomes ready 8 cycles after its last west word (``ready = last + 8``).
+An event becomes ready 12 cycles after its last west word (``ready = last + 12``).
 Empty events are not iterated. A non-empty event starts at the first cycle
 ``c0`` that
 
@@ -477,10 +477,10 @@ Latency
 ~~~~~~~
 
 Headers are at least 48 cycles apart and an event's last word comes before
-the next header, so event n - 3 became ready at least 89 cycles before the
+the next header, so event n - 3 became ready at least 85 cycles before the
 header of event n, started at most ``P - 1`` cycles later and freed its phase
-``3P`` cycles after that, at most ``4P - 90`` cycles after event n's header.
-Event n is ready at least 8 cycles after its header, so for ``P <= 24`` only
+``3P`` cycles after that, at most ``4P - 86`` cycles after event n's header.
+Event n is ready at least 12 cycles after its header, so for ``P <= 24`` only
 events n - 1 and n - 2 can hold a phase when event n is ready. This argument
 alone does not give the bound, and it fails at seven lanes, so the wait is
 bounded by search: ``model/check_schedule.py`` explores every state of the
@@ -497,23 +497,23 @@ schedule under legal traffic and finds the worst wait and latency below. The
    * - 3
      - 21
      - 16
-     - 93
+     - 97
    * - 4
      - 22
      - 20
-     - 100
+     - 104
    * - 5
      - 23
      - 22
-     - 105
+     - 109
    * - 6
      - 24
      - 23
-     - 109
+     - 113
    * - 7
      - 25
      - 24
-     - 114
+     - 118
 
 The budget below adds the largest value of each step, so it lies above the
 worst case that the search finds.
@@ -525,8 +525,8 @@ worst case that the search finds.
      - Cycles at six lanes
      - At seven lanes
    * - load and geometry (ready)
-     - 8
-     - 8
+     - 12
+     - 12
    * - wait for a free phase, at most P - 1
      - 23
      - 24
@@ -540,8 +540,8 @@ worst case that the search finds.
      - 5
      - 6
    * - worst case, against 128
-     - 114
-     - 119
+     - 118
+     - 123
 
 Contexts
 ~~~~~~~~

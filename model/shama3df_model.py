@@ -5,7 +5,7 @@ import math
 
 SUPERLAYERS = 9
 CONTEXTS = 4
-READY_DELAY = 8
+READY_DELAY = 12
 RESULT_DELAY = 6
 HEADER_SPACING = 48
 LATENCY_LIMIT = 128
@@ -303,9 +303,8 @@ def line_fit(zs, arcs, weights, coefficients, pseudo_weight, pseudo_z):
 
 def t0_field(t0):
     value = rshr(t0, 4)
-    if value != sat(value, 12):
-        raise OpenPoint(f"T0 {t0} gives a t0 field of {value}, which does not fit 12 bits")
-    return value
+    field = sat(value, 12)
+    return field, field != value
 
 
 @dataclass(frozen=True)
@@ -346,7 +345,8 @@ def output_fields(line, chi2_shift):
 
 
 def empty_result(constants):
-    return pack_result(ResultFields(last=1, empty=1, t0=t0_field(constants.t0_init)))
+    t0, clipped = t0_field(constants.t0_init)
+    return pack_result(ResultFields(last=1, empty=1, t0=t0, value_saturated=int(clipped)))
 
 
 # one event
@@ -418,7 +418,7 @@ def fit_event(candidates, constants, lanes, read_table):
             fit.no_axial = sum_vv == 0
 
     # z fit and words
-    t0_value = t0_field(t0)
+    t0_value, t0_clipped = t0_field(t0)
     for lane, candidate in enumerate(candidates):
         _, stereo, coefficients = geometry[lane]
         superlayers = sorted(stereo)
@@ -435,7 +435,7 @@ def fit_event(candidates, constants, lanes, read_table):
         fields = ResultFields(
             last=int(lane == len(candidates) - 1),
             lane=lane,
-            value_saturated=int(clipped or fit.step_clipped or fit.update_clipped),
+            value_saturated=int(clipped or t0_clipped or fit.step_clipped or fit.update_clipped),
             hit_saturated=int(hit_saturated[lane]),
             no_axial=int(fit.no_axial),
             singular=int(coefficients.singular),

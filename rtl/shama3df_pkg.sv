@@ -2,7 +2,7 @@
 package shama3df_pkg;
 
   // sizing
-  localparam int DEFAULT_LANES = 6;
+  localparam int DEFAULT_LANES = 3;
   localparam int SUPERLAYERS = 9;
   localparam int CONTEXTS = 4;
 
@@ -19,7 +19,7 @@ package shama3df_pkg;
     return (SUPERLAYERS + lanes - 1) / lanes;
   endfunction
 
-  localparam int READY_DELAY = 8;
+  localparam int READY_DELAY = 12;
   localparam int RESULT_DELAY = 6;
 
   // chamber geometry, one entry per superlayer
