@@ -157,6 +157,16 @@ and on another with the lockup latch taken out of chain 0::
 
     FAIL scan_chains      chain 0 passes from clk_apb to clk_core without a lockup latch
 
-Not run yet: clock tree synthesis, routing, the rule report, the sign-off
-command's early run on this placement with the project's own configuration,
-and equivalence of the placed netlist.
+The sign-off command's early run on run 3's DEF passed its sdc, constrained
+and exceptions checks in both modes (205 s), from a configuration written for
+this trial and not committed: modes ``func`` (``shama3df.sdc`` and
+``func.sdc``) and ``shift`` (``shift.sdc``), the SRAM as a kit macro, and the
+scan ports under ``[[inserted]]``::
+
+    PASS  constrained  19 of 19 items passed, 205 s
+            note: timed by set_max_delay alone, with no port budget: rst_apb_n, rst_core_n
+    PASS  sdc          23 of 23 items passed, 205 s
+
+Not run yet: clock tree synthesis, routing, the rule report, the lock check
+against the project's own sign-off configuration, and equivalence of the
+placed netlist.
