@@ -76,9 +76,10 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/shama3df.sdc",
+      "constraints/layout_scan.sdc"
     ]
   },
   "goal": {
