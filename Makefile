@@ -6,6 +6,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
 
 include tools/tools.mk
+include verify.mk
 
 # Design
 DESIGN_JSON := designs/$(TOP).json

@@ -1,0 +1,54 @@
+include = "signoff/shama3df.limits.toml"
+design = "designs/shama3df.json"
+patience = 3
+
+[files]
+synth = "build/shama3df/1_synth.v"
+def = "build/shama3df/6_final.def"
+gds = "build/shama3df/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/shama3df.sdc", "constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_apb_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_apb_n"]
+modes = ["shift"]
+reason = "in scan shift the reset synchronizers are bypassed and the resets come straight from the ports"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cross_request", "u_core_link.cross_acknowledge", "u_core_link.core_ready", "u_core_link.core_wants_constants"]
+reason = "request and acknowledge of the four-phase command channel, and the core's status levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cross_op", "u_apb_regs.cross_superlayer", "u_apb_regs.cross_bin", "u_apb_regs.cross_wdata", "u_apb_regs.cross_constants", "u_core_link.cross_answer"]
+reason = "held by the sender from before the request rises until the acknowledge falls, captured only under the synchronized request or acknowledge"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB slave decodes each transfer in its setup phase and answers from flip-flops, so the access phase needs no decoding of its own"

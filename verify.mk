@@ -1,0 +1,26 @@
+# Verification targets: reference model, case files, bench, lane-count regression, CI
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/shama3df.toml
+SIGNOFF_JOBS ?= 4
+
+.PHONY: cases model-check bench regression ci
+
+# case files are generated and committed; this target rebuilds them
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/check_schedule.py
+
+# sign-off's own bench check, with its own output folder
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-bench
+
+regression:
+	sh scripts/lanes_regression.sh
+
+ci:
+	sh scripts/ci.sh
