@@ -32,8 +32,13 @@ cell_models=$(ls tb/models/*.v tb/models/*.sv 2>/dev/null)
 failures=0
 summary=""
 
+done_lanes=" "
 for lanes in $lanes_list; do
   [ "$lanes" = default ] && lanes=$default_lanes
+  case "$done_lanes" in
+    *" $lanes "*) continue ;;
+  esac
+  done_lanes="$done_lanes$lanes "
   folder=$build/lanes$lanes
   rm -rf "$folder"
   mkdir -p "$folder"
