@@ -58,7 +58,8 @@ module event_seq
   localparam int PHASES = 3;
 
   // Counted from the done pulse, which comes one cycle after the last word.
-  localparam logic [2:0] READY_COUNT = 3'(READY_DELAY - 3);
+  localparam int COUNT_BITS = $clog2(READY_DELAY);
+  localparam logic [COUNT_BITS-1:0] READY_COUNT = COUNT_BITS'(READY_DELAY - 3);
 
   // frame counter
   logic [4:0] frame;
@@ -126,7 +127,7 @@ module event_seq
   end
 
   // ready countdown per context
-  logic [2:0] countdown [CONTEXTS];
+  logic [COUNT_BITS-1:0] countdown [CONTEXTS];
   logic [CONTEXTS-1:0] empty_event;
   logic [CONTEXTS-1:0] empty_due;
 
@@ -141,8 +142,8 @@ module event_seq
         if (done_valid && load_context == 2'(c)) begin
           countdown[c] <= READY_COUNT;
           empty_event[c] <= done_count == 3'd0;
-        end else if (countdown[c] != 3'd0) begin
-          countdown[c] <= countdown[c] - 3'd1;
+        end else if (countdown[c] != '0) begin
+          countdown[c] <= countdown[c] - 1'b1;
         end
       end
     end
@@ -150,7 +151,7 @@ module event_seq
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      empty_due[c] = empty_event[c] && countdown[c] == 3'd1;
+      empty_due[c] = empty_event[c] && countdown[c] == COUNT_BITS'(1);
     end
   end
 
@@ -181,7 +182,7 @@ module event_seq
   assign push = done_valid && done_count != 3'd0;
   assign head_context = queue[queue_head];
   // A countdown below 3 means ready at the phase start three cycles later.
-  assign head_ready = queue_count != 3'd0 && countdown[head_context] < 3'd3;
+  assign head_ready = queue_count != 3'd0 && countdown[head_context] < COUNT_BITS'(3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

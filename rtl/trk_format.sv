@@ -56,12 +56,12 @@ module trk_format
 
   // T0 fields
   // Only T0 from 32760 up rounds past the 12-bit field, and it is clipped.
-  function automatic logic t0_clips(input logic [15:0] t0);
+  function automatic logic t0_clips(input logic [15:3] t0);
     return !t0[15] && t0[14:3] == 12'hfff;
   endfunction
 
   function automatic logic [11:0] t0_field(input logic [15:0] t0);
-    return t0_clips(t0) ? 12'h7ff : 12'((t0 + 16'd8) >> 4);
+    return t0_clips(t0[15:3]) ? 12'h7ff : 12'((t0 + 16'd8) >> 4);
   endfunction
 
   // per-phase result store
@@ -69,7 +69,7 @@ module trk_format
   logic [SOLVER_BITS-1:0] solver_store [PHASES];
   logic [SOLVER_BITS-1:0] solver_arriving;
 
-  assign solver_arriving = {result_t0_clipped || t0_clips(result_t0), result_no_axial, t0_field(result_t0)};
+  assign solver_arriving = {result_t0_clipped || t0_clips(result_t0[15:3]), result_no_axial, t0_field(result_t0)};
 
   for (genvar p = 0; p < PHASES; p++) begin : g_phase
     for (genvar l = 0; l < LANES; l++) begin : g_lane
