@@ -335,12 +335,12 @@ Output fields
    chi2 field = usat(rshr(chi2, CHI2_SHIFT), 12)     rshr with shift 0 is the value itself
 
 A record with ``singular`` set gives ``z0 = z_ip``, ``cot = 0`` and ``chi2 =
-0``. ``value_saturated`` is set on a word when one of its field clips (``t0``,
-``z0``, ``cot``, ``chi2``) changes the value, and on every word of the event
+0``. ``value_saturated`` is set on a result word of a non-empty event when one of
+its field clips (``t0``, ``z0``, ``cot``, ``chi2``) changes the value, and on every word of the event
 when any of its three solves clipped its step or its T0 update. The clips
 inside the arithmetic (``x``, ``d_exp``, ``a_z``, ``res``, ``z``, ``z0`` to 24
 bits, ``cot`` to 20 bits, ``e``) set no flag. An empty event's word carries
-``t0 = sat(rshr(T0_INIT, 4), 12)``.
+``t0 = sat(rshr(T0_INIT, 4), 12)`` and never sets ``value_saturated``.
 
 Worked example
 ~~~~~~~~~~~~~~

@@ -345,8 +345,8 @@ def output_fields(line, chi2_shift):
 
 
 def empty_result(constants):
-    t0, clipped = t0_field(constants.t0_init)
-    return pack_result(ResultFields(last=1, empty=1, t0=t0, value_saturated=int(clipped)))
+    t0, _ = t0_field(constants.t0_init)
+    return pack_result(ResultFields(last=1, empty=1, t0=t0))
 
 
 # one event
