@@ -1,5 +1,5 @@
-// One fit lane. While an event loads, the axial and stereo geometry units turn
-// its segments into expected distances and z offsets, the arc-length unit adds
+// One fit lane. While an event loads, the geometry unit turns its segments
+// into expected distances and z offsets, the arc-length unit adds
 // the stereo hits into the z-fit sums, and the coefficient engine then solves
 // for the fit coefficients of that context. In every slot the hit units take
 // the lane's hits off the x-t buses and sum the axial products for the T0
@@ -82,8 +82,7 @@ module fit_lane
   logic [1:0] loaded_context;
   logic segment_load;
   logic [1:0] segment_word;
-  logic segment_set;
-  logic [10:0] segment [3];
+  logic [1:0] segment [3];
   logic abandon;
   logic [1:0] abandoned_context;
 
@@ -99,17 +98,17 @@ module fit_lane
     end
   end
 
+  // present and lr of each segment
   always_ff @(posedge clk) begin
     loaded_context <= load_context;
     segment_word <= load_word_index;
-    segment_set <= newest;
     for (int k = 0; k < 3; k++)
-      segment[k] <= load_segment[k][19:9];
+      segment[k] <= load_segment[k][19:18];
     abandoned_context <= abandon_context;
   end
 
   // The next candidate of the lane can arrive while the last segments of the
-  // previous one still wait for a geometry unit, so we keep the two latest.
+  // previous one still wait for the geometry unit, so we keep the two latest.
   logic [23:0] candidate_phi0 [2];
   logic signed [19:0] candidate_curv [2];
 
@@ -141,162 +140,44 @@ module fit_lane
     assign candidate_curv[k] = curv;
   end
 
-  // geometry requests
-  typedef struct packed {
-    logic [1:0] context_index;
-    logic [2:0] index;
-    logic lr;
-    logic [8:0] wire_index;
-    logic set;
-  } segment_request_t;
-
-  function automatic segment_request_t request_of(input logic [1:0] position, input logic [2:0] index);
-    segment_request_t request;
-    request.context_index = loaded_context;
-    request.index = index;
-    request.lr = segment[position][9];
-    request.wire_index = segment[position][8:0];
-    request.set = segment_set;
-    return request;
-  endfunction
-
-  // Axial segments come two, one and two per word and leave one per cycle, so
-  // they wait in a queue of three. Segments of an abandoned record may still
-  // run, because they only write geometry that the next record writes again.
-  segment_request_t axial_queue [3];
-  logic [2:0] axial_queued;
-  segment_request_t axial_new [2];
-  logic [1:0] axial_new_count;
-
-  always_comb begin
-    axial_new[0] = request_of(2'd0, 3'd0);
-    axial_new[1] = request_of(2'd2, 3'd1);
-    axial_new_count = segment_load ? 2'd2 : 2'd0;
-    if (segment_word == 2'd1) begin
-      axial_new[0] = request_of(2'd1, 3'd2);
-      axial_new_count = segment_load ? 2'd1 : 2'd0;
-    end else if (segment_word == 2'd2) begin
-      axial_new[0] = request_of(2'd0, 3'd3);
-      axial_new[1] = request_of(2'd2, 3'd4);
-    end
-  end
-
-  logic [1:0] axial_kept;
-  int axial_kept_count;
-
-  assign axial_kept = axial_queued[2:1];
-  assign axial_kept_count = int'(axial_kept[0]) + int'(axial_kept[1]);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      axial_queued <= '0;
-    end else begin
-      for (int e = 0; e < 3; e++)
-        axial_queued[e] <= e < axial_kept_count + int'(axial_new_count);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 3; e++) begin
-      if (e < axial_kept_count)
-        axial_queue[e] <= axial_queue[e + 1 < 3 ? e + 1 : 2];
-      else if (e == axial_kept_count)
-        axial_queue[e] <= axial_new[0];
-      else
-        axial_queue[e] <= axial_new[1];
-    end
-  end
-
-  // Stereo segments come one, two and one per word. We hold superlayers 5 and
-  // 7 back by one cycle, so the stereo unit takes one per cycle in superlayer
-  // order and the arc-length unit sees them in that order too.
-  logic stereo_held;
-  segment_request_t stereo_hold;
-  logic stereo_valid;
-  segment_request_t stereo_request;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      stereo_held <= 1'b0;
-    else
-      stereo_held <= segment_load && segment_word != 2'd0 && !(abandon && abandoned_context == loaded_context);
-  end
-
-  always_ff @(posedge clk) begin
-    stereo_hold <= (segment_word == 2'd1) ? request_of(2'd2, 3'd2) : request_of(2'd1, 3'd3);
-  end
-
-  always_comb begin
-    stereo_valid = stereo_held;
-    stereo_request = stereo_hold;
-    if (!stereo_held) begin
-      stereo_valid = segment_load && segment_word != 2'd2;
-      stereo_request = (segment_word == 2'd0) ? request_of(2'd1, 3'd0) : request_of(2'd0, 3'd1);
-    end
-  end
-
-  // geometry units
-  logic geometry_write [2];
-  logic [1:0] geometry_write_context [2];
-  logic [3:0] geometry_write_superlayer [2];
-  logic signed [17:0] geometry_write_value [2];
-  logic [CONTEXTS-1:0] geometry_busy [2];
+  // geometry, straight from the load bus into the unit's queue
+  logic [9:0] word_segment [3];
+  logic geometry_write;
+  logic [1:0] geometry_write_context;
+  logic [3:0] geometry_write_superlayer;
+  logic signed [17:0] geometry_write_value;
+  logic [CONTEXTS-1:0] geometry_busy;
   logic turn_valid;
   logic [1:0] turn_context;
   logic [1:0] turn_index;
   logic signed [15:0] turn;
 
-  geometry_unit #(
-    .STEREO_KIND(1'b0)
-  ) u_axial_geometry (
-    .clk(clk),
-    .rst_n(rst_n),
-    .segment_valid(axial_queued[0]),
-    .segment_context(axial_queue[0].context_index),
-    .segment_index(axial_queue[0].index),
-    .segment_lr(axial_queue[0].lr),
-    .segment_wire(axial_queue[0].wire_index),
-    .phi0(candidate_phi0[axial_queue[0].set]),
-    .curv(candidate_curv[axial_queue[0].set]),
-    .kill(1'b0),
-    .kill_context(2'd0),
-    // the axial unit has no turn
-    /* verilator lint_off PINCONNECTEMPTY */
-    .turn_valid(),
-    .turn_context(),
-    .turn_index(),
-    .turn(),
-    /* verilator lint_on PINCONNECTEMPTY */
-    .write_valid(geometry_write[0]),
-    .write_context(geometry_write_context[0]),
-    .write_superlayer(geometry_write_superlayer[0]),
-    .write_value(geometry_write_value[0]),
-    .busy(geometry_busy[0])
-  );
+  for (genvar k = 0; k < 3; k++) begin : word_field
+    assign word_segment[k] = load_segment[k][18:9];
+  end
 
-  geometry_unit #(
-    .STEREO_KIND(1'b1)
-  ) u_stereo_geometry (
+  geometry_unit u_geometry (
     .clk(clk),
     .rst_n(rst_n),
-    .segment_valid(stereo_valid),
-    .segment_context(stereo_request.context_index),
-    .segment_index(stereo_request.index),
-    .segment_lr(stereo_request.lr),
-    .segment_wire(stereo_request.wire_index),
-    .phi0(candidate_phi0[stereo_request.set]),
-    .curv(candidate_curv[stereo_request.set]),
+    .scan_en(scan_en),
+    .word_valid(load_segments),
+    .word_context(load_context),
+    .word_index(load_word_index),
+    .word_set(newest),
+    .word_segment(word_segment),
+    .set_phi0(candidate_phi0),
+    .set_curv(candidate_curv),
     .kill(abandon),
     .kill_context(abandoned_context),
     .turn_valid(turn_valid),
     .turn_context(turn_context),
     .turn_index(turn_index),
     .turn(turn),
-    .write_valid(geometry_write[1]),
-    .write_context(geometry_write_context[1]),
-    .write_superlayer(geometry_write_superlayer[1]),
-    .write_value(geometry_write_value[1]),
-    .busy(geometry_busy[1])
+    .write_valid(geometry_write),
+    .write_context(geometry_write_context),
+    .write_superlayer(geometry_write_superlayer),
+    .write_value(geometry_write_value),
+    .busy(geometry_busy)
   );
 
   // arc length and the z-fit sums
@@ -459,14 +340,14 @@ module fit_lane
         present_bits <= '0;
       end else if (segment_here) begin
         for (int k = 0; k < 3; k++)
-          present_bits[3 * int'(segment_word) + k] <= segment[k][10];
+          present_bits[3 * int'(segment_word) + k] <= segment[k][1];
       end
     end
 
     always_ff @(posedge record_clock) begin
       for (int i = 0; i < STEREO_HITS; i++) begin
         if (segment_here && segment_word == 2'((2 * i + 1) / 3))
-          lr_bits[i] <= segment[(2 * i + 1) % 3][9];
+          lr_bits[i] <= segment[(2 * i + 1) % 3][0];
       end
       if (singular_here)
         singular_bit <= singular_value;
@@ -483,13 +364,13 @@ module fit_lane
 
       clock_gate u_gate (
         .clk(clk),
-        .enable(geometry_write[s % 2] && geometry_write_context[s % 2] == 2'(c) && geometry_write_superlayer[s % 2] == 4'(s)),
+        .enable(geometry_write && geometry_write_context == 2'(c) && geometry_write_superlayer == 4'(s)),
         .test_enable(scan_en),
         .gated_clk(word_clock)
       );
 
       always_ff @(posedge word_clock) begin
-        word <= geometry_write_value[s % 2];
+        word <= geometry_write_value;
       end
 
       assign geometry_value[c][s] = word;
@@ -782,22 +663,13 @@ module fit_lane
   logic [CONTEXTS-1:0] coefficients_loading;
 
   always_comb begin
-    geometry_loading = geometry_busy[0] | geometry_busy[1];
-    for (int e = 0; e < 3; e++) begin
-      if (axial_queued[e])
-        geometry_loading[axial_queue[e].context_index] = 1'b1;
-    end
-    if (stereo_held)
-      geometry_loading[stereo_hold.context_index] = 1'b1;
+    geometry_loading = geometry_busy;
     if (segment_load)
       geometry_loading[loaded_context] = 1'b1;
     coefficients_loading = geometry_loading | arc_busy | pending;
     if (engine_busy)
       coefficients_loading[engine_context] = 1'b1;
   end
-
-  axial_queue_room : assert property (@(posedge clk)
-    axial_kept_count + int'(axial_new_count) <= 3);
 
   geometry_ready : assert property (@(posedge clk)
     slot_valid[3] |-> !geometry_loading[tag[3].context_index]);
