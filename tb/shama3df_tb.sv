@@ -171,7 +171,7 @@ module shama3df_tb;
   int apb_waited;
   bit apb_cut;
   int apb_reset_edges;
-  int apb_running_edges;
+  int apb_quiet_edges;
   bit apb_checks_on;
   bit apb_expect_no_wait;
 
@@ -679,11 +679,20 @@ module shama3df_tb;
                              apb_current.data, apb_current.mask));
   endtask
 
-  // Reads of these answer in the access phase. Writes to the constant and
-  // table registers may wait for a transfer to the core.
+  // Reads of these answer in the access phase, except in the four clk_apb
+  // cycles after rst_apb_n or after a command refused mid-way. Writes to the
+  // constant and table registers may wait for a transfer to the core.
   function automatic bit simple_register(input logic [31:0] address);
     case (address[15:2])
       14'h000, 14'h001, 14'h004, 14'h005, 14'h006, 14'h007, 14'h00c, 14'h00d, 14'h00e, 14'h010, 14'h011: return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic bit command_register(input logic write, input logic [31:0] address);
+    case (address[15:2])
+      14'h008, 14'h00f: return write;
+      14'h014, 14'h015, 14'h016, 14'h017: return !write;
       default: return 0;
     endcase
   endfunction
@@ -700,6 +709,7 @@ module shama3df_tb;
       ready_error = apb_pslverr;
       ready_data = apb_prdata;
       @(posedge clk_apb);
+      apb_quiet_edges = (rst_apb_n === 1'b1) ? apb_quiet_edges + 1 : 0;
 
       // transfer in progress
       if (apb_state != APB_IDLE && (apb_cut || rst_apb_n !== 1'b1)) begin
@@ -717,6 +727,8 @@ module shama3df_tb;
         if (ready === 1'b1) begin
           complete_apb(ready_error, ready_data);
           apb_state = APB_IDLE;
+          if (ready_error === 1'b1 && apb_waited > 0 && command_register(apb_current.write, apb_current.address))
+            apb_quiet_edges = 0;
         end else if (apb_waited >= APB_WAIT_LIMIT) begin
           report_error($sformatf("cycle %0d: APB access to %h (stimulus line %0d) not done after %0d clk_apb cycles",
                                  cycle, apb_current.address, apb_current.line, APB_WAIT_LIMIT));
@@ -732,7 +744,7 @@ module shama3df_tb;
         apb_current = apb_queue.pop_front();
         apb_state = APB_SETUP;
         apb_cut = 0;
-        apb_expect_no_wait = !apb_current.write && simple_register(apb_current.address) && apb_running_edges >= 4;
+        apb_expect_no_wait = !apb_current.write && simple_register(apb_current.address) && apb_quiet_edges >= 4;
       end
 
       #1;
@@ -764,7 +776,6 @@ module shama3df_tb;
           apb_checks_on = 1;
         apb_reset_edges = 0;
       end
-      apb_running_edges = (rst_apb_n === 1'b1) ? apb_running_edges + 1 : 0;
       @(negedge clk_apb);
       if (apb_reset_edges >= 2 && {apb_pready, apb_pslverr, apb_prdata} !== '0)
         report_error($sformatf("cycle %0d: APB outputs not 0 during rst_apb_n (pready %b pslverr %b prdata %h)",
@@ -832,7 +843,7 @@ module shama3df_tb;
     apb_waited = 0;
     apb_cut = 0;
     apb_reset_edges = 0;
-    apb_running_edges = 0;
+    apb_quiet_edges = 0;
     apb_checks_on = 0;
     apb_expect_no_wait = 0;
 
