@@ -170,10 +170,17 @@ module xt_port
 
   assign sram_address = table_select ? table_address : lane_bin;
 
+  // The write pin also needs the address select. A core reset asserted just
+  // before an edge can leave the two flip-flops with different values, and a
+  // write must then never go to a lane read's address.
+  logic sram_write_pin;
+
+  assign sram_write_pin = sram_write && table_select;
+
   xt_sram u_sram (
     .clk(clk),
     .enable(sram_enable),
-    .write(sram_write),
+    .write(sram_write_pin),
     .address(sram_address),
     .wdata(write_data),
     .rdata(sram_rdata)
