@@ -4,7 +4,8 @@ Shama-3DF design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and worked only from the requirements and the plan. A second review of
 the plan followed, and the specification that came out of both was reviewed
-again in the same way. Each row gives the failing case as it was shown, its
+again in the same way, by a reviewer who read only the requirements and the
+specification. Each row gives the failing case as it was shown, its
 severity, the fix that is now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` name (see *Shama-3DF
 verification plan*). A row whose test does not pass yet is listed in
@@ -172,3 +173,68 @@ Second review of the plan
        between reserved tracks.
      - Rule report, which checks wide shapes against 0.24 um from the
        reserved wire (not built yet).
+
+Review of the specification
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - medium
+     - ``rshr(T0_4, 4)`` gives 2048 for T0 of 32760 or more, which wraps to
+       -2048 in the 12-bit field.
+     - The field is clipped to 12 bits, and a clip sets ``value_saturated``
+       on the words of a non-empty event.
+     - Model self-test; formatter change checked by the RTL smoke bench with
+       stubbed lanes. No bench case reaches T0 of 32760 yet.
+   * - S2
+     - medium
+     - ``rst_core_n`` falls 50 ps before the edge that ends the cycle in which
+       a table write is set up. The SRAM enable and address-select
+       flip-flops take the synchronous reset but their inputs come from
+       flip-flops that the reset clears at once, so they can capture
+       different values, and a write can go to a lane read's address.
+     - The SRAM write pin is the write flip-flop and the address select
+       together, so a write always goes to the held table address with the
+       held data, or does not happen.
+     - Structural check ``sram-reset-check`` on the netlist; bench run
+       ``reset_edges`` (a core reset at the write edge, then readback).
+   * - S3
+     - medium
+     - After ``rst_apb_n`` cuts a table read, the core finishes it late and
+       its acknowledge completes the next command with the old data.
+     - Already handled: the core acknowledges only while the request is still
+       high, and the APB side waits for its synchronizers to settle and for
+       any acknowledge to fall. The interface now states it.
+     - Unit bench of the crossing (APB reset during a table command); bench
+       run ``reset_edges``.
+   * - S4
+     - medium
+     - With ``committed`` set and the core held in reset, the automatic
+       transfer starts and stalls the APB bus for the whole reset. A command
+       20 ns after ``rst_core_n`` falls is carried into a core in reset.
+     - Already handled: ``core_wants_constants`` is 0 in reset, and a command
+       in flight ends with ``apb_pslverr`` once ``core_ready`` reads 0. The
+       interface now states both.
+     - Bench run ``core_reset``.
+   * - S5
+     - low
+     - The interface said that ``rst_apb_n`` clears the acknowledge flip-flop,
+       which belongs to the core and which the plan keeps.
+     - The interface now says that only the request and the APB side's
+       synchronizers are cleared.
+     - Bench run ``apb_reset``.
+   * - S6
+     - low
+     - The SRAMs stand flush with the core edges, so a rule report that pads
+       every master with five or more pins fails on the six end macros.
+     - Padding applies to standard cells (LEF class CORE); the SRAMs have
+       their own halo. The specification now says so.
+     - Rule report.

@@ -503,9 +503,17 @@ Requests that can meet
        ``TBL_RDATA_*`` as they were.
    * - ``rst_apb_n`` while a command is in flight
      - The command is abandoned. The core completes it in full or not at all,
-       and the APB side starts no new command until the acknowledge has fallen.
+       and acknowledges it only if its request is still high when it is done,
+       so an old acknowledge never completes a newer command. After the reset
+       the APB side waits four cycles for its synchronizers to settle, and then
+       for any acknowledge still high to fall, before it starts a command.
    * - Two events at the 48-cycle limit, with bunched words
      - Both are accepted and fitted, each within 128 cycles.
+   * - Command started while ``rst_core_n`` has just fallen
+     - ``core_ready`` still reads 1 for up to three ``clk_apb`` cycles, so the
+       command may be carried. It then ends with ``apb_pslverr`` once
+       ``core_ready`` reads 0. The automatic constant transfer is never started
+       while the core is in reset, because ``core_wants_constants`` is 0 then.
    * - West word during core reset
      - Ignored, not counted.
    * - Header while the shadow is invalid, or with no free context

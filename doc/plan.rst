@@ -689,7 +689,9 @@ placement and routing restrictions only.
        Metal4 and Metal5, lower layers only for pin access
      - Layer range on those nets before routing
    * - One free site on each side of every cell with five or more signal pins
-     - Placement padding on those masters, found from the LEF
+     - Placement padding on those standard-cell masters (LEF class CORE),
+       found from the LEF. The SRAMs are macros with their own halo and stand
+       flush with the core edges, so the rule does not apply to them
    * - One Metal5 track in four, evenly spaced, left empty for the chip
      - A 0.20 um Metal5 blockage on each reserved centre line over the whole
        die, the project's own Metal5 tracks at 0.42 um on the reserved grid
