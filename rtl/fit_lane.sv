@@ -1,9 +1,9 @@
 // One fit lane. While an event loads, the geometry unit turns its segments
-// into expected distances and z offsets, the arc-length unit adds
-// the stereo hits into the z-fit sums, and the coefficient engine then solves
-// for the fit coefficients of that context. In every slot the hit units take
-// the lane's hits off the x-t buses and sum the axial products for the T0
-// solver, and in the third iteration they give the stereo z values for the fit.
+// into expected distances and z offsets, the arc-length unit adds the stereo
+// hits into the z-fit sums, and the coefficient engine then solves for the fit
+// coefficients of that context. In every slot the axial hit units take the
+// lane's axial hits off the x-t buses for the T0 sums, and in the third
+// iteration the z fit takes the stereo drift distances.
 module fit_lane
   import shama3df_pkg::*;
 #(
@@ -63,6 +63,30 @@ module fit_lane
 
   localparam int HIT_UNITS = hit_units(LANES);
   localparam int STEREO_HITS = 4;
+
+  // The slot with offset o brings superlayers o, o + LANES and so on, and
+  // its axial ones go to the axial units in superlayer order.
+  function automatic int axial_unit_of(input int superlayer);
+    int unit;
+    unit = 0;
+    for (int s = superlayer % LANES; s < superlayer; s += LANES) begin
+      if (!STEREO[s])
+        unit++;
+    end
+    return unit;
+  endfunction
+
+  function automatic int axial_units();
+    int count;
+    count = 0;
+    for (int s = 0; s < SUPERLAYERS; s++) begin
+      if (!STEREO[s] && axial_unit_of(s) >= count)
+        count = axial_unit_of(s) + 1;
+    end
+    return count;
+  endfunction
+
+  localparam int AXIAL_UNITS = axial_units();
 
   // Every slot brings a lane the superlayers congruent to (lane - slot) mod LANES
   if (LANES < 3 || LANES > 7 || HIT_UNITS * LANES < SUPERLAYERS || (HIT_UNITS - 1) * LANES >= SUPERLAYERS) begin : hit_unit_count
@@ -501,80 +525,53 @@ module fit_lane
       tag[t] <= tag[t - 1];
   end
 
-  // hit units
-  logic signed [34:0] product_rv [HIT_UNITS];
-  logic [31:0] product_vv [HIT_UNITS];
-  logic signed [17:0] hit_z [HIT_UNITS];
-  logic hit_saturated [HIT_UNITS];
+  // axial hit units
+  logic signed [33:0] product_rv [AXIAL_UNITS];
+  logic [31:0] product_vv [AXIAL_UNITS];
 
-  for (genvar u = 0; u < HIT_UNITS; u++) begin : unit
-    localparam int FIRST = u * LANES;
-
-    logic exists;
-    logic [3:0] superlayer;
+  for (genvar a = 0; a < AXIAL_UNITS; a++) begin : unit
     logic select_present;
-    logic select_stereo;
-    logic signed [17:0] select_geometry;
-    logic signed [13:0] select_drift_z;
+    logic signed [17:0] select_expected;
     logic [16:0] select_distance;
     logic [15:0] select_velocity;
-    logic select_saturated;
 
-    assign superlayer = 4'(FIRST) + 4'(tag[3].offset);
-    assign exists = superlayer < 4'(SUPERLAYERS);
-
-    // context and bus of the unit's superlayer
+    // context and bus of the unit's superlayer in this slot
     always_comb begin
       select_present = 1'b0;
-      select_stereo = 1'b0;
-      select_geometry = '0;
-      select_drift_z = '0;
+      select_expected = '0;
       select_distance = '0;
       select_velocity = '0;
-      select_saturated = 1'b0;
-      for (int o = 0; o < LANES; o++) begin
-        if (FIRST + o < SUPERLAYERS && int'(tag[3].offset) == o) begin
-          select_present = present[tag[3].context_index][FIRST + o];
-          select_stereo = STEREO[FIRST + o];
-          select_geometry = geometry_value[tag[3].context_index][FIRST + o];
-          if (STEREO[FIRST + o])
-            select_drift_z = stereo_lr[tag[3].context_index][(FIRST + o) >> 1] ? 14'(-DRIFT_Z[FIRST + o]) : 14'(DRIFT_Z[FIRST + o]);
-          select_distance = xt_distance[FIRST + o];
-          select_velocity = xt_velocity[FIRST + o];
-          select_saturated = xt_saturated[FIRST + o];
+      for (int s = 0; s < SUPERLAYERS; s++) begin
+        if (!STEREO[s] && axial_unit_of(s) == a && tag[3].offset == 3'(s % LANES)) begin
+          select_present = slot_valid[3] && present[tag[3].context_index][s];
+          select_expected = geometry_value[tag[3].context_index][s];
+          select_distance = xt_distance[s];
+          select_velocity = xt_velocity[s];
         end
       end
     end
 
     hit_unit u_hit (
       .clk(clk),
-      .present(select_present && exists && slot_valid[3]),
-      .stereo(select_stereo),
-      .geometry(select_geometry),
-      .drift_z(select_drift_z),
+      .present(select_present),
+      .expected(select_expected),
       .distance(select_distance),
       .velocity(select_velocity),
-      .saturated(select_saturated),
-      .product_rv(product_rv[u]),
-      .product_vv(product_vv[u]),
-      .z(hit_z[u]),
-      .hit_saturated(hit_saturated[u])
+      .product_rv(product_rv[a]),
+      .product_vv(product_vv[a])
     );
   end
 
   // lane sums over the slots of an iteration
   logic signed [37:0] slot_rv;
   logic [35:0] slot_vv;
-  logic slot_saturated;
 
   always_comb begin
     slot_rv = '0;
     slot_vv = '0;
-    slot_saturated = 1'b0;
-    for (int u = 0; u < HIT_UNITS; u++) begin
-      slot_rv = slot_rv + 38'(product_rv[u]);
-      slot_vv = slot_vv + 36'(product_vv[u]);
-      slot_saturated = slot_saturated || hit_saturated[u];
+    for (int a = 0; a < AXIAL_UNITS; a++) begin
+      slot_rv = slot_rv + 38'(product_rv[a]);
+      slot_vv = slot_vv + 36'(product_vv[a]);
     end
   end
 
@@ -593,50 +590,55 @@ module fit_lane
     end
   end
 
-  // third iteration: z of each stereo hit and the clipped-hit flag, per phase
-  logic signed [17:0] z_store [3][STEREO_HITS];
-  logic phase_hit_saturated [3];
+  // third iteration: stereo distances and the clipped-hit flag, straight off the buses
+  logic capture_slot;
+  logic [3:0] capture;
+  logic [16:0] capture_distance [STEREO_HITS];
+  logic capture_saturated;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 3; p++) begin
-      if (slot_valid[6] && tag[6].final_iteration && int'(tag[6].phase) == p)
-        phase_hit_saturated[p] <= (!tag[6].first && phase_hit_saturated[p]) || slot_saturated;
-    end
+  assign capture_slot = slot_valid[3] && tag[3].final_iteration;
+
+  for (genvar i = 0; i < STEREO_HITS; i++) begin : stereo_capture
+    localparam int SUPERLAYER = 2 * i + 1;
+
+    assign capture[i] = capture_slot && tag[3].offset == 3'(SUPERLAYER % LANES);
+    assign capture_distance[i] = present[tag[3].context_index][SUPERLAYER] ? xt_distance[SUPERLAYER] : '0;
   end
 
-  // z of stereo superlayer s comes from hit unit s / LANES when the slot's offset is s mod LANES
-  for (genvar p = 0; p < 3; p++) begin : phase_store
-    for (genvar i = 0; i < STEREO_HITS; i++) begin : z_word
-      localparam int SUPERLAYER = 2 * i + 1;
-      localparam int UNIT = SUPERLAYER / LANES;
-
-      logic word_clock;
-      logic signed [17:0] word;
-
-      clock_gate u_gate (
-        .clk(clk),
-        .enable(slot_valid[6] && tag[6].final_iteration && tag[6].phase == 2'(p) && tag[6].offset == 3'(SUPERLAYER % LANES)),
-        .test_enable(scan_en),
-        .gated_clk(word_clock)
-      );
-
-      always_ff @(posedge word_clock) begin
-        word <= hit_z[UNIT];
-      end
-
-      assign z_store[p][i] = word;
+  always_comb begin
+    capture_saturated = 1'b0;
+    for (int s = 0; s < SUPERLAYERS; s++) begin
+      if (tag[3].offset == 3'(s % LANES) && present[tag[3].context_index][s] && xt_saturated[s])
+        capture_saturated = 1'b1;
     end
   end
 
   // z fit
+  logic signed [17:0] stereo_offset [CONTEXTS][STEREO_HITS];
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int i = 0; i < STEREO_HITS; i++)
+        stereo_offset[c][i] = geometry_value[c][2 * i + 1];
+    end
+  end
+
   z_fit u_z_fit (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .capture_slot(capture_slot),
+    .capture_first(capture_slot && tag[3].first),
+    .capture_phase(tag[3].phase),
+    .capture_context(tag[3].context_index),
+    .capture(capture),
+    .capture_distance(capture_distance),
+    .capture_saturated(capture_saturated),
     .start(slot_valid[6] && tag[6].final_iteration && tag[6].last),
     .start_phase(tag[6].phase),
     .start_context(tag[6].context_index),
-    .z_store(z_store),
-    .hit_saturated(phase_hit_saturated),
+    .z_offset(stereo_offset),
+    .stereo_lr(stereo_lr),
     .z0_weight(z0_weight),
     .cot_weight(cot_weight),
     .arc_length(arc_length),

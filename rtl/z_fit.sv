@@ -1,23 +1,34 @@
 // z fit, chi-square and output fields of one lane after the third iteration.
-// The five items (four stereo hits and the pseudo-point) stream through two
-// pipelines, one item per cycle. The first sums a_i * z_i and b_i * z_i into
-// z0 and cot, and the second forms each residual of the fitted line and sums
-// w_i * e_i * e_i. A one-hot step register tracks each fit, so that fits of
-// phases Q cycles apart overlap without sharing a stage.
+// The stereo distances of the third iteration are captured off the buses and
+// turned into z one per cycle, into one of two buffers, since the fits of two
+// events can overlap. The five items (four stereo hits and the pseudo-point)
+// then stream through two pipelines, one item per cycle. The first sums
+// a_i * z_i and b_i * z_i into z0 and cot, and the second forms each residual
+// of the fitted line and sums w_i * e_i * e_i.
 module z_fit
   import shama3df_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
-  // last z of the third iteration is being stored
+  // stereo hits of a slot in the third iteration
+  input  logic capture_slot,
+  input  logic capture_first,
+  input  logic [1:0] capture_phase,
+  input  logic [1:0] capture_context,
+  input  logic [3:0] capture,
+  input  logic [16:0] capture_distance [4],
+  input  logic capture_saturated,
+
+  // last slot of the third iteration is through
   input  logic start,
   input  logic [1:0] start_phase,
   input  logic [1:0] start_context,
 
-  // stored z per phase, coefficients and constants per context
-  input  logic signed [17:0] z_store [3][4],
-  input  logic hit_saturated [3],
+  // coefficients and constants per context
+  input  logic signed [17:0] z_offset [CONTEXTS][4],
+  input  logic [3:0] stereo_lr [CONTEXTS],
   input  logic signed [19:0] z0_weight [CONTEXTS][5],
   input  logic signed [19:0] cot_weight [CONTEXTS][5],
   input  logic [11:0] arc_length [CONTEXTS][4],
@@ -38,6 +49,181 @@ module z_fit
   output logic fit_hit_saturated,
   output logic fit_value_saturated
 );
+
+  localparam int DRIFT_Z_OF [4] = '{DRIFT_Z[1], DRIFT_Z[3], DRIFT_Z[5], DRIFT_Z[7]};
+
+  // Buffers are taken in turn at the first slot of each third iteration. The
+  // event after next comes at least 54 - P cycles later, after this fit.
+  logic fill;
+  logic write_buffer;
+  logic buffer_of_phase [3];
+
+  assign write_buffer = capture_first ? !fill : fill;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      fill <= 1'b0;
+    else if (capture_first)
+      fill <= !fill;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 3; p++) begin
+      if (capture_first && capture_phase == 2'(p))
+        buffer_of_phase[p] <= !fill;
+    end
+  end
+
+  // clipped-hit flag of each buffer
+  logic hit_saturated [2];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (capture_slot && write_buffer == 1'(k))
+        hit_saturated[k] <= (!capture_first && hit_saturated[k]) || capture_saturated;
+    end
+  end
+
+  // captured distances, waiting for the z multiplier
+  logic [16:0] distance [4];
+  logic [3:0] pending;
+  logic [3:0] passing;
+  logic [1:0] pass_context;
+  logic pass_buffer;
+
+  for (genvar i = 0; i < 4; i++) begin : captured
+    logic word_clock;
+    logic [16:0] word;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(capture[i]),
+      .test_enable(scan_en),
+      .gated_clk(word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      word <= capture_distance[i];
+    end
+
+    assign distance[i] = word;
+  end
+
+  // lowest waiting hit first
+  always_comb begin
+    passing = '0;
+    for (int i = 3; i >= 0; i--) begin
+      if (pending[i])
+        passing = 4'(1 << i);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pending <= '0;
+    else
+      pending <= (pending & ~passing) | capture;
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_slot) begin
+      pass_context <= capture_context;
+      pass_buffer <= write_buffer;
+    end
+  end
+
+  // b_z * d, with b_z = lr ? -BM : BM
+  logic [16:0] pass_distance;
+  logic [12:0] pass_drift_z;
+  logic signed [17:0] pass_offset;
+  logic pass_lr;
+
+  always_comb begin
+    pass_distance = distance[0];
+    pass_drift_z = 13'(DRIFT_Z_OF[0] < 0 ? -DRIFT_Z_OF[0] : DRIFT_Z_OF[0]);
+    pass_offset = z_offset[pass_context][0];
+    pass_lr = stereo_lr[pass_context][0];
+    for (int i = 1; i < 4; i++) begin
+      if (passing[i]) begin
+        pass_distance = distance[i];
+        pass_drift_z = 13'(DRIFT_Z_OF[i] < 0 ? -DRIFT_Z_OF[i] : DRIFT_Z_OF[i]);
+        pass_offset = z_offset[pass_context][i];
+        pass_lr = stereo_lr[pass_context][i];
+      end
+    end
+  end
+
+  logic drift_valid;
+  logic [3:0] drift_item;
+  logic drift_buffer;
+  logic drift_negative;
+  logic signed [17:0] drift_offset;
+  logic [29:0] drift_product;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      drift_valid <= 1'b0;
+    else
+      drift_valid <= pending != '0;
+  end
+
+  always_ff @(posedge clk) begin
+    drift_item <= passing;
+    drift_buffer <= pass_buffer;
+    drift_offset <= pass_offset;
+    drift_product <= pass_drift_z * pass_distance;
+  end
+
+  // BM of superlayers 3 and 7 is negative, so their sign flips with lr
+  logic [3:0] flipped;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      flipped[i] = DRIFT_Z_OF[i] < 0;
+  end
+
+  always_ff @(posedge clk) begin
+    drift_negative <= pass_lr != ((passing & flipped) != '0);
+  end
+
+  // z = sat(a_z + rshr(b_z * d, 14), 18), where rshr(-x, 14) = -((x + 8191) >> 14)
+  logic [16:0] drift_term;
+  logic signed [18:0] z_wide;
+  logic signed [17:0] z_value;
+
+  assign drift_term = 17'((drift_product + (drift_negative ? 30'd8191 : 30'd8192)) >> 14);
+  assign z_wide = 19'(drift_offset) + (drift_negative ? -$signed({2'b0, drift_term}) : $signed({2'b0, drift_term}));
+
+  always_comb begin
+    if (z_wide > 19'sd131071)
+      z_value = 18'sd131071;
+    else if (z_wide < -19'sd131072)
+      z_value = -18'sd131072;
+    else
+      z_value = 18'(z_wide);
+  end
+
+  logic signed [17:0] z_store [2][4];
+
+  for (genvar k = 0; k < 2; k++) begin : buffer
+    for (genvar i = 0; i < 4; i++) begin : z_word
+      logic word_clock;
+      logic signed [17:0] word;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(drift_valid && drift_buffer == 1'(k) && drift_item[i]),
+        .test_enable(scan_en),
+        .gated_clk(word_clock)
+      );
+
+      always_ff @(posedge word_clock) begin
+        word <= z_value;
+      end
+
+      assign z_store[k][i] = word;
+    end
+  end
 
   localparam int STEPS = 16;
 
@@ -64,23 +250,38 @@ module z_fit
   // job of each part
   logic [1:0] sum_phase;
   logic [1:0] sum_context;
+  logic sum_buffer;
   logic [1:0] residual_phase;
   logic [1:0] residual_context;
+  logic residual_buffer;
   logic [1:0] output_phase;
   logic [1:0] output_context;
+  logic output_buffer;
+  logic start_buffer;
+
+  always_comb begin
+    start_buffer = buffer_of_phase[0];
+    for (int p = 1; p < 3; p++) begin
+      if (start_phase == 2'(p))
+        start_buffer = buffer_of_phase[p];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
       sum_phase <= start_phase;
       sum_context <= start_context;
+      sum_buffer <= start_buffer;
     end
     if (stage[5]) begin
       residual_phase <= sum_phase;
       residual_context <= sum_context;
+      residual_buffer <= sum_buffer;
     end
     if (stage[10]) begin
       output_phase <= residual_phase;
       output_context <= residual_context;
+      output_buffer <= residual_buffer;
     end
   end
 
@@ -96,10 +297,10 @@ module z_fit
     operand_a <= z0_weight[sum_context][sum_item];
     operand_b <= cot_weight[sum_context][sum_item];
     operand_z <= 18'(pseudo_z[sum_context]);
-    for (int p = 0; p < 3; p++) begin
+    for (int k = 0; k < 2; k++) begin
       for (int i = 0; i < 4; i++) begin
-        if (int'(sum_phase) == p && sum_item == i)
-          operand_z <= z_store[p][i];
+        if (sum_buffer == 1'(k) && sum_item == i)
+          operand_z <= z_store[k][i];
       end
     end
   end
@@ -164,9 +365,9 @@ module z_fit
         residual_arc <= arc_length[residual_context][i];
         residual_weight <= weight[residual_context][i];
       end
-      for (int p = 0; p < 3; p++) begin
-        if (int'(residual_phase) == p && residual_item == i)
-          residual_z <= z_store[p][i];
+      for (int k = 0; k < 2; k++) begin
+        if (residual_buffer == 1'(k) && residual_item == i)
+          residual_z <= z_store[k][i];
       end
     end
   end
@@ -292,9 +493,22 @@ module z_fit
       fit_cot <= cot_field;
       fit_chi2 <= chi2_field;
       fit_singular <= output_singular;
-      fit_hit_saturated <= (output_phase == 2'd0 && hit_saturated[0]) || (output_phase == 2'd1 && hit_saturated[1]) || (output_phase == 2'd2 && hit_saturated[2]);
+      fit_hit_saturated <= output_buffer ? hit_saturated[1] : hit_saturated[0];
       fit_value_saturated <= z0_clipped || cot_clipped || chi2_clipped;
     end
   end
+
+  // The passes of a fit end the cycle before its start, so every z is stored
+  // before its read. Only hits of the next event may wait then.
+  passes_in_time : assert property (@(posedge clk)
+    start |-> (pending & ~$past(capture)) == '0);
+
+  passes_done : assert property (@(posedge clk)
+    capture_first |-> pending == '0);
+
+  // no buffer is taken while a fit reads it
+
+  buffer_free : assert property (@(posedge clk)
+    capture_first |-> !((stage[5:0] != '0 && sum_buffer == write_buffer) || (stage[10:6] != '0 && residual_buffer == write_buffer) || (stage[15:11] != '0 && output_buffer == write_buffer)));
 
 endmodule
