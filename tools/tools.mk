@@ -9,4 +9,10 @@ synthesize = $(SYNTH) --run-record $(1).run.json tools/synth.tcl > $(1).log 2>&1
 PNR := laypnr
 layout = $(PNR) -exit -no_splash -threads $(THREADS) -log $(1).log $(2) > /dev/null
 
+# Simulation
+# The kit's cell and SRAM models run without their specify blocks, so a
+# netlist runs at zero delay and the SRAM model's timing checks stay quiet.
+SIM := poppy
+simulate = $(SIM) sim -nospecify --threads $(THREADS) --top $(2) $(addprefix -f ,$(3)) > $(1) 2>&1
+
 export SYNTH_EFFORT
