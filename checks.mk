@@ -1,17 +1,37 @@
 # Project checks beside sign-off: scan shift, unknowns after reset, SRAM pin resets, rule report
 
 PYTHON ?= python3
+PDK_ROOT ?= /opt/pdk
 CHECKS_DIR := build/checks
 
 # Inputs under check, moved to the routed files once routing lands
+SCAN_NETLIST ?= $(BUILD_DIR)/3_place.v
 SRAM_NETLIST ?= $(BUILD_DIR)/1_synth.v
 
-# Cell views
+# Cell views and the kit's simulation models
 CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS = $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v) \
+    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: checks sram-reset-check
+.PHONY: checks scan-sim sram-reset-check
 
-checks: sram-reset-check
+checks: scan-sim sram-reset-check
+
+# Scan shift through every chain
+# The chain walk fails on an open chain but still writes the lengths, so the
+# shift simulation runs as well and shows the break.
+scan-sim:
+	mkdir -p $(CHECKS_DIR)/scan
+	rm -f $(CHECKS_DIR)/scan/chains.f
+	printf '%s\n' tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) > $(CHECKS_DIR)/scan/files.f
+	$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_NETLIST) --lef $(CELL_LEFS) --args $(CHECKS_DIR)/scan/chains.f; \
+	    chains=$$?; \
+	    $(call simulate,$(CHECKS_DIR)/scan/shift.log,scan_shift_tb,$(CHECKS_DIR)/scan/files.f $(CHECKS_DIR)/scan/chains.f); \
+	    shift=$$?; \
+	    tail -n 12 $(CHECKS_DIR)/scan/shift.log; \
+	    [ $$chains -eq 0 ] && [ $$shift -eq 0 ]
 
 # No asynchronous reset on the registers at the SRAM pins
 sram-reset-check:
