@@ -6,6 +6,7 @@ CHECKS_DIR := build/checks
 
 # Inputs under check, moved to the routed files once routing lands
 SCAN_NETLIST ?= $(BUILD_DIR)/3_place.v
+XCHECK_NETLIST ?= $(BUILD_DIR)/1_synth.v
 SRAM_NETLIST ?= $(BUILD_DIR)/1_synth.v
 
 # Cell views and the kit's simulation models
@@ -15,9 +16,9 @@ CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13
 SRAM_MODELS = $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v) \
     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: checks scan-sim sram-reset-check
+.PHONY: checks scan-sim xcheck xcheck-netlist sram-reset-check
 
-checks: scan-sim sram-reset-check
+checks: scan-sim xcheck xcheck-netlist sram-reset-check
 
 # Scan shift through every chain
 # The chain walk fails on an open chain but still writes the lengths, so the
@@ -32,6 +33,19 @@ scan-sim:
 	    shift=$$?; \
 	    tail -n 12 $(CHECKS_DIR)/scan/shift.log; \
 	    [ $$chains -eq 0 ] && [ $$shift -eq 0 ]
+
+# Control outputs known after both resets
+xcheck:
+	mkdir -p $(CHECKS_DIR)/xcheck
+	printf '%s\n' $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODELS) tests/xcheck/xcheck_tb.sv > $(CHECKS_DIR)/xcheck/rtl.f
+	$(call simulate,$(CHECKS_DIR)/xcheck/rtl.log,xcheck_tb,$(CHECKS_DIR)/xcheck/rtl.f); \
+	    status=$$?; tail -n 12 $(CHECKS_DIR)/xcheck/rtl.log; exit $$status
+
+xcheck-netlist:
+	mkdir -p $(CHECKS_DIR)/xcheck
+	printf '%s\n' $(XCHECK_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) tests/xcheck/xcheck_tb.sv > $(CHECKS_DIR)/xcheck/netlist.f
+	$(call simulate,$(CHECKS_DIR)/xcheck/netlist.log,xcheck_tb,$(CHECKS_DIR)/xcheck/netlist.f); \
+	    status=$$?; tail -n 12 $(CHECKS_DIR)/xcheck/netlist.log; exit $$status
 
 # No asynchronous reset on the registers at the SRAM pins
 sram-reset-check:
