@@ -1,6 +1,7 @@
 # Project checks beside sign-off: scan shift, unknowns after reset, SRAM pin resets, rule report
 
 PYTHON ?= python3
+OPENROAD ?= openroad
 PDK_ROOT ?= /opt/pdk
 CHECKS_DIR := build/checks
 
@@ -8,6 +9,7 @@ CHECKS_DIR := build/checks
 SCAN_NETLIST ?= $(BUILD_DIR)/3_place.v
 XCHECK_NETLIST ?= $(BUILD_DIR)/1_synth.v
 SRAM_NETLIST ?= $(BUILD_DIR)/1_synth.v
+RULE_DEF ?= $(BUILD_DIR)/3_place.def
 
 # Cell views and the kit's simulation models
 CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -16,9 +18,9 @@ CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13
 SRAM_MODELS = $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v) \
     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: checks scan-sim xcheck xcheck-netlist sram-reset-check
+.PHONY: checks scan-sim xcheck xcheck-netlist sram-reset-check rule-report
 
-checks: scan-sim xcheck xcheck-netlist sram-reset-check
+checks: scan-sim xcheck xcheck-netlist sram-reset-check rule-report
 
 # Scan shift through every chain
 # The chain walk fails on an open chain but still writes the lengths, so the
@@ -51,3 +53,11 @@ xcheck-netlist:
 sram-reset-check:
 	mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/sram_reset_check.py --netlist $(SRAM_NETLIST) --lef $(CELL_LEFS) --report $(CHECKS_DIR)/sram_reset.txt
+
+# Manufacturability rules on the layout database
+rule-report:
+	mkdir -p $(CHECKS_DIR)
+	rm -f $(CHECKS_DIR)/rule_report.txt
+	RULE_DEF=$(RULE_DEF) RULE_REPORT=$(CHECKS_DIR)/rule_report.txt \
+	    $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/rule_report.tcl > $(CHECKS_DIR)/rule_report.log 2>&1; \
+	    status=$$?; cat $(CHECKS_DIR)/rule_report.txt || tail -n 5 $(CHECKS_DIR)/rule_report.log; exit $$status
