@@ -7,6 +7,7 @@ MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
 
 include tools/tools.mk
 include verify.mk
+include checks.mk
 
 # Design
 DESIGN_JSON := designs/$(TOP).json

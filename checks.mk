@@ -1,7 +1,6 @@
 # Project checks beside sign-off: scan shift, unknowns after reset, SRAM pin resets, rule report
 
 PYTHON ?= python3
-OPENROAD ?= openroad
 PDK_ROOT ?= /opt/pdk
 CHECKS_DIR := build/checks
 
@@ -59,5 +58,5 @@ rule-report:
 	mkdir -p $(CHECKS_DIR)
 	rm -f $(CHECKS_DIR)/rule_report.txt
 	RULE_DEF=$(RULE_DEF) RULE_REPORT=$(CHECKS_DIR)/rule_report.txt \
-	    $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/rule_report.tcl > $(CHECKS_DIR)/rule_report.log 2>&1; \
+	    $(PNR) -exit -no_splash -threads $(THREADS) scripts/rule_report.tcl > $(CHECKS_DIR)/rule_report.log 2>&1; \
 	    status=$$?; cat $(CHECKS_DIR)/rule_report.txt || tail -n 5 $(CHECKS_DIR)/rule_report.log; exit $$status

@@ -36,6 +36,7 @@ step lanes sh scripts/lanes_regression.sh
 
 # the flow at full size, as far as it goes
 step flow make -s ${CI_FLOW_TARGETS:-place check-floorplan}
+step checks make -s checks
 step early make -s early
 step equivalence make -s eqcheck
 
