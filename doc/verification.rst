@@ -119,7 +119,10 @@ reset would do, and must have ``err`` 2 in the stimulus.
 Runs
 ----
 
-Each run is named by its ``+test`` plusarg. Every run loads the x-t tables
+Each run is named by its ``+test`` plusarg. R1 to R13 are the findings of the
+first review of the plan, the second review's cases are named by number, and
+S1 to S6 are the findings of the review of the specification (*Shama-3DF
+design review*). Every run loads the x-t tables
 over APB, but only the bins that its hits can reach, plus bins 0 and 511 of
 every table, since table loading is the slow part of a run.
 
@@ -160,20 +163,21 @@ every table, since table loading is the slow part of a run.
        in the first cycle after release
      - Events in flight lost, the early event dropped, the early command
        ending with ``apb_pslverr``, the automatic constant transfer, traffic
-       fitted again, tables kept (R6)
+       fitted again, tables kept (R6, S4)
    * - ``apb_reset``
      - ``rst_apb_n`` alone in mid-traffic, an APB access in the first cycle
        after release
      - The fitter running on through the reset, ``committed`` cleared,
-       constants and tables kept (R6)
+       constants and tables kept (R6, S5)
    * - ``reset_edges``
      - Resets placed just before the core samples a held request, and a
        constant set half rewritten before a core reset
      - ``rst_apb_n`` before the core samples a held table write and a commit
-       (R7), ``rst_core_n`` before the SRAM write edge of a table write
-       (second review, case 1), the shadow staying invalid after a core reset
-       with an uncommitted set (second review, case 2), then readback of
-       every constant and touched bin
+       (R7), and the command after it (S3), ``rst_core_n`` before the SRAM
+       write edge of a table write (second review, case 1, and S2) and under
+       a command in flight (S4), the shadow staying invalid after a core reset
+       with an uncommitted set (second review, case 2), then readback of every
+       constant and touched bin
    * - ``protocol``
      - Wrong word types, a wrong segment index, a header inside a record,
        ``n > LANES``, abandoned events, empty events back to back until no
@@ -188,15 +192,17 @@ every table, since table loading is the slow part of a run.
 Lane counts
 ~~~~~~~~~~~
 
-Signoff runs the bench at the default ``LANES`` only. The script
-``scripts/lanes_regression.sh`` builds the bench against a copy of the package
-with another ``DEFAULT_LANES`` in ``build/tb/lanes/`` and runs ``arith``,
-``bunched``, ``random`` and ``workload`` at 3, 4 and 7 lanes and at the
-default. Three and four lanes are the counts with three hit units per lane
-(R3), and seven is the largest schedule. The variables ``LANES_LIST``,
-``RUNS`` and ``CASES`` choose other lane counts, runs or a case folder. The
-script prints a table of verdicts and exits with 1 when a build or a run fails
-or a case folder is missing.
+Sign-off runs the bench at the default ``LANES`` only. The script
+``scripts/lanes_regression.sh`` (``make regression``) builds the bench against
+a copy of the package with another ``DEFAULT_LANES`` in ``build/tb/lanes/``
+and runs ``arith``, ``bunched``, ``random`` and ``workload`` at 3, 4 and 7
+lanes and at the default, each lane count once. Three and four lanes are the
+counts with three hit units per lane (R3), and seven is the largest schedule.
+The variables ``LANES_LIST``, ``RUNS`` and ``CASES`` choose other lane counts,
+runs or a case folder. The script prints a table of verdicts and exits with 1
+when a build or a run fails, a run prints no verdict, or a case folder is
+missing. It was seen to fail on a copy of the three-lane cases with one bit of
+one expected word inverted.
 
 Checks
 ------
@@ -229,8 +235,9 @@ The bench checks these rules by itself, in every run.
        the first reset has been released
    * - APB timing
      - Reads of the simple registers answer in the access phase with no wait
-       state (except in the first cycles after ``rst_apb_n``), and every
-       transfer ends within 60 ``clk_apb`` cycles of its access phase
+       state, unless the transfer starts within four ``clk_apb`` cycles of the
+       end of ``rst_apb_n`` or of a command that was refused after waiting.
+       Every transfer ends within 60 ``clk_apb`` cycles of its access phase.
    * - Scan
      - ``scan_out`` is 0 while ``scan_mode`` is 0
 
@@ -248,6 +255,96 @@ of events at the east port: the cycles from the first event's first word to
 the last event's last word, divided by the number of events less one, rounded
 to an integer. Both are printed only when the run reaches its ``END`` cycle.
 
+Results
+-------
+
+These results are from commit ``bf83290`` (RTL at its default of three lanes,
+cases as committed). The sign-off bench check (Verilator) passed every run,
+and the ten runs took 13 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - ``latency_cycles``
+   * - ``workload``
+     - pass
+     - 96 (``event_cycles`` 48)
+   * - ``arith``
+     - pass
+     - 87
+   * - ``bunched``
+     - pass
+     - 97
+   * - ``commit``
+     - pass
+     - 92
+   * - ``table``
+     - pass
+     - 96
+   * - ``core_reset``
+     - pass
+     - 95
+   * - ``apb_reset``
+     - pass
+     - 94
+   * - ``reset_edges``
+     - pass
+     - 91
+   * - ``protocol``
+     - pass
+     - 89
+   * - ``random``
+     - pass
+     - 88
+
+The worst latency, 97 cycles in ``bunched``, is the worst case that the
+schedule search finds at three lanes. The same ten runs also passed in the
+four-state simulator (see ``tools/``), with the same figures.
+
+The lane-count regression on the same commit passed every run. The figures
+are the worst latencies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - ``arith``
+     - ``bunched``
+     - ``random``
+     - ``workload``
+   * - 4
+     - 90
+     - 104
+     - 97
+     - 101 (``event_cycles`` 48)
+   * - 7
+     - 101
+     - 118
+     - 115
+     - 115 (``event_cycles`` 48)
+
+At four and seven lanes ``bunched`` again meets the worst case of the search
+(104 and 118 cycles).
+
+The mutants check on the same commit caught 19 of 20 mutants in control
+logic, which passes its bar, and 24 of 30 over all modules, against 26 needed.
+The one control survivor changes ``apb_prdata`` only while ``apb_pready`` is
+low, which the interface leaves free. The six others call for new stimulus in
+the cases rather than new checks in the bench:
+
+- bit 62 of the table read data stuck at 0, which a readback of table words
+  with bits 63:48 set would catch;
+- bit 14 of a hit unit's drift distance stuck at 0, which needs distances of
+  16.4 mm and more;
+- the weight of an absent stereo hit in lane 2 set to 16, which needs records
+  in the last lane with a stereo hit missing;
+- two registers of ``event_seq`` and ``t0_solver`` left out of the reset,
+  which needs a core reset while an event is iterating;
+- a constant of the bit-length step in the coefficient engine, which needs a
+  wider spread of fit determinants.
+
 Not covered
 -----------
 
@@ -258,8 +355,9 @@ Not covered
   reset edge inside the SRAM's window (second review, case 1). RTL simulation
   clears every flip-flop at once, so the ``reset_edges`` run shows only that
   no bin is written by mistake in zero-delay simulation.
-- The physical findings (R8 to R10, R12, R13 and the second review's case 4),
-  which the timing, floorplan and rule checks cover.
+- The physical findings (R8 to R10, R12, R13, the second review's case 4 and
+  S6), which the timing, floorplan and rule checks cover.
+- A T0 of 32760 or more, whose ``t0`` field clips (S1). No case reaches it.
 - The APB clock phase. It is fixed in every run, so crossings are seen at one
   phase only. The model's alternatives and the ``err`` value 2 allow for the
   outcomes that depend on it.
