@@ -39,7 +39,6 @@ module shama3df_tb;
 
   typedef struct packed {
     int line;
-    int queued;
     logic write;
     logic [31:0] address;
     logic [31:0] data;
@@ -515,7 +514,6 @@ module shama3df_tb;
           end
           STIM_APB_WRITE, STIM_APB_READ: begin
             command.line = entry.line;
-            command.queued = cycle;
             command.write = entry.kind == STIM_APB_WRITE;
             command.address = entry.address;
             command.data = entry.data;
