@@ -29,7 +29,7 @@ step() {
 step model make -s model-check
 
 # sign-off's function checks on the RTL and the bench
-step signoff-function signoff run signoff/shama3df.toml --only ${CI_SIGNOFF_CHECKS:-lock,design,bench} -j 4 --out build/signoff-ci
+step signoff-function signoff run signoff/shama3df.toml --only ${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants,coverage} -j 4 --out build/signoff-ci
 
 # the model against the RTL at other lane counts
 step lanes sh scripts/lanes_regression.sh
