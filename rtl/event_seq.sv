@@ -358,13 +358,13 @@ module event_seq
   end
 
   // schedule checks
-  // Both triggers are low in reset, so the checks need no disable.
+  // Disabled in reset, since the context flags start unknown before it acts.
   for (genvar p = 0; p < PHASES; p++) begin : g_check
-    phase_free_at_launch: assert property (@(posedge clk)
+    phase_free_at_launch: assert property (@(posedge clk) disable iff (!rst_n)
       decide[p] && launch |-> !phase_active[p] || phase_iteration[p] == 2'd2);
   end
 
-  context_taken_once: assert property (@(posedge clk)
+  context_taken_once: assert property (@(posedge clk) disable iff (!rst_n)
     header_valid |-> !allocated[load_context] || (abandon_valid && abandon_context == load_context));
 
 endmodule
