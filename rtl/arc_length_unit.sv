@@ -19,9 +19,7 @@ module arc_length_unit
   // arc length, weight times arc length
   output logic arc_valid,
   output logic [1:0] arc_context,
-  output logic [1:0] arc_index,
   output logic [11:0] arc_length,
-  output logic [7:0] arc_weight,
   output logic [19:0] arc_weighted,
 
   // weight times arc length squared
@@ -100,11 +98,12 @@ module arc_length_unit
       arc_valid <= product_valid && !(kill && kill_context == product_context);
   end
 
+  logic arc_last;
+
   always_ff @(posedge clk) begin
     arc_context <= product_context;
-    arc_index <= product_index;
+    arc_last <= product_index == 2'd3;
     arc_length <= arc_clipped;
-    arc_weight <= product_weight;
     arc_weighted <= product_weight * arc_clipped;
   end
 
@@ -118,7 +117,7 @@ module arc_length_unit
 
   always_ff @(posedge clk) begin
     moment_context <= arc_context;
-    moment_last <= arc_index == 2'd3;
+    moment_last <= arc_last;
     moment <= arc_weighted * arc_length;
   end
 

@@ -1,10 +1,10 @@
 // z-fit coefficients of one context from its weighted arc-length sums.
-// A job forms det, normalizes it to 16 bits and takes the reciprocal r with a
-// radix-4 divider, then streams the five items (four stereo hits and the
-// pseudo-point) through four multipliers, one item every two cycles. Every
-// product is exact, with wide operands split over two cycles, and a shared
-// rounder applies rshr and the 20-bit clip. A job takes 21 cycles and the next
-// one can be picked in its last cycle.
+// A job forms det, normalizes it to 16 bits and takes the reciprocal r four
+// quotient bits per cycle, then takes the five items (four stereo hits and the
+// pseudo-point) one every three cycles through three multipliers. The cot
+// weight's product is formed as w_i * (V_i * r), so one pass of the r
+// multiplier serves it, and the z0 weight's takes two. Every product is exact.
+// A job takes 24 cycles.
 module coefficient_engine
   import shama3df_pkg::*;
 (
@@ -14,11 +14,14 @@ module coefficient_engine
   // job request, one bit per context
   input  logic [CONTEXTS-1:0] pending,
 
-  // context sums and items
-  input  logic [10:0] sum_weight [CONTEXTS],
+  // abandoned event
+  input  logic kill,
+  input  logic [1:0] kill_context,
+
+  // sums and items of each context, arc lengths at the head of a rotating chain
   input  logic [21:0] sum_arc [CONTEXTS],
   input  logic [33:0] sum_arc_squared [CONTEXTS],
-  input  logic [11:0] arc_length [CONTEXTS][4],
+  input  logic [11:0] arc_head [CONTEXTS],
   input  logic [7:0] weight [CONTEXTS][4],
   input  logic [7:0] pseudo_weight [CONTEXTS],
 
@@ -27,45 +30,51 @@ module coefficient_engine
   output logic [1:0] pick_context,
   output logic busy,
   output logic [1:0] job_context,
+  output logic arc_rotate,
 
-  // results
+  // results, items in order
   output logic singular_write,
   output logic singular,
   output logic coefficient_write,
   output logic coefficient_cot,
-  output logic [2:0] coefficient_item,
   output logic signed [19:0] coefficient
 );
 
-  localparam int LAST_STEP = 20;
+  localparam int LAST_STEP = 23;
+  localparam int FIRST_ITEM = 5;
 
-  // job control
-  logic [4:0] step;
-  logic last_step;
+  // job control, one bit per step
+  logic [LAST_STEP:0] stage;
+  logic killed;
+  logic [CONTEXTS-1:0] eligible;
 
-  assign last_step = busy && step == 5'(LAST_STEP);
-  assign pick = (pending != '0) && (!busy || last_step);
+  always_comb begin
+    eligible = pending;
+    if (kill)
+      eligible[kill_context] = 1'b0;
+  end
+
+  assign busy = stage != '0;
+  assign killed = kill && kill_context == job_context;
+  assign pick = (eligible != '0) && (!busy || stage[LAST_STEP]);
 
   always_comb begin
     pick_context = 2'd0;
     for (int c = CONTEXTS - 1; c >= 0; c--) begin
-      if (pending[c])
+      if (eligible[c])
         pick_context = 2'(c);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      busy <= 1'b0;
-      step <= '0;
-    end else if (pick) begin
-      busy <= 1'b1;
-      step <= '0;
-    end else if (last_step) begin
-      busy <= 1'b0;
-    end else if (busy) begin
-      step <= step + 5'd1;
-    end
+    if (!rst_n)
+      stage <= '0;
+    else if (pick)
+      stage <= (LAST_STEP + 1)'(1);
+    else if (killed)
+      stage <= '0;
+    else
+      stage <= {stage[LAST_STEP-1:0], 1'b0};
   end
 
   always_ff @(posedge clk) begin
@@ -73,96 +82,90 @@ module coefficient_engine
       job_context <= pick_context;
   end
 
-  // item operands: four stereo hits, then the pseudo-point at arc length 0
-  function automatic logic [11:0] item_arc_of(input logic [1:0] context_index, input int item);
-    logic [11:0] arc;
-    arc = '0;
-    for (int i = 0; i < 4; i++) begin
-      if (item == i)
-        arc = arc_length[context_index][i];
+  // Item i takes its slots at steps 3i + 5 + n. This tells whether the step
+  // is slot n of one of the first few items.
+  function automatic logic slot(input logic [LAST_STEP:0] at, input int n, input int items);
+    logic found;
+    found = 1'b0;
+    for (int i = 0; i < items; i++) begin
+      if (at[3 * i + FIRST_ITEM + n])
+        found = 1'b1;
     end
-    return arc;
+    return found;
   endfunction
 
-  function automatic logic [7:0] item_weight_of(input logic [1:0] context_index, input int item);
-    logic [7:0] result;
-    result = (item >= 4) ? pseudo_weight[context_index] : '0;
-    for (int i = 0; i < 4; i++) begin
-      if (item == i)
-        result = weight[context_index][i];
-    end
-    return result;
-  endfunction
-
-  // sums of the job, which stay put until the event of the context is done
+  // inputs of the context being read: the job's, or the next one's at its pick
+  logic [1:0] read_context;
   logic [21:0] arc_sum;
-  logic [10:0] weight_sum;
   logic [33:0] arc_squared_sum;
+  logic [10:0] weight_sum;
+  logic [7:0] item_weight;
 
-  assign arc_sum = sum_arc[job_context];
-  assign weight_sum = sum_weight[job_context];
-  assign arc_squared_sum = sum_arc_squared[job_context];
+  assign read_context = pick ? pick_context : job_context;
 
-  // Multiplier A: Ss * s_i and Sw * s_i, first Ss * Ss in two halves
+  always_comb begin
+    arc_sum = sum_arc[0];
+    arc_squared_sum = sum_arc_squared[0];
+    for (int c = 1; c < CONTEXTS; c++) begin
+      if (read_context == 2'(c)) begin
+        arc_sum = sum_arc[c];
+        arc_squared_sum = sum_arc_squared[c];
+      end
+    end
+  end
+
+  always_comb begin
+    weight_sum = 11'(pseudo_weight[read_context]);
+    for (int i = 0; i < 4; i++)
+      weight_sum = weight_sum + 11'(weight[read_context][i]);
+    item_weight = pseudo_weight[read_context];
+    for (int i = 0; i < 4; i++) begin
+      if (stage[3 * i + FIRST_ITEM + 1])
+        item_weight = weight[read_context][i];
+    end
+  end
+
+  // multiplier A: Ss * Ss in two halves, then Ss * s_i and Sw * s_i
   logic [21:0] a_multiplicand;
   logic [11:0] a_multiplier;
   logic [33:0] product_a;
-  int arc_item;
 
-  assign arc_item = (int'(step) - 4) >>> 1;
+  assign arc_rotate = slot(stage, -1, 4);
 
   always_ff @(posedge clk) begin
     if (pick) begin
-      a_multiplicand <= sum_arc[pick_context];
-      a_multiplier <= 12'(sum_arc[pick_context][10:0]);
-    end else begin
-      a_multiplicand <= (step == 5'd0 || step[0] == 1'b0) ? arc_sum : 22'(weight_sum);
-      a_multiplier <= (step == 5'd0) ? 12'(arc_sum[21:11]) : item_arc_of(job_context, arc_item);
+      a_multiplicand <= arc_sum;
+      a_multiplier <= arc_sum[11:0];
+    end else if (stage[0]) begin
+      a_multiplier <= 12'(arc_sum[21:12]);
+    end else if (slot(stage, -1, 4)) begin
+      a_multiplicand <= arc_sum;
+      a_multiplier <= arc_head[job_context];
+    end else if (slot(stage, 0, 4)) begin
+      a_multiplicand <= 22'(weight_sum);
     end
     product_a <= a_multiplicand * a_multiplier;
   end
 
-  // det = Sw * Sss - Ss * Ss, with Sw * Sss from multiplier D1 in two halves
-  logic signed [41:0] product_d1;
-  logic signed [46:0] det_partial;
-  logic [45:0] det;
+  // multiplier D: Sw * Sss in two halves, then V_i * r and na_i * r in two halves
+  logic signed [23:0] d_multiplicand;
+  logic [17:0] d_multiplier;
+  logic signed [41:0] product_d;
 
-  always_ff @(posedge clk) begin
-    det_partial <= $signed({7'd0, product_d1[39:0]}) - $signed({13'd0, product_a});
-    det <= 46'(det_partial + $signed({product_d1[24:0], 22'd0}) - $signed({2'd0, product_a, 11'd0}));
-  end
-
-  // Multiplier C: w_i * U_i and w_i * V_i
-  logic signed [34:0] c_multiplicand;
+  // multiplier C: na_i = w_i * U_i, then w_i * (V_i * r) straight from D
+  logic signed [41:0] c_multiplicand;
+  logic signed [41:0] c_operand;
   logic [7:0] c_multiplier;
-  logic signed [42:0] product_c_wide;
-  logic signed [42:0] product_c;
-  logic signed [42:0] numerator;
-  int weight_item;
+  logic signed [49:0] product_c;
 
-  assign weight_item = (int'(step) - 6) >>> 1;
-  assign product_c_wide = c_multiplicand * $signed({1'b0, c_multiplier});
-  assign numerator = product_c;
-
-  // Sss passes through product_c at the pick, so that D1 takes it in halves like na_i
-  always_ff @(posedge clk) begin
-    // U_i = Sss - Ss * s_i before odd steps, V_i = Sw * s_i - Ss before even ones
-    if (step[0] == 1'b0)
-      c_multiplicand <= $signed({1'b0, arc_squared_sum}) - $signed({1'b0, product_a});
-    else
-      c_multiplicand <= $signed({1'b0, product_a}) - $signed({13'd0, arc_sum});
-    c_multiplier <= item_weight_of(job_context, weight_item);
-    if (pick)
-      product_c <= $signed({9'd0, sum_arc_squared[pick_context]});
-    else
-      product_c <= product_c_wide;
-  end
-
-  // na_i stays one more cycle for its high half, and so does nb_i
-  logic [42:16] numerator_high;
+  // det = Sw * Sss - Ss * Ss
+  logic signed [46:0] det;
 
   always_ff @(posedge clk) begin
-    numerator_high <= numerator[42:16];
+    if (stage[1])
+      det <= 47'(product_d) - $signed({13'd0, product_a});
+    else if (stage[2])
+      det <= det + $signed({product_d[28:0], 17'd0}) - $signed({1'b0, product_a, 12'd0});
   end
 
   // normalize det: m has exactly 16 significant bits, k = bitlength(det)
@@ -177,114 +180,139 @@ module coefficient_engine
     end
   end
 
-  assign mantissa = 16'((det << (6'd46 - bit_length)) >> 30);
+  assign mantissa = 16'(({det[45:0], 16'd0}) >> bit_length);
 
   logic [15:0] divisor;
-  logic [15:0] remainder;
-  logic [11:0] quotient;
-  logic exact_power;
   logic [5:0] shift;
-  logic [17:0] reciprocal;
+  logic exact_power;
 
-  // one radix-4 digit of the long division
-  function automatic logic [17:0] divide_step(input logic [15:0] partial, input logic [15:0] by);
-    logic signed [19:0] four;
-    logic signed [19:0] minus_one;
-    logic signed [19:0] minus_two;
-    logic signed [19:0] minus_three;
-    four = $signed({2'b0, partial, 2'b0});
-    minus_one = four - $signed({4'd0, by});
-    minus_two = four - $signed({3'd0, by, 1'b0});
-    minus_three = four - $signed({4'd0, by}) - $signed({3'd0, by, 1'b0});
-    if (minus_three >= 0)
-      return {2'd3, minus_three[15:0]};
-    if (minus_two >= 0)
-      return {2'd2, minus_two[15:0]};
-    if (minus_one >= 0)
-      return {2'd1, minus_one[15:0]};
-    return {2'd0, partial[13:0], 2'b0};
-  endfunction
-
-  logic [17:0] first_digit;
-  logic [17:0] second_digit;
-
-  assign first_digit = divide_step(remainder, divisor);
-  assign second_digit = divide_step(first_digit[15:0], divisor);
-
-  // r = floor(2^32 / m) = 2^16 + floor((2^16 - m) * 2^16 / m), and 2^17 for m = 2^15
   always_ff @(posedge clk) begin
-    if (busy && step == 5'd3) begin
+    if (stage[3]) begin
       divisor <= mantissa;
-      remainder <= -mantissa;
-      exact_power <= mantissa == 16'h8000;
       shift <= bit_length;
-    end else begin
-      remainder <= second_digit[15:0];
+      exact_power <= mantissa == 16'h8000;
     end
-    quotient <= {quotient[7:0], first_digit[17:16], second_digit[17:16]};
-    if (pick)
-      reciprocal <= 18'(sum_weight[pick_context]);
-    else if (busy && step == 5'd7)
-      reciprocal <= exact_power ? 18'h20000 : {2'b01, quotient[11:0], first_digit[17:16], second_digit[17:16]};
   end
 
-  // Multiplier D1: na_i * r in two halves, low 22 bits then the signed rest, first Sss * Sw
-  logic signed [22:0] d1_multiplicand;
-  logic [39:0] product_d1_delayed;
+  assign singular_write = stage[3];
+  assign singular = det == '0;
 
-  assign d1_multiplicand = step[0] ? 23'($signed(numerator_high[42:22])) : $signed({1'b0, numerator[21:0]});
-
-  always_ff @(posedge clk) begin
-    product_d1 <= d1_multiplicand * $signed({1'b0, reciprocal});
-    product_d1_delayed <= product_d1[39:0];
-  end
-
-  // Multiplier D2: nb_i * r in two halves of 16 bits
-  logic signed [16:0] d2_multiplicand;
-  logic signed [35:0] product_d2;
-  logic [33:0] product_d2_delayed;
-
-  assign d2_multiplicand = step[0] ? $signed({1'b0, numerator[15:0]}) : 17'($signed(numerator_high[31:16]));
-
-  always_ff @(posedge clk) begin
-    product_d2 <= d2_multiplicand * $signed({1'b0, reciprocal});
-    product_d2_delayed <= product_d2[33:0];
-  end
-
-  // full products na_i * r and nb_i * r
-  logic signed [59:0] full_a;
-  logic signed [49:0] full_b;
-
-  always_ff @(posedge clk) begin
-    full_a <= (60'(product_d1) <<< 22) + $signed({20'd0, product_d1_delayed});
-    full_b <= (50'(product_d2) <<< 16) + $signed({16'd0, product_d2_delayed});
-  end
-
-  // rshr by k and clip to 20 bits. A cot weight goes in as nb_i * r * 2^8,
-  // since rshr(x, 8 + e) = rshr(x * 2^8, 16 + e) also where 8 + e <= 0.
-  logic signed [59:0] rounder_input;
-  logic signed [59:0] shifted;
-  logic signed [60:0] rounded;
-
-  assign rounder_input = step[0] ? full_a : (60'(full_b) <<< 8);
-  assign shifted = rounder_input >>> (shift - 6'd1);
-  assign rounded = (61'(shifted) + 61'sd1) >>> 1;
+  // r = floor(2^32 / m) = 2^16 + floor((2^16 - m) * 2^16 / m), and 2^17 for
+  // m = 2^15. Four non-restoring steps a cycle; a step's quotient bit is the
+  // sign of its new remainder, the same bit as in restoring division.
+  logic signed [17:0] remainder;
+  logic signed [17:0] partial [5];
+  logic [11:0] quotient;
+  logic [3:0] digits;
 
   always_comb begin
-    if (rounded > 61'sd524287)
+    partial[0] = (stage[4]) ? $signed({2'b00, 16'(-divisor)}) : remainder;
+    for (int n = 0; n < 4; n++) begin
+      if (partial[n] < 0)
+        partial[n + 1] = 18'({partial[n], 1'b0} + $signed({2'b00, divisor}));
+      else
+        partial[n + 1] = 18'({partial[n], 1'b0} - $signed({2'b00, divisor}));
+      digits[3 - n] = partial[n + 1] >= 0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    remainder <= partial[4];
+    quotient <= {quotient[7:0], digits};
+  end
+
+  // operands of C and D
+  logic pseudo_item;
+
+  assign pseudo_item = slot(stage, 1, 5) && !slot(stage, 1, 4);
+
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      d_multiplicand <= 24'(weight_sum);
+      d_multiplier <= 18'(arc_squared_sum[16:0]);
+    end else if (stage[0]) begin
+      d_multiplier <= 18'(arc_squared_sum[33:17]);
+    end else if (stage[7]) begin
+      d_multiplier <= exact_power ? 18'h20000 : {2'b01, quotient[11:0], digits};
+    end
+    // V_i = Sw * s_i - Ss, and -Ss for the pseudo-point
+    if (slot(stage, 2, 5))
+      d_multiplicand <= slot(stage, 2, 4) ? 24'($signed({1'b0, product_a}) - $signed({1'b0, arc_sum})) : -$signed({2'b0, arc_sum});
+    // na_i in two parts: 23 low bits, then the signed rest
+    if (slot(stage, 3, 5))
+      d_multiplicand <= $signed({1'b0, product_c[22:0]});
+    if (slot(stage, 4, 5))
+      d_multiplicand <= 24'($signed(product_c[42:23]));
+    product_d <= d_multiplicand * $signed({1'b0, d_multiplier});
+  end
+
+  // U_i = Sss - Ss * s_i, and Sss for the pseudo-point
+  always_ff @(posedge clk) begin
+    if (slot(stage, 1, 5)) begin
+      c_multiplicand <= pseudo_item ? $signed({8'd0, arc_squared_sum}) : 42'($signed({1'b0, arc_squared_sum}) - $signed({1'b0, product_a}));
+      c_multiplier <= item_weight;
+    end
+    product_c <= c_operand * $signed({1'b0, c_multiplier});
+  end
+
+  assign c_operand = slot(stage, 4, 5) ? product_d : c_multiplicand;
+
+  // na_i * r from its two parts
+  logic [39:0] low_part;
+  logic signed [59:0] numerator_a;
+
+  always_ff @(posedge clk) begin
+    low_part <= product_d[39:0];
+  end
+
+  assign numerator_a = (60'(product_d) <<< 23) + $signed({20'd0, low_part});
+
+  // sat(rshr(x, k), 20) from a window of x. A cot weight goes in as
+  // nb_i * r * 2^8, since rshr(x, 8 + e) = rshr(x * 2^8, 16 + e) also where
+  // 8 + e <= 0.
+  logic signed [59:0] rounder_input;
+  logic [59:0] sign_free;
+  logic [6:0] magnitude_bits;
+  logic signed [21:0] window;
+  logic signed [22:0] rounded;
+
+  // the 22 low bits of value >>> amount, from the mux levels that reach them
+  function automatic logic [21:0] window_of(input logic [59:0] value, input logic [5:0] amount);
+    logic [59:0] level;
+    level = value;
+    for (int b = 5; b >= 0; b--) begin
+      if (amount[b])
+        level = 60'($signed(level) >>> (1 << b));
+    end
+    return level[21:0];
+  endfunction
+
+  assign coefficient_cot = slot(stage, 5, 5);
+  assign rounder_input = coefficient_cot ? (60'(product_c) <<< 8) : numerator_a;
+  assign window = window_of(rounder_input, shift - 6'd1);
+  assign sign_free = rounder_input ^ {60{rounder_input[59]}};
+  assign rounded = (23'(window) + 23'sd1) >>> 1;
+
+  // An x of k + 21 bits or more besides its sign saturates; any other fits the window.
+  always_comb begin
+    magnitude_bits = '0;
+    for (int i = 0; i < 60; i++) begin
+      if (sign_free[i])
+        magnitude_bits = 7'(i + 1);
+    end
+  end
+
+  always_comb begin
+    if (magnitude_bits > 7'(shift) + 7'd20)
+      coefficient = rounder_input[59] ? -20'sd524288 : 20'sd524287;
+    else if (rounded > 23'sd524287)
       coefficient = 20'sd524287;
-    else if (rounded < -61'sd524288)
+    else if (rounded < -23'sd524288)
       coefficient = -20'sd524288;
     else
       coefficient = 20'(rounded);
   end
 
-  // z0 weight of item (n - 11) / 2 on odd steps, cot weight of item (n - 12) / 2 on even ones
-  assign coefficient_write = busy && step >= 5'd11;
-  assign coefficient_cot = !step[0];
-  assign coefficient_item = 3'((int'(step) - 11) >>> 1);
-
-  assign singular_write = busy && step == 5'd3;
-  assign singular = det == '0;
+  assign coefficient_write = slot(stage, 5, 5) || slot(stage, 6, 5);
 
 endmodule

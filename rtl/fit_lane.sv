@@ -207,9 +207,7 @@ module fit_lane
   // arc length and the z-fit sums
   logic arc_valid;
   logic [1:0] arc_context;
-  logic [1:0] arc_index;
   logic [11:0] arc_value;
-  logic [7:0] arc_weight;
   logic [19:0] arc_weighted;
   logic moment_valid;
   logic [1:0] moment_context;
@@ -229,9 +227,7 @@ module fit_lane
     .kill_context(abandoned_context),
     .arc_valid(arc_valid),
     .arc_context(arc_context),
-    .arc_index(arc_index),
     .arc_length(arc_value),
-    .arc_weight(arc_weight),
     .arc_weighted(arc_weighted),
     .moment_valid(moment_valid),
     .moment_context(moment_context),
@@ -246,19 +242,18 @@ module fit_lane
   logic [1:0] engine_pick_context;
   logic engine_busy;
   logic [1:0] engine_context;
+  logic engine_rotate;
   logic singular_write;
   logic singular_value;
   logic coefficient_write;
   logic coefficient_cot;
-  logic [2:0] coefficient_item;
   logic signed [19:0] coefficient;
 
-  logic [11:0] arc_length [CONTEXTS][STEREO_HITS];
-  logic [10:0] sum_weight [CONTEXTS];
+  logic [11:0] arc_head [CONTEXTS];
   logic [21:0] sum_arc [CONTEXTS];
   logic [33:0] sum_arc_squared [CONTEXTS];
-  logic signed [19:0] z0_weight [CONTEXTS][5];
-  logic signed [19:0] cot_weight [CONTEXTS][5];
+  logic signed [19:0] z0_head [CONTEXTS];
+  logic signed [19:0] cot_head [CONTEXTS];
   logic singular [CONTEXTS];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -280,23 +275,30 @@ module fit_lane
     .clk(clk),
     .rst_n(rst_n),
     .pending(pending),
-    .sum_weight(sum_weight),
+    .kill(abandon),
+    .kill_context(abandoned_context),
     .sum_arc(sum_arc),
     .sum_arc_squared(sum_arc_squared),
-    .arc_length(arc_length),
+    .arc_head(arc_head),
     .weight(effective_weight),
     .pseudo_weight(pseudo_weight),
     .pick(engine_pick),
     .pick_context(engine_pick_context),
     .busy(engine_busy),
     .job_context(engine_context),
+    .arc_rotate(engine_rotate),
     .singular_write(singular_write),
     .singular(singular_value),
     .coefficient_write(coefficient_write),
     .coefficient_cot(coefficient_cot),
-    .coefficient_item(coefficient_item),
     .coefficient(coefficient)
   );
+
+  // chain shifts of the z fit: coefficients in its first part, arc lengths in its second
+  logic fit_coefficient_shift;
+  logic [1:0] fit_coefficient_context;
+  logic fit_arc_shift;
+  logic [1:0] fit_arc_context;
 
   // Context registers. A word is written only while its event loads, so each
   // word has its own clock gate and needs no hold multiplexer.
@@ -307,11 +309,9 @@ module fit_lane
   logic [STEREO_HITS-1:0] stereo_lr [CONTEXTS];
 
   // one adder per sum for all contexts
-  logic [10:0] weight_sum_next;
   logic [21:0] arc_sum_next;
   logic [33:0] arc_squared_sum_next;
 
-  assign weight_sum_next = sum_weight[arc_context] + 11'(arc_weight);
   assign arc_sum_next = sum_arc[arc_context] + 22'(arc_weighted);
   assign arc_squared_sum_next = sum_arc_squared[moment_context] + 34'(moment);
 
@@ -400,37 +400,40 @@ module fit_lane
       assign geometry_value[c][s] = word;
     end
 
-    // arc lengths
-    for (genvar i = 0; i < STEREO_HITS; i++) begin : arc_word
-      logic word_clock;
-      logic [11:0] word;
+    // Arc lengths come in superlayer order and wait in a chain. The engine
+    // and then the z fit each take them from its head, rotating it once.
+    logic arc_shift;
+    logic arc_clock;
+    logic [11:0] arc_chain [STEREO_HITS];
 
-      clock_gate u_gate (
-        .clk(clk),
-        .enable(arc_here && arc_index == 2'(i)),
-        .test_enable(scan_en),
-        .gated_clk(word_clock)
-      );
+    assign arc_shift = arc_here || (engine_rotate && engine_context == 2'(c)) || (fit_arc_shift && fit_arc_context == 2'(c));
 
-      always_ff @(posedge word_clock) begin
-        word <= arc_value;
-      end
+    clock_gate u_arc_gate (
+      .clk(clk),
+      .enable(arc_shift),
+      .test_enable(scan_en),
+      .gated_clk(arc_clock)
+    );
 
-      assign arc_length[c][i] = word;
+    always_ff @(posedge arc_clock) begin
+      for (int i = 0; i < STEREO_HITS - 1; i++)
+        arc_chain[i] <= arc_chain[i + 1];
+      arc_chain[STEREO_HITS - 1] <= arc_here ? arc_value : arc_chain[0];
     end
 
-    // z-fit sums, cleared to the pseudo-point at the candidate
-    logic first_sums_clock;
+    assign arc_head[c] = arc_chain[0];
+
+    // z-fit sums, cleared at the candidate
+    logic first_sum_clock;
     logic second_sum_clock;
-    logic [10:0] weight_sum;
     logic [21:0] arc_sum;
     logic [33:0] arc_squared_sum;
 
-    clock_gate u_first_sums_gate (
+    clock_gate u_first_sum_gate (
       .clk(clk),
       .enable(candidate_here || arc_here),
       .test_enable(scan_en),
-      .gated_clk(first_sums_clock)
+      .gated_clk(first_sum_clock)
     );
 
     clock_gate u_second_sum_gate (
@@ -440,8 +443,7 @@ module fit_lane
       .gated_clk(second_sum_clock)
     );
 
-    always_ff @(posedge first_sums_clock) begin
-      weight_sum <= candidate_here ? 11'(pseudo_weight[c]) : weight_sum_next;
+    always_ff @(posedge first_sum_clock) begin
       arc_sum <= candidate_here ? '0 : arc_sum_next;
     end
 
@@ -449,42 +451,44 @@ module fit_lane
       arc_squared_sum <= candidate_here ? '0 : arc_squared_sum_next;
     end
 
-    assign sum_weight[c] = weight_sum;
     assign sum_arc[c] = arc_sum;
     assign sum_arc_squared[c] = arc_squared_sum;
 
-    // fit coefficients
-    for (genvar i = 0; i < 5; i++) begin : coefficient_word
-      logic z0_clock;
-      logic cot_clock;
-      logic signed [19:0] z0_word;
-      logic signed [19:0] cot_word;
+    // Fit coefficients, five of each kind in item order. The engine shifts
+    // them in and the z fit shifts them out.
+    logic z0_clock;
+    logic cot_clock;
+    logic signed [19:0] z0_chain [5];
+    logic signed [19:0] cot_chain [5];
 
-      clock_gate u_z0_gate (
-        .clk(clk),
-        .enable(coefficient_here && !coefficient_cot && coefficient_item == 3'(i)),
-        .test_enable(scan_en),
-        .gated_clk(z0_clock)
-      );
+    clock_gate u_z0_gate (
+      .clk(clk),
+      .enable((coefficient_here && !coefficient_cot) || (fit_coefficient_shift && fit_coefficient_context == 2'(c))),
+      .test_enable(scan_en),
+      .gated_clk(z0_clock)
+    );
 
-      clock_gate u_cot_gate (
-        .clk(clk),
-        .enable(coefficient_here && coefficient_cot && coefficient_item == 3'(i)),
-        .test_enable(scan_en),
-        .gated_clk(cot_clock)
-      );
+    clock_gate u_cot_gate (
+      .clk(clk),
+      .enable((coefficient_here && coefficient_cot) || (fit_coefficient_shift && fit_coefficient_context == 2'(c))),
+      .test_enable(scan_en),
+      .gated_clk(cot_clock)
+    );
 
-      always_ff @(posedge z0_clock) begin
-        z0_word <= coefficient;
-      end
-
-      always_ff @(posedge cot_clock) begin
-        cot_word <= coefficient;
-      end
-
-      assign z0_weight[c][i] = z0_word;
-      assign cot_weight[c][i] = cot_word;
+    always_ff @(posedge z0_clock) begin
+      for (int i = 0; i < 4; i++)
+        z0_chain[i] <= z0_chain[i + 1];
+      z0_chain[4] <= coefficient;
     end
+
+    always_ff @(posedge cot_clock) begin
+      for (int i = 0; i < 4; i++)
+        cot_chain[i] <= cot_chain[i + 1];
+      cot_chain[4] <= coefficient;
+    end
+
+    assign z0_head[c] = z0_chain[0];
+    assign cot_head[c] = cot_chain[0];
   end
 
   // slot tag pipeline: slot j's hits are on the buses in cycle j + 3
@@ -639,9 +643,13 @@ module fit_lane
     .start_context(tag[6].context_index),
     .z_offset(stereo_offset),
     .stereo_lr(stereo_lr),
-    .z0_weight(z0_weight),
-    .cot_weight(cot_weight),
-    .arc_length(arc_length),
+    .z0_head(z0_head),
+    .cot_head(cot_head),
+    .arc_head(arc_head),
+    .coefficient_shift(fit_coefficient_shift),
+    .coefficient_context(fit_coefficient_context),
+    .arc_shift(fit_arc_shift),
+    .arc_context(fit_arc_context),
     .weight(effective_weight),
     .pseudo_weight(pseudo_weight),
     .pseudo_z(pseudo_z),
@@ -660,7 +668,7 @@ module fit_lane
 
   assign fit_valid = fit_done;
 
-  // deadlines: geometry before the first read of a context, coefficients before the third iteration
+  // deadlines: geometry before the first read of a context, coefficients before the z fit takes them
   logic [CONTEXTS-1:0] geometry_loading;
   logic [CONTEXTS-1:0] coefficients_loading;
 
@@ -677,6 +685,6 @@ module fit_lane
     slot_valid[3] |-> !geometry_loading[tag[3].context_index]);
 
   coefficients_ready : assert property (@(posedge clk)
-    tag_valid && tag_iteration == 2'd2 && tag_slot == 3'd0 |-> !coefficients_loading[tag_context]);
+    slot_valid[6] && tag[6].final_iteration && tag[6].last |-> !coefficients_loading[tag[6].context_index]);
 
 endmodule

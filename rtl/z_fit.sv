@@ -29,14 +29,20 @@ module z_fit
   // coefficients and constants per context
   input  logic signed [17:0] z_offset [CONTEXTS][4],
   input  logic [3:0] stereo_lr [CONTEXTS],
-  input  logic signed [19:0] z0_weight [CONTEXTS][5],
-  input  logic signed [19:0] cot_weight [CONTEXTS][5],
-  input  logic [11:0] arc_length [CONTEXTS][4],
+  input  logic signed [19:0] z0_head [CONTEXTS],
+  input  logic signed [19:0] cot_head [CONTEXTS],
+  input  logic [11:0] arc_head [CONTEXTS],
   input  logic [7:0] weight [CONTEXTS][4],
   input  logic [7:0] pseudo_weight [CONTEXTS],
   input  logic signed [15:0] pseudo_z [CONTEXTS],
   input  logic [4:0] chi2_shift [CONTEXTS],
   input  logic singular [CONTEXTS],
+
+  // chains read: coefficients, then arc lengths
+  output logic coefficient_shift,
+  output logic [1:0] coefficient_context,
+  output logic arc_shift,
+  output logic [1:0] arc_context,
 
   // result
   output logic fit_valid,
@@ -293,9 +299,12 @@ module z_fit
 
   assign sum_item = item_of(stage[4:0]);
 
+  assign coefficient_shift = stage[4:0] != '0;
+  assign coefficient_context = sum_context;
+
   always_ff @(posedge clk) begin
-    operand_a <= z0_weight[sum_context][sum_item];
-    operand_b <= cot_weight[sum_context][sum_item];
+    operand_a <= z0_head[sum_context];
+    operand_b <= cot_head[sum_context];
     operand_z <= 18'(pseudo_z[sum_context]);
     for (int k = 0; k < 2; k++) begin
       for (int i = 0; i < 4; i++) begin
@@ -356,15 +365,16 @@ module z_fit
 
   assign residual_item = item_of(stage[10:6]);
 
+  assign arc_shift = stage[9:6] != '0;
+  assign arc_context = residual_context;
+
   always_ff @(posedge clk) begin
-    residual_arc <= '0;
+    residual_arc <= stage[10] ? '0 : arc_head[residual_context];
     residual_z <= 18'(pseudo_z[residual_context]);
     residual_weight <= pseudo_weight[residual_context];
     for (int i = 0; i < 4; i++) begin
-      if (residual_item == i) begin
-        residual_arc <= arc_length[residual_context][i];
+      if (residual_item == i)
         residual_weight <= weight[residual_context][i];
-      end
       for (int k = 0; k < 2; k++) begin
         if (residual_buffer == 1'(k) && residual_item == i)
           residual_z <= z_store[k][i];
