@@ -205,6 +205,8 @@ module fit_lane
   );
 
   // arc length and the z-fit sums
+  logic [1:0] arc_weight_context;
+  logic [1:0] arc_weight_index;
   logic arc_valid;
   logic [1:0] arc_context;
   logic [11:0] arc_value;
@@ -222,9 +224,11 @@ module fit_lane
     .item_context(turn_context),
     .item_index(turn_index),
     .turn(turn),
-    .weight(effective_weight[turn_context][turn_index]),
     .kill(abandon),
     .kill_context(abandoned_context),
+    .weight_context(arc_weight_context),
+    .weight_index(arc_weight_index),
+    .weight(effective_weight[arc_weight_context][arc_weight_index]),
     .arc_valid(arc_valid),
     .arc_context(arc_context),
     .arc_length(arc_value),

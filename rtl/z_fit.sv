@@ -291,20 +291,16 @@ module z_fit
     end
   end
 
-  // z0 and cot: operands
+  // z0 and cot: z operand, coefficients straight from the chain heads
   int sum_item;
-  logic signed [19:0] operand_a;
-  logic signed [19:0] operand_b;
   logic signed [17:0] operand_z;
 
   assign sum_item = item_of(stage[4:0]);
 
-  assign coefficient_shift = stage[4:0] != '0;
+  assign coefficient_shift = stage[5:1] != '0;
   assign coefficient_context = sum_context;
 
   always_ff @(posedge clk) begin
-    operand_a <= z0_head[sum_context];
-    operand_b <= cot_head[sum_context];
     operand_z <= 18'(pseudo_z[sum_context]);
     for (int k = 0; k < 2; k++) begin
       for (int i = 0; i < 4; i++) begin
@@ -319,8 +315,8 @@ module z_fit
   logic signed [37:0] product_b;
 
   always_ff @(posedge clk) begin
-    product_a <= operand_a * operand_z;
-    product_b <= operand_b * operand_z;
+    product_a <= z0_head[sum_context] * operand_z;
+    product_b <= cot_head[sum_context] * operand_z;
   end
 
   // sums, preloaded with the rounding constants of rshr by 16 and by 12
@@ -357,19 +353,19 @@ module z_fit
     end
   end
 
-  // residuals: operands
+  // residuals: operands, arc lengths straight from the chain head
   int residual_item;
   logic [11:0] residual_arc;
   logic signed [17:0] residual_z;
   logic [7:0] residual_weight;
 
   assign residual_item = item_of(stage[10:6]);
+  assign residual_arc = stage[11] ? '0 : arc_head[residual_context];
 
-  assign arc_shift = stage[9:6] != '0;
+  assign arc_shift = stage[10:7] != '0;
   assign arc_context = residual_context;
 
   always_ff @(posedge clk) begin
-    residual_arc <= stage[10] ? '0 : arc_head[residual_context];
     residual_z <= 18'(pseudo_z[residual_context]);
     residual_weight <= pseudo_weight[residual_context];
     for (int i = 0; i < 4; i++) begin
@@ -433,60 +429,74 @@ module z_fit
     chi2_sum <= next_chi2_sum;
   end
 
-  // z0 and cot of the fit, kept for the output
-  logic signed [23:0] fit_z0_value;
-  logic signed [19:0] fit_cot_value;
-
-  always_ff @(posedge clk) begin
-    if (stage[11]) begin
-      fit_z0_value <= z0;
-      fit_cot_value <= cot;
-    end
-  end
-
-  // output fields, where a singular record gives z0 = z_ip, cot = 0 and chi2 = 0
+  // Output fields, where a singular record gives z0 = z_ip, cot = 0 and chi2 = 0.
+  // The z0 and cot fields are set when the line is complete; the next fit
+  // comes seven cycles later at the earliest.
   logic output_singular;
   logic signed [23:0] z0_value;
   logic signed [19:0] cot_value;
-  logic [41:0] chi2_value;
   logic signed [16:0] cot_rounded;
-  logic [41:0] chi2_shifted;
   logic [14:0] z0_field;
   logic [15:0] cot_field;
-  logic [11:0] chi2_field;
-  logic z0_clipped;
-  logic cot_clipped;
-  logic chi2_clipped;
+  logic line_clipped;
 
   assign output_singular = singular[output_context];
-  assign z0_value = output_singular ? 24'(pseudo_z[output_context]) : fit_z0_value;
-  assign cot_value = output_singular ? '0 : fit_cot_value;
-  assign chi2_value = output_singular ? '0 : next_chi2_sum;
+  assign z0_value = output_singular ? 24'(pseudo_z[output_context]) : z0;
+  assign cot_value = output_singular ? '0 : cot;
   assign cot_rounded = 17'((21'(cot_value) + 21'sd8) >>> 4);
-  assign chi2_shifted = chi2_value >> shift;
 
   always_comb begin
-    z0_clipped = 1'b1;
-    if (z0_value > 24'sd16383)
+    line_clipped = 1'b0;
+    z0_field = z0_value[14:0];
+    if (z0_value > 24'sd16383) begin
       z0_field = 15'h3fff;
-    else if (z0_value < -24'sd16384)
+      line_clipped = 1'b1;
+    end else if (z0_value < -24'sd16384) begin
       z0_field = 15'h4000;
-    else begin
-      z0_field = z0_value[14:0];
-      z0_clipped = 1'b0;
+      line_clipped = 1'b1;
     end
-    cot_clipped = 1'b1;
-    if (cot_rounded > 17'sd32767)
+    cot_field = cot_rounded[15:0];
+    if (cot_rounded > 17'sd32767) begin
       cot_field = 16'h7fff;
-    else if (cot_rounded < -17'sd32768)
+      line_clipped = 1'b1;
+    end else if (cot_rounded < -17'sd32768) begin
       cot_field = 16'h8000;
-    else begin
-      cot_field = cot_rounded[15:0];
-      cot_clipped = 1'b0;
+      line_clipped = 1'b1;
     end
-    chi2_clipped = chi2_shifted > 42'd4095;
-    chi2_field = chi2_clipped ? 12'hfff : chi2_shifted[11:0];
   end
+
+  logic fit_line_clipped;
+
+  always_ff @(posedge clk) begin
+    if (stage[11]) begin
+      fit_z0 <= z0_field;
+      fit_cot <= cot_field;
+      fit_line_clipped <= line_clipped;
+    end
+  end
+
+  // chi2 field: 12 bits of the sum from bit CHI2_SHIFT on, clipped when any higher bit is set
+  logic [42:0] chi2_value;
+  logic [11:0] chi2_window;
+  logic [5:0] chi2_bits;
+  logic chi2_clipped;
+
+  assign chi2_value = output_singular ? '0 : 43'(next_chi2_sum);
+
+  always_comb begin
+    chi2_window = chi2_value[11:0];
+    for (int k = 1; k < 32; k++) begin
+      if (shift == 5'(k))
+        chi2_window = chi2_value[k +: 12];
+    end
+    chi2_bits = '0;
+    for (int i = 0; i < 43; i++) begin
+      if (chi2_value[i])
+        chi2_bits = 6'(i + 1);
+    end
+  end
+
+  assign chi2_clipped = chi2_bits > 6'(shift) + 6'd12;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -499,12 +509,10 @@ module z_fit
     if (stage[15]) begin
       fit_phase <= output_phase;
       fit_context <= output_context;
-      fit_z0 <= z0_field;
-      fit_cot <= cot_field;
-      fit_chi2 <= chi2_field;
+      fit_chi2 <= chi2_clipped ? 12'hfff : chi2_window;
       fit_singular <= output_singular;
       fit_hit_saturated <= output_buffer ? hit_saturated[1] : hit_saturated[0];
-      fit_value_saturated <= z0_clipped || cot_clipped || chi2_clipped;
+      fit_value_saturated <= fit_line_clipped || chi2_clipped;
     end
   end
 
