@@ -1,10 +1,9 @@
 // z-fit coefficients of one context from its weighted arc-length sums.
-// A job forms det, normalizes it to 16 bits and takes the reciprocal r four
-// quotient bits per cycle, then takes the five items (four stereo hits and the
-// pseudo-point) one every three cycles through three multipliers. The cot
-// weight's product is formed as w_i * (V_i * r), so one pass of the r
-// multiplier serves it, and the z0 weight's takes two. Every product is exact.
-// A job takes 24 cycles.
+// A job forms det, normalizes it to 16 bits and takes the reciprocal r, then
+// takes the five items (four stereo hits and the pseudo-point) one every three
+// cycles through three multipliers. The cot weight's product is formed as
+// w_i * (V_i * r), so one pass of the r multiplier serves it, and the z0
+// weight's takes two. Every product is exact. A job takes 26 cycles.
 module coefficient_engine
   import shama3df_pkg::*;
 (
@@ -40,8 +39,8 @@ module coefficient_engine
   output logic signed [19:0] coefficient
 );
 
-  localparam int LAST_STEP = 23;
-  localparam int FIRST_ITEM = 5;
+  localparam int LAST_STEP = 25;
+  localparam int FIRST_ITEM = 7;
 
   // job control, one bit per step
   logic [LAST_STEP:0] stage;
@@ -198,27 +197,28 @@ module coefficient_engine
   assign singular = det == '0;
 
   // r = floor(2^32 / m) = 2^16 + floor((2^16 - m) * 2^16 / m), and 2^17 for
-  // m = 2^15. Four non-restoring steps a cycle; a step's quotient bit is the
-  // sign of its new remainder, the same bit as in restoring division.
+  // m = 2^15. Three non-restoring steps a cycle for six cycles give 18 bits of
+  // (2^16 - m) * 2^18 / m, of which r takes the top 16. A step's quotient bit
+  // is the sign of its new remainder, the same bit as in restoring division.
   logic signed [17:0] remainder;
-  logic signed [17:0] partial [5];
-  logic [11:0] quotient;
-  logic [3:0] digits;
+  logic signed [17:0] partial [4];
+  logic [14:0] quotient;
+  logic [2:0] digits;
 
   always_comb begin
-    partial[0] = (stage[4]) ? $signed({2'b00, 16'(-divisor)}) : remainder;
-    for (int n = 0; n < 4; n++) begin
+    partial[0] = stage[4] ? $signed({2'b00, 16'(-divisor)}) : remainder;
+    for (int n = 0; n < 3; n++) begin
       if (partial[n] < 0)
         partial[n + 1] = 18'({partial[n], 1'b0} + $signed({2'b00, divisor}));
       else
         partial[n + 1] = 18'({partial[n], 1'b0} - $signed({2'b00, divisor}));
-      digits[3 - n] = partial[n + 1] >= 0;
+      digits[2 - n] = partial[n + 1] >= 0;
     end
   end
 
   always_ff @(posedge clk) begin
-    remainder <= partial[4];
-    quotient <= {quotient[7:0], digits};
+    remainder <= partial[3];
+    quotient <= {quotient[11:0], digits};
   end
 
   // operands of C and D
@@ -232,8 +232,8 @@ module coefficient_engine
       d_multiplier <= 18'(arc_squared_sum[16:0]);
     end else if (stage[0]) begin
       d_multiplier <= 18'(arc_squared_sum[33:17]);
-    end else if (stage[7]) begin
-      d_multiplier <= exact_power ? 18'h20000 : {2'b01, quotient[11:0], digits};
+    end else if (stage[9]) begin
+      d_multiplier <= exact_power ? 18'h20000 : {2'b01, quotient, digits[2]};
     end
     // V_i = Sw * s_i - Ss, and -Ss for the pseudo-point
     if (slot(stage, 2, 5))

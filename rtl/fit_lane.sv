@@ -543,28 +543,29 @@ module fit_lane
     logic [16:0] select_distance;
     logic [15:0] select_velocity;
 
-    // context and bus of the unit's superlayer in this slot
+    // bus of the unit's superlayer in this slot, and its expected distance in the next cycle
     always_comb begin
       select_present = 1'b0;
-      select_expected = '0;
       select_distance = '0;
       select_velocity = '0;
+      select_expected = '0;
       for (int s = 0; s < SUPERLAYERS; s++) begin
         if (!STEREO[s] && axial_unit_of(s) == a && tag[3].offset == 3'(s % LANES)) begin
           select_present = slot_valid[3] && present[tag[3].context_index][s];
-          select_expected = geometry_value[tag[3].context_index][s];
           select_distance = xt_distance[s];
           select_velocity = xt_velocity[s];
         end
+        if (!STEREO[s] && axial_unit_of(s) == a && tag[4].offset == 3'(s % LANES))
+          select_expected = geometry_value[tag[4].context_index][s];
       end
     end
 
     hit_unit u_hit (
       .clk(clk),
       .present(select_present),
-      .expected(select_expected),
       .distance(select_distance),
       .velocity(select_velocity),
+      .expected(select_expected),
       .product_rv(product_rv[a]),
       .product_vv(product_vv[a])
     );

@@ -2,11 +2,11 @@
 module hit_unit (
   input  logic clk,
 
-  // hit of the slot, from the lane's context and the x-t bus
+  // hit of the slot from the x-t bus, and its expected distance a cycle later
   input  logic present,
-  input  logic signed [17:0] expected,
   input  logic [16:0] distance,
   input  logic [15:0] velocity,
+  input  logic signed [17:0] expected,
 
   // products for the lane sums
   output logic signed [33:0] product_rv,
@@ -14,14 +14,12 @@ module hit_unit (
 );
 
   // lane input register
-  logic signed [17:0] in_expected;
   logic [16:0] in_distance;
   logic [15:0] in_velocity;
 
   // An absent hit reads whatever its table bin holds, which may never have
   // been written, so we zero it here. Both products are then zero.
   always_ff @(posedge clk) begin
-    in_expected <= expected;
     in_distance <= present ? distance : '0;
     in_velocity <= present ? velocity : '0;
   end
@@ -30,7 +28,7 @@ module hit_unit (
   logic signed [18:0] difference;
   logic signed [17:0] residual;
 
-  assign difference = 19'(in_expected) - $signed({2'b0, in_distance});
+  assign difference = 19'(expected) - $signed({2'b0, in_distance});
 
   always_comb begin
     if (difference > 19'sd131071)
