@@ -304,8 +304,8 @@ module fit_lane
   logic fit_arc_shift;
   logic [1:0] fit_arc_context;
 
-  // Context registers. A word is written only while its event loads, so each
-  // word has its own clock gate and needs no hold multiplexer.
+  // Context registers. Every word and chain shifts or loads only when its own
+  // clock gate opens, so none needs a hold multiplexer.
   logic fit_done;
   logic [1:0] fit_context;
   logic signed [17:0] geometry_value [CONTEXTS][SUPERLAYERS];

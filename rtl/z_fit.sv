@@ -56,10 +56,11 @@ module z_fit
   output logic fit_value_saturated
 );
 
-  localparam int DRIFT_Z_OF [4] = '{DRIFT_Z[1], DRIFT_Z[3], DRIFT_Z[5], DRIFT_Z[7]};
+  localparam int STEREO_DRIFT_Z [4] = '{DRIFT_Z[1], DRIFT_Z[3], DRIFT_Z[5], DRIFT_Z[7]};
 
   // Buffers are taken in turn at the first slot of each third iteration. The
-  // event after next comes at least 54 - P cycles later, after this fit.
+  // third iteration of the event after next starts at least 54 - P cycles
+  // later, when this fit is over.
   logic fill;
   logic write_buffer;
   logic buffer_of_phase [3];
@@ -146,13 +147,13 @@ module z_fit
 
   always_comb begin
     pass_distance = distance[0];
-    pass_drift_z = 13'(DRIFT_Z_OF[0] < 0 ? -DRIFT_Z_OF[0] : DRIFT_Z_OF[0]);
+    pass_drift_z = 13'(STEREO_DRIFT_Z[0] < 0 ? -STEREO_DRIFT_Z[0] : STEREO_DRIFT_Z[0]);
     pass_offset = z_offset[pass_context][0];
     pass_lr = stereo_lr[pass_context][0];
     for (int i = 1; i < 4; i++) begin
       if (passing[i]) begin
         pass_distance = distance[i];
-        pass_drift_z = 13'(DRIFT_Z_OF[i] < 0 ? -DRIFT_Z_OF[i] : DRIFT_Z_OF[i]);
+        pass_drift_z = 13'(STEREO_DRIFT_Z[i] < 0 ? -STEREO_DRIFT_Z[i] : STEREO_DRIFT_Z[i]);
         pass_offset = z_offset[pass_context][i];
         pass_lr = stereo_lr[pass_context][i];
       end
@@ -185,7 +186,7 @@ module z_fit
 
   always_comb begin
     for (int i = 0; i < 4; i++)
-      flipped[i] = DRIFT_Z_OF[i] < 0;
+      flipped[i] = STEREO_DRIFT_Z[i] < 0;
   end
 
   always_ff @(posedge clk) begin
@@ -525,7 +526,6 @@ module z_fit
     capture_first |-> pending == '0);
 
   // no buffer is taken while a fit reads it
-
   buffer_free : assert property (@(posedge clk)
     capture_first |-> !((stage[5:0] != '0 && sum_buffer == write_buffer) || (stage[10:6] != '0 && residual_buffer == write_buffer) || (stage[15:11] != '0 && output_buffer == write_buffer)));
 
