@@ -1004,22 +1004,20 @@ def protocol(run):
     # Bursts of four events, each header ten cycles after the word before it,
     # hold all four contexts at once. Each burst starts from idle, so event k
     # of a burst takes the same context every time, and record l of burst b
-    # lacks stereo hit b + l. Every lane then fits a record without each of the
-    # stereo hits in each context.
+    # lacks stereo hit (b + l) mod 4. Every lane then fits a record without
+    # each of the stereo hits in each context.
     rng = random.Random(run.random.getrandbits(32))
+
+    def pool_record(missing=()):
+        track = rng.choice(pool.tracks).rotated(rng.randrange(8))
+        return candidate(track, rng.uniform(-1.5, 1.5), rng, missing=missing)
+
     stereo = [s for s in range(SUPERLAYERS) if STEREO[s]]
     bursts = []
     for burst in range(len(stereo)):
-        events = []
-        for _ in range(CONTEXTS):
-            records = []
-            for lane in range(run.lanes):
-                track = rng.choice(pool.tracks).rotated(rng.randrange(8))
-                missing = [stereo[(burst + lane) % len(stereo)]]
-                records.append(candidate(track, rng.uniform(-1.5, 1.5), rng, missing=missing))
-            events.append(records)
-        bursts.append(events)
-    run.load(run.reached([events for burst in bursts for events in burst]), edges=False)
+        bursts.append([[pool_record([stereo[(burst + lane) % len(stereo)]]) for lane in range(run.lanes)]
+                       for _ in range(CONTEXTS)])
+    run.load(run.reached([candidates for burst in bursts for candidates in burst]), edges=False)
 
     header = max(run.west, run.apb) + HEADER_SPACING
     for burst in bursts:
@@ -1027,6 +1025,25 @@ def protocol(run):
             header = run.send(candidates, header) + 10
         header += 8 * HEADER_SPACING
     run.read_counters(header)
+
+    # Abandons at every offset from the segments in flight. Record l is cut
+    # after one, two or three segment words, and the next header comes gap
+    # cycles later, at either cycle parity. That header takes the freed
+    # context, so a segment of the cut record that still reaches the z-fit
+    # sums of lane l spoils the new event's fit. The events are those above,
+    # whose table bins are loaded.
+    cuts = [cut for cut in itertools.product(range(run.lanes), range(1, 4), range(1, 7), range(2))
+            if cut[0] < run.lanes - 1 or cut[1] < 3]
+    header = run.apb + HEADER_SPACING
+    for index, (lane, segment_words, gap, parity) in enumerate(cuts):
+        header += (header - parity) % 2
+        stream = words(events[index % len(events)])[:2 + 4 * lane + segment_words]
+        last = HEADER_SPACING - gap
+        run.send([], header, words=stream, layout=[0] + list(range(last + 2 - len(stream), last + 1)))
+        run.send(events[(index + 1) % len(events)], header + HEADER_SPACING)
+        header += 2 * HEADER_SPACING
+    run.notes.append(f"{len(cuts)} records cut before a header")
+    run.read_counters(header + 200)
 
 
 def random_traffic(run):
