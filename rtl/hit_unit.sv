@@ -14,12 +14,15 @@ module hit_unit (
 );
 
   // lane input register
+  logic in_present;
   logic [16:0] in_distance;
   logic [15:0] in_velocity;
 
   // An absent hit reads whatever its table bin holds, which may never have
-  // been written, so we zero it here. Both products are then zero.
+  // been written, and its expected distance may never have been written
+  // either. We zero both operands to keep the products defined.
   always_ff @(posedge clk) begin
+    in_present <= present;
     in_distance <= present ? distance : '0;
     in_velocity <= present ? velocity : '0;
   end
@@ -43,7 +46,7 @@ module hit_unit (
   logic [15:0] operand_velocity;
 
   always_ff @(posedge clk) begin
-    operand_residual <= residual;
+    operand_residual <= in_present ? residual : '0;
     operand_velocity <= in_velocity;
   end
 
