@@ -450,9 +450,9 @@ later.
    * - 3
      - lane input register (bus across the die)
    * - 4
-     - residual (axial), ``b_z * d`` (stereo)
+     - residual (axial); a stereo hit's distance is kept for the z fit
    * - 5
-     - products ``res * v`` and ``v * v``, z (stereo)
+     - products ``res * v`` and ``v * v``
    * - 6
      - lane sums
    * - 11
@@ -629,10 +629,18 @@ Sizes and margins
 Size
 ~~~~
 
-``LANES`` sets the size. Six lanes are planned and three to seven are
-accepted. After the first synthesis the cells are counted and ``LANES`` is set
-to the value that comes nearest 104,000 cells. The records of that count are
-in the run records.
+``LANES`` sets the size. Six lanes were planned and three to seven are
+accepted, and ``LANES`` is set to the value whose cell count comes nearest
+104,000. The first synthesis gave 284,746 cells at six lanes and 156,873 at
+three, because a lane came to about 43,000 cells against 14,500 planned. The
+exact arithmetic of this specification needs about 25 multiplies per stereo
+hit and event, and about 4,000 flip-flops of context per lane. Sharing the
+multipliers over the schedule's idle cycles (one geometry unit, a slower
+coefficient engine, hit units for axial hits only) brought a lane to about
+34,900 cells and the block to 124,515 cells at three lanes, against about
+161,000 at four. ``LANES`` is therefore 3, and the planned size is corrected
+to about 125,000 cells rather than the function. The counts for each lane
+count are in the run records (*Size of the first synthesis*).
 
 Outline
 ~~~~~~~
