@@ -638,7 +638,7 @@ hit and event, and about 4,000 flip-flops of context per lane. Sharing the
 multipliers over the schedule's idle cycles (one geometry unit, a slower
 coefficient engine, hit units for axial hits only) brought a lane to about
 34,900 cells and the block to 124,515 cells at three lanes, against about
-161,000 at four. ``LANES`` is therefore 3, and the planned size is corrected
+170,000 at four (estimated from the lane's own count). ``LANES`` is therefore 3, and the planned size is corrected
 to about 125,000 cells rather than the function. The counts for each lane
 count are in the run records (*Size of the first synthesis*).
 
