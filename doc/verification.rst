@@ -138,13 +138,18 @@ every table, since table loading is the slow part of a run.
      - Sustained throughput (``FIGURE event_cycles``) and the activity for
        power
    * - ``arith``
-     - Directed events
+     - Directed events, then far hits and a spread of fit determinants
      - The sign of the T0 step with T0 offsets of +10 and -10 ns (R1), equal
        z sums with different spread (R2), corrected times of -0.25, 0, 511.5,
        512.0 and 515.6 ns (R11), a record with no stereo hit (singular), an
        event with no axial hit, empty events, the worked example of the
        specification, the largest z (saturation), a clipped T0 step, and the
-       chi-square of four hits on a straight line (second review, case 3)
+       chi-square of four hits on a straight line (second review, case 3).
+       Far hits of 16.5 to 24.5 mm from flat table bins with a slow
+       velocity, one axial hit per event for every lane and axial
+       superlayer, move T0 by unclipped steps of about 62 ns. Stereo-only
+       records give ``det`` every bit length from 16 to 41 in every lane,
+       under weights of 1, 16 and 255.
    * - ``bunched``
      - Headers exactly 48 cycles apart: an event spread over its whole
        window, a one-word event, contiguous events, one-candidate events and
@@ -157,7 +162,10 @@ every table, since table loading is the slow part of a run.
    * - ``table``
      - Table writes during traffic to bins that no event in flight reads,
        then events that read them
-     - Table writes in free SRAM slots, readback of the written bins
+     - Table writes in free SRAM slots, readback of the written bins. A free
+       bin of every table is written and read back as ``a55ac33c5aa53cc3``
+       and as its complement, so every bit of a table word is read as 1 and
+       as 0.
    * - ``core_reset``
      - ``rst_core_n`` alone in mid-traffic, a west event and an APB command
        in the first cycle after release
@@ -181,9 +189,16 @@ every table, since table loading is the slow part of a run.
    * - ``protocol``
      - Wrong word types, a wrong segment index, a header inside a record,
        ``n > LANES``, abandoned events, empty events back to back until no
-       context is free
+       context is free. Then four bursts of four events, each header ten
+       cycles after the previous event's last word, and records of every
+       lane cut after one, two or three segment words, with the next header
+       1 to 6 cycles later at either cycle parity (96 cuts at three lanes).
      - Framing and error recovery, drops for lack of a context, the three
-       counters
+       counters. The bursts hold all four contexts at once, with one stereo
+       hit missing in each record, so the weight of an absent stereo hit is
+       used in every lane and context. A cut frees its context while
+       segments of the cut record may still be on their way into the lane's
+       z-fit sums, and the next header takes that context.
    * - ``random``
      - Random legal traffic: random ``n``, random present bits and random
        gaps within the 48-cycle windows
@@ -196,8 +211,10 @@ Sign-off runs the bench at the default ``LANES`` only. The script
 ``scripts/lanes_regression.sh`` (``make regression``) builds the bench against
 a copy of the package with another ``DEFAULT_LANES`` in ``build/tb/lanes/``
 and runs ``arith``, ``bunched``, ``random`` and ``workload`` at 3, 4 and 7
-lanes and at the default, each lane count once. Three and four lanes are the
-counts with three hit units per lane (R3), and seven is the largest schedule.
+lanes and at the default, each lane count once. A lane has hit units for
+axial hits only, as many as one slot can bring it. Four lanes is the count
+that needs the most, three, because one slot brings superlayers 0, 4 and 8
+(R3). Three lanes needs two, and seven is the largest schedule.
 The variables ``LANES_LIST``, ``RUNS`` and ``CASES`` choose other lane counts,
 runs or a case folder. The script prints a table of verdicts and exits with 1
 when a build or a run fails, a run prints no verdict, or a case folder is
@@ -258,106 +275,229 @@ to an integer. Both are printed only when the run reaches its ``END`` cycle.
 Results
 -------
 
-These results are from commit ``bf83290`` (RTL at its default of three lanes,
-cases as committed). The sign-off bench check (Verilator) passed every run,
-and the ten runs took 13 s together.
+The runs below are from commit ``c1487be``, with the cases as written at
+``314fdbc``. At the default of three lanes the sign-off bench check
+(``signoff run --only design,bench``) passed 14 of 14 items in each of its
+two checks, and the ten runs took 12.7 s together. Sign-off records
+``bench_latency_cycles`` 96 and ``bench_event_cycles`` 48 from ``workload``.
+The lane regression on the same commit ran all ten runs at 4, 5, 6 and 7
+lanes (``LANES_LIST="4 5 6 7"`` and ``RUNS`` set to every run), and every run
+passed. The table gives each run's ``latency_cycles``.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Verdict
-     - ``latency_cycles``
+     - 3 lanes
+     - 4 lanes
+     - 5 lanes
+     - 6 lanes
+     - 7 lanes
    * - ``workload``
-     - pass
-     - 96 (``event_cycles`` 48)
-   * - ``arith``
-     - pass
-     - 87
-   * - ``bunched``
-     - pass
-     - 97
-   * - ``commit``
-     - pass
-     - 92
-   * - ``table``
-     - pass
      - 96
+     - 101
+     - 106
+     - 108
+     - 115
+   * - ``arith``
+     - 96
+     - 101
+     - 106
+     - 109
+     - 115
+   * - ``bunched``
+     - 97
+     - 104
+     - 109
+     - 113
+     - 118
+   * - ``commit``
+     - 92
+     - 101
+     - 105
+     - 107
+     - 114
+   * - ``table``
+     - 96
+     - 100
+     - 104
+     - 107
+     - 115
    * - ``core_reset``
-     - pass
      - 95
+     - 101
+     - 106
+     - 105
+     - 114
    * - ``apb_reset``
-     - pass
      - 94
+     - 99
+     - 106
+     - 108
+     - 114
    * - ``reset_edges``
-     - pass
      - 91
+     - 99
+     - 102
+     - 109
+     - 114
    * - ``protocol``
-     - pass
-     - 89
+     - 103
+     - 103
+     - 100
+     - 102
+     - 107
    * - ``random``
-     - pass
      - 88
+     - 97
+     - 105
+     - 109
+     - 115
 
-The worst latency, 97 cycles in ``bunched``, is the worst case that the
-schedule search finds at three lanes. The same ten runs also passed in the
-four-state simulator (see ``tools/``), with the same figures.
+``workload`` gave ``event_cycles`` 48 at every lane count. At every lane
+count ``bunched`` meets the worst latency that the schedule search finds.
+At three lanes ``protocol`` goes above it, to 103 cycles, in its bursts,
+whose headers come 23 cycles apart. The interface does not allow that
+spacing, so the bench has stopped judging the latency limit by then (it
+notes the first short spacing, at the empty events), and it still checks
+every latency against the model.
 
-The lane-count regression on the same commit passed every run. The figures
-are the worst latencies.
+At ``bf83290`` the ten runs also passed in the four-state simulator (see
+``tools/``) with the same figures. They have not been repeated there since
+the lane was reworked.
+
+Coverage
+~~~~~~~~
+
+``signoff run --only coverage`` on ``c1487be`` passed all three items. No
+pragma switches coverage off, and lines and branches are as below.
 
 .. list-table::
    :header-rows: 1
 
-   * - LANES
-     - ``arith``
-     - ``bunched``
-     - ``random``
-     - ``workload``
-   * - 4
-     - 90
-     - 104
-     - 97
-     - 101 (``event_cycles`` 48)
-   * - 7
-     - 101
-     - 118
-     - 115
-     - 115 (``event_cycles`` 48)
+   * - Item
+     - Result
+     - Bar
+   * - Lines
+     - 98.2% (1347 of 1371)
+     - 90%
+   * - Branches
+     - 97.1% (542 of 558)
+     - 90%
 
-At four and seven lanes ``bunched`` again meets the worst case of the search
-(104 and 118 cycles).
+Mutants
+~~~~~~~
 
-The mutants check on the same commit caught 19 of 20 mutants in control
-logic, which passes its bar, and 24 of 30 over all modules, against 26 needed.
-The one control survivor changes ``apb_prdata`` only while ``apb_pready`` is
-low, which the interface leaves free. The six others call for new stimulus in
-the cases rather than new checks in the bench:
+The mutants check was run on ``314fdbc`` and again on ``ec8ebff``, with the
+same result both times.
 
-- bit 62 of the table read data stuck at 0, which a readback of table words
-  with bits 63:48 set would catch;
-- bit 14 of a hit unit's drift distance stuck at 0, which needs distances of
-  16.4 mm and more;
-- the weight of an absent stereo hit in lane 2 set to 16, which needs records
-  in the last lane with a stereo hit missing;
-- two registers of ``event_seq`` and ``t0_solver`` left out of the reset,
-  which needs a core reset while an event is iterating;
-- a constant of the bit-length step in the coefficient engine, which needs a
-  wider spread of fit determinants.
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+   * - All modules
+     - 28 of 30
+     - 26
+   * - Control logic
+     - 18 of 20
+     - 14
+
+One mutant in each draw was proved equivalent and replaced. Two in the draw
+over all modules were set aside by rule, an SRAM enable that changes only
+unused reads and an SRAM address bit inverted at every access.
+``tb/pending`` has been empty since ``c1487be``.
+
+The survivors of earlier draws were answered with new stimulus rather than
+new bench checks. The far hits of ``arith`` are aimed at bit 14 of a hit's
+drift distance and at the velocity bits, and its determinant spread at the
+constants of the bit-length step in the coefficient engine. The ``table``
+readback is aimed at bit 62 of the table read data, the ``protocol`` bursts
+at the weight of an absent stereo hit, and its cut records at an arc-length
+unit that starts a segment of a killed context. In the draw at ``ec8ebff``
+the bit 62 mutant is caught by ``table`` and the arc-length one by
+``protocol``.
+
+The four survivors left change no port value that the interface defines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run can show it
+   * - ``event_seq``: ``ahead_context`` never reset
+     - The register is stale only until the next clock edge, and every use
+       of it is gated by valid bits that the reset clears. A comparison of
+       port traces over 261 placements of a core reset in mid-traffic, with
+       this ``event_seq`` and ``t0_solver``, found no difference at the
+       ports.
+   * - ``t0_solver``: ``result_valid`` never reset
+     - It shows only in ``trk_data`` while ``trk_valid`` is 0, which the
+       interface leaves undefined.
+   * - ``apb_regs``: ``store`` stuck at 1 (control)
+     - It zeroes ``apb_prdata`` earlier, and only while ``apb_pready`` is
+       low.
+   * - ``xt_port``: busy term ``table_step != 0`` stuck at 0 (control)
+     - A table command is repeated in the following free slots with the same
+       address and data, which leaves the same table contents. The RTL's own
+       assertion in ``core_link`` (``table_done`` only while
+       ``table_request``) catches it, but the mutants check runs without
+       assertions.
+
+Checks beside the bench
+-----------------------
+
+The project's own checks (``checks.mk``, ``make checks``) look at what the
+bench cannot see. CI runs them after the flow, together with the sign-off
+function checks and the lane regression.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``scan-sim``
+     - Walks the chains of the stitched netlist for their lengths, then
+       shifts a marked pattern through all eight chains in the simulator
+   * - ``xcheck``, ``xcheck-netlist``
+     - Four-state runs on the RTL and on the synthesized netlist, with APB
+       commands, two events and each reset alone. ``trk_valid``,
+       ``apb_pready`` and ``apb_pslverr`` must never be unknown after both
+       resets.
+   * - ``sram-reset-check``
+     - The registers at the SRAM pins, and every register in the logic of
+       the enable pins, have no asynchronous reset (second review, case 1,
+       and S2)
+   * - ``rule-report``
+     - Reads the layout DEF for the manufacturability rules. It reports a
+       clock trunk below Metal4 away from pin access, a pin-dense cell
+       without its free site, and Metal5 shapes inside a reserved track's
+       envelope or too close to its wire.
+
+Each was seen to fail on a broken copy of its input when it was written
+(``5e95509``, ``ed12d03``, ``9f7ca9f`` and ``37d2f75``). None of them was run
+for the results above.
 
 Not covered
 -----------
 
-- Scan shift, the chains and the test-mode paths. ``scan_mode`` and
-  ``scan_en`` stay at 0, and the shift simulation through every chain is a
-  check of its own.
+- Scan capture and the test-mode paths. The bench holds ``scan_mode`` and
+  ``scan_en`` at 0, and ``scan-sim`` checks shifting only.
 - Timing, the SRAM's own setup and hold, and the hazard of an asynchronous
   reset edge inside the SRAM's window (second review, case 1). RTL simulation
   clears every flip-flop at once, so the ``reset_edges`` run shows only that
-  no bin is written by mistake in zero-delay simulation.
+  no bin is written by mistake in zero-delay simulation. The netlist
+  structure that avoids the hazard is checked by ``sram-reset-check``.
 - The physical findings (R8 to R10, R12, R13, the second review's case 4 and
   S6), which the timing, floorplan and rule checks cover.
 - A T0 of 32760 or more, whose ``t0`` field clips (S1). No case reaches it.
+- Code that no run reaches, listed by the coverage run. It includes the
+  upper clip of the T0 update, the clip of the ``t0`` field, the 18-bit clip
+  of an axial residual, the 24-bit clip of z0, the lower clip of the cot
+  field, a write to a constant or table register that waits for a transfer
+  to the core to end, and the reciprocal of an exact power of two in the
+  coefficient engine.
 - The APB clock phase. It is fixed in every run, so crossings are seen at one
   phase only. The model's alternatives and the ``err`` value 2 allow for the
   outcomes that depend on it.
