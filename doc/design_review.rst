@@ -44,9 +44,11 @@ First review of the plan
      - With rotated slots, four lanes send superlayers 0, 4 and 8 to one lane
        in one slot, and three lanes send three hits to every lane in every
        slot, so two hit units drop a hit.
-     - ``ceil(9 / LANES)`` hit units per lane.
-     - Elaboration assertion in ``fit_lane``; own regression at LANES = 3, 4
-       and 7 against the model.
+     - A hit unit for every axial hit that one slot can bring a lane (two at
+       three lanes, three at four), and stereo distances kept for the z fit.
+     - Elaboration assertion in ``fit_lane``; own regression
+       (``scripts/lanes_regression.sh``) at LANES = 4, 5, 6 and 7 against the
+       model, all ten runs passing at c1487be.
    * - R4
      - high
      - A spread event, a one-word event and a short one at 48-cycle spacing

@@ -415,8 +415,11 @@ Iteration i (1 to 3) of the event begins at ``c0 + (i - 1) * P``. In slot j
 (0 to ``LANES - 1``) of an iteration, cycle ``c0 + (i - 1) * P + j``, the x-t
 port of superlayer s presents to its SRAM the address for lane ``(s + j) mod
 LANES``. Every lane thus meets every superlayer exactly once per iteration and
-receives ``ceil(9 / LANES)`` hits or fewer in one slot, so a lane has
-``ceil(9 / LANES)`` hit units. Phase windows are ``LANES <= Q`` cycles long and
+receives ``ceil(9 / LANES)`` hits or fewer in one slot. Only axial hits
+enter the lane sums in the slot pipeline, and a stereo hit's distance is kept
+for the z fit, so a lane has as many hit units as the most axial hits that one
+slot can bring it: two at three lanes (superlayers 0 and 6, or 2 and 8), three
+at four lanes (superlayers 0, 4 and 8), two at five to seven lanes. Phase windows are ``LANES <= Q`` cycles long and
 ``Q`` apart, so two phases never meet on an SRAM. The SRAM cycles outside the
 three windows serve APB table commands, whether a phase is in use or not.
 
