@@ -419,7 +419,8 @@ receives ``ceil(9 / LANES)`` hits or fewer in one slot. Only axial hits
 enter the lane sums in the slot pipeline, and a stereo hit's distance is kept
 for the z fit, so a lane has as many hit units as the most axial hits that one
 slot can bring it: two at three lanes (superlayers 0 and 6, or 2 and 8), three
-at four lanes (superlayers 0, 4 and 8), two at five to seven lanes. Phase windows are ``LANES <= Q`` cycles long and
+at four lanes (superlayers 0, 4 and 8), one at five and seven lanes and two
+at six. Phase windows are ``LANES <= Q`` cycles long and
 ``Q`` apart, so two phases never meet on an SRAM. The SRAM cycles outside the
 three windows serve APB table commands, whether a phase is in use or not.
 
