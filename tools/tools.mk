@@ -7,6 +7,7 @@ synthesize = $(SYNTH) --run-record $(1).run.json tools/synth.tcl > $(1).log 2>&1
 
 # Layout
 PNR := laypnr
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 layout = $(PNR) -exit -no_splash -threads $(THREADS) -log $(1).log $(2) > /dev/null
 
 # Simulation
@@ -15,4 +16,11 @@ layout = $(PNR) -exit -no_splash -threads $(THREADS) -log $(1).log $(2) > /dev/n
 SIM := poppy
 simulate = $(SIM) sim -nospecify --threads $(THREADS) --top $(2) $(addprefix -f ,$(3)) > $(1) 2>&1
 
-export SYNTH_EFFORT
+export SYNTH_EFFORT LAYOUT_HOOKS
+
+# Equivalence
+# The checker proves a copy of the netlist without the scan outputs, with
+# scan_en held low, against gatesyn's reference of the RTL. Only a proof
+# passes.
+prove_equivalence = python3 tools/eqcheck.py $(1) $(2) > $(2).log 2>&1; \
+    status=$$?; grep -h "Verdict" $(2).log || tail -n 5 $(2).log; exit $$status
