@@ -1,5 +1,5 @@
 TOP := shama3df
-THREADS ?= 4
+THREADS ?= 8
 BUILD_DIR ?= build/$(TOP)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -33,29 +33,69 @@ $(MACRO_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	mkdir -p $(MACRO_LIB_DIR)
 	sed -E 's/(max_capacitance *: *)"6\.4e-14"/\10.064/' $< > $@
 
+# SRAM layout views
+# The layout's copies give the SRAM clock pin an internal latency equal to
+# the early tap (ns), which the tree builder balances against.
+SRAM_CLOCK_TAP := 0.4
+LAYOUT_LIB_DIR := $(BUILD_DIR)/liberty_layout
+LAYOUT_LIBS := $(patsubst $(MACRO_LIB_DIR)/%,$(LAYOUT_LIB_DIR)/%,$(MACRO_LIBS))
+export LAYOUT_LIB_DIR
+
+$(LAYOUT_LIB_DIR)/%.lib: $(MACRO_LIB_DIR)/%.lib flow/sram_clock_tap.py
+	mkdir -p $(LAYOUT_LIB_DIR)
+	python3 flow/sram_clock_tap.py $(SRAM_CLOCK_TAP) $< $@
+
 # Layout inputs
 MIN_ROUTING_LAYER := Metal2
 MAX_ROUTING_LAYER := Metal5
-FLOW_SCRIPTS := $(wildcard flow/*.tcl)
+LAYOUT_SETUP := flow/setup.tcl flow/settings.tcl flow/layers.tcl $(SDC_FILES) $(LAYOUT_LIBS)
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-.PHONY: synth floorplan place check-floorplan unit-map clean
+.PHONY: synth floorplan place cts grt route final check-floorplan unit-map clock-report picture early eqcheck clean
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+grt: $(BUILD_DIR)/5_1_grt.odb
+route: $(BUILD_DIR)/5_2_route.odb
+final: $(BUILD_DIR)/6_final.gds
 
 $(BUILD_DIR)/1_synth.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(MACRO_LIBS)
 	mkdir -p $(BUILD_DIR)/synth
 	SYNTH_DIR=$(BUILD_DIR)/synth $(call synthesize,$(BUILD_DIR)/synth/synth)
 	cp $(BUILD_DIR)/synth/synth.v $@
 
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(SDC_FILES) $(FLOW_SCRIPTS) $(MACRO_LIBS)
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan_replace.tcl $(LAYOUT_SETUP)
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	$(call layout,$(BUILD_DIR)/logs/2_floorplan,flow/floorplan.tcl)
 
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(FLOW_SCRIPTS)
+$(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.def $(BUILD_DIR)/3_place.v &: $(BUILD_DIR)/2_floorplan.odb \
+    flow/place.tcl flow/guides.tcl flow/scan_stitch.tcl $(LAYOUT_SETUP)
 	$(call layout,$(BUILD_DIR)/logs/3_place,flow/place.tcl)
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/reports.tcl $(LAYOUT_SETUP)
+	$(call layout,$(BUILD_DIR)/logs/4_cts,flow/cts.tcl)
+
+$(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_1_grt.guide &: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/reports.tcl $(LAYOUT_SETUP)
+	$(call layout,$(BUILD_DIR)/logs/5_1_grt,flow/global_route.tcl)
+
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_1_grt.guide flow/detail_route.tcl $(LAYOUT_SETUP)
+	$(call layout,$(BUILD_DIR)/logs/5_2_route,flow/detail_route.tcl)
+
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef &: $(BUILD_DIR)/5_2_route.odb \
+    flow/final.tcl flow/reports.tcl $(LAYOUT_SETUP)
+	$(call layout,$(BUILD_DIR)/logs/6_final,flow/final.tcl)
+
+# GDS from the final DEF with the kit's cell and SRAM layouts
+# The SRAM's layout holds the cells of its bit-cell kit empty.
+GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/gds_merge.py
+	python3 flow/gds_merge.py --def $< --top $(TOP) --out $@ --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	    --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	    --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds) \
+	    > $(BUILD_DIR)/logs/6_final_gds.log 2>&1; status=$$?; tail -n 1 $(BUILD_DIR)/logs/6_final_gds.log; exit $$status
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD_DIR)/3_place.odb
@@ -68,6 +108,30 @@ unit-map: $(BUILD_DIR)/3_place.odb
 	MAP_DB=$< MAP_CELLS=$(BUILD_DIR)/reports/3_place_units.txt \
 	    $(call layout,$(BUILD_DIR)/logs/unit_map,scripts/unit_map.tcl)
 	python3 scripts/unit_map.py $(BUILD_DIR)/reports/3_place_units.txt $(BUILD_DIR)/reports/3_place_units.png
+
+# Insertion delay, skew and the SRAMs' early tap
+CLOCK_DB ?= $(BUILD_DIR)/6_final.odb
+CLOCK_PARASITICS ?= $(BUILD_DIR)/6_final.spef
+clock-report: $(CLOCK_DB)
+	CLOCK_DB=$< CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_REPORT=$(BUILD_DIR)/reports/clock_tree.txt \
+	    $(call layout,$(BUILD_DIR)/logs/clock_report,scripts/clock_report.tcl); \
+	    status=$$?; cat $(BUILD_DIR)/reports/clock_tree.txt; exit $$status
+
+# Picture of a layout
+PICTURE_DEF ?= $(BUILD_DIR)/6_final.def
+picture: $(PICTURE_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=1000 \
+	    PICTURE_PNG=$(BUILD_DIR)/reports/$(basename $(notdir $<)).png \
+	    openroad -no_init -exit -threads 1 scripts/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
+
+# Sign-off's early run on the placed layout
+early: $(BUILD_DIR)/3_place.def
+	signoff run signoff/$(TOP).toml --early $< --out build/signoff-early
+
+# Equivalence of the flow's last netlist with the RTL
+EQUIVALENCE_NETLIST ?= $(BUILD_DIR)/6_final.v
+eqcheck: $(EQUIVALENCE_NETLIST)
+	$(call prove_equivalence,$<,$(BUILD_DIR)/equivalence)
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -63,6 +63,7 @@ make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset $reserved_offset -y_pitch
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 source $platform/setRC.tcl
+source flow/layers.tcl
 
 # SRAM rows
 # Superlayers 0 to 2 stand against the north core edge and 3 to 5 across the

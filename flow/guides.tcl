@@ -3,14 +3,24 @@
 # Units
 # Registers and kept cells carry their unit's path. The flattened logic
 # between them takes the unit that most of its neighbours have, over nets of
-# up to 64 pins, so broadcast nets decide nothing.
+# up to 64 pins, so broadcast nets decide nothing. The formatter's result
+# stores of each lane count as that lane's, because they load its fit's last
+# logic directly: with the formatter they drew that logic to the east end of
+# the south band, away from a lane in the north band. The sequencer casts no
+# vote: its copies of the constants feed the lanes' arithmetic through wide
+# selects, and with a vote it took over 2,500 cells of lane logic, which were
+# then placed in its zone across the middle SRAM row from their lane.
+set voiceless {u_event_seq}
 set unit_of {}
 set instances {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set id [$inst getId]
     dict set instances $id $inst
-    if {[regexp {^(g_lane\[\d+\]|g_sl\[\d+\]|u_[a-z0-9_]+)\.} [string map {\\ {}} [$inst getName]] -> unit]} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_trk_format\.g_phase\[\d+\]\.(g_lane\[\d+\])\.} $name -> unit]} {
+        dict set unit_of $id $unit
+    } elseif {[regexp {^(g_lane\[\d+\]|g_sl\[\d+\]|u_[a-z0-9_]+)\.} $name -> unit]} {
         dict set unit_of $id $unit
     }
 }
@@ -31,7 +41,9 @@ for {set round 0} {$round < 30} {incr round} {
     foreach group $groups {
         set known {}
         foreach id $group {
-            if {[dict exists $unit_of $id]} { lappend known [dict get $unit_of $id] }
+            if {[dict exists $unit_of $id] && [dict get $unit_of $id] ni $voiceless} {
+                lappend known [dict get $unit_of $id]
+            }
         }
         if {![llength $known]} continue
         foreach id $group {
@@ -74,15 +86,14 @@ set south_bottom [expr {[lindex [dict get $rows 2] 1] + $halo_y}]
 
 # Regions
 # The x-t ports take a strip along their SRAM's pin edge, and the lanes the
-# rest of the bands, three in the north band and the others in the south
-# band, west to east. The solver and the sequencer share a zone below the
-# middle row's centre, and the unpacker and formatter take the ends of the
-# south band. Zones are sized for the guide density. The APB side has no
-# region: it fills the north row's gap beside its pins.
-proc add_region {name boxes members} {
+# rest of the bands, west to east. The solver and the sequencer share a zone
+# below the middle row's centre, and the unpacker and formatter take the ends
+# of the south band. Zones are sized for the guide density. The APB side has
+# no region: it fills the north row's gap beside its pins.
+proc add_region {name boxes members {type EXCLUSIVE}} {
     global block dbu
     set region [odb::dbRegion_create $block $name]
-    $region setRegionType EXCLUSIVE
+    $region setRegionType $type
     foreach box $boxes {
         lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
         odb::dbBox_create $region $x1 $y1 $x2 $y2
@@ -93,8 +104,10 @@ proc add_region {name boxes members} {
     puts [format "guides: %s holds %d cells" $name [llength $members]]
 }
 set members {}
+set member_names {}
 dict for {id unit} $unit_of {
     dict lappend members $unit [dict get $instances $id]
+    dict lappend member_names $unit [[dict get $instances $id] getName]
 }
 proc cell_area {insts} {
     global dbu
@@ -125,8 +138,14 @@ dict for {superlayer box} $sram_box {
     }
     add_region xt_port_$superlayer [list $strip] [dict get $members "g_sl\[$superlayer\]"]
 }
+
+# Lanes by band
+# The north band holds one strip of x-t ports and the south band two, along
+# with the solver and both end units, so the north band takes half the lanes
+# rounded up (three of six, two of three).
 set lanes [llength [lsearch -all -glob [dict keys $members] {g_lane*}]]
-set south_lanes [expr {$lanes - 3}]
+set north_lanes [expr {($lanes + 1) / 2}]
+set south_lanes [expr {$lanes - $north_lanes}]
 set south_low [expr {$south_bottom + $port_depth}]
 set south_high [expr {$south_top - $port_depth}]
 
@@ -175,13 +194,13 @@ for {set lane 1} {$lane < $south_lanes} {incr lane} {
 lappend edges $south_right
 
 for {set lane 0} {$lane < $lanes} {incr lane} {
-    if {$lane < 3} {
-        set width [expr {($core_urx - $core_llx) / 3}]
+    if {$lane < $north_lanes} {
+        set width [expr {($core_urx - $core_llx) / $north_lanes}]
         set x [expr {$core_llx + $lane * $width}]
         set boxes [list [list $x $north_bottom [expr {$x + $width}] [expr {$north_top - $port_depth}]]]
     } else {
-        set x1 [lindex $edges [expr {$lane - 3}]]
-        set x2 [lindex $edges [expr {$lane - 2}]]
+        set x1 [lindex $edges [expr {$lane - $north_lanes}]]
+        set x2 [lindex $edges [expr {$lane - $north_lanes + 1}]]
         if {$zone_left < $x2 && $zone_right > $x1} {
             set boxes [list [list $x1 $south_low $x2 $zone_bottom]]
             if {$zone_left > $x1} { lappend boxes [list $x1 $zone_bottom $zone_left $south_high] }

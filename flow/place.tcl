@@ -3,18 +3,53 @@ set design_input $::env(BUILD_DIR)/2_floorplan.odb
 source flow/setup.tcl
 
 # Global placement
-# The first placement holds the lanes and x-t ports in their regions. The
-# regions then go, so that the second placement may move cells across their
-# edges: they guide the arrangement without fencing it.
+# The first placement holds every unit in its own exclusive region and
+# leaves the netlist alone. A buffer that timed placement adds belongs to no
+# region, so it would be pushed out of all of them, often to the far side of
+# an SRAM row from its driver.
 source flow/guides.tcl
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+
+# Band guides
+# The unit regions then give way to one inclusive region for each band. Its
+# lanes (and in the south band the solver and both end units) must stay in
+# it, while every other cell may enter, so the second placement moves cells
+# across the edges of lanes and zones but never a lane across an SRAM row,
+# which north-south wiring passes only at the gaps. Lanes spread through the
+# gaps when nothing held them after the first placement, and their own nets
+# then missed the clock by up to 4.5 ns on their way round the SRAMs. The
+# sequencer is free, because its copies of the constants feed every lane.
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
+}
+set bands [dict create \
+    north_band [list $core_llx $north_bottom $core_urx [expr {$north_top - $port_depth}]] \
+    south_band [list $core_llx $south_low $core_urx $south_high]]
+dict for {unit names} $member_names {
+    if {[regexp {^g_lane\[(\d+)\]$} $unit -> lane]} {
+        set band [expr {$lane < $north_lanes ? "north_band" : "south_band"}]
+    } elseif {$unit in {u_t0_solver u_seg_unpack u_trk_format}} {
+        set band south_band
+    } else {
+        continue
+    }
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { dict lappend band_members $band $inst }
+    }
+}
+dict for {band edges} $bands {
+    add_region $band [list $edges] [dict get $band_members $band] INCLUSIVE
 }
 
 # Scan chains
 source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
+
+# The regions go before repair, which moves cells by timing alone.
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 
 # Port buffers and electrical repair
 estimate_parasitics -placement
@@ -39,7 +74,7 @@ report_checks -path_delay min -group_path_count 5 > $reports/3_place_hold.txt
 report_wns
 report_tns
 report_worst_slack -min
-check_routability -report_file $reports/3_place_congestion.rpt
+run_hook place
 
 write_db $build/3_place.odb
 write_def $build/3_place.def

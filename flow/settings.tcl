@@ -16,6 +16,10 @@ set reserved_pitch 1.68
 set reserved_offset 0.0
 set reserved_width 0.20
 
+# Routing layers
+# Signals take MIN_ROUTING_LAYER to MAX_ROUTING_LAYER from the Makefile.
+set clock_trunk_layers Metal4-Metal5
+
 # Power grid
 set rail_width 0.44
 set top_stripe_width 2.20
@@ -31,3 +35,20 @@ set port_depth_min 60.0
 set end_zone_min 150.0
 set solver_zone_width 600.0
 set guide_density 0.5
+
+# Clock tree
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_setup_margin 0.0
+# Hold into the SRAM pins needs this much in hand to survive routing.
+set cts_hold_margin 0.1
+
+# Global routing
+# No capacity is held back: at 5% the full route left 20 gcell edges over
+# the derated capacity, all with free tracks, and the detailed router needs
+# no reserve on this die.
+set grt_layer_adjustment 0.0
+set grt_setup_margin 0.0
+set grt_hold_margin 0.05
+set antenna_ratio_margin 10
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -1,0 +1,19 @@
+# Picture of a layout from its DEF
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $::env(MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# The reserved-track blockages cover the die in Metal5, so this session drops
+# them. Supply nets and filler cells are hidden, so the cells and the signal
+# wiring show.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
+save_image -width $::env(PICTURE_WIDTH) \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Instances/Physical/Fill cell} false} \
+    $::env(PICTURE_PNG)
