@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/shama3df.toml
 SIGNOFF_JOBS ?= 4
 
-.PHONY: cases model-check bench regression ci
+.PHONY: cases model-check bench regression ci power-sources
 
 # case files are generated and committed; this target rebuilds them
 cases:
@@ -24,3 +24,7 @@ regression:
 
 ci:
 	sh scripts/ci.sh
+
+# sign-off feed points from the final layout; the output is committed
+power-sources: $(BUILD_DIR)/6_final.def
+	$(PYTHON) scripts/power_sources.py $< signoff/power_sources.toml

@@ -1,4 +1,4 @@
-include = "signoff/shama3df.limits.toml"
+include = ["signoff/shama3df.limits.toml", "signoff/power_sources.toml"]
 design = "designs/shama3df.json"
 patience = 3
 
@@ -17,6 +17,11 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The kit's extra rules on a block of this size take over an hour; they run
+# at a release.
+[decks]
+extra_rules = false
 
 # clock-domain crossings
 [[crossing]]
