@@ -12,10 +12,22 @@ proc tool_options {command} {
     return {}
 }
 
-proc run_hook {step} {
+proc run_hook {step args} {
     switch -- $step {
+        clock_trunks {
+            set_net_routing -layers $::clock_trunk_layers [get_nets [lindex $args 0]]
+        }
         place {
             check_routability -report_file $::build/reports/3_place_congestion.rpt
+        }
+        route {
+            # The last incremental global route after repair sends a few
+            # repaired nets round the gaps, and they miss setup by up to
+            # 0.1 ns once extracted. laypnr repairs on extracted wires and
+            # routes the changes again.
+            repair_routed_timing -setup_margin $::route_setup_margin -hold_margin $::route_hold_margin \
+                -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+            detailed_route -check_only -output_drc $::build/reports/5_2_route_drc.rpt
         }
     }
 }
