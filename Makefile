@@ -48,7 +48,7 @@ $(LAYOUT_LIB_DIR)/%.lib: $(MACRO_LIB_DIR)/%.lib flow/sram_clock_tap.py
 # Layout inputs
 MIN_ROUTING_LAYER := Metal2
 MAX_ROUTING_LAYER := Metal5
-LAYOUT_SETUP := flow/setup.tcl flow/settings.tcl flow/layers.tcl $(SDC_FILES) $(LAYOUT_LIBS)
+LAYOUT_SETUP := flow/setup.tcl flow/settings.tcl flow/layers.tcl $(SDC_FILES) $(LAYOUT_LIBS) $(LAYOUT_HOOKS)
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 .PHONY: synth floorplan place cts grt route final check-floorplan unit-map clock-report picture early eqcheck clean

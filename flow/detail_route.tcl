@@ -8,6 +8,8 @@ read_guides $build/5_1_grt.guide
 detailed_route -output_drc $reports/5_2_route_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
+run_hook route
+
 # Checks
 check_antennas -report_file $reports/5_2_route_antennas.txt
 check_placement -verbose

@@ -123,8 +123,13 @@ source flow/pdn.tcl
 # A minimum-width blockage lies on every reserved centre line across the die,
 # so the router keeps its own spacing from each line.
 set half [expr {$reserved_width / 2}]
+# Lines are counted in whole pitches, because a sum of pitches in floating
+# point ran past a die whose height is a whole number of pitches and lost
+# the top line.
 set reserved 0
-for {set y $reserved_offset} {$y <= $die_height} {set y [expr {$y + $reserved_pitch}]} {
+set lines [expr {int(floor(($die_height - $reserved_offset) / $reserved_pitch + 1e-6)) + 1}]
+for {set line 0} {$line < $lines} {incr line} {
+    set y [expr {$reserved_offset + $line * $reserved_pitch}]
     create_obstruction -region [list 0 [expr {max(0, $y - $half)}] $die_width [expr {min($die_height, $y + $half)}]] -layer Metal5
     incr reserved
 }

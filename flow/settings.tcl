@@ -52,3 +52,7 @@ set grt_setup_margin 0.0
 set grt_hold_margin 0.05
 set antenna_ratio_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# Detailed routing
+set route_setup_margin 0.0
+set route_hold_margin 0.0

@@ -41,7 +41,7 @@ set dbu [$block getDbUnitsPerMicron]
 # The tool's own options and checks stand apart from the flow. Without the
 # hook file every step runs the same plain commands.
 proc tool_options {command} { return {} }
-proc run_hook {step} {}
+proc run_hook {step args} {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }
