@@ -2,3 +2,12 @@ run,rtl,lanes,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 trial_placement_1,cdd0550,6,placement,314732,-0.70,-15.96,-0.70,none at estimate,not routed,6175286,trial_placement.rst
 trial_placement_2,cdd0550,6,placement,314056,-0.21,-0.27,-0.71,none at estimate,not routed,6172915,trial_placement.rst
 trial_placement_3,cdd0550,6,placement,314640,-0.15,-0.18,-0.70,none at estimate,not routed,6178759,trial_placement.rst
+band_placement_1,86c383a,3,placement,not recorded,-4.47,-94.87,-0.70,none at estimate,not routed,3761887,band_placement.rst
+band_placement_2,86c383a,3,global route,not recorded,-3.39,-74.24,not recorded,454 tracks on 440 edges,not routed,3863915,band_placement.rst
+band_placement_4,86c383a,3,global route,not recorded,-1.12,-45.02,not recorded,1318 tracks on 1039 edges,not routed,3764652,band_placement.rst
+band_placement_6,86c383a,3,global route,not recorded,-0.90,-7.20,not recorded,376 tracks on 364 edges,not routed,3910392,band_placement.rst
+band_placement_7,86c383a,3,global route,not recorded,-0.35,-0.88,0.07,289 tracks on 280 edges,not routed,3791513,band_placement.rst
+first_route,86c383a,3,final,not recorded,0.417,0.00,0.076,0,0,not recorded,first_route.rst
+route_ec8ebff_1,ec8ebff,3,final,not recorded,-0.066,-0.066,0.056,0,0,3673653,route_ec8ebff.rst
+route_ec8ebff_2,ec8ebff,3,final,not recorded,0.071,0.00,0.056,0,0,not recorded,route_ec8ebff.rst
+route_ec8ebff_3,ec8ebff,3,final,145974,0.036,0.00,0.048,0,0,3671978,route_ec8ebff.rst
