@@ -4,11 +4,11 @@ PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
 CHECKS_DIR := build/checks
 
-# Inputs under check, moved to the routed files once routing lands
-SCAN_NETLIST ?= $(BUILD_DIR)/3_place.v
+# Inputs under check: the routed block
+SCAN_NETLIST ?= $(BUILD_DIR)/6_final.v
 XCHECK_NETLIST ?= $(BUILD_DIR)/1_synth.v
 SRAM_NETLIST ?= $(BUILD_DIR)/1_synth.v
-RULE_DEF ?= $(BUILD_DIR)/3_place.def
+RULE_DEF ?= $(BUILD_DIR)/6_final.def
 
 # Cell views and the kit's simulation models
 CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)

@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/shama3df.toml
 SIGNOFF_JOBS ?= 4
 
-.PHONY: cases model-check bench regression ci power-sources
+.PHONY: cases model-check bench regression ci power-sources flow-gate
 
 # case files are generated and committed; this target rebuilds them
 cases:
@@ -28,3 +28,7 @@ ci:
 # sign-off feed points from the final layout; the output is committed
 power-sources: $(BUILD_DIR)/6_final.def
 	$(PYTHON) scripts/power_sources.py $< signoff/power_sources.toml
+
+# the routed block's slack and router violations, against signoff/pending
+flow-gate: $(BUILD_DIR)/6_final.gds
+	$(PYTHON) scripts/flow_gate.py --timing $(BUILD_DIR)/reports/6_final_timing.txt --drc $(BUILD_DIR)/reports/5_2_route_drc.rpt

@@ -35,10 +35,18 @@ step signoff-function signoff run signoff/shama3df.toml --only ${CI_SIGNOFF_CHEC
 step lanes sh scripts/lanes_regression.sh
 
 # the flow at full size, as far as it goes
-step flow make -s ${CI_FLOW_TARGETS:-place check-floorplan}
-step checks make -s checks
-step early make -s early
-step equivalence make -s eqcheck
+# The later steps depend on the flow's files, so after a failed flow they
+# would only run it again: they are counted as failed instead.
+step flow make -s ${CI_FLOW_TARGETS:-final check-floorplan}
+if [ "$result" = PASS ]; then
+  step flow-gate make -s flow-gate
+  step checks make -s checks
+  step early make -s early
+  step equivalence make -s eqcheck
+else
+  echo "FAIL flow-gate, checks, early, equivalence: not run after the failed flow"
+  failed=$((failed + 4))
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
