@@ -2,10 +2,14 @@ include = ["signoff/shama3df.limits.toml", "signoff/power_sources.toml"]
 design = "designs/shama3df.json"
 patience = 3
 
+# The flow's output folder; a whole run may be given a copy with -D layout=...
+[vars]
+layout = "build/shama3df"
+
 [files]
-synth = "build/shama3df/1_synth.v"
-def = "build/shama3df/6_final.def"
-gds = "build/shama3df/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
