@@ -26,7 +26,8 @@ proc run_hook {step args} {
             # 0.1 ns once extracted. laypnr repairs on extracted wires and
             # routes the changes again.
             repair_routed_timing -setup_margin $::route_setup_margin -hold_margin $::route_hold_margin \
-                -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+                -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
+                -design_args [list -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin]
             detailed_route -check_only -output_drc $::build/reports/5_2_route_drc.rpt
         }
     }
