@@ -74,8 +74,9 @@ $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.def $(BUILD_DIR)/3_place.v &: $(BU
     flow/place.tcl flow/guides.tcl flow/scan_stitch.tcl $(LAYOUT_SETUP)
 	$(call layout,$(BUILD_DIR)/logs/3_place,flow/place.tcl)
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/reports.tcl $(LAYOUT_SETUP)
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/shift_hold.tcl flow/reports.tcl constraints/shift.sdc $(LAYOUT_SETUP)
 	$(call layout,$(BUILD_DIR)/logs/4_cts,flow/cts.tcl)
+	SDC_FILES=constraints/shift.sdc $(call layout,$(BUILD_DIR)/logs/4_cts_shift,flow/shift_hold.tcl)
 
 $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_1_grt.guide &: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/reports.tcl $(LAYOUT_SETUP)
 	$(call layout,$(BUILD_DIR)/logs/5_1_grt,flow/global_route.tcl)

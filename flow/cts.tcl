@@ -10,10 +10,30 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}[tool_options clock_tree_synthesis]
 set_propagated_clock [all_clocks]
 
+# Tree balance for shift
+# In shift mode both clock ports carry the one shift clock, so the crossings
+# between the domains are timed as synchronous paths, hold included. The APB
+# tree is about 1 ns shallower than the core tree at the slow corner, and
+# gets buffers at its root until its mean arrival is within a step of the
+# core tree's. Without them sign-off found 103 crossings missing hold in
+# shift by up to 0.85 ns.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set apb_root [[$block findBTerm clk_apb] getNet]
+set balance 0
+while {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_apb slow] > $shift_balance_step} {
+    insert_buffer -buffer_cell $shift_balance_cell -net [get_nets [$apb_root getName]] \
+        -buffer_name shift_balance -net_name shift_balance
+    incr balance
+    estimate_parasitics -placement
+}
+set_dont_touch [get_cells shift_balance*]
+puts [format "clock tree: %d buffers at the APB root, mean arrival %.3f ns against %.3f ns" $balance \
+    [mean_clock_arrival clk_apb slow] [mean_clock_arrival clk_core slow]]
+
 # Port budgets
 # The port delays count from the registers' mean clock arrival, which exists
 # only now, so the constraints are read again.
-set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
 }

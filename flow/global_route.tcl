@@ -32,7 +32,7 @@ global_route -verbose
 
 # Repair on the routes
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $grt_hold_margin
 detailed_placement
@@ -43,6 +43,7 @@ detailed_placement
 global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
 global_route -start_incremental
 estimate_parasitics -global_routing
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $grt_hold_margin
 detailed_placement

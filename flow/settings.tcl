@@ -17,8 +17,12 @@ set reserved_offset 0.0
 set reserved_width 0.20
 
 # Routing layers
-# Signals take MIN_ROUTING_LAYER to MAX_ROUTING_LAYER from the Makefile.
+# Signals take MIN_ROUTING_LAYER to MAX_ROUTING_LAYER from the Makefile. Via
+# resistance is the technology LEF's, in ohms per cut: the platform's RC
+# script sets a tenth of it, and routed paths came out up to 0.7 ns faster
+# than sign-off's extraction found them.
 set clock_trunk_layers Metal4-Metal5
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # Power grid
 set rail_width 0.44
@@ -39,6 +43,9 @@ set guide_density 0.5
 # Clock tree
 set cts_cluster_size 8
 set cts_max_skew 0.15
+set shift_balance_cell sg13g2_buf_4
+set shift_balance_step 0.10
+set shift_hold_margin 0.10
 set cts_setup_margin 0.0
 # Hold into the SRAM pins needs this much in hand to survive routing.
 set cts_hold_margin 0.1
@@ -50,9 +57,13 @@ set cts_hold_margin 0.1
 set grt_layer_adjustment 0.0
 set grt_setup_margin 0.0
 set grt_hold_margin 0.05
+# Slew and load limits keep a margin, because sign-off's extraction found up
+# to 20% more slew and 4% more load than the layout's on the same routes.
+set repair_slew_margin 25
+set repair_cap_margin 10
 set antenna_ratio_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Detailed routing
-set route_setup_margin 0.0
+set route_setup_margin 0.25
 set route_hold_margin 0.0
