@@ -61,3 +61,13 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the APB slave decodes each transfer in its setup phase and answers from flip-flops, so the access phase needs no decoding of its own"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit and word aligned, so the byte offset within a word is ignored, as the interface states"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the APB clock's registers to the core clock's, transparent while the clock is low"
