@@ -70,4 +70,4 @@ reason = "registers are 32-bit and word aligned, so the byte offset within a wor
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from the APB clock's registers to the core clock's, transparent while the clock is low"
+reason = "lockup latches where a scan chain passes from one clock domain to the other"
