@@ -81,8 +81,8 @@ The global-route figures come before the detailed route, and are worse than
 the extracted ones because the last incremental update leaves its detours
 unrepaired. Every failing endpoint there was closed after routing.
 
-Last run
---------
+Figures of this run
+-------------------
 
 .. list-table::
    :header-rows: 1

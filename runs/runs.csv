@@ -11,3 +11,7 @@ first_route,86c383a,3,final,not recorded,0.417,0.00,0.076,0,0,not recorded,first
 route_ec8ebff_1,ec8ebff,3,final,not recorded,-0.066,-0.066,0.056,0,0,3673653,route_ec8ebff.rst
 route_ec8ebff_2,ec8ebff,3,final,not recorded,0.071,0.00,0.056,0,0,not recorded,route_ec8ebff.rst
 route_ec8ebff_3,ec8ebff,3,final,145974,0.036,0.00,0.048,0,0,3671978,route_ec8ebff.rst
+signoff_timing_1,ec8ebff,3,sign-off timing,145974,-0.393,-3.801,-0.850,0,0,3671978,signoff_timing.rst
+signoff_timing_2,ec8ebff,3,sign-off timing,not recorded,-0.036,-0.100,-0.138,0,0,not recorded,signoff_timing.rst
+signoff_timing_3,ec8ebff,3,sign-off timing,148559,-0.079,-0.180,-0.055,0,0,3705401,signoff_timing.rst
+route_final,ec8ebff,3,final,148559,0.269,0.00,0.067,0,0,3705401,signoff_timing.rst
