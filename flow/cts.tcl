@@ -22,9 +22,11 @@ estimate_parasitics -placement
 set apb_root [[$block findBTerm clk_apb] getNet]
 set balance 0
 while {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_apb slow] > $shift_balance_step} {
+    if {[incr balance] > 40} {
+        error "clock tree: 40 buffers at the APB root and the trees still apart"
+    }
     insert_buffer -buffer_cell $shift_balance_cell -net [get_nets [$apb_root getName]] \
         -buffer_name shift_balance -net_name shift_balance
-    incr balance
     estimate_parasitics -placement
 }
 set_dont_touch [get_cells shift_balance*]
