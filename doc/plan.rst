@@ -571,7 +571,8 @@ to 6.72 ns, which leaves about 0.5 ns of the 7.86 ns period after the 5%
 derate, the uncertainty and setup. The 64 capture flip-flops therefore sit at
 the macro's pins with no logic in front of them, and the SRAM clock pins are
 fed from an early tap of the clock tree, planned 0.4 ns ahead of the register
-leaves. Address setup is negative, and address hold (0.85 ns at the slow
+leaves. The routed block has them 0.54 ns ahead at the slow corner and
+0.24 ns at the fast one (record *Routed block at the reworked lane*). Address setup is negative, and address hold (0.85 ns at the slow
 corner) is helped by the early SRAM clock. Data and address hold into the
 SRAM is met by the early clock and, where that is not enough, by delay cells,
 since those paths have over 5 ns of setup slack.
@@ -671,8 +672,11 @@ are:
 - south row, superlayers 6 to 8, against the south core edge, MX, pins facing
   north.
 
-The two bands between the rows, about 600 um high each, hold the lanes: lanes
-0 to 2 in the north band, the others in the south band, west to east. Each
+The two bands between the rows, about 600 um high each, hold the lanes, west
+to east. The north band holds one strip of x-t ports and the south band two,
+with the solver and both end units, so the north band takes half the lanes
+rounded up: at three lanes, lanes 0 and 1 stand in the north band and lane 2
+in the south band. Each
 x-t port stands along its SRAM's pin edge, with the 64 capture flip-flops at
 the pins. ``t0_solver`` and ``event_seq`` stand in the south band just below
 the centre of the middle row, because every T0 broadcast and every lane sum
