@@ -572,7 +572,7 @@ derate, the uncertainty and setup. The 64 capture flip-flops therefore sit at
 the macro's pins with no logic in front of them, and the SRAM clock pins are
 fed from an early tap of the clock tree, planned 0.4 ns ahead of the register
 leaves. The routed block has them 0.54 ns ahead at the slow corner and
-0.24 ns at the fast one (record *Routed block at the reworked lane*). Address setup is negative, and address hold (0.85 ns at the slow
+0.24 ns at the fast one (record *Routed timing against sign-off*). Address setup is negative, and address hold (0.85 ns at the slow
 corner) is helped by the early SRAM clock. Data and address hold into the
 SRAM is met by the early clock and, where that is not enough, by delay cells,
 since those paths have over 5 ns of setup slack.
