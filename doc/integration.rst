@@ -70,14 +70,15 @@ Clocks and resets
      - Insertion delay, slow / fast (ns)
    * - ``clk_core``
      - 7.86 ns
-     - 1.62 / 0.78 (mean to the registers)
+     - 2.44 / 1.21 (mean to the registers)
    * - ``clk_apb``
      - 20 ns, asynchronous to ``clk_core``
-     - 0.62 / 0.28
+     - 2.15 / not recorded
 
-The insertion delays are the clock report of the record *Routed block at
-the reworked lane*. The SRAM clock pins are fed about 0.5 ns (slow) ahead of
-the register leaves. Both resets may be asserted asynchronously and at any
+The insertion delays are the clock report of the record *Routed timing
+against sign-off*. The APB tree is balanced to the core tree's insertion,
+because in scan shift one clock drives both ports. The SRAM clock pins are
+fed about 0.54 ns (slow) ahead of the register leaves. Both resets may be asserted asynchronously and at any
 time, alone or together. Each is released inside the block through a
 two-stage synchronizer, so the chip only needs to hold a reset low for one
 cycle of its clock.
