@@ -9,7 +9,7 @@ specification. Each row gives the failing case as it was shown, its
 severity, the fix that is now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` name (see *Shama-3DF
 verification plan*). A row whose test does not pass yet is listed in
-``tb/pending`` or ``signoff/pending``.
+``signoff/pending``.
 
 First review of the plan
 ------------------------

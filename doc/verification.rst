@@ -407,7 +407,7 @@ same result both times.
 One mutant in each draw was proved equivalent and replaced. Two in the draw
 over all modules were set aside by rule, an SRAM enable that changes only
 unused reads and an SRAM address bit inverted at every access.
-``tb/pending`` has been empty since ``c1487be``.
+The mutants check has had no open item since ``c1487be``, and the one list of open items is ``signoff/pending``.
 
 The survivors of earlier draws were answered with new stimulus rather than
 new bench checks. The far hits of ``arith`` are aimed at bit 14 of a hit's
