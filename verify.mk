@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/shama3df.toml
 SIGNOFF_JOBS ?= 4
 
-.PHONY: cases model-check bench regression ci power-sources flow-gate
+.PHONY: cases model-check bench regression ci power-sources flow-gate congestion-map
 
 # case files are generated and committed; this target rebuilds them
 cases:
@@ -32,3 +32,8 @@ power-sources: $(BUILD_DIR)/6_final.def
 # the routed block's slack and router violations, against signoff/pending
 flow-gate: $(BUILD_DIR)/6_final.gds
 	$(PYTHON) scripts/flow_gate.py --timing $(BUILD_DIR)/reports/6_final_timing.txt --drc $(BUILD_DIR)/reports/5_2_route_drc.rpt
+
+# estimated-congestion map of the placed block
+congestion-map: $(BUILD_DIR)/3_place.def
+	PICTURE_DEF=$< PICTURE_PNG=$(BUILD_DIR)/reports/3_place_rudy.png PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit scripts/congestion_map.tcl > $(BUILD_DIR)/logs/congestion_map.log 2>&1
