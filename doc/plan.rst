@@ -730,6 +730,14 @@ per rail, and this level takes the whole 3%. Sign-off feeds the grid at the
 points where the chip's TopMetal2 straps will cross the block's TopMetal1
 stripes.
 
+RTL freeze
+----------
+
+The RTL is frozen from commit ec8ebff, the RTL of the first whole sign-off
+run. From there on, an RTL change needs a reason from a sign-off report, a
+review finding or a failing test, named in its commit message, and the
+design is taken through the flow and sign-off again.
+
 Verification
 ------------
 

@@ -18,7 +18,8 @@ rows, the logic in the two bands between them, Metal5 in red.
 gate-level simulation and mutants among them. Its open items are listed with
 their figures in `signoff/pending`: a 36 ps setup miss at the slow corner,
 hold on the APB crossings in scan shift, a few slew and capacitance pins, and
-the figures file of a recorded run. The RTL is not frozen yet.
+the figures file of a recorded run. The RTL is frozen from commit ec8ebff
+(*Shama-3DF specification*, section RTL freeze).
 
 ## Targets and results
 
