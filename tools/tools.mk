@@ -14,6 +14,9 @@ layout = $(PNR) -exit -no_splash -threads $(THREADS) -log $(1).log $(2) > /dev/n
 # The kit's cell and SRAM models run without their specify blocks, so a
 # netlist runs at zero delay and the SRAM model's timing checks stay quiet.
 SIM := poppy
+# Verilator's command line through the simulator, for the lane-count regression
+VERILATE := $(SIM) verilate
+
 simulate = $(SIM) sim -nospecify --threads $(THREADS) --top $(2) $(addprefix -f ,$(3)) > $(1) 2>&1
 
 export SYNTH_EFFORT LAYOUT_HOOKS
