@@ -35,5 +35,5 @@ flow-gate: $(BUILD_DIR)/6_final.gds
 
 # estimated-congestion map of the placed block
 congestion-map: $(BUILD_DIR)/3_place.def
-	PICTURE_DEF=$< PICTURE_PNG=$(BUILD_DIR)/reports/3_place_rudy.png PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit scripts/congestion_map.tcl > $(BUILD_DIR)/logs/congestion_map.log 2>&1
+	PICTURE_DEF=$< PICTURE_PNG=$(BUILD_DIR)/reports/3_place_rudy.png PICTURE_WIDTH=700 PICTURE_HEATMAP=1 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl > $(BUILD_DIR)/logs/congestion_map.log 2>&1

@@ -13,7 +13,11 @@ read_def $::env(PICTURE_DEF)
 foreach obstruction [[ord::get_db_block] getObstructions] {
     odb::dbObstruction_destroy $obstruction
 }
-save_image -width $::env(PICTURE_WIDTH) \
-    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {{Instances/Physical/Fill cell} false} \
-    $::env(PICTURE_PNG)
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Instances/Physical/Fill cell} false}]
+
+# The congestion map lays the router's estimated demand (RUDY) over the cells.
+if {[info exists ::env(PICTURE_HEATMAP)] && $::env(PICTURE_HEATMAP)} {
+    lappend options -display_option {{Heat Maps/Estimated Congestion (RUDY)} true}
+}
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)
