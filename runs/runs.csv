@@ -16,3 +16,4 @@ signoff_timing_2,ec8ebff,3,sign-off timing,not recorded,-0.036,-0.100,-0.138,0,0
 signoff_timing_3,ec8ebff,3,sign-off timing,148559,-0.079,-0.180,-0.055,0,0,3705401,signoff_timing.rst
 route_final,ec8ebff,3,final,148559,0.269,0.00,0.067,0,0,3705401,signoff_timing.rst
 signoff_full,ec8ebff,3,sign-off,148617,-0.036,-0.100,-0.138 (shift),0,0,5899899,signoff_full.rst
+signoff_full2,ec8ebff,3,sign-off,148550,-0.079,-0.180,-0.055 (shift),0,0,5899899,signoff_full2.rst
