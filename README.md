@@ -13,28 +13,29 @@ APB. The block is implemented on IHP SG13G2 for 127.22 MHz.
 The routed block (record `runs/route_ec8ebff.rst`): the nine SRAMs in three
 rows, the logic in the two bands between them, Metal5 in red.
 
-**Status: not signed off.** The first whole sign-off run
-(`runs/signoff_full.rst`) passed 26 checks, DRC, LVS, IR drop, equivalence,
-gate-level simulation and mutants among them. Its open items are listed with
-their figures in `signoff/pending`: a 36 ps setup miss at the slow corner,
-hold on the APB crossings in scan shift, a few slew and capacitance pins, and
-the figures file of a recorded run. The RTL is frozen from commit ec8ebff
+**Status: not signed off.** The last whole sign-off run, on the layout
+that the flow builds from a clean checkout (`runs/signoff_full2.rst`), passed
+27 checks, DRC, LVS, IR drop, equivalence, gate-level simulation, coverage
+and mutants among them. Its open items are listed with their figures in
+`signoff/pending`: a 79 ps setup miss at the slow corner on the table read's
+answer, 55 ps of hold on an APB-to-core crossing in scan shift at the fast
+corner, and one repair buffer 12 fF over its capacitance limit. The RTL is frozen from commit ec8ebff
 (*Shama-3DF specification*, section RTL freeze).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.86 ns at slow 1.08 V 125 C, hold also fast | setup -0.036 ns (3 endpoints), hold met in `func`, -0.138 ns in `shift` | `runs/signoff_full.rst` |
-| APB clock, shift clock | 20 ns, 40 ns | met in both modes but shift hold | `runs/signoff_full.rst` |
+| Core clock | 7.86 ns at slow 1.08 V 125 C, hold also fast | setup -0.079 ns (3 endpoints), hold met in `func`, -0.055 ns in `shift` (9 endpoints, fast) | `runs/signoff_full2.rst` |
+| APB clock, shift clock | 20 ns, 40 ns | met but the shift hold above | `runs/signoff_full2.rst` |
 | Event rate | one event every 48 cycles | 48 cycles per event | sign-off bench, `workload` run |
 | Latency | at most 128 cycles | 103 over the bench runs, 97 worst by exhaustive search | sign-off bench; `model/check_schedule.py` |
 | Size | about 104,000 cells | 124,506 synthesized at three lanes (planned size corrected) | `runs/size.rst` |
-| Die area | at most 7 mm2, 1.6:1 | 5.90 mm2, 3072.48 x 1920.24 um, 1.60 | `runs/signoff_full.rst` |
+| Die area | at most 7 mm2, 1.6:1 | 5.90 mm2, 3072.48 x 1920.24 um, 1.60 | `runs/signoff_full2.rst` |
 | Utilization | 62% without padding | 62.2% at placement | `runs/route_ec8ebff.rst` |
-| Static IR drop | 3% per rail | 0.07% (0.84 mV) | `runs/signoff_full.rst` |
-| Power | not specified | 71.2 mW on the workload | `runs/signoff_full.rst` |
-| Manufacturability rules | clean rule report | 0 clock-trunk shapes below Metal4, 0 unpadded cells, 0 reserved-track shapes | `make rule-report` on the routed block of `runs/route_ec8ebff.rst` |
+| Static IR drop | 3% per rail | 0.08% (0.95 mV) | `runs/signoff_full2.rst` |
+| Power | not specified | 71.2 mW on the workload | `runs/signoff_full2.rst` |
+| Manufacturability rules | clean rule report | 0 clock-trunk shapes below Metal4, 0 unpadded cells, 0 reserved-track shapes | `make rule-report` on the routed block of `runs/signoff_full2.rst` (CI's build) |
 
 The block is one flat level, so there is no flat-timing script across a
 hierarchy and the whole IR-drop budget is this level's.
