@@ -2,7 +2,11 @@
 """Fails the flow on negative slack or a router violation that signoff/pending does not list."""
 
 import argparse
+import fnmatch
 import sys
+
+# The flow times the functional mode; these are sign-off's names of its corners.
+CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 
 
 def pending_rows(path):
@@ -17,9 +21,10 @@ def pending_rows(path):
     return rows
 
 
-def listed(rows, check):
-    key = f"shama3df:{check}"
-    return any(row == key or row.startswith(key + ":") for row in rows)
+def listed(rows, key):
+    """A row lists the key itself, the whole check, or a wildcard item that matches it."""
+    check = key.rsplit(":", 1)[0] if key.count(":") == 2 else key
+    return any(row == check or fnmatch.fnmatchcase(key, row) for row in rows)
 
 
 def read_timing(path):
@@ -59,13 +64,14 @@ def main():
 
     for (corner, check), (worst, total, failing) in sorted(read_timing(arguments.timing).items()):
         bad = worst < 0 or failing > 0
-        state = "FAIL" if bad and not listed(rows, "slack") else "open" if bad else "PASS"
+        key = f"shama3df:slack:{check}/func/{CORNERS[corner]}"
+        state = "FAIL" if bad and not listed(rows, key) else "open" if bad else "PASS"
         print(f"{state:4} {check}/{corner}: worst {worst:.3f} ns, total {total:.3f} ns, {failing} failing")
         failures += state == "FAIL"
 
     violations = count_violations(arguments.drc)
     bad = violations > 0
-    state = "FAIL" if bad and not listed(rows, "routing") else "open" if bad else "PASS"
+    state = "FAIL" if bad and not listed(rows, "shama3df:routing:*") else "open" if bad else "PASS"
     print(f"{state:4} router violations: {violations}")
     failures += state == "FAIL"
 
