@@ -82,6 +82,11 @@ min = 1350900
 figure = "die_area_um2"
 max = 7000000
 
+# outline at 62% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5960000
+
 [[goal]]
 figure = "die_aspect"
 value = "die_width_um / die_height_um"
