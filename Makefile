@@ -51,7 +51,7 @@ MAX_ROUTING_LAYER := Metal5
 LAYOUT_SETUP := flow/setup.tcl flow/settings.tcl flow/layers.tcl $(SDC_FILES) $(LAYOUT_LIBS) $(LAYOUT_HOOKS)
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-.PHONY: synth floorplan place cts grt route final check-floorplan unit-map clock-report picture early eqcheck clean
+.PHONY: synth floorplan place cts grt route final check-floorplan unit-map clock-report picture early equivalence clean
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -131,7 +131,7 @@ early: $(BUILD_DIR)/3_place.def
 
 # Equivalence of the flow's last netlist with the RTL
 EQUIVALENCE_NETLIST ?= $(BUILD_DIR)/6_final.v
-eqcheck: $(EQUIVALENCE_NETLIST)
+equivalence: $(EQUIVALENCE_NETLIST)
 	$(call prove_equivalence,$<,$(BUILD_DIR)/equivalence)
 
 clean:

@@ -3,7 +3,7 @@ First routed block
 
 The RTL at commit 86c383a (``LANES`` 3, 135,884 cells after synthesis) went
 from the band placement of *Lanes held in their band* (run 7) through
-``make cts grt route final eqcheck early`` on eight threads. This run set the
+``make cts grt route final equivalence early`` on eight threads. This run set the
 clock tree's early tap, the order of repair and routing on the global
 routes, and the equivalence job.
 

@@ -3,7 +3,7 @@ Routed block at the reworked lane
 
 The RTL at commit ec8ebff (``LANES`` 3, the lane reworked to about 35,000
 cells) went through the whole flow on eight threads, ``make final`` from
-synthesis in 6.5 min, then ``make eqcheck clock-report check-floorplan
+synthesis in 6.5 min, then ``make equivalence clock-report check-floorplan
 rule-report early``.
 
 .. image:: route_ec8ebff.png

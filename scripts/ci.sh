@@ -42,7 +42,7 @@ if [ "$result" = PASS ]; then
   step flow-gate make -s flow-gate
   step checks make -s checks
   step early make -s early
-  step equivalence make -s eqcheck
+  step equivalence make -s equivalence
 else
   echo "FAIL flow-gate, checks, early, equivalence: not run after the failed flow"
   failed=$((failed + 4))
