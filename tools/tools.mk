@@ -19,6 +19,11 @@ VERILATE := $(SIM) verilate
 
 simulate = $(SIM) sim -nospecify --threads $(THREADS) --top $(2) $(addprefix -f ,$(3)) > $(1) 2>&1
 
+# Two-state run of one module from a random start state (seed in the fourth
+# argument), with the bench's plusarg reset_from_start
+simulate_random_start = $(SIM) sim -nospecify --threads $(THREADS) --two-state=random:$(4) --two-state-module $(5) \
+    --top $(2) $(addprefix -f ,$(3)) +reset_from_start > $(1) 2>&1
+
 export SYNTH_EFFORT LAYOUT_HOOKS
 
 # Equivalence
