@@ -17,9 +17,11 @@ CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13
 SRAM_MODELS = $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v) \
     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: checks scan-sim xcheck xcheck-netlist sram-reset-check rule-report
+RANDOM_START_SEEDS ?= 7 11 23
 
-checks: scan-sim xcheck xcheck-netlist sram-reset-check rule-report
+.PHONY: checks scan-sim xcheck xcheck-random-start xcheck-netlist sram-reset-check rule-report
+
+checks: scan-sim xcheck xcheck-random-start xcheck-netlist sram-reset-check rule-report
 
 # Scan shift through every chain
 # The chain walk fails on an open chain but still writes the lengths, so the
@@ -41,6 +43,18 @@ xcheck:
 	printf '%s\n' $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODELS) tests/xcheck/xcheck_tb.sv > $(CHECKS_DIR)/xcheck/rtl.f
 	$(call simulate,$(CHECKS_DIR)/xcheck/rtl.log,xcheck_tb,$(CHECKS_DIR)/xcheck/rtl.f); \
 	    status=$$?; tail -n 12 $(CHECKS_DIR)/xcheck/rtl.log; exit $$status
+
+# The same bench with the block's registers from a random start state and the
+# resets held from time zero: no assertion may fire
+xcheck-random-start:
+	mkdir -p $(CHECKS_DIR)/xcheck
+	printf '%s\n' $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODELS) tests/xcheck/xcheck_tb.sv > $(CHECKS_DIR)/xcheck/rtl.f
+	status=0; for seed in $(RANDOM_START_SEEDS); do \
+	    $(call simulate_random_start,$(CHECKS_DIR)/xcheck/random_$$seed.log,xcheck_tb,$(CHECKS_DIR)/xcheck/rtl.f,$$seed,$(TOP)) \
+	        || status=1; \
+	    echo "seed $$seed: $$(tail -n 1 $(CHECKS_DIR)/xcheck/random_$$seed.log)"; \
+	    grep -h ERROR $(CHECKS_DIR)/xcheck/random_$$seed.log | head -n 5; \
+	done; exit $$status
 
 xcheck-netlist:
 	mkdir -p $(CHECKS_DIR)/xcheck

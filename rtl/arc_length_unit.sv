@@ -223,7 +223,7 @@ module arc_length_unit
   end
 
   // segments come at least two cycles apart, so a held one never meets the next
-  spacing : assert property (@(posedge clk)
+  spacing : assert property (@(posedge clk) disable iff (!rst_n)
     held |-> !item_valid);
 
 endmodule

@@ -686,10 +686,10 @@ module fit_lane
       coefficients_loading[engine_context] = 1'b1;
   end
 
-  geometry_ready : assert property (@(posedge clk)
+  geometry_ready : assert property (@(posedge clk) disable iff (!rst_n)
     slot_valid[3] |-> !geometry_loading[tag[3].context_index]);
 
-  coefficients_ready : assert property (@(posedge clk)
+  coefficients_ready : assert property (@(posedge clk) disable iff (!rst_n)
     slot_valid[6] && tag[6].final_iteration && tag[6].last |-> !coefficients_loading[tag[6].context_index]);
 
 endmodule

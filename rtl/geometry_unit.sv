@@ -317,7 +317,7 @@ module geometry_unit
     end
   end
 
-  queue_room : assert property (@(posedge clk)
+  queue_room : assert property (@(posedge clk) disable iff (!rst_n)
     word_valid |-> kept < DEPTH);
 
 endmodule

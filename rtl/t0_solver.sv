@@ -251,10 +251,10 @@ module t0_solver
   end
 
   // every lane sums in step, and a phase's sums never find the divider busy
-  lanes_in_step : assert property (@(posedge clk)
+  lanes_in_step : assert property (@(posedge clk) disable iff (!rst_n)
     sum_valid[0] |-> sum_valid == '1);
 
-  divider_free : assert property (@(posedge clk)
+  divider_free : assert property (@(posedge clk) disable iff (!rst_n)
     summed |-> !dividing || update);
 
 endmodule

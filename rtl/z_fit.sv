@@ -519,14 +519,14 @@ module z_fit
 
   // The passes of a fit end the cycle before its start, so every z is stored
   // before its read. Only hits of the next event may wait then.
-  passes_in_time : assert property (@(posedge clk)
+  passes_in_time : assert property (@(posedge clk) disable iff (!rst_n)
     start |-> (pending & ~$past(capture)) == '0);
 
-  passes_done : assert property (@(posedge clk)
+  passes_done : assert property (@(posedge clk) disable iff (!rst_n)
     capture_first |-> pending == '0);
 
   // no buffer is taken while a fit reads it
-  buffer_free : assert property (@(posedge clk)
+  buffer_free : assert property (@(posedge clk) disable iff (!rst_n)
     capture_first |-> !((stage[5:0] != '0 && sum_buffer == write_buffer) || (stage[10:6] != '0 && residual_buffer == write_buffer) || (stage[15:11] != '0 && output_buffer == write_buffer)));
 
 endmodule

@@ -160,6 +160,12 @@ module xcheck_tb;
   // applied alone once more in mid-traffic. The odd delays keep the reset
   // edges away from the edges of both clocks.
   initial begin
+    // From a random start state the registers mean nothing before the first
+    // reset, so such a run holds both resets from time zero.
+    if ($test$plusargs("reset_from_start")) begin
+      rst_core_n = 1'b0;
+      rst_apb_n = 1'b0;
+    end
     core_cycles(4);
     rst_apb_n = 1'b0;
     #13.7;
