@@ -23,7 +23,7 @@ proc step_reports {step} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${step}_electrical.txt
     set summary [open $reports/${step}_timing.txt w]
     puts $summary [format "%-6s %-6s %10s %12s %8s" corner check worst_ns tns_ns failing]
-    foreach scene {slow fast} {
+    foreach scene $::timing_corners {
         report_checks -path_delay max -scenes $scene -group_path_count 5 > $reports/${step}_setup_$scene.txt
         report_checks -path_delay min -scenes $scene -group_path_count 5 > $reports/${step}_hold_$scene.txt
         foreach {check delay} {setup max hold min} {

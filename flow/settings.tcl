@@ -24,6 +24,12 @@ set reserved_width 0.20
 set clock_trunk_layers Metal4-Metal5
 set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
+# Extraction corners
+# Capacitance scale of each timing corner's parasitics against the kit's
+# nominal rules, as sign-off extracts them: slow with maximum and fast with
+# minimum capacitance, resistance nominal at both.
+set extraction_corners {slow 1.12 typ 1.00 fast 0.88}
+
 # Power grid
 set rail_width 0.44
 set top_stripe_width 2.20

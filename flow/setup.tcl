@@ -6,12 +6,24 @@ set platform $::env(PLATFORM_DIR)
 set macros $::env(MACROS)
 
 # Libraries by corner
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach macro $macros {
-    read_liberty -corner slow $::env(LAYOUT_LIB_DIR)/${macro}_slow_1p08V_125C.lib
-    read_liberty -corner fast $::env(LAYOUT_LIB_DIR)/${macro}_fast_1p32V_m55C.lib
+# Layout steps repair at the slow and fast corners. Sign-off also times the
+# typical one, and the steps after routing add it. The kit's only fast SRAM
+# view is the one at -55 C.
+if {![info exists timing_corners]} {
+    set timing_corners {slow fast}
+}
+set corner_views {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+    lassign [dict get $corner_views $corner] cell_view sram_view
+    read_liberty -corner $corner $platform/lib/$cell_view.lib
+    foreach macro $macros {
+        read_liberty -corner $corner $::env(LAYOUT_LIB_DIR)/${macro}_$sram_view.lib
+    }
 }
 
 # Design
