@@ -51,7 +51,7 @@ MAX_ROUTING_LAYER := Metal5
 LAYOUT_SETUP := flow/setup.tcl flow/settings.tcl flow/layers.tcl $(SDC_FILES) $(LAYOUT_LIBS) $(LAYOUT_HOOKS)
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-.PHONY: synth floorplan place cts grt route final check-floorplan unit-map clock-report picture early equivalence clean
+.PHONY: synth floorplan place cts grt route final eco check-floorplan unit-map clock-report picture early equivalence clean
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -60,6 +60,7 @@ cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
 final: $(BUILD_DIR)/6_final.gds
+eco: $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/reports/7_eco_slack.txt
 
 $(BUILD_DIR)/1_synth.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(MACRO_LIBS)
 	mkdir -p $(BUILD_DIR)/synth
@@ -84,19 +85,46 @@ $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_1_grt.guide &: $(BUILD_DIR)/4_cts.odb fl
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_1_grt.guide flow/detail_route.tcl $(LAYOUT_SETUP)
 	$(call layout,$(BUILD_DIR)/logs/5_2_route,flow/detail_route.tcl)
 
-$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef &: $(BUILD_DIR)/5_2_route.odb \
-    flow/final.tcl flow/reports.tcl $(LAYOUT_SETUP)
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v &: $(BUILD_DIR)/5_2_route.odb \
+    flow/final.tcl $(LAYOUT_SETUP)
 	$(call layout,$(BUILD_DIR)/logs/6_final,flow/final.tcl)
+
+# Parasitics by timing corner, extracted as sign-off extracts them
+# OpenROAD's extraction stands in for the layout tool's, which read setup
+# paths up to 0.12 ns apart from sign-off's on the same routes.
+EXTRACTION_CORNERS := slow typ fast
+OPENROAD ?= openroad
+extract = EXTRACT_DEF=$(1).def EXTRACT_PREFIX=$(1) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+    -log $(BUILD_DIR)/logs/$(notdir $(1))_extract.log flow/extract.tcl > /dev/null
+$(BUILD_DIR)/6_final_slow.spef $(BUILD_DIR)/6_final_typ.spef $(BUILD_DIR)/6_final_fast.spef &: \
+    $(BUILD_DIR)/6_final.def flow/extract.tcl flow/settings.tcl
+	$(call extract,$(BUILD_DIR)/6_final)
+
+# ECO on sign-off's parasitics
+$(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.def $(BUILD_DIR)/7_eco.v &: $(BUILD_DIR)/6_final.odb \
+    $(foreach corner,$(EXTRACTION_CORNERS),$(BUILD_DIR)/6_final_$(corner).spef) flow/eco.tcl constraints/func.sdc \
+    constraints/shift.sdc $(LAYOUT_SETUP)
+	$(call layout,$(BUILD_DIR)/logs/7_eco,flow/eco.tcl)
+
+$(BUILD_DIR)/7_eco_slow.spef $(BUILD_DIR)/7_eco_typ.spef $(BUILD_DIR)/7_eco_fast.spef &: \
+    $(BUILD_DIR)/7_eco.def flow/extract.tcl flow/settings.tcl
+	$(call extract,$(BUILD_DIR)/7_eco)
+
+# Timing in both modes at the three corners, on the corner parasitics
+$(BUILD_DIR)/reports/%_slack.txt: $(BUILD_DIR)/%.odb $(BUILD_DIR)/%_slow.spef $(BUILD_DIR)/%_typ.spef \
+    $(BUILD_DIR)/%_fast.spef flow/timing.tcl flow/reports.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETUP)
+	TIMING_STAGE=$* $(call layout,$(BUILD_DIR)/logs/$*_timing,flow/timing.tcl)
+	cat $@
 
 # GDS from the final DEF with the kit's cell and SRAM layouts
 # The SRAM's layout holds the cells of its bit-cell kit empty.
 GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/gds_merge.py
+$(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.def flow/gds_merge.py
 	python3 flow/gds_merge.py --def $< --top $(TOP) --out $@ --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	    --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
 	    --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds) \
-	    > $(BUILD_DIR)/logs/6_final_gds.log 2>&1; status=$$?; tail -n 1 $(BUILD_DIR)/logs/6_final_gds.log; exit $$status
+	    > $(BUILD_DIR)/logs/$*_gds.log 2>&1; status=$$?; tail -n 1 $(BUILD_DIR)/logs/$*_gds.log; exit $$status
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD_DIR)/3_place.odb
@@ -111,15 +139,15 @@ unit-map: $(BUILD_DIR)/3_place.odb
 	python3 scripts/unit_map.py $(BUILD_DIR)/reports/3_place_units.txt $(BUILD_DIR)/reports/3_place_units.png
 
 # Insertion delay, skew and the SRAMs' early tap
-CLOCK_DB ?= $(BUILD_DIR)/6_final.odb
-CLOCK_PARASITICS ?= $(BUILD_DIR)/6_final.spef
+CLOCK_DB ?= $(BUILD_DIR)/7_eco.odb
+CLOCK_PARASITICS ?= $(BUILD_DIR)/7_eco_typ.spef
 clock-report: $(CLOCK_DB)
 	CLOCK_DB=$< CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_REPORT=$(BUILD_DIR)/reports/clock_tree.txt \
 	    $(call layout,$(BUILD_DIR)/logs/clock_report,scripts/clock_report.tcl); \
 	    status=$$?; cat $(BUILD_DIR)/reports/clock_tree.txt; exit $$status
 
 # Picture of a layout
-PICTURE_DEF ?= $(BUILD_DIR)/6_final.def
+PICTURE_DEF ?= $(BUILD_DIR)/7_eco.def
 picture: $(PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=1000 \
 	    PICTURE_PNG=$(BUILD_DIR)/reports/$(basename $(notdir $<)).png \
@@ -130,7 +158,7 @@ early: $(BUILD_DIR)/3_place.def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff-early
 
 # Equivalence of the flow's last netlist with the RTL
-EQUIVALENCE_NETLIST ?= $(BUILD_DIR)/6_final.v
+EQUIVALENCE_NETLIST ?= $(BUILD_DIR)/7_eco.v
 equivalence: $(EQUIVALENCE_NETLIST)
 	$(call prove_equivalence,$<,$(BUILD_DIR)/equivalence)
 

@@ -5,10 +5,10 @@ PDK_ROOT ?= /opt/pdk
 CHECKS_DIR := build/checks
 
 # Inputs under check: the routed block
-SCAN_NETLIST ?= $(BUILD_DIR)/6_final.v
+SCAN_NETLIST ?= $(BUILD_DIR)/7_eco.v
 XCHECK_NETLIST ?= $(BUILD_DIR)/1_synth.v
 SRAM_NETLIST ?= $(BUILD_DIR)/1_synth.v
-RULE_DEF ?= $(BUILD_DIR)/6_final.def
+RULE_DEF ?= $(BUILD_DIR)/7_eco.def
 
 # Cell views and the kit's simulation models
 CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)

@@ -30,8 +30,8 @@ power-sources: $(BUILD_DIR)/6_final.def
 	$(PYTHON) scripts/power_sources.py $< signoff/power_sources.toml
 
 # the routed block's slack and router violations, against signoff/pending
-flow-gate: $(BUILD_DIR)/6_final.gds
-	$(PYTHON) scripts/flow_gate.py --timing $(BUILD_DIR)/reports/6_final_timing.txt --drc $(BUILD_DIR)/reports/5_2_route_drc.rpt
+flow-gate: $(BUILD_DIR)/reports/7_eco_slack.txt
+	$(PYTHON) scripts/flow_gate.py --timing $< --drc $(BUILD_DIR)/reports/7_eco_drc.rpt
 
 # estimated-congestion map of the placed block
 congestion-map: $(BUILD_DIR)/3_place.def

@@ -73,3 +73,11 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # Detailed routing
 set route_setup_margin 0.25
 set route_hold_margin 0.0
+
+# ECO
+# The ECO repairs on the parasitics that sign-off reads, so its margins only
+# cover the nets that it routes again.
+set eco_setup_margin 0.03
+set eco_hold_margin 0.03
+set eco_slew_margin 10
+set eco_cap_margin 5

@@ -37,7 +37,7 @@ step lanes sh scripts/lanes_regression.sh
 # the flow at full size, as far as it goes
 # The later steps depend on the flow's files, so after a failed flow they
 # would only run it again: they are counted as failed instead.
-step flow make -s ${CI_FLOW_TARGETS:-final check-floorplan}
+step flow make -s ${CI_FLOW_TARGETS:-eco check-floorplan}
 if [ "$result" = PASS ]; then
   step flow-gate make -s flow-gate
   step checks make -s checks

@@ -5,8 +5,9 @@ import argparse
 import fnmatch
 import sys
 
-# The flow times the functional mode; these are sign-off's names of its corners.
-CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+# Sign-off's modes, and its names of the corners
+MODES = ("func", "shift")
+CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 
 
 def pending_rows(path):
@@ -31,17 +32,17 @@ def read_timing(path):
     rows = {}
     with open(path) as text:
         header = text.readline().split()
-        if header != ["corner", "check", "worst_ns", "tns_ns", "failing"]:
+        if header != ["mode", "corner", "check", "worst_ns", "tns_ns", "failing"]:
             sys.exit(f"flow_gate: {path}: unexpected header {header}")
         for line in text:
             fields = line.split()
             if not fields:
                 continue
-            if len(fields) != 5:
+            if len(fields) != 6:
                 sys.exit(f"flow_gate: {path}: unparsed line: {line.rstrip()}")
-            corner, check, worst, total, failing = fields
-            rows[(corner, check)] = (float(worst), float(total), int(failing))
-    expected = {(corner, check) for corner in ("slow", "fast") for check in ("setup", "hold")}
+            mode, corner, check, worst, total, failing = fields
+            rows[(mode, corner, check)] = (float(worst), float(total), int(failing))
+    expected = {(mode, corner, check) for mode in MODES for corner in CORNERS for check in ("setup", "hold")}
     if set(rows) != expected:
         sys.exit(f"flow_gate: {path}: expected rows {sorted(expected)}, found {sorted(rows)}")
     return rows
@@ -62,11 +63,11 @@ def main():
     rows = pending_rows(arguments.pending)
     failures = 0
 
-    for (corner, check), (worst, total, failing) in sorted(read_timing(arguments.timing).items()):
+    for (mode, corner, check), (worst, total, failing) in sorted(read_timing(arguments.timing).items()):
         bad = worst < 0 or failing > 0
-        key = f"shama3df:slack:{check}/func/{CORNERS[corner]}"
+        key = f"shama3df:slack:{check}/{mode}/{CORNERS[corner]}"
         state = "FAIL" if bad and not listed(rows, key) else "open" if bad else "PASS"
-        print(f"{state:4} {check}/{corner}: worst {worst:.3f} ns, total {total:.3f} ns, {failing} failing")
+        print(f"{state:4} {check}/{mode}/{corner}: worst {worst:.3f} ns, total {total:.3f} ns, {failing} failing")
         failures += state == "FAIL"
 
     violations = count_violations(arguments.drc)

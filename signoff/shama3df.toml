@@ -8,8 +8,8 @@ layout = "build/shama3df"
 
 [files]
 synth = "$layout/1_synth.v"
-def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
+def = "$layout/7_eco.def"
+gds = "$layout/7_eco.gds"
 
 [[mode]]
 name = "func"
