@@ -738,6 +738,31 @@ run. From there on, an RTL change needs a reason from a sign-off report, a
 review finding or a failing test, named in its commit message, and the
 design is taken through the flow and sign-off again.
 
+Two changes followed the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Assertions in ``fit_lane``, ``t0_solver``, ``z_fit``,
+       ``arc_length_unit`` and ``geometry_unit`` are disabled in reset. No
+       logic changed.
+     - They fired in a two-state run from a random start state while the
+       block was held in reset.
+   * - The table read's word is registered where the nine read buses meet
+       (``table_rdata`` in the top level), and ``core_link`` closes a table
+       access one cycle after the port's done (``table_closed``), taking the
+       word and setting the acknowledge then.
+     - Sign-off's setup check at the slow corner missed by 0.079 ns from an
+       x-t port's ``table_done`` to the 64 enables of ``core_link``'s held
+       answer, because synthesis merged the enable into the nine-way read
+       multiplexer, whose terms lie by the SRAM rows.
+
+A table access now takes one core cycle more. The APB side sees no change
+beyond that, since a command ends when the acknowledge arrives through the
+synchronizer (*Shama-3DF interface*, section Commands).
+
 Verification
 ------------
 

@@ -2,7 +2,8 @@
 // that apb_regs holds: a constant transfer loads the shadow, a table access is
 // handed to the addressed x-t port, and a counter fetch returns the three
 // event counters. The acknowledge then stays high with its answer held until
-// the request falls.
+// the request falls. A table read's word arrives one cycle after the port's
+// done, so a table access is closed and acknowledged in the cycle after it.
 module core_link
   import shama3df_pkg::*;
 (
@@ -42,6 +43,7 @@ module core_link
 
   logic request;
   logic abandoned;
+  logic table_closed;
   logic [2:0][15:0] counts;
 
   sync_2ff u_request_sync (
@@ -52,7 +54,7 @@ module core_link
   );
 
   // Command decode
-  wire start = request && !cross_acknowledge && !table_request;
+  wire start = request && !cross_acknowledge && !table_request && !table_closed;
   wire load_constants = start && cross_op == OP_CONSTANTS;
   wire fetch_counters = start && cross_op == OP_COUNTERS;
   wire start_table = start && (cross_op == OP_TABLE_WRITE || cross_op == OP_TABLE_READ);
@@ -66,11 +68,12 @@ module core_link
     if (!rst_n) begin
       cross_acknowledge <= 1'b0;
       table_request <= 1'b0;
+      table_closed <= 1'b0;
       abandoned <= 1'b0;
     end else begin
       if (load_constants || fetch_counters)
         cross_acknowledge <= 1'b1;
-      else if (table_finished)
+      else if (table_closed)
         cross_acknowledge <= request && !abandoned;
       else if (!request)
         cross_acknowledge <= 1'b0;
@@ -79,6 +82,8 @@ module core_link
         table_request <= 1'b1;
       else if (table_done)
         table_request <= 1'b0;
+
+      table_closed <= table_finished;
 
       if (start_table)
         abandoned <= 1'b0;
@@ -104,7 +109,7 @@ module core_link
   always_ff @(posedge clk) begin
     if (fetch_counters)
       cross_answer <= {15'b0, shadow_valid, counts};
-    else if (table_finished && !table_write)
+    else if (table_closed && !table_write)
       cross_answer <= table_rdata;
   end
 

@@ -284,13 +284,23 @@ module shama3df
 
   assign table_done = port_done != '0;
 
+  // Table answer
+  // The read word is registered where the nine read buses meet, and core_link
+  // takes it one cycle after the port's done. A done pulse from an SRAM row
+  // could not reach the 64 enables of the held answer within one cycle.
+  logic [63:0] port_answer;
+
   always_comb begin
-    table_rdata = '0;
+    port_answer = '0;
     for (int s = 0; s < SUPERLAYERS; s++) begin
       if (table_superlayer == 4'(s)) begin
-        table_rdata = port_rdata[s];
+        port_answer = port_rdata[s];
       end
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    table_rdata <= port_answer;
   end
 
   // fit lanes
