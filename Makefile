@@ -9,6 +9,22 @@ include tools/tools.mk
 include verify.mk
 include checks.mk
 
+# Content stamps
+# build/ is carried over into new checkouts, where file dates say nothing of
+# what changed. A step depends on a stamp of its source files' content and of
+# its settings, and the stamp is rewritten only when these change. Files that
+# a step builds follow by date, as usual.
+STAMP_DIR = $(BUILD_DIR)/stamps
+stamp = $(STAMP_DIR)/$(1).sha256
+
+$(STAMP_DIR)/%.sha256: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(STAMP_$*) > $@.new && echo '$(STAMP_VALUES_$*)' >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 # Design
 DESIGN_JSON := designs/$(TOP).json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -41,15 +57,41 @@ LAYOUT_LIB_DIR := $(BUILD_DIR)/liberty_layout
 LAYOUT_LIBS := $(patsubst $(MACRO_LIB_DIR)/%,$(LAYOUT_LIB_DIR)/%,$(MACRO_LIBS))
 export LAYOUT_LIB_DIR
 
-$(LAYOUT_LIB_DIR)/%.lib: $(MACRO_LIB_DIR)/%.lib flow/sram_clock_tap.py
+STAMP_sram_tap = flow/sram_clock_tap.py
+STAMP_VALUES_sram_tap = $(SRAM_CLOCK_TAP)
+$(LAYOUT_LIB_DIR)/%.lib: $(MACRO_LIB_DIR)/%.lib $(call stamp,sram_tap)
 	mkdir -p $(LAYOUT_LIB_DIR)
 	python3 flow/sram_clock_tap.py $(SRAM_CLOCK_TAP) $< $@
 
 # Layout inputs
 MIN_ROUTING_LAYER := Metal2
 MAX_ROUTING_LAYER := Metal5
-LAYOUT_SETUP := flow/setup.tcl flow/settings.tcl flow/layers.tcl $(SDC_FILES) $(LAYOUT_LIBS) $(LAYOUT_HOOKS)
+LAYOUT_SOURCES := flow/setup.tcl flow/settings.tcl flow/layers.tcl flow/reports.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
+LAYOUT_SETUP := $(LAYOUT_LIBS)
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# Sources of each step
+STAMP_synth = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+STAMP_VALUES_synth = $(SYNTH_PARAMETERS) $(SYNTH_DONT_USE)
+STAMP_floorplan = flow/floorplan.tcl flow/pdn.tcl flow/scan_replace.tcl $(LAYOUT_SOURCES)
+STAMP_place = flow/place.tcl flow/guides.tcl flow/scan_stitch.tcl $(LAYOUT_SOURCES)
+STAMP_cts = flow/cts.tcl flow/shift_hold.tcl constraints/shift.sdc $(LAYOUT_SOURCES)
+STAMP_grt = flow/global_route.tcl $(LAYOUT_SOURCES)
+STAMP_route = flow/detail_route.tcl $(LAYOUT_SOURCES)
+STAMP_final = flow/final.tcl $(LAYOUT_SOURCES)
+STAMP_extract = flow/extract.tcl flow/settings.tcl
+STAMP_eco = flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_SOURCES)
+STAMP_timing = flow/timing.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_SOURCES)
+STAMP_gds = flow/gds_merge.py
+STAMP_VALUES_layout = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MACROS)
+STAMP_VALUES_floorplan = $(STAMP_VALUES_layout)
+STAMP_VALUES_place = $(STAMP_VALUES_layout)
+STAMP_VALUES_cts = $(STAMP_VALUES_layout)
+STAMP_VALUES_grt = $(STAMP_VALUES_layout)
+STAMP_VALUES_route = $(STAMP_VALUES_layout)
+STAMP_VALUES_final = $(STAMP_VALUES_layout)
+STAMP_VALUES_eco = $(STAMP_VALUES_layout)
+STAMP_VALUES_timing = $(STAMP_VALUES_layout)
 
 .PHONY: synth floorplan place cts grt route final eco check-floorplan unit-map clock-report picture early equivalence clean
 
@@ -62,31 +104,31 @@ route: $(BUILD_DIR)/5_2_route.odb
 final: $(BUILD_DIR)/6_final.gds
 eco: $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/reports/7_eco_slack.txt
 
-$(BUILD_DIR)/1_synth.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(MACRO_LIBS)
+$(BUILD_DIR)/1_synth.v: $(call stamp,synth) $(MACRO_LIBS)
 	mkdir -p $(BUILD_DIR)/synth
 	SYNTH_DIR=$(BUILD_DIR)/synth $(call synthesize,$(BUILD_DIR)/synth/synth)
 	cp $(BUILD_DIR)/synth/synth.v $@
 
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan_replace.tcl $(LAYOUT_SETUP)
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(call stamp,floorplan) $(LAYOUT_SETUP)
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	$(call layout,$(BUILD_DIR)/logs/2_floorplan,flow/floorplan.tcl)
 
 $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.def $(BUILD_DIR)/3_place.v &: $(BUILD_DIR)/2_floorplan.odb \
-    flow/place.tcl flow/guides.tcl flow/scan_stitch.tcl $(LAYOUT_SETUP)
+    $(call stamp,place) $(LAYOUT_SETUP)
 	$(call layout,$(BUILD_DIR)/logs/3_place,flow/place.tcl)
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/shift_hold.tcl flow/reports.tcl constraints/shift.sdc $(LAYOUT_SETUP)
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(call stamp,cts) $(LAYOUT_SETUP)
 	$(call layout,$(BUILD_DIR)/logs/4_cts,flow/cts.tcl)
 	SDC_FILES=constraints/shift.sdc $(call layout,$(BUILD_DIR)/logs/4_cts_shift,flow/shift_hold.tcl)
 
-$(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_1_grt.guide &: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/reports.tcl $(LAYOUT_SETUP)
+$(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_1_grt.guide &: $(BUILD_DIR)/4_cts.odb $(call stamp,grt) $(LAYOUT_SETUP)
 	$(call layout,$(BUILD_DIR)/logs/5_1_grt,flow/global_route.tcl)
 
-$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_1_grt.guide flow/detail_route.tcl $(LAYOUT_SETUP)
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_1_grt.guide $(call stamp,route) $(LAYOUT_SETUP)
 	$(call layout,$(BUILD_DIR)/logs/5_2_route,flow/detail_route.tcl)
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v &: $(BUILD_DIR)/5_2_route.odb \
-    flow/final.tcl $(LAYOUT_SETUP)
+    $(call stamp,final) $(LAYOUT_SETUP)
 	$(call layout,$(BUILD_DIR)/logs/6_final,flow/final.tcl)
 
 # Parasitics by timing corner, extracted as sign-off extracts them
@@ -97,29 +139,28 @@ OPENROAD ?= openroad
 extract = EXTRACT_DEF=$(1).def EXTRACT_PREFIX=$(1) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
     -log $(BUILD_DIR)/logs/$(notdir $(1))_extract.log flow/extract.tcl > /dev/null
 $(BUILD_DIR)/6_final_slow.spef $(BUILD_DIR)/6_final_typ.spef $(BUILD_DIR)/6_final_fast.spef &: \
-    $(BUILD_DIR)/6_final.def flow/extract.tcl flow/settings.tcl
+    $(BUILD_DIR)/6_final.def $(call stamp,extract)
 	$(call extract,$(BUILD_DIR)/6_final)
 
 # ECO on sign-off's parasitics
 $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.def $(BUILD_DIR)/7_eco.v &: $(BUILD_DIR)/6_final.odb \
-    $(foreach corner,$(EXTRACTION_CORNERS),$(BUILD_DIR)/6_final_$(corner).spef) flow/eco.tcl constraints/func.sdc \
-    constraints/shift.sdc $(LAYOUT_SETUP)
+    $(foreach corner,$(EXTRACTION_CORNERS),$(BUILD_DIR)/6_final_$(corner).spef) $(call stamp,eco) $(LAYOUT_SETUP)
 	$(call layout,$(BUILD_DIR)/logs/7_eco,flow/eco.tcl)
 
 $(BUILD_DIR)/7_eco_slow.spef $(BUILD_DIR)/7_eco_typ.spef $(BUILD_DIR)/7_eco_fast.spef &: \
-    $(BUILD_DIR)/7_eco.def flow/extract.tcl flow/settings.tcl
+    $(BUILD_DIR)/7_eco.def $(call stamp,extract)
 	$(call extract,$(BUILD_DIR)/7_eco)
 
 # Timing in both modes at the three corners, on the corner parasitics
 $(BUILD_DIR)/reports/%_slack.txt: $(BUILD_DIR)/%.odb $(BUILD_DIR)/%_slow.spef $(BUILD_DIR)/%_typ.spef \
-    $(BUILD_DIR)/%_fast.spef flow/timing.tcl flow/reports.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETUP)
+    $(BUILD_DIR)/%_fast.spef $(call stamp,timing) $(LAYOUT_SETUP)
 	TIMING_STAGE=$* $(call layout,$(BUILD_DIR)/logs/$*_timing,flow/timing.tcl)
 	cat $@
 
 # GDS from the final DEF with the kit's cell and SRAM layouts
 # The SRAM's layout holds the cells of its bit-cell kit empty.
 GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_
-$(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.def flow/gds_merge.py
+$(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.def $(call stamp,gds)
 	python3 flow/gds_merge.py --def $< --top $(TOP) --out $@ --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	    --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
