@@ -13,10 +13,10 @@ foreach corner $corners {
 }
 
 # Constraints
-# The project's SDC asks the sign-off helper for the register nearest the
-# mean clock arrival at every corner, and write_sdc keeps that register as
-# the reference pin of each port delay. The read-back session has no helper,
-# so the written file must stand alone.
+# The project's SDC asks the sign-off command's at_mean_arrival for the
+# register nearest the mean clock arrival at every corner, and write_sdc
+# keeps that register as the reference pin of each port delay. The read-back
+# session sources nothing, so the written file must stand alone.
 if {$step eq "write"} {
     set ::clock_tree_built 1
     foreach sdc $::env(VIEWS_SDC) {
