@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/shama3df.toml
 SIGNOFF_JOBS ?= 4
 
-.PHONY: cases model-check bench regression ci power-sources flow-gate congestion-map
+.PHONY: cases model-check bench regression ci power-sources flow-gate congestion-map signoff extra-rules
 
 # case files are generated and committed; this target rebuilds them
 cases:
@@ -24,6 +24,21 @@ regression:
 
 ci:
 	sh scripts/ci.sh
+
+# Whole sign-off: the flow from synthesis to the ECO's GDS, sign-off's run in
+# full and the project's own checks. Every part runs, and the target fails if
+# any of them fails.
+SIGNOFF_WHOLE_JOBS ?= 8
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+signoff: $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/reports/7_eco_slack.txt
+	status=0; \
+	$(MAKE) -k check-floorplan clock-report checks flow-gate || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
+	exit $$status
+
+# The kit's extra DRC rules, over an hour, outside CI and the whole run
+extra-rules: $(BUILD_DIR)/7_eco.gds
+	$(SIGNOFF) run signoff/$(TOP)_extra_rules.toml --only drc -j $(SIGNOFF_WHOLE_JOBS) --out build/signoff-extra-rules
 
 # sign-off feed points from the final layout; the output is committed
 power-sources: $(BUILD_DIR)/6_final.def

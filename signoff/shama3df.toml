@@ -22,8 +22,9 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# The kit's extra rules on a block of this size take over an hour; they run
-# at a release.
+# The kit's extra rules on a block of this size take over an hour, and a
+# release run of a block over 10,000 cells leaves them out as well. They run
+# on their own by signoff/shama3df_extra_rules.toml.
 [decks]
 extra_rules = false
 
