@@ -138,18 +138,20 @@ EXTRACTION_CORNERS := slow typ fast
 OPENROAD ?= openroad
 extract = EXTRACT_DEF=$(1).def EXTRACT_PREFIX=$(1) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
     -log $(BUILD_DIR)/logs/$(notdir $(1))_extract.log flow/extract.tcl > /dev/null
-$(BUILD_DIR)/6_final_slow.spef $(BUILD_DIR)/6_final_typ.spef $(BUILD_DIR)/6_final_fast.spef &: \
-    $(BUILD_DIR)/6_final.def $(call stamp,extract)
-	$(call extract,$(BUILD_DIR)/6_final)
 
-# ECO on sign-off's parasitics
-$(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.def $(BUILD_DIR)/7_eco.v &: $(BUILD_DIR)/6_final.odb \
+# ECO on sign-off's parasitics, in two rounds
+eco_round = ECO_FROM=$(1) ECO_TO=$(2) $(call layout,$(BUILD_DIR)/logs/$(2),flow/eco.tcl)
+
+$(BUILD_DIR)/7_eco_1.odb $(BUILD_DIR)/7_eco_1.def $(BUILD_DIR)/7_eco_1.v &: $(BUILD_DIR)/6_final.odb \
     $(foreach corner,$(EXTRACTION_CORNERS),$(BUILD_DIR)/6_final_$(corner).spef) $(call stamp,eco) $(LAYOUT_SETUP)
-	$(call layout,$(BUILD_DIR)/logs/7_eco,flow/eco.tcl)
+	$(call eco_round,6_final,7_eco_1)
 
-$(BUILD_DIR)/7_eco_slow.spef $(BUILD_DIR)/7_eco_typ.spef $(BUILD_DIR)/7_eco_fast.spef &: \
-    $(BUILD_DIR)/7_eco.def $(call stamp,extract)
-	$(call extract,$(BUILD_DIR)/7_eco)
+$(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.def $(BUILD_DIR)/7_eco.v &: $(BUILD_DIR)/7_eco_1.odb \
+    $(foreach corner,$(EXTRACTION_CORNERS),$(BUILD_DIR)/7_eco_1_$(corner).spef) $(call stamp,eco) $(LAYOUT_SETUP)
+	$(call eco_round,7_eco_1,7_eco)
+
+$(BUILD_DIR)/%_slow.spef $(BUILD_DIR)/%_typ.spef $(BUILD_DIR)/%_fast.spef: $(BUILD_DIR)/%.def $(call stamp,extract)
+	$(call extract,$(BUILD_DIR)/$*)
 
 # Timing in both modes at the three corners, on the corner parasitics
 $(BUILD_DIR)/reports/%_slack.txt: $(BUILD_DIR)/%.odb $(BUILD_DIR)/%_slow.spef $(BUILD_DIR)/%_typ.spef \

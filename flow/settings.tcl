@@ -77,7 +77,7 @@ set route_hold_margin 0.0
 # ECO
 # The ECO repairs on the parasitics that sign-off reads, so its margins only
 # cover the nets that it routes again.
-set eco_setup_margin 0.03
+set eco_setup_margin 0.05
 set eco_hold_margin 0.03
 set eco_slew_margin 10
 set eco_cap_margin 5
