@@ -8,6 +8,7 @@ MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
 include tools/tools.mk
 include verify.mk
 include checks.mk
+include views.mk
 
 # Content stamps
 # build/ is carried over into new checkouts, where file dates say nothing of

@@ -26,14 +26,15 @@ ci:
 	sh scripts/ci.sh
 
 # Whole sign-off: the flow from synthesis to the ECO's GDS, sign-off's run in
-# full and the project's own checks. Every part runs, and the target fails if
-# any of them fails.
+# full, the project's own checks and the hand-off views with their checks.
+# Every part runs, and the target fails if any of them fails.
 SIGNOFF_WHOLE_JOBS ?= 8
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 signoff: $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/reports/7_eco_slack.txt
 	status=0; \
 	$(MAKE) -k check-floorplan clock-report checks flow-gate || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k views || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules, over an hour, outside CI and the whole run
