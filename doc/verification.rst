@@ -369,7 +369,7 @@ the lane was reworked.
 Coverage
 ~~~~~~~~
 
-``signoff run --only coverage`` on ``c1487be`` passed all three items. No
+``signoff run --only coverage`` on ``3fa766a`` passed all three items. No
 pragma switches coverage off, and lines and branches are as below.
 
 .. list-table::
@@ -379,7 +379,7 @@ pragma switches coverage off, and lines and branches are as below.
      - Result
      - Bar
    * - Lines
-     - 98.2% (1347 of 1371)
+     - 98.3% (1351 of 1375)
      - 90%
    * - Branches
      - 97.1% (542 of 558)
@@ -388,8 +388,8 @@ pragma switches coverage off, and lines and branches are as below.
 Mutants
 ~~~~~~~
 
-The mutants check was run on ``314fdbc`` and again on ``ec8ebff``, with the
-same result both times.
+The mutants check was run on ``314fdbc``, on ``ec8ebff`` and on ``3fa766a``
+(the registered table answer), with the same result each time.
 
 .. list-table::
    :header-rows: 1
