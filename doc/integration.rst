@@ -1,134 +1,686 @@
 Shama-3DF integration notes
 ===========================
 
-Shama-3DF is a hard block with one flat level. These notes give what the chip
-needs to place, power, clock and route around it. Figures taken from a layout
-name the run record that gave them. Ports, word formats and registers are in
-*Shama-3DF interface*.
+Shama-3DF is the event-time and z-vertex track fitter at the core of each
+Level-1 drift-chamber trigger chip, hardened as one flat block on IHP
+SG13G2. It is a 1.6:1 rectangle with its signal pins on the west, east and
+north edges, nine SRAMs inside, a supply grid that ends in TopMetal1 stripes,
+and one Metal5 track in four left free over the whole die for the chip's
+wiring. These notes give what the chip needs to place, power,
+clock, route, time and test it. Port formats, registers and the behaviour at
+the ports are in *Shama-3DF interface*. A figure taken from a layout names the
+run that gave it.
 
-Outline and pins
-----------------
+The block is not signed off yet. The last whole sign-off run (record *Whole
+sign-off on a layout from committed files*) left a setup miss of 79 ps at the
+slow corner, a shift-mode hold miss of 55 ps at the fast corner and one repair
+buffer 12 fF over its capacitance limit. These stand with their figures in
+``signoff/pending``.
 
-The die is a 1.6:1 rectangle, long side east-west, sized from the netlist at
-62% utilization (record *Routed block at the reworked lane*: 3072.48 x
-1920.24 um, 5.90 mm2). The nine SRAMs stand in three rows of three across the
-block, so north-south wiring through the block can only pass their gaps.
+Outline
+-------
+
+The die is 3072.48 x 1920.24 um (5.90 mm2, aspect 1.60), long side east-west
+(record *Whole sign-off on a layout from committed files*). The abstract has
+its origin at the die's lower left corner and no ``SYMMETRY``, so the block is
+placed in R0 only. That keeps the pin edges and the reserved tracks where the
+chip expects them.
+
+The SRAMs stand in three rows of three. The south row spans y = 7.56 to 198.90
+um, the middle row 926.10 to 1117.44 um and the north row 1721.34 to 1912.68
+um. Each row leaves two gaps, at x = 792.16 to 1144.00 um and 1928.48 to
+2280.32 um. The logic fills the two bands between the rows, and each pin lies
+in front of a band or a gap, never in front of an SRAM.
+
+Pins
+----
+
+The block has 237 signal pins and the two supply pins ``VDD`` and ``VSS``.
+Signal pins are 0.20 um wide and reach 0.72 um into the die from its edge. The
+pin placer orders them within each group by their connections, not by bit
+index, so take each position from the LEF. Positions below are pin centres,
+read from the abstract of the routed block.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
-     - Where
+     - Layer
+     - Position (um)
+     - Pitch (um)
    * - West
-     - ``seg_valid``, ``seg_data``
-     - South band, between the middle and south SRAM rows
+     - ``seg_valid``, ``seg_data[63:0]``
+     - Metal3
+     - y = 725.34 to 895.86, south band
+     - 0.84
    * - East
-     - ``trk_valid``, ``trk_data``
-     - South band
+     - ``trk_valid``, ``trk_data[63:0]``
+     - Metal3
+     - y = 842.10 to 895.86, south band
+     - 0.84
    * - North
      - ``clk_apb``, ``rst_apb_n``, ``apb_*``
-     - West gap of the north SRAM row
+     - Metal4
+     - x = 812.64 to 1123.68, west gap of the north row
+     - 0.96
    * - North
      - ``clk_core``, ``rst_core_n``, ``scan_*``
-     - East gap of the north SRAM row
+     - Metal4
+     - x = 1949.28 to 2260.32, east gap of the north row
+     - 0.96
 
-Pins are on Metal3 on the west and east edges and on Metal4 on the north
-edge. No pin lies in front of an SRAM.
+The clock pins are ``clk_apb`` at x = 1044.96 um and ``clk_core`` at x =
+1951.20 um. Each input pin carries the gate area that its net reaches inside
+the block (``ANTENNAGATEAREA``, 0.11 to 1.45 um2) and each output pin its
+diffusion area (``ANTENNADIFFAREA``, 0.63 to 2.02 um2). The block's metal on
+those nets is not given as partial metal area.
 
-Layers
-------
+Layers and reserved tracks
+--------------------------
 
-The block routes its signals on Metal1 to Metal5 and its grid on Metal5 and
-TopMetal1. TopMetal2 is the chip's. One Metal5 track in four is left empty
-over the whole die for the chip: the tracks at ``y = 1.68 * k`` um from the
-die's south edge, each with 0.21 um of free space on both sides of a 0.20 um
-wire. The block's Metal5 shapes wider than 0.39 um keep 0.24 um from such a
-wire, so the chip may route minimum-width Metal5 on every reserved track.
+The block routes its signals on Metal1 to Metal5 and its supply grid on
+Metal1, Metal5 and TopMetal1. TopMetal2 holds no shape of the block and
+belongs to the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - In the abstract
+   * - Metal1, Metal2
+     - Blocked over the whole die
+   * - Metal3, Metal4
+     - Blocked over the whole die but for a notch round each pin on the layer
+       (the pin grown by 0.21 um), so the chip reaches each pin from outside
+   * - Metal5
+     - Blocked in strips 1.00 um high across the whole die width, which leave
+       the reserved tracks open
+   * - TopMetal1
+     - Only the supply pins. The space between them is free
+   * - TopMetal2, cut layers
+     - Nothing
+
+One Metal5 track in four is reserved for the chip. The reserved centre lines
+lie at y = 1.68 * k um from the die's south edge (``reserved_pitch`` and
+``reserved_offset`` in ``flow/settings.tcl``), 1,144 of them from the south
+edge to the north edge. The chip may route one minimum-width (0.20 um) Metal5
+wire on each centre line, along the whole die width.
+
+The abstract shows this as an open envelope of 0.68 um round each centre line,
+made of the 0.20 um wire and 0.24 um on each side. We keep 0.24 um rather than
+the kit's minimum Metal5 spacing of 0.21 um because the obstruction strips are
+wide shapes to the chip's router (over 0.39 um wide, with over 1 um of
+parallel run), and the kit asks 0.24 um between a wire and such a shape.
+Between two reserved lines 1.68 - 0.68 = 1.00 um are left for the strip. A
+router that reads the abstract therefore fits exactly one minimum wire on each
+reserved line and nothing else in its envelope. All wide Metal5 shapes of the
+block (grid stripes, via pads) lie under a strip.
+
+There is one known limit. The block's narrow Metal5 wires on the tracks next
+to a reserved line have their edges 0.32 um from the centre line, and a few
+short pieces 0.31 um. They reach up to 0.03 um into the 0.68 um envelope,
+outside the strips, and the abstract does not show these parts (37,636 of them
+on the routed block). They keep at least 0.21 um from the edge of a centred
+0.20 um reserved wire, which is the spacing two narrow wires need, so such a
+wire is legal beside them. The block's rule report holds all Metal5 shapes of
+the block to that 0.62 um envelope. A chip wire on a reserved track that is
+wider than 0.20 um, or off its centre line, can break spacing to these wires
+without the abstract showing it, and only DRC on the merged GDS will find it.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 stripes: 2.20 um wide, running
-north-south, VDD and VSS alternating every 37.8 um (each net every 75.6 um),
-the first VDD stripe at x = 59.08 um. The chip is expected to cross them with
-TopMetal2 straps running east-west, VDD at ``y = 37.8 + 151.2 * k`` um and VSS
-at ``y = 113.4 + 151.2 * k`` um, with a via at every crossing of the same net.
-Sign-off feeds the block at exactly these crossings (``signoff/power_sources.toml``,
-generated from the final DEF by ``make power-sources``). The block takes the
-whole 3% static IR drop budget of the specification, so the chip's straps and
-bumps must add nothing measurable at these points.
+The supply pins are the grid's TopMetal1 stripes, 81 of them, 2.20 um wide,
+running north-south from y = 7.34 to 1912.90 um. ``VSS`` and ``VDD`` alternate
+every 37.8 um, so each net repeats every 75.6 um.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Stripe centres (um)
+     - Stripes
+   * - ``VSS``
+     - x = 21.28 + 75.6 * k
+     - 41
+   * - ``VDD``
+     - x = 59.08 + 75.6 * k
+     - 40
+
+The stripes come from ``top_stripe_width``, ``top_stripe_pitch`` and
+``top_stripe_offset`` in ``flow/settings.tcl`` (2.20, 75.60 and 13.60 um from
+the core's west edge at x = 7.68 um). Below them the cells take Metal1 rails
+of 0.44 um, joined to TopMetal1 by via stacks. Stacks that would land on a
+reserved track step aside on Metal4. Each SRAM has Metal5 stripes of 1.00 um,
+one ``VDD`` and ``VSS`` pair every 20.16 um, centred between reserved tracks.
+They cross the SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
+and rise to TopMetal1. All of this lies under the abstract's obstructions.
+
+The chip feeds the block from TopMetal2. Sign-off assumes straps running
+east-west, ``VDD`` at ``y = 37.8 + 151.2 * k`` um and ``VSS`` at
+``y = 113.4 + 151.2 * k`` um (each net every 151.2 um, the two alternating
+every 75.6 um), with a via down to each TopMetal1 stripe of the same net that
+a strap crosses. It feeds the block at these crossings, 520 for ``VDD`` and
+492 for ``VSS``. The points are in ``signoff/power_sources.toml``, which
+``scripts/power_sources.py`` generates from the final DEF
+(``make power-sources``), and the script holds the strap pitch and offsets. A chip
+grid with straps at these places, or denser, feeds the block as sign-off did.
+A sparser one adds drop inside the block that the figure below does not
+contain.
+
+IR drop
+-------
+
+Static drops at the two levels add. The specification's limit of 3% per rail
+holds for the drop from the chip's bumps down to the block's cells, so the
+chip's share is what the block leaves of it.
+
+The block's static drop is 0.95 mV (0.08% of 1.20 V) from the feed points
+above, at the typical corner with the 71.2 mW of the testbench's workload run,
+in the last whole sign-off run (record *Whole sign-off on a layout from
+committed files*). That leaves 2.92% of each rail, 35.0 mV at 1.20 V, for the
+chip's bumps, TopMetal2 straps and vias down to TopMetal1. That run judged the
+routed block before the ECO stage, and no later run record gives the drop.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - Port
      - Period
-     - Insertion delay, slow / fast (ns)
+     - Relation
    * - ``clk_core``
-     - 7.86 ns
-     - 2.44 / 1.21 (mean to the registers)
+     - ``clk_core``
+     - 7.86 ns (127.22 MHz)
+     -
    * - ``clk_apb``
-     - 20 ns, asynchronous to ``clk_core``
-     - 2.15 / not recorded
+     - ``clk_apb``
+     - 20.0 ns (50 MHz)
+     - Asynchronous to ``clk_core``
+   * - Shift clock
+     - both
+     - 40.0 ns (25 MHz)
+     - One source drives both ports in scan shift
 
-The insertion delays are the clock report of the record *Routed timing
-against sign-off*. The APB tree is balanced to the core tree's insertion,
-because in scan shift one clock drives both ports. The SRAM clock pins are
-fed about 0.54 ns (slow) ahead of the register leaves. Both resets may be asserted asynchronously and at any
-time, alone or together. Each is released inside the block through a
-two-stage synchronizer, so the chip only needs to hold a reset low for one
-cycle of its clock.
+The block was closed with 0.24 ns of setup and 0.05 ns of hold uncertainty on
+both clocks. Each crossing between ``clk_core`` and ``clk_apb`` passes a
+two-stage synchronizer or carries held data behind a synchronized request, so
+the chip may run the two clocks from unrelated sources. In scan shift one clock drives both domains and the
+crossings are timed for hold, so the APB tree was balanced to the core tree's
+mean arrival (2.124 against 2.180 ns at the slow corner, record *Routed timing
+against sign-off*). The chip must bring the shift clock to both pins with the
+same latency.
+
+The clock report of the routed block in record *Routed timing against
+sign-off* gives these arrivals, counted from the clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - Slow
+     - Fast
+   * - ``clk_core`` register arrival, range and mean
+     - 2.258 to 2.902, mean 2.443
+     - 1.086 to 1.491, mean 1.205
+   * - ``clk_core`` register skew
+     - 0.644
+     - 0.405
+   * - SRAM clock pins ahead of the mean register arrival (early tap)
+     - 0.538
+     - 0.241
+   * - ``clk_apb`` register arrival mean, skew
+     - 2.150, 0.020
+     - not recorded
+
+Sign-off's clock check of the layout in record *Whole sign-off on a layout
+from committed files* read a ``clk_core`` latency of 2.55 ns and a skew of
+0.70 ns at the slow corner, and passed. The SRAM clock pins are fed early on
+purpose, because the SRAM read path binds (*Shama-3DF specification*, section
+Memories).
+
+The Liberty models carry the block's clock tree at each corner as the earliest
+and latest path from the clock pin (``min_clock_tree_path`` and
+``max_clock_tree_path``, at zero clock transition). The earliest paths are the
+SRAM clock pins. These figures are from ``make views`` on a copy of the routed
+block before the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` tree, earliest / latest (ns)
+     - ``clk_apb`` tree, earliest / latest (ns)
+     - ``clk_core`` minimum period (ns)
+   * - slow, 1.08 V, 125 C
+     - 1.82 / 3.01
+     - 2.12 / 2.15
+     - 7.94
+   * - typical, 1.20 V, 25 C
+     - 1.18 / 1.99
+     - 1.34 / 1.36
+     - 4.95
+   * - fast, 1.32 V, -40 C
+     - 0.82 / 1.39
+     - 0.92 / 0.93
+     - 3.38
+
+The slow model's minimum period of 7.94 ns is the 79 ps setup miss of that
+layout. A chip tool that checks the model's minimum period will flag it until
+the views are taken from a database that meets 7.86 ns.
+
+Port budgets count from the mean clock arrival at the block's registers, not
+from the clock pins. The constraints ask sign-off's SDC procedure
+(``at_mean_arrival``) for the register nearest that mean at each corner, and
+give each port delay that register's clock pin as ``-reference_pin``. A 3.5 ns
+input delay on ``seg_data`` thus means that the data must be stable 3.5 ns
+after the clock edge reaches the block's registers, which is about 2.44 ns
+(slow) after it reaches ``clk_core``.
+
+For the chip's clock tree, ``clk_core`` and ``clk_apb`` are sinks with the
+clock pin latency that the Liberty model gives, and the chip balances its
+registers at the block's ports to the block's registers rather than to the
+clock pins. The mean register arrival lies between the model's earliest and
+latest tree paths. A tree that reaches the clock pins together with the chip's
+registers clocks the block about 2.4 ns (slow) late. That time is lost from
+the east budget, and the west inputs then change before the block's registers
+have taken them, which breaks hold. Timing the chip with the model shows
+either case, since the model's arcs start at the clock pins.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_apb_n`` are active low. Either may be asserted
+asynchronously at any time, alone or together, and each is released through a
+two-stage synchronizer in its own clock domain. What each reset clears, and
+how the ports behave around it, is in *Shama-3DF interface*, section Resets.
+The core leaves reset at the second rising edge of ``clk_core`` at which
+``rst_core_n`` is high. The APB side is released the same way on ``clk_apb``,
+and makes all accesses wait in the four ``clk_apb`` cycles after ``rst_apb_n``
+is released.
+
+The chip must do the following:
+
+- Keep ``clk_core`` running while ``rst_core_n`` is low, and hold the reset
+  low over at least three rising edges of ``clk_core``, at power-up too. The
+  flip-flops that drive the SRAM enables take a copy of the reset that is
+  asserted synchronously (*Shama-3DF specification*, section Memories), and
+  are cleared only at the third edge.
+- Bound the delay of each reset net, with no timing relation to either clock.
+  The block holds the path from each reset port to its registers to one core
+  period (``set_max_delay 7.86 -ignore_clock_latency``) and has no hold check
+  on it.
+- Hold both resets high during scan shift. The synchronizers are then
+  bypassed, and a reset reaches the registers straight from its port.
 
 Port timing
 -----------
 
-Budgets are given against the mean clock arrival at the block's registers,
-as the sign-off configuration measures them. The chip's driver is expected
-to be no weaker than ``sg13g2_buf_4`` and its load on each output 20 fF or
-less.
+In functional mode, ``scan_en`` and ``scan_mode`` are held at 0. Delays are
+counted from the mean register clock arrival of the port's clock, as described
+under Clocks.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input delay (max)
-     - Output delay (max)
-   * - ``seg_*``
+     - Input delay, max / min
+     - Output delay, max / min
+   * - ``seg_valid``, ``seg_data``
      - ``clk_core``
-     - 3.5 ns
+     - 3.5 / 0.0 ns
      -
-   * - ``trk_*``
+   * - ``trk_valid``, ``trk_data``
      - ``clk_core``
      -
-     - 3.1 ns
+     - 3.1 / 0.0 ns
    * - ``apb_*``
      - ``clk_apb``
-     - 9.0 ns
-     - 9.0 ns
-   * - all, scan shift
-     - both at 40 ns
-     - 10 ns
-     - 10 ns
+     - 9.0 / 0.0 ns
+     - 9.0 / 0.0 ns
+   * - ``rst_core_n``, ``rst_apb_n``, ``scan_in``
+     - none
+     - 7.86 ns at most from the port to the registers, no hold
+     -
+   * - ``scan_en``, ``scan_mode``
+     - none
+     - held at 0
+     -
+   * - ``scan_out``
+     - none
+     -
+     - constant 0
 
-Test
-----
+A minimum delay of 0 means that the block meets hold with input data that
+changes right at the clock edge at its registers, and that its outputs may
+change as early as that edge. The constraints drive each input with
+``sg13g2_buf_4`` and load each output with 20 fF. The chip's driver should be
+no weaker and its load no larger, or the chip must time those ports with its
+real driver and load on the Liberty model, which has no driver. ``scan_in``
+reaches only the scan input of its chain's first flip-flop, which ignores it
+in functional mode, so the chip may leave it at any value.
 
-Eight scan chains of about 2,190 flip-flops each, stitched by location. In
-shift mode ``scan_en`` and ``scan_mode`` are 1 and both clock ports carry the
-25 MHz shift clock. Chain 0 holds the APB clock's registers first and reaches
-the core's through a lockup latch. ``scan_out`` is 0 whenever ``scan_mode``
-is 0.
+Scan and test modes
+-------------------
+
+The block has full scan in eight chains, from ``scan_in[i]`` to
+``scan_out[i]``, stitched by location after the first global placement. In
+the flow's last build of the block (``build/shama3df/logs/3_place.log``) the
+stitch step reports 17,540 scan flip-flops, 2,191 to 2,193 a chain. Chains 0 and 4 begin with APB registers (2 and 270 of them) and reach
+the core registers through a lockup latch (``scan_lockup_0``,
+``scan_lockup_4``, ``sg13g2_dllrq_1`` on the last APB register's clock). The
+other chains hold core registers only, and no chain ends on a synchronizer's
+first stage. Each ``scan_out`` leaves through an AND gate with ``scan_mode``,
+so it is 0 whenever ``scan_mode`` is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+     - Constraints
+   * - Functional
+     - 0
+     - 0
+     - ``clk_core`` 127.22 MHz, ``clk_apb`` 50 MHz
+     - ``constraints/shama3df.sdc`` and ``constraints/func.sdc``
+   * - Scan shift
+     - 1
+     - 1
+     - One 25 MHz shift clock on both ports
+     - ``constraints/shift.sdc``
+
+In scan shift each register loads its scan input, the clock gates are open,
+and the reset synchronizers are bypassed. Each data port then has 10 ns of the
+40 ns period in and out, with minimum delays of 0, counted from the mean
+register arrival like the functional budgets. Capture with ``scan_mode`` at 1
+and ``scan_en`` at 0 is not constrained, and the hand-off holds no test
+patterns. The project checks shifting through all eight chains in simulation,
+not capture.
 
 Hand-off views
 --------------
 
-``make final`` writes the GDS, the DEF, the netlist and the extracted SPEF of
-the routed block under ``build/shama3df/``. The constraints are
-``constraints/shama3df.sdc`` with ``constraints/func.sdc`` (functional mode)
-and ``constraints/shift.sdc`` (scan shift). The block's LEF abstract and its
-Liberty timing views for the chip are not written yet.
+``make views`` writes the views into ``build/shama3df/views/`` from the ECO
+stage's database (``VIEWS_STAGE``, ``7_eco`` by default) and its three corner
+SPEFs. A missing input stops the target. The folder also holds a generated
+``README``, with each file's corner and checksum, and the reports of the
+checks in ``checks/``. From an empty folder it takes under a minute (43 s at
+two jobs of four threads on the copy of the routed block before the ECO
+stage).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner or mode
+     - Contents
+   * - ``shama3df.gds``
+     - all
+     - Layout with the kit's cells and SRAMs merged
+   * - ``shama3df.lef``
+     - all
+     - Abstract with pins, supply pins and obstructions
+   * - ``shama3df.v``
+     - all
+     - Routed netlist without fill cells or supplies
+   * - ``shama3df_lvs.v``
+     - all
+     - Netlist with supply pins and every physical cell, for the chip's LVS
+   * - ``shama3df_slow.lib``, ``shama3df_slow.spef``
+     - slow, 1.08 V, 125 C
+     - Timing model in functional mode, parasitics
+   * - ``shama3df_typ.lib``, ``shama3df_typ.spef``
+     - typical, 1.20 V, 25 C
+     - Timing model in functional mode, parasitics
+   * - ``shama3df_fast.lib``, ``shama3df_fast.spef``
+     - fast, 1.32 V, -40 C
+     - Timing model in functional mode, parasitics
+   * - ``shama3df_func.sdc``
+     - ``func``
+     - Functional constraints, resolved on the routed block
+   * - ``shama3df_shift.sdc``
+     - ``shift``
+     - Scan shift constraints, resolved on the routed block
+
+Each model and check reads the kit's cell library of its corner and the
+SRAM's matching view.
+
+Parasitics
+~~~~~~~~~~
+
+The routed block is extracted once in OpenROAD with the kit's rules and the
+technology LEF's via resistance (``via_resistance`` in ``flow/settings.tcl``),
+and the result is written once per corner with its capacitance scaled by 1.12
+(slow), 1.00 (typical) and 0.88 (fast), resistance nominal at all three
+(``extraction_corners``, ``flow/extract.tcl``). This is how sign-off extracts,
+and the flow's timing on these files agrees with sign-off's within 2 ps
+(record *Flow timing against sign-off's*). The scale is written as the file's
+capacitance unit (``*C_UNIT 1.12 PF`` at slow), so a reader that ignores that
+line gets nominal capacitance at all three corners.
+
+Netlists
+~~~~~~~~
+
+``shama3df.v`` is the stage's routed netlist, without fill cells and supply
+connections. ``shama3df_lvs.v`` is written from the database with the supply
+ports ``VDD`` and ``VSS`` (inout) and all instances, and is checked against
+the database by master when it is written. On the routed block before the ECO
+stage it held all 365,282 instances of 63 masters, among them 216,723 fill
+cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) and 9 antenna diodes, with no
+tap or decap cells. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are on ``VDD`` and
+their ``VSS!`` on ``VSS``. Pins that the database leaves unconnected are left
+out, as Verilog does, and the kit's cells have no separate well pins.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's model is written in a session that loads that corner alone,
+because with several corners loaded the fast model takes the slow corner's
+clock-to-output times and hides hold misses at the chip. The models are
+written from the functional constraints on the routed block, with propagated
+clocks and the corner's SPEF. The run-time copy of the constraints leaves out
+``set_driving_cell``, since a driver on the clock port would be counted into
+every arc. The model has no driver on any pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - In the model
+   * - ``seg_*``
+     - Setup and hold against ``clk_core``
+   * - ``trk_*``
+     - Clock to output from ``clk_core``, early and late
+   * - ``apb_*``
+     - Setup and hold against ``clk_apb``, clock to output from ``clk_apb``.
+       ``apb_penable`` has no arc, since the block does not read it
+   * - ``rst_core_n``, ``rst_apb_n``, ``scan_in``
+     - Setup only, from the one-period bound of the block's constraints
+   * - ``scan_en``, ``scan_mode``, ``scan_out``
+     - No arc
+   * - ``clk_core``, ``clk_apb``
+     - Minimum period, pulse width, and the earliest and latest tree path
+
+Clock-to-output arcs are written without the block's 5% derate. The chip's own
+cell derate then scales each arc as a whole, which gives the block's derated
+timing. The setup and hold tables already carry the block's derate, so the
+chip must not derate the model's checks again
+(``set_timing_derate -cell_check``).
+
+Mode constraints
+~~~~~~~~~~~~~~~~
+
+The chip cannot source sign-off's SDC procedure, so each mode's constraints are
+read on the routed block with all three corners and propagated clocks, and
+written out resolved. Each port delay names as its reference pin the register
+nearest the mean clock arrival at all three corners. In the views of the
+routed block before the ECO stage these were
+``g_lane[2].u_fit_lane.u_coefficients.c_multiplier[3]$_DFFE_PP_/CLK`` for
+``clk_core`` and ``u_apb_regs.cross_constants[75]$_DFFE_PP_/CLK`` for
+``clk_apb``. Driving cells are written without a library name, so that a
+session of any one corner reads them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Input delays
+     - Output delays
+     - Exceptions
+     - Case analysis
+   * - ``func``
+     - 2
+     - 232
+     - 198
+     - 3 ``set_max_delay``, 3 ``set_false_path``
+     - 2
+   * - ``shift``
+     - 2
+     - 248
+     - 214
+     - 1 ``set_max_delay``, 1 ``set_false_path``
+     - 2
+
+Each file is read back alone, sourcing nothing, in a session of each corner
+and timed again. The clocks, the worst slack of each path group, the worst
+setup and hold slack of each port, the unconstrained endpoints and the number
+of commands of each kind must equal those of the project's constraints. Both
+modes read back with no difference at all three corners. OpenSTA 3.1.0 also
+read the functional file with the routed netlist and the fast libraries and
+SPEF alone, without a warning.
+
+Checks of the views
+-------------------
+
+``make views`` runs two checks besides the read-back of the mode constraints
+and the instance count of the LVS netlist. The LEF check, the model check and
+the read-back were each seen to fail on a broken copy of their input. The
+results below are from ``make views`` on the copy of the routed block before
+the ECO stage.
+
+The LEF check (``make lef-check``, ``scripts/lef_check.py``) reads the
+abstract with KLayout's LEF reader and the routed DEF with its DEF reader, and
+fails on any item below. The layout tool also reads the abstract back as a
+239-pin block when it is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+     - Routed block
+   * - ``macro``
+     - One macro, ``CLASS BLOCK``, ``SIZE`` equal to the die
+     - pass
+   * - ``metal5_covered``
+     - All Metal5 shapes of the block are covered by the obstruction or a
+       pin, except narrow parts between 0.31 and 0.34 um from a reserved
+       centre line. Wide shapes have no exception
+     - 226,354 shapes, 37,636 narrow parts up to 0.03 um deep, pass
+   * - ``reserved_open``
+     - No Metal5 of the abstract in any 0.68 um envelope
+     - 1,144 tracks, pass
+   * - ``topmetal2_empty``
+     - No TopMetal2 in the abstract or the block
+     - pass
+   * - ``pins``
+     - Names, directions, uses and shapes equal to the DEF's ports
+     - 239 pins, pass
+   * - ``supply_pins``
+     - All of the block's TopMetal1 lies within the supply pins
+     - 81 stripes, pass
+   * - ``metal1_blocked`` to ``metal4_blocked``
+     - No free area away from a pin notch, no pin under the obstruction
+     - 130 pin notches on Metal3, 107 on Metal4, pass
+
+With the strips on both sides of the reserved line at y = 3.36 um joined,
+``reserved_open`` counted one shape in an envelope. With the strip from 907.54
+to 908.54 um removed, ``metal5_covered`` counted 229 uncovered parts.
+
+The model check (``make model-check-views``, ``scripts/model_check.tcl``)
+holds each corner's model against the routed block at the same corner. One
+session times the block with its SPEF, the other the model alone under a
+wrapper with the block's ports. Both read the functional constraints without
+the driving cell and with port delays counted from the clock edge at the port.
+Both find the worst setup and hold slack from or to each ``seg_*``, ``trk_*``
+and ``apb_*`` port for each edge, 848 slacks a corner. The resets, ``scan_*``
+and the clocks are not compared, for the reasons given under Timing models.
+The model may give at most 10 ps less slack than the block and at most 1 ps
+more.
+
+We derive those limits from the sources of error. Input checks are looked up
+at their first grid point (no transition at the port or the clock), so they
+are not interpolated. Output arcs are interpolated in load at the 20 fF load,
+and the second difference of their first three load points bounds that error
+at 0.6 ps (slow) and 0.4 ps (typical, fast). Rounding of the tables adds
+0.01 ps, and the derates add nothing. The model writer's handling of paths and
+transitions makes the model more pessimistic than the block by up to 7.3 ps,
+never more optimistic, most at the ``apb_paddr`` setup checks. The optimism is
+therefore bounded by interpolation and rounding, rounded up to 1 ps, and the
+pessimism limit of 10 ps leaves about 2 ps above what we measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Model minus block, least (ns)
+     - Model minus block, most (ns)
+     - Result
+   * - slow
+     - -0.0073
+     - +0.0001
+     - pass
+   * - typical
+     - -0.0072
+     - +0.0001
+     - pass
+   * - fast
+     - -0.0069
+     - +0.0003
+     - pass
+
+The model check was seen to fail on a copy of the slow model in which one late
+clock-to-output arc of ``trk_data[5]`` was made 50 ps longer. The rise setup
+slack of that port came out 0.052 ns below the block's. The read-back of the
+mode constraints was seen to fail on a copy of ``shama3df_func.sdc`` without
+the input delays of ``seg_data[7]``, with 3 differences in a session of the
+slow corner.
+
+What the views leave out
+------------------------
+
+- Crosstalk. The SPEFs hold coupling capacitance, but neither the block's
+  timing, nor sign-off's, nor the model includes crosstalk delay or noise.
+  The chip's wires on the reserved Metal5 tracks run beside the block's
+  Metal5 wires for long distances, and that coupling has not been analysed.
+- Scan shift. The model is functional only, with ``scan_en`` and
+  ``scan_mode`` at 0, so ``scan_out`` has no arc and the scan multiplexers
+  are closed. The chip times scan shift from the netlist, the SPEFs and
+  ``shama3df_shift.sdc``.
+- The reset and ``scan_in`` arcs. The block bounds these ports from the
+  port without the clock latency, but the model turns that bound into a
+  setup check against the clock pin, which includes the latency. The chip
+  should bound these ports with a ``set_max_delay`` in its constraints and
+  not rely on those arcs.
+- The bounds between ``clk_core`` and ``clk_apb`` inside the block. The
+  model writer leaves them out with a warning. No port path passes them.
+- The fast corner's SRAM. The kit has no fast SRAM view at -40 C, so the
+  fast models, the flow and sign-off all take the SRAM at 1.32 V and -55 C.
+- Corners of the power figures. The IR drop and the power are measured at
+  the typical corner only. Current density is not judged.
+- Antenna metal. The abstract gives gate and diffusion areas, not the
+  block's metal on the port nets.
+- The ECO stage. All figures from the views in this document come from
+  ``make views`` on a copy of the routed block before the ECO stage, with
+  its three corner SPEFs from the flow's extraction. The ECO stage adds hold
+  and repair buffers, so the clock tree paths and the minimum period must be
+  read again from the views of the ECO database.
