@@ -1,13 +1,27 @@
-# Clock tree figures: insertion delay and skew per clock and corner, and the SRAMs' early tap
+# Clock tree figures: insertion delay and skew per clock and corner, and the SRAMs' early tap, held to the specification
+set report [open $::env(CLOCK_REPORT) w]
 set ::clock_tree_built 1
 set design_input $::env(CLOCK_DB)
 source flow/setup.tcl
-if {[file extension $::env(CLOCK_PARASITICS)] eq ".spef"} {
-    read_spef $::env(CLOCK_PARASITICS)
+set scenes [lmap scene [sta::scenes] { $scene name }]
+
+# Parasitics
+# A SPEF name with % in it stands for one SPEF a corner, % being the corner's
+# name. Anything else is a single SPEF or the switch of estimate_parasitics.
+set parasitics $::env(CLOCK_PARASITICS)
+if {[string first % $parasitics] >= 0} {
+    foreach scene $scenes {
+        read_spef -corner $scene [string map [list % $scene] $parasitics]
+    }
+} elseif {[file extension $parasitics] eq ".spef"} {
+    read_spef $parasitics
 } else {
-    estimate_parasitics -$::env(CLOCK_PARASITICS)
+    estimate_parasitics -$parasitics
 }
-set report [open $::env(CLOCK_REPORT) w]
+
+# Limits of the specification, section Clock tree, in ns by corner
+set register_skew_limit {slow 0.30 fast 0.15}
+set sram_tap_window {slow {0.10 0.70} fast {0.03 0.33}}
 
 # Latency of a clock pin at one corner, midway between early and late
 proc pin_latency {pin clock scene} {
@@ -24,10 +38,21 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
-set scenes [lmap scene [sta::scenes] { $scene name }]
+foreach scene $scenes {
+    if {![dict exists $register_skew_limit $scene] || ![dict exists $sram_tap_window $scene]} {
+        error "clock report: no limit for corner $scene"
+    }
+}
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "name == A_CLK"]
 if {[llength $sram_pins] != 9} {
     error "clock report: found [llength $sram_pins] SRAM clock pins, expected 9"
+}
+set verdicts {}
+set failures 0
+proc verdict {pass text} {
+    global verdicts failures
+    lappend verdicts "[expr {$pass ? "PASS" : "FAIL"}] $text"
+    if {!$pass} { incr failures }
 }
 
 # Register leaves
@@ -45,16 +70,24 @@ foreach clock {clk_core clk_apb} {
         set low [tcl::mathfunc::min {*}$latencies]
         set high [tcl::mathfunc::max {*}$latencies]
         set average [mean $latencies]
+        set skew [expr {$high - $low}]
         dict set leaf_mean $clock $scene $average
         puts $report [format "%-9s %-5s %8d %8.3f %8.3f %8.3f %8.3f" $clock $scene [llength $latencies] \
-            $low $average $high [expr {$high - $low}]]
+            $low $average $high $skew]
+        if {$clock eq "clk_core"} {
+            set limit [dict get $register_skew_limit $scene]
+            verdict [expr {$skew <= $limit}] [format "register skew of clk_core at %s: %.3f ns, at most %.2f" \
+                $scene $skew $limit]
+        }
     }
 }
 
 # Early tap of the SRAMs
+# The offset is the register leaves' mean latency less the SRAM clock pin's.
 puts $report ""
 puts $report [format "%-48s %-5s %8s %8s" sram_clock_pin corner latency offset]
 foreach scene $scenes {
+    lassign [dict get $sram_tap_window $scene] least most
     set offsets {}
     foreach pin $sram_pins {
         set latency [pin_latency $pin clk_core $scene]
@@ -63,12 +96,26 @@ foreach scene $scenes {
         puts $report [format "%-48s %-5s %8.3f %8.3f" [get_full_name $pin] $scene $latency $offset]
     }
     puts $report [format "%-48s %-5s %8s %8.3f" "mean early-tap offset" $scene "" [mean $offsets]]
+    set low [tcl::mathfunc::min {*}$offsets]
+    set high [tcl::mathfunc::max {*}$offsets]
+    verdict [expr {$low >= $least && $high <= $most}] [format "SRAM early tap at %s: %.3f to %.3f ns, within %.2f to %.2f" \
+        $scene $low $high $least $most]
 }
 
 # Path-based skew as the timer reports it
+# It pairs late launch with early capture, derates and uncertainty included,
+# and reads far more than the spread of the registers' arrivals. It is shown
+# for reference and held to nothing.
 puts $report ""
 with_output_to_variable text { report_clock_skew -setup -digits 3 }
 puts $report $text
 with_output_to_variable text { report_clock_skew -hold -digits 3 }
 puts $report $text
+
+# Verdicts
+puts $report [join $verdicts \n]
 close $report
+puts [join $verdicts \n]
+if {$failures} {
+    error "clock report: $failures of [llength $verdicts] clock tree checks fail"
+}
