@@ -616,6 +616,80 @@ Clock gates (``clock_gate``, around ``sg13g2_slgcp_1``) gate the context
 registers of the lanes and x-t ports, which are written only while an event
 loads. Their test enable is ``scan_en``.
 
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters on the north edge, in the north SRAM row's east gap, and
+reaches about 17,300 register clock pins, 358 clock gates and the nine SRAM
+clock pins. The middle SRAM row blocks Metal1 to Metal4, and the clock trunks
+keep to Metal4 and Metal5 by the physical rules, so a trunk can cross that
+row only through a gap. The clock therefore runs straight down to the middle
+row's east gap, where two taps stand. One drives every sink north of the
+row's centre line and the other every sink south of it, and the layout builds
+a tree of its own for each band below its tap. ``clk_apb`` has a small tree
+beside the APB pins.
+
+The SRAM clock pins are tapped early. The layout's views of the SRAM give
+``A_CLK`` an internal latency of 0.4 ns, which the tree builder balances
+against the register leaves, so at the slow corner each SRAM is clocked about
+that much ahead of its registers.
+
+Register skew is the spread of the clock arrivals at the register clock pins
+of ``clk_core``, each arrival taken midway between its early and late value,
+with the clock gates and SRAMs left out. The early tap of an SRAM is the mean
+arrival at the registers less the arrival at its ``A_CLK``. Both are measured
+on the routed block with each corner's parasitics (``make clock-report``),
+and they must stay within these limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - Register skew of ``clk_core``, at most
+     - 0.30 ns
+     - 0.15 ns
+   * - Early tap of each SRAM
+     - 0.10 to 0.70 ns
+     - 0.03 to 0.33 ns
+
+The limits are derived below, with figures from the routed blocks of the
+record *Clock skew of clk_core*. The fast corner's limit comes from hold. The shortest register paths in the
+block are the scan hops, on which one flip-flop's ``Q`` drives the next one's
+``SCD`` directly. On the routed block's tightest hops at the fast corner,
+``sg13g2_sdfrbpq_1`` takes 0.14 ns from clock to ``Q`` and holds ``SCD`` at
+-0.09 ns, so with the 0.05 ns hold uncertainty a hop has 0.18 ns before skew.
+The 5% derates apply to the clock paths below the two registers' common
+point. Chains are stitched by location, so the two registers of a hop share
+the tree down to its last two or three levels, about 0.3 ns at the fast
+corner, and the derates take 0.03 ns. Registers whose clocks arrive less than
+0.15 ns apart therefore meet hold on a direct hop without a delay cell.
+
+At the slow corner hold has about 0.4 ns in hand on the same hops, and setup
+sets the limit. A register path gives up at most the skew from its setup
+budget, which the specification otherwise spends on the logic, 0.24 ns of
+uncertainty and the flip-flops' own 0.7 ns. We give the tree 0.30 ns, about 4%
+of the 7.86 ns period, and the repair after the tree closes the register paths
+against it. The two limits bind the tree alike, because its delays at the
+slow corner are 2.2 times those at the fast corner and the routed tree of
+this block reads about twice its fast corner skew at the slow corner.
+
+The early tap is 0.4 ns at the slow corner by construction. The tree's delays
+at the fast corner are about 0.45 times those at the slow corner, so there the
+same tap reads about 0.18 ns. An SRAM clock pin is a sink of the same tree
+and can stray from its place as far as a register can, so each window is the
+tap give or take that corner's skew limit. Neither end is tight for the SRAM's
+own paths. The read path has about 0.5 ns of slack at the slow corner without
+the tap, and the paths into the SRAM have over 5 ns of setup slack. The lower
+end keeps each SRAM from being clocked after its registers.
+
+Sign-off's clock check asks for less, every register on a port path within
+300 ps of the mean, which a spread of 0.30 ns always meets. The timer's own
+``report_clock_skew`` pairs late launch with early capture and adds derates
+and uncertainty, so it reads far more than the spread and is not held to
+these limits.
+
 Test
 ----
 
