@@ -164,9 +164,9 @@ every 75.6 um), with a via down to each TopMetal1 stripe of the same net that
 a strap crosses. It feeds the block at these crossings, 520 for ``VDD`` and
 492 for ``VSS``. The points are in ``signoff/power_sources.toml``, which
 ``scripts/power_sources.py`` generates from the final DEF
-(``make power-sources``), and the script holds the strap pitch and offsets. A chip
-grid with straps at these places, or denser, feeds the block as sign-off did.
-A sparser one adds drop inside the block that the figure below does not
+(``make power-sources``), and the script holds the strap pitch and offsets. A
+chip grid with straps at these places, or denser, feeds the block as sign-off
+did. A sparser one adds drop inside the block that the figure below does not
 contain.
 
 IR drop
@@ -209,14 +209,18 @@ Clocks
 The block was closed with 0.24 ns of setup and 0.05 ns of hold uncertainty on
 both clocks. Each crossing between ``clk_core`` and ``clk_apb`` passes a
 two-stage synchronizer or carries held data behind a synchronized request, so
-the chip may run the two clocks from unrelated sources. In scan shift one clock drives both domains and the
-crossings are timed for hold, so the APB tree was balanced to the core tree's
-mean arrival (2.124 against 2.180 ns at the slow corner, record *Routed timing
-against sign-off*). The chip must bring the shift clock to both pins with the
-same latency.
+the chip may run the two clocks from unrelated sources. In scan shift one
+clock drives both domains and the crossings are timed for hold, so the flow
+balances the APB tree to within 0.1 ns of the core tree's mean arrival at the
+slow corner (2.124 against 2.180 ns in record *Routed timing against
+sign-off*). The chip must bring the shift clock to both pins with the same
+latency.
 
-The clock report of the routed block in record *Routed timing against
-sign-off* gives these arrivals, counted from the clock pins.
+``clk_core`` runs from its pin to two taps in the middle SRAM row's east gap,
+one for each band, and the SRAM clock pins are fed early on purpose
+(*Shama-3DF specification*, section Clock tree). The clock report of the
+routed block with these taps, on the corner parasitics, gives the arrivals
+below, counted from the clock pin (record *Clock skew of clk_core*).
 
 .. list-table::
    :header-rows: 1
@@ -224,30 +228,27 @@ sign-off* gives these arrivals, counted from the clock pins.
    * - Figure (ns)
      - Slow
      - Fast
-   * - ``clk_core`` register arrival, range and mean
-     - 2.258 to 2.902, mean 2.443
-     - 1.086 to 1.491, mean 1.205
+   * - ``clk_core`` register arrival, least / mean / most
+     - 1.794 / 1.910 / 2.088
+     - 0.804 / 0.864 / 0.955
    * - ``clk_core`` register skew
-     - 0.644
-     - 0.405
+     - 0.294
+     - 0.151
    * - SRAM clock pins ahead of the mean register arrival (early tap)
-     - 0.538
-     - 0.241
-   * - ``clk_apb`` register arrival mean, skew
-     - 2.150, 0.020
-     - not recorded
+     - 0.471 to 0.595
+     - 0.203 to 0.263
 
-Sign-off's clock check of the layout in record *Whole sign-off on a layout
-from committed files* read a ``clk_core`` latency of 2.55 ns and a skew of
-0.70 ns at the slow corner, and passed. The SRAM clock pins are fed early on
-purpose, because the SRAM read path binds (*Shama-3DF specification*, section
-Memories).
+The fast corner's skew is 1 ps over the specification's limit, and the
+record leaves a post-route balance of the tree, which gave 0.136 ns, as a
+proposal. The typical corner and ``clk_apb`` were not measured there.
 
 The Liberty models carry the block's clock tree at each corner as the earliest
 and latest path from the clock pin (``min_clock_tree_path`` and
 ``max_clock_tree_path``, at zero clock transition). The earliest paths are the
-SRAM clock pins. These figures are from ``make views`` on a copy of the routed
-block before the ECO stage.
+SRAM clock pins. The figures below are from ``make views`` on a copy of the
+routed block before the band taps and the ECO stage, so they show the earlier
+tree, whose mean register arrival was 2.55 ns at the slow corner (record
+*Clock skew of clk_core*, before the fix).
 
 .. list-table::
    :header-rows: 1
@@ -278,18 +279,19 @@ from the clock pins. The constraints ask sign-off's SDC procedure
 (``at_mean_arrival``) for the register nearest that mean at each corner, and
 give each port delay that register's clock pin as ``-reference_pin``. A 3.5 ns
 input delay on ``seg_data`` thus means that the data must be stable 3.5 ns
-after the clock edge reaches the block's registers, which is about 2.44 ns
+after the clock edge reaches the block's registers, which is about 1.9 ns
 (slow) after it reaches ``clk_core``.
 
 For the chip's clock tree, ``clk_core`` and ``clk_apb`` are sinks with the
 clock pin latency that the Liberty model gives, and the chip balances its
 registers at the block's ports to the block's registers rather than to the
 clock pins. The mean register arrival lies between the model's earliest and
-latest tree paths. A tree that reaches the clock pins together with the chip's
-registers clocks the block about 2.4 ns (slow) late. That time is lost from
-the east budget, and the west inputs then change before the block's registers
-have taken them, which breaks hold. Timing the chip with the model shows
-either case, since the model's arcs start at the clock pins.
+latest tree paths. Take the latency from the delivered model, because the
+tree changed with the band taps. A tree that reaches the clock pins together
+with the chip's registers clocks the block about 1.9 ns (slow) late. That time
+is lost from the east budget, and the west inputs then change before the
+block's registers have taken them, which breaks hold. Timing the chip with the
+model shows either case, since the model's arcs start at the clock pins.
 
 Resets
 ------
@@ -369,14 +371,15 @@ Scan and test modes
 -------------------
 
 The block has full scan in eight chains, from ``scan_in[i]`` to
-``scan_out[i]``, stitched by location after the first global placement. In
-the flow's last build of the block (``build/shama3df/logs/3_place.log``) the
-stitch step reports 17,540 scan flip-flops, 2,191 to 2,193 a chain. Chains 0 and 4 begin with APB registers (2 and 270 of them) and reach
-the core registers through a lockup latch (``scan_lockup_0``,
-``scan_lockup_4``, ``sg13g2_dllrq_1`` on the last APB register's clock). The
-other chains hold core registers only, and no chain ends on a synchronizer's
-first stage. Each ``scan_out`` leaves through an AND gate with ``scan_mode``,
-so it is 0 whenever ``scan_mode`` is 0.
+``scan_out[i]``, stitched by location after the first global placement. In the
+flow's last build of the block (``build/shama3df/logs/3_place.log``) the
+stitch step reports 17,540 scan flip-flops, 2,191 to 2,193 a chain. Chains 0
+and 4 begin with APB registers (2 and 270 of them) and reach the core
+registers through a lockup latch (``scan_lockup_0``, ``scan_lockup_4``,
+``sg13g2_dllrq_1`` on the last APB register's clock). The other chains hold
+core registers only, and no chain ends on a synchronizer's first stage. Each
+``scan_out`` leaves through an AND gate with ``scan_mode``, so it is 0
+whenever ``scan_mode`` is 0.
 
 .. list-table::
    :header-rows: 1
@@ -518,8 +521,8 @@ chip must not derate the model's checks again
 Mode constraints
 ~~~~~~~~~~~~~~~~
 
-The chip cannot source sign-off's SDC procedure, so each mode's constraints are
-read on the routed block with all three corners and propagated clocks, and
+The chip cannot source sign-off's SDC procedure, so each mode's constraints
+are read on the routed block with all three corners and propagated clocks, and
 written out resolved. Each port delay names as its reference pin the register
 nearest the mean clock arrival at all three corners. In the views of the
 routed block before the ECO stage these were
@@ -679,8 +682,9 @@ What the views leave out
   the typical corner only. Current density is not judged.
 - Antenna metal. The abstract gives gate and diffusion areas, not the
   block's metal on the port nets.
-- The ECO stage. All figures from the views in this document come from
-  ``make views`` on a copy of the routed block before the ECO stage, with
-  its three corner SPEFs from the flow's extraction. The ECO stage adds hold
-  and repair buffers, so the clock tree paths and the minimum period must be
-  read again from the views of the ECO database.
+- The current database. All figures from the views in this document come
+  from ``make views`` on a copy of the routed block before the band taps of
+  the clock tree and before the ECO stage, with its three corner SPEFs from
+  the flow's extraction. The clock tree paths, the minimum period and the
+  reference registers must be read again from the views of the ECO
+  database.
