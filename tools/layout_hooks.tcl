@@ -21,6 +21,13 @@ proc run_hook {step args} {
             check_routability -report_file $::build/reports/3_place_congestion.rpt
         }
         route {
+            # The clock trees are balanced on placement estimates, which
+            # leave out the way round the SRAM rows. laypnr's tree repair
+            # evens the routed trees out on extracted wires first.
+            repair_clock_tree -no_timing -judge_by skew \
+                -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
+                -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+
             # The last incremental global route after repair sends a few
             # repaired nets round the gaps, and they miss setup by up to
             # 0.1 ns once extracted. laypnr repairs on extracted wires and
