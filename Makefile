@@ -77,11 +77,11 @@ STAMP_VALUES_synth = $(SYNTH_PARAMETERS) $(SYNTH_DONT_USE)
 STAMP_floorplan = flow/floorplan.tcl flow/pdn.tcl flow/scan_replace.tcl $(LAYOUT_SOURCES)
 STAMP_place = flow/place.tcl flow/guides.tcl flow/scan_stitch.tcl $(LAYOUT_SOURCES)
 STAMP_cts = flow/cts.tcl flow/shift_hold.tcl constraints/shift.sdc $(LAYOUT_SOURCES)
-STAMP_grt = flow/global_route.tcl $(LAYOUT_SOURCES)
+STAMP_grt = flow/global_route.tcl flow/trunks.tcl $(LAYOUT_SOURCES)
 STAMP_route = flow/detail_route.tcl $(LAYOUT_SOURCES)
 STAMP_final = flow/final.tcl $(LAYOUT_SOURCES)
 STAMP_extract = flow/extract.tcl flow/settings.tcl
-STAMP_eco = flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_SOURCES)
+STAMP_eco = flow/eco.tcl flow/trunks.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_SOURCES)
 STAMP_timing = flow/timing.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_SOURCES)
 STAMP_gds = flow/gds_merge.py
 STAMP_VALUES_layout = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MACROS)
@@ -184,7 +184,7 @@ unit-map: $(BUILD_DIR)/3_place.odb
 
 # Insertion delay, skew and the SRAMs' early tap
 CLOCK_DB ?= $(BUILD_DIR)/7_eco.odb
-CLOCK_PARASITICS ?= $(BUILD_DIR)/7_eco_typ.spef
+CLOCK_PARASITICS ?= $(BUILD_DIR)/7_eco_%.spef
 clock-report: $(CLOCK_DB)
 	CLOCK_DB=$< CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_REPORT=$(BUILD_DIR)/reports/clock_tree.txt \
 	    $(call layout,$(BUILD_DIR)/logs/clock_report,scripts/clock_report.tcl); \

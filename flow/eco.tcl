@@ -20,6 +20,19 @@ foreach corner $timing_corners {
 remove_fillers
 global_route -start_incremental
 
+# Clock trunks off their layers
+# The router's antenna cure can route a trunk net again on Metal2 and Metal3
+# (DRT-9860). Such a net loses its wires here, and the round routes it again
+# on the trunk layers.
+source flow/trunks.tcl
+set trunks [clock_trunk_nets $block]
+set lowest_trunk_layer [lindex [split $clock_trunk_layers -] 0]
+set strayed [strayed_trunk_nets $block $trunks $lowest_trunk_layer $trunk_pin_access]
+foreach net $strayed {
+    odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [llength $strayed] clock trunk nets off their layers, routed again: [lmap net $strayed { $net getName }]"
+
 # Functional mode
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -42,6 +55,8 @@ filler_placement $fill_cells
 global_connect
 
 # Checks
+set strayed [strayed_trunk_nets $block $trunks $lowest_trunk_layer $trunk_pin_access]
+puts "eco: [llength $strayed] clock trunk nets off their layers after routing: [lmap net $strayed { $net getName }]"
 check_antennas -report_file $reports/${stage}_antennas.txt
 check_placement -verbose
 detailed_route -check_only -output_drc $reports/${stage}_drc.rpt

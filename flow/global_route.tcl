@@ -5,26 +5,13 @@ source flow/setup.tcl
 set reports $build/reports
 
 # Clock trunks
-# Every clock net that feeds a further buffer, inverter or clock gate is
-# trunk and keeps to the trunk layers but for pin access. The clock layer
-# range of set_routing_layers leaves out nets that feed registers and clock
-# gates together, so the trunk nets are named here.
-set trunks {}
-set queue [lmap port {clk_core clk_apb} { [$block findBTerm $port] getNet }]
-while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $trunks [$net getName]]} continue
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} continue
-        dict set trunks [$net getName] 1
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-        }
-    }
-}
-puts "clock trunks: [dict size $trunks] nets"
-run_hook clock_trunks [dict keys $trunks]
+# Every clock trunk net keeps to the trunk layers but for pin access. The
+# clock layer range of set_routing_layers leaves out nets that feed registers
+# and clock gates together, so the trunk nets are named here.
+source flow/trunks.tcl
+set trunks [clock_trunk_nets $block]
+puts "clock trunks: [llength $trunks] nets"
+run_hook clock_trunks [lmap net $trunks { $net getName }]
 
 # Routes
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $grt_layer_adjustment

@@ -22,6 +22,9 @@ set reserved_width 0.20
 # script sets a tenth of it, and routed paths came out up to 0.7 ns faster
 # than sign-off's extraction found them.
 set clock_trunk_layers Metal4-Metal5
+# Trunk wires below the trunk layers within this distance of a pin of their
+# net are pin access (um).
+set trunk_pin_access 1.5
 set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # Extraction corners
