@@ -800,9 +800,12 @@ Power
 Metal1 rails, Metal5 stripes and TopMetal1 stripes, with the block's supply
 pins on TopMetal1. The SRAM supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``,
 on Metal4) are crossed by Metal5 stripes. Static IR drop must stay within 3%
-per rail, and this level takes the whole 3%. Sign-off feeds the grid at the
-points where the chip's TopMetal2 straps will cross the block's TopMetal1
-stripes.
+per rail, counted from the chip's pads. Drops add across levels, so the
+block's own drop from its feed points and the chip's drop down to them share
+the 3%. Sign-off feeds the grid at the points where the chip's TopMetal2
+straps will cross the block's TopMetal1 stripes, and the block's figure with
+the share left for the chip is in *Shama-3DF integration notes*, section IR
+drop.
 
 RTL freeze
 ----------
