@@ -454,7 +454,9 @@ port is idle (``trk_valid`` 0). The x-t tables keep their contents. Release
 is synchronized, and the core leaves reset at the second rising edge of
 ``clk_core`` at which ``rst_core_n`` is high. The west port ignores words until
 then, and drops events (counted in ``DROPPED``) until the shadow is valid
-again.
+again. A core reset must last at least three rising edges of a running
+``clk_core``, because the flip-flops at the SRAM enables take the reset
+synchronously and are cleared only at the third edge.
 
 ``rst_apb_n`` clears the APB protocol state, ``committed``, the request
 flip-flop of the crossing and the APB side's synchronizers, and nothing else.
