@@ -17,3 +17,6 @@ signoff_timing_3,ec8ebff,3,sign-off timing,148559,-0.079,-0.180,-0.055,0,0,37054
 route_final,ec8ebff,3,final,148559,0.269,0.00,0.067,0,0,3705401,signoff_timing.rst
 signoff_full,ec8ebff,3,sign-off,148617,-0.036,-0.100,-0.138 (shift),0,0,5899899,signoff_full.rst
 signoff_full2,ec8ebff,3,sign-off,148550,-0.079,-0.180,-0.055 (shift),0,0,5899899,signoff_full2.rst
+correlation_364e653,ec8ebff,3,final (corner extraction),148559,-0.079,-0.182,-0.056 (shift),0,0,5899899,timing_correlation.rst
+eco_364e653,ec8ebff,3,ECO one round,148743,0.053,0.00,0.080,0,0,5899899,timing_correlation.rst
+eco_3fa766a,3fa766a,3,ECO two rounds,149629,0.054,0.00,0.079,0,0,5899899,cell_growth.rst
