@@ -154,6 +154,9 @@ $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.def $(BUILD_DIR)/7_eco.v &: $(BUILD_DI
 $(BUILD_DIR)/%_slow.spef $(BUILD_DIR)/%_typ.spef $(BUILD_DIR)/%_fast.spef: $(BUILD_DIR)/%.def $(call stamp,extract)
 	$(call extract,$(BUILD_DIR)/$*)
 
+# The corner parasitics are kept: make would delete them as intermediate files.
+.SECONDARY: $(foreach stage,6_final 7_eco_1 7_eco,$(foreach corner,$(EXTRACTION_CORNERS),$(BUILD_DIR)/$(stage)_$(corner).spef))
+
 # Timing in both modes at the three corners, on the corner parasitics
 $(BUILD_DIR)/reports/%_slack.txt: $(BUILD_DIR)/%.odb $(BUILD_DIR)/%_slow.spef $(BUILD_DIR)/%_typ.spef \
     $(BUILD_DIR)/%_fast.spef $(call stamp,timing) $(LAYOUT_SETUP)
