@@ -122,3 +122,65 @@ Not done: a count by stage of the databases between placement and final
 (the clock tree and route stages keep only their databases, which the script
 does not read), and a split of the hold buffers by endpoint kind (scan input
 or data input) beyond the worst one of each call.
+
+Release run
+-----------
+
+The release run (record *Release 1.0*, commit 337f254, with the band taps of
+the record *Clock skew of clk_core* and the two-round ECO) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Placed
+     - Routed
+     - After the ECO
+   * - Synthesized cells still present (124,882 written)
+     - 124,378
+     - 121,867
+     - 121,867
+   * - Tie cells
+     - 1,871
+     - 1,869
+     - 1,869
+   * - Clock tree buffers
+     - 0
+     - 3,570
+     - 3,570
+   * - Repair: ``rebuffer``
+     - 17,098
+     - 15,241
+     - 15,241
+   * - Repair: slew, load and fanout buffers
+     - 1,787
+     - 2,721
+     - 2,721
+   * - Port buffers
+     - 228
+     - 228
+     - 228
+   * - Hold buffers
+     - 0
+     - 806
+     - 1,107
+   * - Scan lockups and gates, diodes, other
+     - 20
+     - 35
+     - 35
+   * - All cells but fill
+     - 145,382
+     - 146,337
+     - 146,638
+
+Growth over synthesis fell from 19.8% to 17.4%, all of it in hold buffers
+(4,242 to 1,107): with one tree per band, neighbouring flip-flops of a scan
+chain no longer sit on branches whose arrivals differ by 0.6 ns. The tree
+step's functional repair inserted 6 and 738, its shift pass 1, global routing
+20, 33 and 8, and the two ECO rounds 103 and 6 in the functional mode and 183
+and 9 in shift. Detailed routing's own repair inserted none.
+
+A hold repair that inserts nothing prints no count, so the script's list of
+modes for a log must name only the calls that printed one. It stops with an
+error when the two disagree, as it did on the first try at this run's global
+routing log.
