@@ -11,17 +11,15 @@ clock, route, time and test it. Port formats, registers and the behaviour at
 the ports are in *Shama-3DF interface*. A figure taken from a layout names the
 run that gave it.
 
-The block is not signed off yet. The last whole sign-off run (record *Whole
-sign-off on a layout from committed files*) left a setup miss of 79 ps at the
-slow corner, a shift-mode hold miss of 55 ps at the fast corner and one repair
-buffer 12 fF over its capacitance limit. These stand with their figures in
-``signoff/pending``.
+The block is signed off: release 1.0 (record *Release 1.0*, commit 337f254)
+gave SIGNOFF PASS, and its layout figures below come from that run unless a
+paragraph names another.
 
 Outline
 -------
 
 The die is 3072.48 x 1920.24 um (5.90 mm2, aspect 1.60), long side east-west
-(record *Whole sign-off on a layout from committed files*). The abstract has
+(record *Release 1.0*). The abstract has
 its origin at the die's lower left corner and no ``SYMMETRY``, so the block is
 placed in R0 only. That keeps the pin edges and the reserved tracks where the
 chip expects them.
@@ -176,12 +174,11 @@ Static drops at the two levels add. The specification's limit of 3% per rail
 holds for the drop from the chip's bumps down to the block's cells, so the
 chip's share is what the block leaves of it.
 
-The block's static drop is 0.95 mV (0.08% of 1.20 V) from the feed points
-above, at the typical corner with the 71.2 mW of the testbench's workload run,
-in the last whole sign-off run (record *Whole sign-off on a layout from
-committed files*). That leaves 2.92% of each rail, 35.0 mV at 1.20 V, for the
-chip's bumps, TopMetal2 straps and vias down to TopMetal1. That run judged the
-routed block before the ECO stage, and no later run record gives the drop.
+The block's static drop from the feed points above is 0.967 mV (0.081% of
+1.20 V) on VSS and 0.718 mV (0.060%) on VDD, at the typical corner with the
+69.98 mW of the testbench's workload run (record *Release 1.0*). That leaves
+2.92% of each rail, 35.0 mV at 1.20 V, for the chip's bumps, TopMetal2 straps
+and vias down to TopMetal1.
 
 Clocks
 ------
@@ -211,16 +208,17 @@ both clocks. Each crossing between ``clk_core`` and ``clk_apb`` passes a
 two-stage synchronizer or carries held data behind a synchronized request, so
 the chip may run the two clocks from unrelated sources. In scan shift one
 clock drives both domains and the crossings are timed for hold, so the flow
-balances the APB tree to within 0.1 ns of the core tree's mean arrival at the
-slow corner (2.124 against 2.180 ns in record *Routed timing against
-sign-off*). The chip must bring the shift clock to both pins with the same
-latency.
+lengthens the APB tree towards the core tree's mean arrival. In the release
+run the mean register arrivals at the slow corner were 2.037 ns on
+``clk_apb`` and 2.355 ns on ``clk_core``, and shift hold met by 0.088 ns at
+the fast corner. The chip must bring the shift clock to both pins with the
+same latency.
 
 ``clk_core`` runs from its pin to two taps in the middle SRAM row's east gap,
 one for each band, and the SRAM clock pins are fed early on purpose
 (*Shama-3DF specification*, section Clock tree). The clock report of the
-routed block with these taps, on the corner parasitics, gives the arrivals
-below, counted from the clock pin (record *Clock skew of clk_core*).
+release layout, on the corner parasitics, gives the arrivals below, counted
+from the clock pin (record *Release 1.0*).
 
 .. list-table::
    :header-rows: 1
@@ -229,26 +227,25 @@ below, counted from the clock pin (record *Clock skew of clk_core*).
      - Slow
      - Fast
    * - ``clk_core`` register arrival, least / mean / most
-     - 1.794 / 1.910 / 2.088
-     - 0.804 / 0.864 / 0.955
+     - 2.261 / 2.356 / 2.481
+     - 0.955 / 1.012 / 1.065
    * - ``clk_core`` register skew
-     - 0.294
-     - 0.151
+     - 0.220
+     - 0.111
    * - SRAM clock pins ahead of the mean register arrival (early tap)
-     - 0.471 to 0.595
-     - 0.203 to 0.263
+     - 0.538 to 0.597
+     - 0.201 to 0.272
 
-The fast corner's skew is 1 ps over the specification's limit, and the
-record leaves a post-route balance of the tree, which gave 0.136 ns, as a
-proposal. The typical corner and ``clk_apb`` were not measured there.
+Both skews are within the specification's limits of 0.30 ns (slow) and
+0.15 ns (fast), which the project's clock report holds. The typical corner's
+mean register arrival on ``clk_core`` is 1.507 ns (sign-off's figure); the
+clock report does not time that corner.
 
 The Liberty models carry the block's clock tree at each corner as the earliest
 and latest path from the clock pin (``min_clock_tree_path`` and
-``max_clock_tree_path``, at zero clock transition). The earliest paths are the
-SRAM clock pins. The figures below are from ``make views`` on a copy of the
-routed block before the band taps and the ECO stage, so they show the earlier
-tree, whose mean register arrival was 2.55 ns at the slow corner (record
-*Clock skew of clk_core*, before the fix).
+``max_clock_tree_path``, here at zero clock transition and rising). The
+earliest ``clk_core`` paths are the SRAM clock pins. Figures from the views of
+the release run:
 
 .. list-table::
    :header-rows: 1
@@ -258,28 +255,24 @@ tree, whose mean register arrival was 2.55 ns at the slow corner (record
      - ``clk_apb`` tree, earliest / latest (ns)
      - ``clk_core`` minimum period (ns)
    * - slow, 1.08 V, 125 C
-     - 1.82 / 3.01
-     - 2.12 / 2.15
-     - 7.94
+     - 1.69 / 2.41
+     - 1.99 / 2.11
+     - 7.81
    * - typical, 1.20 V, 25 C
-     - 1.18 / 1.99
-     - 1.34 / 1.36
-     - 4.95
+     - 1.08 / 1.54
+     - 1.25 / 1.33
+     - 4.92
    * - fast, 1.32 V, -40 C
-     - 0.82 / 1.39
-     - 0.92 / 0.93
-     - 3.38
-
-The slow model's minimum period of 7.94 ns is the 79 ps setup miss of that
-layout. A chip tool that checks the model's minimum period will flag it until
-the views are taken from a database that meets 7.86 ns.
+     - 0.72 / 1.04
+     - 0.84 / 0.91
+     - 3.31
 
 Port budgets count from the mean clock arrival at the block's registers, not
 from the clock pins. The constraints ask sign-off's SDC procedure
 (``at_mean_arrival``) for the register nearest that mean at each corner, and
 give each port delay that register's clock pin as ``-reference_pin``. A 3.5 ns
 input delay on ``seg_data`` thus means that the data must be stable 3.5 ns
-after the clock edge reaches the block's registers, which is about 1.9 ns
+after the clock edge reaches the block's registers, which is about 2.36 ns
 (slow) after it reaches ``clk_core``.
 
 For the chip's clock tree, ``clk_core`` and ``clk_apb`` are sinks with the
@@ -288,7 +281,7 @@ registers at the block's ports to the block's registers rather than to the
 clock pins. The mean register arrival lies between the model's earliest and
 latest tree paths. Take the latency from the delivered model, because the
 tree changed with the band taps. A tree that reaches the clock pins together
-with the chip's registers clocks the block about 1.9 ns (slow) late. That time
+with the chip's registers clocks the block about 2.36 ns (slow) late. That time
 is lost from the east budget, and the west inputs then change before the
 block's registers have taken them, which breaks hold. Timing the chip with the
 model shows either case, since the model's arcs start at the clock pins.
@@ -415,9 +408,8 @@ Hand-off views
 stage's database (``VIEWS_STAGE``, ``7_eco`` by default) and its three corner
 SPEFs. A missing input stops the target. The folder also holds a generated
 ``README``, with each file's corner and checksum, and the reports of the
-checks in ``checks/``. From an empty folder it takes under a minute (43 s at
-two jobs of four threads on the copy of the routed block before the ECO
-stage).
+checks in ``checks/``. From an empty folder it takes a few minutes on eight
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -567,8 +559,8 @@ Checks of the views
 ``make views`` runs two checks besides the read-back of the mode constraints
 and the instance count of the LVS netlist. The LEF check, the model check and
 the read-back were each seen to fail on a broken copy of their input. The
-results below are from ``make views`` on the copy of the routed block before
-the ECO stage.
+results below are from ``make views`` in the release run (record *Release
+1.0*).
 
 The LEF check (``make lef-check``, ``scripts/lef_check.py``) reads the
 abstract with KLayout's LEF reader and the routed DEF with its DEF reader, and
@@ -588,7 +580,7 @@ fails on any item below. The layout tool also reads the abstract back as a
      - All Metal5 shapes of the block are covered by the obstruction or a
        pin, except narrow parts between 0.31 and 0.34 um from a reserved
        centre line. Wide shapes have no exception
-     - 226,354 shapes, 37,636 narrow parts up to 0.03 um deep, pass
+     - 234,593 shapes, 40,282 narrow parts up to 0.03 um deep, pass
    * - ``reserved_open``
      - No Metal5 of the abstract in any 0.68 um envelope
      - 1,144 tracks, pass
@@ -626,10 +618,12 @@ are not interpolated. Output arcs are interpolated in load at the 20 fF load,
 and the second difference of their first three load points bounds that error
 at 0.6 ps (slow) and 0.4 ps (typical, fast). Rounding of the tables adds
 0.01 ps, and the derates add nothing. The model writer's handling of paths and
-transitions makes the model more pessimistic than the block by up to 7.3 ps,
-never more optimistic, most at the ``apb_paddr`` setup checks. The optimism is
-therefore bounded by interpolation and rounding, rounded up to 1 ps, and the
-pessimism limit of 10 ps leaves about 2 ps above what we measured.
+transitions makes the model more pessimistic than the block, never more
+optimistic, most at the ``apb_paddr`` setup checks: by up to 7.3 ps on the
+routed block before the ECO stage and by up to 9.5 ps on the release layout.
+The optimism is therefore bounded by interpolation and rounding, rounded up to
+1 ps. The pessimism limit of 10 ps was set from the first figure and leaves
+only 0.5 ps above the release's, so a later layout may need it reviewed.
 
 .. list-table::
    :header-rows: 1
@@ -639,16 +633,16 @@ pessimism limit of 10 ps leaves about 2 ps above what we measured.
      - Model minus block, most (ns)
      - Result
    * - slow
-     - -0.0073
+     - -0.0095
      - +0.0001
      - pass
    * - typical
-     - -0.0072
+     - -0.0092
      - +0.0001
      - pass
    * - fast
-     - -0.0069
-     - +0.0003
+     - -0.0073
+     - +0.0001
      - pass
 
 The model check was seen to fail on a copy of the slow model in which one late
@@ -682,9 +676,3 @@ What the views leave out
   the typical corner only. Current density is not judged.
 - Antenna metal. The abstract gives gate and diffusion areas, not the
   block's metal on the port nets.
-- The current database. All figures from the views in this document come
-  from ``make views`` on a copy of the routed block before the band taps of
-  the clock tree and before the ECO stage, with its three corner SPEFs from
-  the flow's extraction. The clock tree paths, the minimum period and the
-  reference registers must be read again from the views of the ECO
-  database.

@@ -8,37 +8,52 @@ cot theta and chi-square for every track, and sends the results east to the
 decision logic. Nine 512x64 SRAMs hold the x-t tables, which are loaded over
 APB. The block is implemented on IHP SG13G2 for 127.22 MHz.
 
-![Routed block](runs/route_ec8ebff.png)
+![Release layout](runs/release_1_0.png)
 
-The routed block (record `runs/route_ec8ebff.rst`): the nine SRAMs in three
-rows, the logic in the two bands between them, Metal5 in red.
+The release layout: the nine SRAMs in three rows, the logic in the two bands
+between them, Metal5 in red.
 
-**Status: not signed off.** The last whole sign-off run, on the layout
-that the flow builds from a clean checkout (`runs/signoff_full2.rst`), passed
-27 checks, DRC, LVS, IR drop, equivalence, gate-level simulation, coverage
-and mutants among them. Its open items are listed with their figures in
-`signoff/pending`: a 79 ps setup miss at the slow corner on the table read's
-answer, 55 ps of hold on an APB-to-core crossing in scan shift at the fast
-corner, and one repair buffer 12 fF over its capacitance limit. The RTL is frozen from commit ec8ebff
-(*Shama-3DF specification*, section RTL freeze).
+**Status: signed off.** Release 1.0 (tag `v1.0`) is one `make signoff` from a
+clean checkout of commit 337f254, which gave SIGNOFF PASS with 29 checks
+passed, the project's own checks passing and both checks of the hand-off
+views passing (record *Release 1.0* in `runs/`). `signoff/pending` is empty.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 7.86 ns at slow 1.08 V 125 C, hold also fast | setup -0.079 ns (3 endpoints), hold met in `func`, -0.055 ns in `shift` (9 endpoints, fast) | `runs/signoff_full2.rst` |
-| APB clock, shift clock | 20 ns, 40 ns | met but the shift hold above | `runs/signoff_full2.rst` |
-| Event rate | one event every 48 cycles | 48 cycles per event | sign-off bench, `workload` run |
-| Latency | at most 128 cycles | 103 over the bench runs, 97 worst by exhaustive search | sign-off bench; `model/check_schedule.py` |
-| Size | about 104,000 cells | 124,506 synthesized at three lanes (planned size corrected) | `runs/size.rst` |
-| Die area | at most 7 mm2, 1.6:1 | 5.90 mm2, 3072.48 x 1920.24 um, 1.60 | `runs/signoff_full2.rst` |
-| Utilization | 62% without padding | 62.2% at placement | `runs/route_ec8ebff.rst` |
-| Static IR drop | 3% per rail | 0.08% (0.95 mV) | `runs/signoff_full2.rst` |
-| Power | not specified | 71.2 mW on the workload | `runs/signoff_full2.rst` |
-| Manufacturability rules | clean rule report | 0 clock-trunk shapes below Metal4, 0 unpadded cells, 0 reserved-track shapes | `make rule-report` on the routed block of `runs/signoff_full2.rst` (CI's build) |
+All figures are from the release run (record *Release 1.0*, commit 337f254)
+unless the row says otherwise.
+
+| Target | Specification | Measured |
+|---|---|---|
+| Core clock | 7.86 ns at slow 1.08 V 125 C, hold also fast | setup +0.054 ns slow; hold +0.088 ns fast, +0.251 ns slow (both modes) |
+| APB clock, shift clock | 20 ns, 40 ns | met in both modes at all three corners; shift setup +1.194 ns slow |
+| Setup and hold uncertainty | 0.24 ns, 0.05 ns | in the SDC of both modes, checked by sign-off's `sdc` check |
+| Port budgets | west in 3.5 ns, east out 3.1 ns, APB 9 ns | met; port register skew at most 0.076 ns from the mean arrival |
+| Clock tree | skew at most 0.30 ns slow, 0.15 ns fast (specification, section Clock tree) | 0.220 ns slow, 0.111 ns fast; mean arrival 2.355 ns slow, 1.012 ns fast |
+| Event rate | one event every 48 cycles | 48 cycles per event |
+| Latency | at most 128 cycles | 103 over the bench runs, 97 worst by exhaustive search (`model/check_schedule.py`) |
+| Size | about 104,000 cells | 124,873 synthesized at three lanes, 146,638 after the ECO (planned size corrected, record *Size of the first synthesis*) |
+| Die area | at most 7 mm2, 1.6:1; at most 5,960,000 um2 at freeze | 5,899,899 um2, 3072.48 x 1920.24 um, 1.60 |
+| Utilization | 62% without padding | 62.3% by the floorplan check |
+| Static IR drop | 3% per rail, shared with the chip | 0.081% (0.967 mV) VSS, 0.060% VDD at the feed points |
+| Modes and scan | functional and shift, eight chains, clock gating | both modes signed off; 8 chains of 2,200 or 2,201 flip-flops shift cleanly |
+| Manufacturability rules | clean rule report | 0 trunk shapes below Metal4, 0 unpadded cells, 0 reserved-track shapes (record *Rule report of the release layout*) |
+| DRC, LVS, antennas, routing | no marker | all clean; the kit's extra rules in a run of their own (record *The kit's extra DRC rules*) |
+| Power | not specified | 69.98 mW on the workload at typical, 21.31 mW of it clock |
 
 The block is one flat level, so there is no flat-timing script across a
-hierarchy and the whole IR-drop budget is this level's.
+hierarchy. Its IR drop and the chip's add up, and *Shama-3DF integration
+notes* give the share left for the chip.
+
+## Hand-off
+
+`make views` writes the views for chip integration into
+`build/shama3df/views/`: the merged GDS, a LEF abstract that leaves the
+reserved Metal5 tracks open, the routed netlist and one with supplies and
+physical cells for LVS, Liberty timing models at slow, typical and fast, SPEF
+at the three corners and the resolved SDC of both modes. It checks the LEF
+against the database and each timing model against the block's own timing.
+*Shama-3DF integration notes* describe each view and what it leaves out.
 
 ## Layout of the repository
 
@@ -51,24 +66,36 @@ hierarchy and the whole IR-drop budget is this level's.
 | `tb/` | Self-checking top-level testbench |
 | `tests/` | Benches of the project's own checks (scan shift, unknowns after reset) |
 | `constraints/` | SDC by mode (`func`, `shift`) and for layout |
-| `flow/` | Layout scripts by stage, settings in `flow/settings.tcl` |
+| `flow/` | Layout scripts by stage, the ECO and the views, settings in `flow/settings.tcl` |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | Sign-off configuration, locked limits, feed points, open items |
-| `runs/` | Run table (`runs.csv`) and records |
+| `runs/` | Run table (`runs.csv`), sign-off figures (`signoff.csv`) and records |
 
 ## Building and checking
 
 The project needs the installed sign-off command `signoff`, the tools named
-in `tools/README.rst`, and the IHP SG13G2 kit under `$PDK_ROOT`. The test
-command is
+in `tools/README.rst`, and the IHP SG13G2 kit under `$PDK_ROOT`. Every step
+is redone when its sources' content changes, not their dates.
+
+The test command is
 
     make ci
 
 which runs the model's self-checks, sign-off's function checks (bench,
-mutants, coverage), the bench at four to seven lanes, the flow at full size
-through detailed routing and GDS, the project's own checks (scan shift
-through all eight chains, unknown control outputs after reset, SRAM pin
+mutants, coverage) and the bench at four to seven lanes on four cores beside
+the flow on eight: the flow at full size through detailed routing, both ECO
+rounds and the GDS, the gate on slack in both modes at three corners and on
+router violations, the project's own checks (scan shift through all eight
+chains, unknown control outputs after reset and from a random start, SRAM pin
 resets, the manufacturability rule report), sign-off's early run on the
-placed DEF and equivalence of the routed netlist to the RTL. `make final`
-builds every layout stage under `build/`, and a whole sign-off is
-`signoff run signoff/shama3df.toml`.
+placed DEF and the proof of the ECO netlist against the RTL. It took
+CI_MINUTES minutes on the release commit.
+
+| Target | What it does | Time on eight threads |
+|---|---|---|
+| `make eco` | synthesis, floorplan, placement, clock trees, routing, final database, corner extraction, two ECO rounds, timing in both modes, GDS | about 10 min |
+| `make signoff` | `make eco`, then the floorplan check, clock report, own checks and flow gate, sign-off's whole run with its figures written to `runs/signoff.csv`, and `make views` | 38.5 min from a clean checkout |
+| `make views` | the hand-off views and their two checks, from the ECO database | a few minutes |
+| `make extra-rules` | the kit's extra DRC rules on the ECO's GDS, which a whole sign-off run leaves out | over an hour |
+
+Only SIGNOFF PASS from `signoff` counts as signed off.
