@@ -467,10 +467,9 @@ Netlists
 ``shama3df.v`` is the stage's routed netlist, without fill cells and supply
 connections. ``shama3df_lvs.v`` is written from the database with the supply
 ports ``VDD`` and ``VSS`` (inout) and all instances, and is checked against
-the database by master when it is written. On the routed block before the ECO
-stage it held all 365,282 instances of 63 masters, among them 216,723 fill
-cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) and 9 antenna diodes, with no
-tap or decap cells. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are on ``VDD`` and
+the database by master when it is written. In the release run it held all
+365,568 instances of 61 masters, among them 218,934 fill cells and antenna
+diodes (4 diodes), with no tap or decap cells. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are on ``VDD`` and
 their ``VSS!`` on ``VSS``. Pins that the database leaves unconnected are left
 out, as Verilog does, and the kit's cells have no separate well pins.
 
@@ -517,9 +516,9 @@ The chip cannot source sign-off's SDC procedure, so each mode's constraints
 are read on the routed block with all three corners and propagated clocks, and
 written out resolved. Each port delay names as its reference pin the register
 nearest the mean clock arrival at all three corners. In the views of the
-routed block before the ECO stage these were
-``g_lane[2].u_fit_lane.u_coefficients.c_multiplier[3]$_DFFE_PP_/CLK`` for
-``clk_core`` and ``u_apb_regs.cross_constants[75]$_DFFE_PP_/CLK`` for
+release run these were
+``g_lane[2].u_fit_lane.candidate_set[1].curv[17]$_DFF_P_/CLK`` for
+``clk_core`` and ``u_apb_regs.table_rdata[14]$_DFFE_PP_/CLK`` for
 ``clk_apb``. Driving cells are written without a library name, so that a
 session of any one corner reads them.
 
