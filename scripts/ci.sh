@@ -44,7 +44,7 @@ function_pid=$!
 # the flow at full size, through the ECO, as far as it goes
 # The later steps depend on the flow's files, so after a failed flow they
 # would only run it again: they are counted as failed instead.
-step flow make -s ${CI_FLOW_TARGETS:-eco check-floorplan}
+step flow make -s ${CI_FLOW_TARGETS:-eco check-floorplan clock-report}
 if [ "$result" = PASS ]; then
   step flow-gate make -s flow-gate
   step checks make -s checks

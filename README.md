@@ -88,7 +88,7 @@ rounds and the GDS, the gate on slack in both modes at three corners and on
 router violations, the project's own checks (scan shift through all eight
 chains, unknown control outputs after reset and from a random start, SRAM pin
 resets, the manufacturability rule report), sign-off's early run on the
-placed DEF and the proof of the ECO netlist against the RTL. It took
+placed DEF, the clock report against the specification's skew and early-tap limits, and the proof of the ECO netlist against the RTL. It took
 CI_MINUTES minutes on the release commit.
 
 | Target | What it does | Time on eight threads |
