@@ -139,8 +139,9 @@ Not run in this release
 -----------------------
 
 - The kit's extra DRC rules and the density rules: sign-off leaves them out of
-  a run of a block over 10,000 cells. The extra rules run on their own on
-  this layout (record *The kit's extra DRC rules*).
+  a run of a block over 10,000 cells. The extra rules ran on their own on
+  this layout after it, with no marker (record *The kit's extra DRC rules*).
+  The density rules were not run.
 - ``[[rebuilt]]`` views, ``[frozen]``, levels and faults are not applicable
   to this flat block, as sign-off printed.
 - Sign-off's ``rtl`` check compared 1,837 of 55,416 points on 20,000 random

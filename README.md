@@ -17,9 +17,8 @@ between them, Metal5 in red.
 clean checkout of commit 337f254, which gave SIGNOFF PASS with 29 checks
 passed, the project's own checks passing and both checks of the hand-off
 views passing (record *Release 1.0* in `runs/`). `signoff/pending` is empty.
-One deck of the kit's extra DRC rules, which sign-off leaves out of a run of
-this size, had not finished on the release layout; the others found no
-marker.
+The kit's extra DRC rules, which sign-off leaves out of a run of this size,
+found no marker on the release layout in a run of their own.
 
 ## Targets and results
 
@@ -41,7 +40,7 @@ unless the row says otherwise.
 | Static IR drop | 3% per rail, shared with the chip | 0.081% (0.967 mV) VSS, 0.060% VDD at the feed points |
 | Modes and scan | functional and shift, eight chains, clock gating | both modes signed off; 8 chains of 2,200 or 2,201 flip-flops shift cleanly |
 | Manufacturability rules | clean rule report | 0 trunk shapes below Metal4, 0 unpadded cells, 0 reserved-track shapes (record *Rule report of the release layout*) |
-| DRC, LVS, antennas, routing | no marker | all clean; of the kit's extra rules, run on their own, the latch-up and metal decks are clean and the front-end deck had not finished (record *The kit's extra DRC rules*) |
+| DRC, LVS, antennas, routing | no marker | all clean; the kit's extra rules, run on their own, also clean (record *The kit's extra DRC rules*) |
 | Power | not specified | 69.98 mW on the workload at typical, 21.31 mW of it clock |
 
 The block is one flat level, so there is no flat-timing script across a
