@@ -5,7 +5,7 @@ Sign-off leaves the kit's extra rules out of a whole or release run of a block
 over 10,000 cells, and out of CI. ``make extra-rules`` runs them alone, by
 ``signoff/shama3df_extra_rules.toml`` with ``--only drc`` and eight cores, on
 the release layout (the GDS of ``7_eco`` from the record *Release 1.0*,
-commit 337f254). The run started at 18:17, beside the release commit's CI.
+commit 337f254). The run started at 18:17, with a CI run beside it.
 
 Sign-off splits the rules into decks. Their reports, read from the run's
 ``drc/*.lyrdb``:

@@ -90,8 +90,8 @@ rounds and the GDS, the gate on slack in both modes at three corners and on
 router violations, the project's own checks (scan shift through all eight
 chains, unknown control outputs after reset and from a random start, SRAM pin
 resets, the manufacturability rule report), sign-off's early run on the
-placed DEF, the clock report against the specification's skew and early-tap limits, and the proof of the ECO netlist against the RTL. It took 14 minutes on commit 5667a61, with the
-kit's extra DRC rules running beside it.
+placed DEF, the clock report against the specification's skew and early-tap limits, and the proof of the ECO netlist against the RTL. It took 13.5 minutes from a clean clone of the
+release commit (tag `v1.0`), with the kit's extra DRC rules running beside it.
 
 | Target | What it does | Time on eight threads |
 |---|---|---|
