@@ -67,7 +67,7 @@ $(LAYOUT_LIB_DIR)/%.lib: $(MACRO_LIB_DIR)/%.lib $(call stamp,sram_tap)
 # Layout inputs
 MIN_ROUTING_LAYER := Metal2
 MAX_ROUTING_LAYER := Metal5
-LAYOUT_SOURCES := flow/setup.tcl flow/settings.tcl flow/layers.tcl flow/reports.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
+LAYOUT_SOURCES := flow/setup.tcl flow/settings.tcl flow/lefs.tcl flow/layers.tcl flow/reports.tcl $(SDC_FILES) $(LAYOUT_HOOKS)
 LAYOUT_SETUP := $(LAYOUT_LIBS)
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
@@ -80,7 +80,7 @@ STAMP_cts = flow/cts.tcl flow/shift_hold.tcl constraints/shift.sdc $(LAYOUT_SOUR
 STAMP_grt = flow/global_route.tcl flow/trunks.tcl $(LAYOUT_SOURCES)
 STAMP_route = flow/detail_route.tcl $(LAYOUT_SOURCES)
 STAMP_final = flow/final.tcl $(LAYOUT_SOURCES)
-STAMP_extract = flow/extract.tcl flow/settings.tcl
+STAMP_extract = flow/extract.tcl flow/settings.tcl flow/lefs.tcl
 STAMP_eco = flow/eco.tcl flow/trunks.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_SOURCES)
 STAMP_timing = flow/timing.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_SOURCES)
 STAMP_gds = flow/gds_merge.py

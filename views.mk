@@ -65,7 +65,7 @@ $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef): $(VIEWS_D
 	cp $(call VIEWS_SPEF,$*) $@
 
 # LEF abstract
-$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_SOURCE).def flow/views/abstract.tcl flow/settings.tcl
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_SOURCE).def flow/views/abstract.tcl flow/settings.tcl flow/lefs.tcl
 	mkdir -p $(@D) $(VIEWS_WORK)
 	VIEWS_DEF=$< VIEWS_LEF=$@.partial VIEWS_WIDE_SPACING=$(VIEWS_WIDE_SPACING) \
 	    $(call layout,$(VIEWS_WORK)/abstract,flow/views/abstract.tcl)

@@ -8,11 +8,8 @@ set platform $::env(PLATFORM_DIR)
 set layout $::env(EXTRACT_DEF)
 set prefix $::env(EXTRACT_PREFIX)
 
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach macro $::env(MACROS) {
-    read_lef $platform/lef/$macro.lef
-}
+source flow/lefs.tcl
+read_kit_lefs
 read_def $layout
 
 # Via resistance in ohms per cut, as the technology LEF gives it

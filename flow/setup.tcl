@@ -32,11 +32,8 @@ if {[file extension $design_input] eq ".odb"} {
     source $platform/setRC.tcl
     source flow/layers.tcl
 } else {
-    read_lef $platform/lef/sg13g2_tech.lef
-    read_lef $platform/lef/sg13g2_stdcell.lef
-    foreach macro $macros {
-        read_lef $platform/lef/$macro.lef
-    }
+    source flow/lefs.tcl
+    read_kit_lefs
     read_verilog $design_input
     link_design $top
 }

@@ -1,10 +1,6 @@
 # Picture of a layout from its DEF
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach macro $::env(MACROS) {
-    read_lef $platform/lef/$macro.lef
-}
+source flow/lefs.tcl
+read_kit_lefs
 read_def $::env(PICTURE_DEF)
 
 # The reserved-track blockages cover the die in Metal5, so this session drops

@@ -1,11 +1,7 @@
 # LEF abstract of the routed block
 source flow/settings.tcl
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach macro $::env(MACROS) {
-    read_lef $platform/lef/$macro.lef
-}
+source flow/lefs.tcl
+read_kit_lefs
 read_def $::env(VIEWS_DEF)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
