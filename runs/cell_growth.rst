@@ -7,6 +7,10 @@ counted the cells of each stage's DEF by kind, by the instance names that the
 tree builder and the repair commands give (fill cells are not counted), and
 the hold buffers of each repair call from the step logs::
 
+.. image:: eco_3fa766a.png
+
+The layout counted here, after both ECO rounds.
+
     python3 scripts/cell_growth.py --synth 1_synth.v --stage place 3_place.def \
         --stage final 6_final.def --stage eco 7_eco.def \
         --hold-log cts func,func logs/4_cts.log --hold-log cts_shift shift logs/4_cts_shift.log \

@@ -8,6 +8,10 @@ stage with ``make clock-report``, found its cause in the tree's shape, fixed
 that in ``flow/cts.tcl`` and gave the specification its limits (*Shama-3DF
 specification*, section Clock tree).
 
+.. image:: clock_skew.png
+
+The routed block with the band taps (``build/skew``, final step).
+
 Every layout run here started from the placed block of that build (RTL as
 synthesized before the table answer was registered) and ran the flow of
 commit 1f8a7c9 with only the change named, on four threads, about 5 min from

@@ -10,6 +10,11 @@ buffer driving 311.6 fF against 300 fF. The record *Flow timing against
 sign-off's* shows that all three came from the flow repairing on its own
 extraction, which read setup 0.35 ns better than sign-off on the worst path.
 
+.. image:: eco_3fa766a.png
+
+The layout after both ECO rounds on the registered table answer (commit
+3fa766a).
+
 Causes
 ------
 

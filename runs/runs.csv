@@ -20,4 +20,6 @@ signoff_full2,ec8ebff,3,sign-off,148550,-0.079,-0.180,-0.055 (shift),0,0,5899899
 correlation_364e653,ec8ebff,3,final (corner extraction),148559,-0.079,-0.182,-0.056 (shift),0,0,5899899,timing_correlation.rst
 eco_364e653,ec8ebff,3,ECO one round,148743,0.053,0.00,0.080,0,0,5899899,timing_correlation.rst
 eco_3fa766a,3fa766a,3,ECO two rounds,149629,0.054,0.00,0.079,0,0,5899899,cell_growth.rst
+clock_skew_band_taps,ec8ebff,3,final (corner extraction),145928,-0.012,-0.012,0.050 (shift),0,0,5899899,clock_skew.rst
 release_1_0,3fa766a,3,sign-off (release),146638,0.054,0.00,0.088,0,0,5899899,release_1_0.rst
+extra_rules_release,3fa766a,3,kit's extra DRC rules on the release GDS,146638,,,,,0,5899899,extra_rules.rst

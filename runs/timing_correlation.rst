@@ -9,6 +9,10 @@ electrical and clocks checks on it, and timed its worst path in the layout
 tool three ways: on the flow's own extraction, on that extraction with
 sign-off's corner scale, and on the SPEF that sign-off had written.
 
+.. image:: timing_correlation.png
+
+The layout compared here, as the final step wrote it.
+
 Stage by stage
 --------------
 
