@@ -22,6 +22,16 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Power at sustained load: the workload's event phase, from the rising edge
+# that starts the first west word's cycle to the one that ends the last east
+# word's (specification, section Power). The window is written by the case
+# generator into the workload's expected results, and the model check holds
+# these figures to it. The table-load figure has its own configuration.
+[power]
+workload = "test=workload"
+from_ns = 284323.71
+to_ns = 375295.35
+
 # The kit's extra rules on a block of this size take over an hour, and a
 # release run of a block over 10,000 cells leaves them out as well. They run
 # on their own by signoff/shama3df_extra_rules.toml.
