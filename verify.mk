@@ -11,9 +11,15 @@ SIGNOFF_JOBS ?= 4
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
+# The power windows of sign-off's configurations are the workload's, at the
+# design's lane count.
+DESIGN_LANES := $(shell sed -n 's/.*DEFAULT_LANES = \([0-9]*\);.*/\1/p' rtl/shama3df_pkg.sv)
+
 model-check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/check_schedule.py
+	$(PYTHON) model/check_power_windows.py --expected tests/cases/lanes$(DESIGN_LANES)/workload/expected.txt \
+	    --window sustained $(SIGNOFF_CONFIG) --window table_load signoff/$(TOP)_table_load.toml
 
 # sign-off's own bench check, with its own output folder
 bench:
