@@ -690,6 +690,849 @@ Sign-off's clock check asks for less, every register on a port path within
 and uncertainty, so it reads far more than the spread and is not held to
 these limits.
 
+Clock gating
+~~~~~~~~~~~~
+
+At sustained load most of the block's power goes into clocking registers that
+hold nothing new. On the 1.0 layout about 8,500 flip-flops of ``clk_core`` and
+``clk_apb`` see a clock edge in every cycle: pipeline registers of the lanes'
+coefficient engines, z fits, hit units, geometry and arc-length units, the x-t
+ports, the T0 solver, ``core_link`` and ``apb_regs``, and about 1,900
+registers that hold their value through a recirculating multiplexer
+(``if (enable) q <= d``). Release 1.1 puts these registers behind clock gates.
+The function, the latency and every port's timing stay as they are.
+
+Every gate is a ``clock_gate`` (``sg13g2_slgcp_1``, test enable on
+``scan_en``), and one gate serves one register group of one unit that loads
+under one condition. There are two kinds of group:
+
+- Registers that already load under an enable. The enable drives the gate and
+  the hold multiplexer goes away, so the register takes the same value in
+  every cycle as before.
+- Pipeline registers that load in every cycle, whether their stage carries
+  valid data or not. The gate's enable is the valid of the data that enters
+  the stage. Such a register now differs from 1.0 only in cycles in which its
+  stage is not valid, so each group below names the logic that reads it and
+  the valid that qualifies that read. Where no such valid exists yet, a
+  one-bit valid pipeline with a reset is added beside the data.
+
+A group of fewer than eight bits is not gated, because the gate itself costs
+about as much as three clocked flip-flops. Gate enables come from flip-flops
+through a few levels of logic, never from an SRAM output or a multiplier,
+because a gate's clock pin is reached about 0.3 to 0.5 ns before its
+registers' at the slow corner and its latch must be set up before that edge.
+The placer pulls each gate towards the registers it drives, and the tree
+builder builds a subtree below each gate, so the tree's skew limits
+(section Clock tree) hold gated and free registers alike.
+
+Registers at the block's ports are not gated: those that take ``seg_data``
+straight from the west port, the east port's ``trk_data`` and ``trk_valid``, and
+``apb_prdata``, ``apb_pready`` and ``apb_pslverr``. Their clock arrival sets the
+port timing that the chip budgets from the 1.0 views, so it stays on the same
+branches of the tree.
+
+In ``shift`` every gate is transparent, so the chains shift as before. In
+capture (``scan_en`` low) the gates follow their functional enables, as the
+context registers' gates already do.
+
+The stereo superlayers (1, 3, 5 and 7) enter the fit only in the third
+iteration, through the z fit. Their x-t ports therefore skip the lane reads of
+iterations 1 and 2, which saves 8 of every 27 lane reads of the SRAMs. The
+event sequencer passes the iteration's final bit with the slot tag, and an
+axial superlayer reads in every iteration as before.
+
+Gated groups of the fit lane
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each fit lane has about 1,760 flip-flops that see ``clk_core`` in every cycle
+(release 1.0 synthesis at three lanes, per lane). The rows below cover every
+such group in ``fit_lane`` and its units. Bits are those kept by synthesis
+for one instance at three lanes (one lane, or one hit unit, of which a lane
+has two). Duty is the share of cycles in which the gate opens for one event
+every 48 cycles. Every event runs one candidate, three segment words, nine
+geometry issues, four stereo items, one coefficient job, three iterations of
+three slots and one z fit through each lane. ``slot_valid[1..6]`` is the
+lane's existing valid pipeline beside ``tag[1..6]``, and ``stage`` is the
+existing one-hot step register of the z fit and of the coefficient engine.
+``slot(n)`` stands for the engine's decode of step ``3i + 7 + n`` over its
+items (``slot(stage, n, items)`` in the RTL).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 6 6 18 24 10
+
+   * - Unit
+     - Register group (names)
+     - Bits
+     - Kind
+     - Gate enable
+     - Read by and qualified by
+     - Duty
+   * - fit_lane
+     - ``loaded_context``, ``segment_word``, ``segment``,
+       ``abandoned_context``
+     - 12
+     - 2
+     - ``load_candidate || load_segments || load_abandon``
+     - context store gates and sums (``candidate_here``, ``segment_here``),
+       under ``candidate_load``, ``segment_load``, ``abandon``
+     - 8%
+   * - fit_lane
+     - ``tag[1]``, ``tag[2]``
+     - 20
+     - 2
+     - ``tag_valid || slot_valid[1]``
+     - next tag stage only
+     - 25%
+   * - fit_lane
+     - ``tag[3]``, ``tag[4]``
+     - 20
+     - 2
+     - ``slot_valid[2] || slot_valid[3]``
+     - hit unit selection and stereo capture under ``slot_valid[3]``
+       (``capture_slot``), expected distance into hit stage 2 under
+       ``slot_valid[4]``
+     - 25%
+   * - fit_lane
+     - ``tag[5]``, ``tag[6]``
+     - 14
+     - 2
+     - ``slot_valid[4] || slot_valid[5]``
+     - lane sums, ``sum_valid`` and z-fit ``start``, all under
+       ``slot_valid[6]``
+     - 25%
+   * - fit_lane
+     - ``sum_phase``, ``sum_rv``, ``sum_vv``
+     - 76
+     - 1
+     - ``slot_valid[6]``
+     - ``t0_solver`` under ``sum_valid`` (unchanged values)
+     - 19%
+   * - fit_lane
+     - ``newest``, ``candidate_load``, ``segment_load``, ``abandon``,
+       ``pending``, ``slot_valid``, ``sum_valid``
+     - 15
+     - left
+     - 
+     - control with reset, each group under 8 bits
+     - 
+   * - hit_unit
+     - ``in_present``, ``in_distance``, ``in_velocity``
+     - 34
+     - 2
+     - ``slot_valid[3]``
+     - hit stage 2, loaded under ``slot_valid[4]``
+     - 19%
+   * - hit_unit
+     - ``operand_residual``, ``operand_velocity``
+     - 34
+     - 2
+     - ``slot_valid[4]``
+     - hit stage 3, loaded under ``slot_valid[5]``
+     - 19%
+   * - hit_unit
+     - ``product_rv``, ``product_vv``
+     - 66
+     - 2
+     - ``slot_valid[5]``
+     - ``slot_rv``, ``slot_vv`` into the lane sums under ``slot_valid[6]``
+     - 19%
+   * - geometry_unit
+     - ``bend_context``, ``bend_superlayer``, ``bend_lr``, ``bend_value``,
+       ``bend_base``
+     - 59
+     - 2
+     - ``issue``
+     - delta and turn stages, ``busy``, under ``bend_valid``
+     - 19%
+   * - geometry_unit
+     - ``delta_context``, ``delta_superlayer``, ``delta_lr``,
+       ``delta_value``, ``delta_gain``
+     - 47
+     - 2
+     - ``bend_valid``
+     - product stage, ``busy``, under ``delta_valid``
+     - 19%
+   * - geometry_unit
+     - ``turn_context``, ``turn_index``, ``turn``
+     - 20
+     - 2
+     - ``bend_valid && stereo(bend_superlayer)``
+     - arc-length unit input under ``turn_valid``
+     - 8%
+   * - geometry_unit
+     - ``product_context``, ``product_superlayer``, ``product_lr``,
+       ``product``
+     - 32
+     - 2
+     - ``delta_valid``
+     - geometry word gates in ``fit_lane`` under ``write_valid``, ``busy``
+       under ``product_valid``
+     - 19%
+   * - geometry_unit
+     - ``queued``, ``dead``, ``position``, four stage valids
+     - 14
+     - left
+     - 
+     - control with reset, each group under 8 bits
+     - 
+   * - arc_length_unit
+     - ``held_context``, ``held_index``, ``held_turn``
+     - 20
+     - 2
+     - ``item_valid && odd``
+     - start multiplexer and ``busy`` under ``held``
+     - 0 or 8%
+   * - arc_length_unit
+     - ``square_context``, ``square_index``, ``square``
+     - 21
+     - 2
+     - ``start``
+     - multiplier (odd cycles) and product stage under ``square_valid``
+     - 8%
+   * - arc_length_unit
+     - ``product``
+     - 32
+     - 2
+     - ``square_valid || weighted_valid``
+     - arc length under ``product_valid``, ``moment`` under
+       ``moment_valid``
+     - 17%
+   * - arc_length_unit
+     - ``product_context``, ``product_index``, ``product_radius``
+     - 16
+     - 2
+     - ``square_valid``
+     - arc stage, ``busy``, under ``product_valid``
+     - 8%
+   * - arc_length_unit
+     - ``arc_stage_context``, ``arc_stage_index``, ``arc_stage_length``
+     - 16
+     - 2
+     - ``product_valid``
+     - weight look-up, weighted stage, ``busy``, under ``arc_stage_valid``
+     - 8%
+   * - arc_length_unit
+     - ``weighted_context``, ``weighted_last``, ``weighted_arc``,
+       ``weighted``
+     - 35
+     - 2
+     - ``arc_stage_valid``
+     - lane sums and arc chain under ``arc_valid``, multiplier (even
+       cycles) under ``weighted_valid``
+     - 8%
+   * - arc_length_unit
+     - ``odd``, ``moment_context``, ``moment_last``, five valids
+     - 9
+     - left
+     - 
+     - ``odd`` toggles every cycle, the rest under 8 bits
+     - 
+   * - coefficient_engine
+     - ``stage``
+     - 26
+     - 1
+     - ``eligible != 0 || busy`` (derived)
+     - whole engine
+     - 56%
+   * - coefficient_engine
+     - ``a_multiplicand``
+     - 22
+     - 1
+     - ``pick || slot(-1) || slot(0)`` (items 0 to 3)
+     - multiplier A
+     - 19%
+   * - coefficient_engine
+     - ``a_multiplier``
+     - 12
+     - 1
+     - ``pick || stage[0] || slot(-1)`` (items 0 to 3)
+     - multiplier A
+     - 13%
+   * - coefficient_engine
+     - ``product_a``
+     - 34
+     - 2
+     - ``stage[0] || stage[1] || slot(0) || slot(1)`` (items 0 to 3)
+     - ``det`` at steps 1 and 2, ``c_multiplicand`` at ``slot(1)``,
+       ``d_multiplicand`` at ``slot(2)``, items 0 to 3
+     - 21%
+   * - coefficient_engine
+     - ``det``
+     - 47
+     - 1
+     - ``stage[1] || stage[2]``
+     - normalization and ``singular`` at step 3
+     - 4%
+   * - coefficient_engine
+     - ``divisor``, ``shift``, ``exact_power``
+     - 23
+     - 1
+     - ``stage[3]``
+     - divider, rounder, r at step 9
+     - 2%
+   * - coefficient_engine
+     - ``remainder``, ``quotient``
+     - 33
+     - 2
+     - ``stage[4]`` to ``stage[8]``
+     - next divider step, ``d_multiplier`` at step 9
+     - 10%
+   * - coefficient_engine
+     - ``d_multiplicand``
+     - 24
+     - 1
+     - ``pick || slot(2) || slot(3) || slot(4)``
+     - multiplier D
+     - 33%
+   * - coefficient_engine
+     - ``d_multiplier``
+     - 18
+     - 1
+     - ``pick || stage[0] || stage[9]``
+     - multiplier D
+     - 6%
+   * - coefficient_engine
+     - ``product_d``
+     - 42
+     - 2
+     - ``stage[0] || stage[1] || slot(3) || slot(4) || slot(5)``
+     - ``det`` at steps 1 and 2, multiplier C at ``slot(4)``, ``low_part``
+       at ``slot(5)``, ``numerator_a`` at ``slot(6)``
+     - 35%
+   * - coefficient_engine
+     - ``c_multiplicand``, ``c_multiplier``
+     - 50
+     - 1
+     - ``slot(1)``
+     - multiplier C
+     - 10%
+   * - coefficient_engine
+     - ``product_c``
+     - 50
+     - 2
+     - ``slot(2) || slot(3) || slot(4)``
+     - ``d_multiplicand`` at ``slot(3)`` and ``slot(4)``, cot weight at
+       ``slot(5)`` under ``coefficient_write``
+     - 31%
+   * - coefficient_engine
+     - ``low_part``
+     - 40
+     - 2
+     - ``slot(5)``
+     - z0 weight at ``slot(6)`` under ``coefficient_write``
+     - 10%
+   * - coefficient_engine
+     - ``job_context``
+     - 2
+     - left
+     - 
+     - under 8 bits
+     - 
+   * - z_fit
+     - ``drift_item``, ``drift_buffer``, ``drift_offset``,
+       ``drift_product``, ``drift_negative``
+     - 54
+     - 2
+     - ``pending != 0``
+     - z store gates under ``drift_valid``
+     - 8%
+   * - z_fit
+     - ``stage``
+     - 16
+     - 1
+     - ``start || stage != 0`` (derived)
+     - whole fit
+     - 35%
+   * - z_fit
+     - ``operand_z``
+     - 18
+     - 2
+     - ``stage[0]`` to ``stage[4]``
+     - products, loaded at ``stage[1]`` to ``stage[5]``
+     - 10%
+   * - z_fit
+     - ``product_a``, ``product_b``
+     - 76
+     - 2
+     - ``stage[1]`` to ``stage[5]``
+     - sums at ``stage[2]`` to ``stage[6]``
+     - 10%
+   * - z_fit
+     - ``sum_a``, ``sum_b``
+     - 82
+     - 2
+     - ``stage[2]`` to ``stage[5]``
+     - next sum at ``stage[3]`` to ``stage[6]``, ``z0`` and ``cot`` at
+       ``stage[6]``
+     - 8%
+   * - z_fit
+     - ``z0``, ``cot``
+     - 44
+     - 1
+     - ``stage[6]``
+     - line stage, output fields at ``stage[11]``
+     - 2%
+   * - z_fit
+     - ``residual_z``, ``residual_weight``
+     - 26
+     - 2
+     - ``stage[6]`` to ``stage[10]``
+     - line stage at ``stage[7]`` to ``stage[11]``
+     - 10%
+   * - z_fit
+     - ``line_product``, ``line_offset``, ``line_weight``
+     - 55
+     - 2
+     - ``stage[7]`` to ``stage[11]``
+     - error stage at ``stage[8]`` to ``stage[12]``
+     - 10%
+   * - z_fit
+     - ``error``, ``error_weight``
+     - 24
+     - 2
+     - ``stage[8]`` to ``stage[12]``
+     - square stage at ``stage[9]`` to ``stage[13]``
+     - 10%
+   * - z_fit
+     - ``error_squared``, ``square_weight``
+     - 39
+     - 2
+     - ``stage[9]`` to ``stage[13]``
+     - ``weighted_square`` at ``stage[10]`` to ``stage[14]``
+     - 10%
+   * - z_fit
+     - ``weighted_square``
+     - 39
+     - 2
+     - ``stage[10]`` to ``stage[14]``
+     - chi-square sum at ``stage[11]`` to ``stage[15]``
+     - 10%
+   * - z_fit
+     - ``chi2_sum``
+     - 42
+     - 2
+     - ``stage[11]`` to ``stage[14]``
+     - next sum at ``stage[12]`` to ``stage[15]``, ``fit_chi2`` at
+       ``stage[15]``
+     - 8%
+   * - z_fit
+     - ``fit_z0``, ``fit_cot``, ``fit_line_clipped``
+     - 32
+     - 1
+     - ``stage[11]``
+     - ``trk_format`` under ``fit_valid``
+     - 2%
+   * - z_fit
+     - ``fit_phase``, ``fit_context``, ``fit_chi2``, ``fit_singular``,
+       ``fit_hit_saturated``, ``fit_value_saturated``
+     - 19
+     - 1
+     - ``stage[15]``
+     - ``trk_format`` and the context clear under ``fit_valid``
+     - 2%
+   * - z_fit
+     - ``fill``, ``buffer_of_phase``, ``hit_saturated``, ``pending``,
+       ``pass_context``, ``pass_buffer``, ``drift_valid``, ``sum_*``,
+       ``residual_*``, ``output_*`` (job fields), ``fit_valid``
+     - 30
+     - left
+     - 
+     - each group under 8 bits
+     - 
+
+
+All enables come from existing valids, so no valid pipeline and no reset is
+added. In the hit units, geometry unit and arc-length unit each stage takes
+the valid of the stage before it, which is also the D input of its own valid
+flip-flop. The geometry unit's delta and turn stages open on ``bend_valid``
+rather than on ``bend_live``, and the arc-length unit's later stages on the
+plain stage valids, so a stage may also load a segment that is being
+abandoned. Its valid drops then, and nothing reads it. The hit unit keeps its
+zeroing of an absent hit, so every valid slot gives exactly the products it
+gave before.
+
+The z fit and the coefficient engine run from their one-hot ``stage``
+registers. Each gate opens in exactly the steps in which its register takes a
+value that a later step reads, derived from the step at which that value is
+read. Two fits in flight (starts at least seven cycles apart) and a job picked
+at its predecessor's last step only widen the enables. ``stage`` itself in both
+units gets an enable derived from its own update, under which it takes the
+same value in every cycle as before (it only holds zero while idle). A kill
+clears the engine's ``stage`` while its gate is open because ``busy`` is then
+set. The engine's ``product_c`` is loaded at ``slot(3)`` in 1.0 with the same
+value as at ``slot(2)``, and the gate keeps that load.
+
+The ``tag`` stages are gated in pairs, since ``tag[5]`` and ``tag[6]`` keep
+only 7 bits each after synthesis. A pair opens while either of its stages
+takes a valid tag (four cycles of each iteration).
+
+Stereo buses. The lane reads ``xt_distance`` of superlayers 1, 3, 5 and 7 only
+through ``capture_distance``, which the z fit loads under ``capture[i]``,
+and ``capture[i]`` holds only in ``capture_slot`` (``slot_valid[3]`` in the
+third iteration). ``xt_saturated`` of every superlayer is read only through
+``capture_saturated`` into ``hit_saturated``, under ``capture_slot``. The
+lane never reads ``xt_velocity`` of a stereo superlayer. The hit units select
+axial superlayers only. Nothing else in the lane reads the stereo buses, so
+their stale values in iterations 1 and 2 are never used.
+
+Scan. In shift every new gate is transparent through ``scan_en``. In capture
+the gated registers take their functional enables, as the context registers
+already do. New gates per lane: 5 in ``fit_lane``, 3 in each hit unit, 4 in
+the geometry unit, 6 in the arc-length unit, 13 in the coefficient engine and
+14 in the z fit, 48 in all (144 at three lanes). They put about 1,700 of the
+lane's 1,760 free flip-flops behind a gate.
+
+Gated groups of the x-t ports, the solver and the crossing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The rows below cover every register group of ``xt_port``, ``t0_solver``,
+``core_link``, ``apb_regs``, ``event_seq``, ``seg_unpack``, ``trk_format`` and
+the top level that sees a clock edge in every cycle in 1.0. Duties are for
+three lanes at one event every 48 cycles, with full events (three candidates,
+13 west words) and APB idle, as in the sustained window of the workload. In
+that window every x-t port of an axial superlayer reads 9 times per event
+(three iterations of three slots) and every stereo port 3 times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 22 7 6 16 26 14
+
+   * - Unit
+     - Register group (names)
+     - Bits (per instance)
+     - Kind
+     - Gate enable
+     - Read by and qualified by
+     - Duty at sustained load
+   * - ``xt_port`` (9)
+     - hit stage: ``present``, ``lr``, ``drift``
+     - 11
+     - 2
+     - ``lane_read`` = ``ahead_valid`` and (axial or ``ahead_final``)
+     - ``lane_bin`` at the SRAM address (sampled only under ``sram_enable``
+       and not ``table_select``), interpolation stage 0 (under
+       ``lane_read_stage[0]``)
+     - 19% axial, 6% stereo
+   * - ``xt_port``
+     - table command: ``table_address``, ``write_data``
+     - 73
+     - 2
+     - ``issue``
+     - SRAM address under ``table_select``, SRAM data under
+       ``sram_write_pin``; both are ``issue`` one cycle later
+     - 0 (table accesses only)
+   * - ``xt_port``
+     - ``captured`` (plain register at the SRAM outputs, gate on its clock
+       only)
+     - 64
+     - 2
+     - ``read_done``, new flip-flop: the SRAM read enable (``sram_enable``
+       and not ``sram_write_pin``) one cycle later, same synchronous reset as
+       the enable flip-flops
+     - interpolation under ``lane_read_stage[1]``; ``table_rdata`` of the
+       top level under ``table_done``
+     - 19% axial, 6% stereo
+   * - ``xt_port``
+     - interpolation stage 0: ``fraction[0]``, ``right[0]``,
+       ``present_stage[0]``, ``saturated_stage[0]``
+     - 9
+     - 2
+     - ``lane_read_stage[0]`` (new, ``lane_read`` one cycle later, reset)
+     - stage 1 under ``lane_read_stage[1]``
+     - 19% axial, 6% stereo
+   * - ``xt_port``
+     - interpolation stage 1: ``fraction[1]``, ``right[1]``,
+       ``present_stage[1]``, ``saturated_stage[1]``
+     - 9
+     - 2
+     - ``lane_read_stage[1]``
+     - read bus registers under ``lane_read_stage[2]``
+     - 19% axial, 6% stereo
+   * - ``xt_port``
+     - read bus: ``xt_distance``, ``xt_velocity``, ``xt_saturated``
+     - 34
+     - 2
+     - ``lane_read_stage[2]``
+     - lanes: axial hit units under ``slot_valid[3]`` and the hit's present
+       bit, z fit capture under ``capture_slot`` (third iteration)
+     - 19% axial, 6% stereo
+   * - ``xt_port``
+     - ``sram_enable``, ``sram_write``, ``table_select``, ``table_step``,
+       ``table_done``; new ``lane_read_stage``, ``read_done``
+     - 10
+     - none
+     - 
+     - control flip-flops with reset, one bit each
+     - every cycle
+   * - ``t0_solver``
+     - lane sums: ``captured_phase``, ``captured_rv``, ``captured_vv``
+     - 224
+     - 2
+     - ``sum_valid[0]`` (lane flip-flop)
+     - adder tree into the sum stage, under ``captured``
+     - 6%
+   * - ``t0_solver``
+     - sum stage: ``summed_phase``, ``total_rv``, ``total_vv``
+     - 80
+     - 2
+     - ``captured``
+     - divider set-up under ``summed``
+     - 6%
+   * - ``t0_solver``
+     - divider operands: ``divide_phase``, ``positive``, ``no_axial``,
+       ``step_clipped``, ``divisor``
+     - 43
+     - 1
+     - ``summed``
+     - divider and update under ``dividing``
+     - 6%
+   * - ``t0_solver``
+     - ``remainder``
+     - 39
+     - 2
+     - ``summed`` or ``dividing``
+     - next division step under ``dividing``
+     - 50%
+   * - ``t0_solver``
+     - ``quotient``
+     - 12
+     - 2
+     - ``dividing``
+     - T0 update under ``update`` (``dividing`` and count 6)
+     - 44%
+   * - ``t0_solver``
+     - ``t0_phase[p]``, one group per phase
+     - 16
+     - 1
+     - start of phase ``p`` or ``update`` of phase ``p``
+     - x-t ports every cycle; the value is unchanged from 1.0
+     - 4 loads per event over three phases, about 3% each
+   * - ``t0_solver``
+     - results: ``result_phase``, ``result_t0``, ``result_no_axial``,
+       ``result_t0_clipped``
+     - 20
+     - 1
+     - ``update``
+     - formatter under ``result_valid``
+     - 6%
+   * - ``t0_solver``
+     - ``captured``, ``summed``, ``dividing``, ``divide_count``, ``solves``,
+       ``clipped``, ``result_valid``
+     - 16
+     - none
+     - 
+     - valids and counters with reset, at most 3 bits under one condition
+     - every cycle
+   * - ``core_link``
+     - table command: ``table_write``, ``table_superlayer``, ``table_bin``,
+       ``table_wdata``
+     - 78
+     - 1
+     - ``start_table`` (from the synchronized request)
+     - x-t ports under ``issue`` while ``table_request``
+     - 0
+   * - ``core_link``
+     - ``cross_answer`` (crossing)
+     - 64
+     - 1
+     - ``fetch_counters`` or (``table_closed`` and not ``table_write``)
+     - ``apb_regs`` under the synchronized acknowledge
+     - 0
+   * - ``core_link``
+     - ``shadow``
+     - 77
+     - 1
+     - ``load_constants`` (from the synchronized request)
+     - sequencer (``shadow_previous``)
+     - 0
+   * - ``core_link``
+     - ``counts``
+     - 48
+     - 1
+     - any of ``count_accepted``, ``count_dropped``, ``count_protocol``
+       (saturation stays in the data path)
+     - ``cross_answer`` under ``fetch_counters``
+     - 2%
+   * - ``core_link``
+     - ``cross_acknowledge``, ``table_request``, ``table_closed``,
+       ``abandoned``, ``shadow_valid``, ``core_ready``,
+       ``core_wants_constants``, request synchronizer
+     - 9
+     - none
+     - 
+     - handshake and synchronizer, one bit each, names kept
+     - every cycle
+   * - ``apb_regs``
+     - held registers: ``cross_constants``, ``cross_superlayer``,
+       ``cross_bin``, ``cross_wdata``
+     - 154
+     - 1
+     - ``store`` (the address still selects the field inside)
+     - APB read data; core under the synchronized request
+     - 0
+   * - ``apb_regs``
+     - ``table_rdata``
+     - 64
+     - 1
+     - ``answered`` and ``cross_op`` is a table read (from the synchronized
+       acknowledge)
+     - APB read data
+     - 0
+   * - ``apb_regs``
+     - ``apb_prdata`` (port)
+     - 32
+     - left
+     - 
+     - at the APB port
+     - 
+   * - ``apb_regs``
+     - ``cross_op``, ``cross_request``, ``armed``, ``settle``,
+       ``transfer_state``, ``command_carried``, ``committed``,
+       ``apb_pready``, ``apb_pslverr``, three synchronizers
+     - 20
+     - none
+     - 
+     - control with reset and synchronizers, at most 4 bits under one
+       condition
+     - every cycle
+   * - ``event_seq``
+     - ``shadow_previous``
+     - 77
+     - 2
+     - ``shadow_loaded``, new flip-flop in ``core_link``: ``load_constants``
+       one cycle later
+     - context copies under ``header_valid``; the value stays exactly one
+       cycle behind ``shadow`` as in 1.0
+     - 0
+   * - ``event_seq``
+     - slot tag, ahead: ``ahead_phase``, ``ahead_context``, ``ahead_slot``,
+       ``ahead_iteration``, new ``ahead_final``
+     - 10
+     - 2
+     - ``window_valid``
+     - x-t hit stage under ``lane_read``; tag registers under ``ahead_valid``
+     - 19%
+   * - ``event_seq``
+     - slot tag: ``tag_phase``, ``tag_context``, ``tag_slot``,
+       ``tag_iteration``
+     - 9
+     - 2
+     - ``ahead_valid``
+     - x-t address and stage 0 under ``lane_read_stage[0]``; lanes under
+       ``tag_valid``
+     - 19%
+   * - ``event_seq``
+     - ``frame``, ``allocated``, ``countdown``, ``empty_event``, queue,
+       phase state, ``start_*``, ``finish_*``, ``ahead_valid``,
+       ``ahead_free``, ``tag_valid``, ``empty_ready_*``
+     - 84
+     - none
+     - 
+     - counters, pulses and per-context or per-phase state, at most 8 bits
+       under any one condition and most of it under two or more
+     - every cycle
+   * - ``seg_unpack``
+     - framing state (``expecting``, ``record``, ``word_index``, ``count``,
+       ``event_context``, ``dropping``) with the load fields (``word``,
+       ``load_lane``, ``abandon_context``, ``load_context``)
+     - 82
+     - left
+     - 
+     - at the west port: they take ``seg_data`` and ``seg_valid`` straight
+       from it
+     - 
+   * - ``seg_unpack``
+     - ``header_valid``, ``done_valid``, ``load_abandon``,
+       ``load_candidate``, ``load_segments``, ``load_hit``, ``count_*``
+     - 21
+     - none
+     - 
+     - pulses with reset, which must fall in the next cycle
+     - every cycle
+   * - ``trk_format``
+     - event ``queue``
+     - 36
+     - 1
+     - ``done_valid``, ``empty_ready_valid``, ``finish_valid`` or ``pop``
+       (derived: without them the queue keeps its value)
+     - word selection every cycle; the value is unchanged from 1.0
+     - 6%
+   * - ``trk_format``
+     - word: ``trk_data`` (port), ``current_context``, ``current_count``,
+       ``current_phase``, ``following_word``, ``release_context``
+     - 76
+     - left
+     - 
+     - ``trk_data`` is at the east port, and the other 12 bits go with it
+     - 
+   * - ``trk_format``
+     - ``trk_valid``, ``release_valid``
+     - 2
+     - none
+     - 
+     - valids with reset
+     - every cycle
+   * - ``shama3df``
+     - table answer: ``table_rdata``
+     - 64
+     - 2
+     - ``table_request`` (``core_link`` flip-flop)
+     - ``cross_answer`` under ``table_closed`` and not ``table_write``, one
+       cycle after the port's done, while ``table_request`` is still high
+     - 0
+
+
+Stereo read skip. ``event_seq`` gives ``ahead_final`` (the iteration is the
+third) beside ``ahead_valid``, and the x-t port of a stereo superlayer (1, 3,
+5, 7) starts a lane read only when both are high. The table schedule is
+untouched, since ``issue`` still waits for ``ahead_free``, which never
+coincides with ``ahead_valid``, and the enable flip-flops keep their
+synchronous reset. In a skipped slot the SRAM is not enabled and its outputs
+hold, ``read_done`` stays low, and the hit stage, both interpolation stages
+and the read bus registers do not load. The read bus of a stereo port
+therefore keeps, through iterations 1 and 2, the result of that port's last
+lane read: the last slot of the most recent third iteration it served, which
+belongs to another event (or another phase's event). A table access in the
+meantime changes ``captured`` but not the bus. After power-up the bus is
+unknown until that port's first third-iteration read, and a core reset does
+not clear it. The lanes take stereo buses only in ``capture_slot`` (third
+iteration); ``capture_saturated`` is formed from every superlayer in every
+cycle but the z fit reads it only under ``capture_slot``. An axial port's bus
+likewise now holds its last slot's result between windows, where 1.0
+recomputed it from the held ``captured`` every cycle.
+
+``captured`` keeps exactly the 1.0 value in every cycle after the first read,
+because the macro's outputs change only after an edge with its read enable
+high, and ``read_done`` is that enable one cycle later. Its D pin stays
+straight on the macro's output.
+
+New valid pipelines. ``lane_read_stage[2:0]`` in every port (3 flip-flops,
+asynchronous core reset), ``read_done`` (1 flip-flop, the SRAM enables'
+synchronous reset) and ``ahead_final`` (1 flip-flop in the sequencer). A new
+flip-flop ``shadow_loaded`` in ``core_link`` and a new ``core_link`` port
+carry the constant load to the sequencer, so that ``shadow_previous`` loads
+exactly in the cycle in which ``shadow`` has just changed.
+
+Enables from ports. The APB enable ``store`` comes from the APB inputs at
+9.0 ns of the 20 ns cycle through the address decode, which leaves over 9 ns
+for the gate's earlier clock and its latch setup.
+
+Crossings. The qualified capture registers in ``core_link`` (``table_*``,
+``shadow``, ``cross_answer``) and in ``apb_regs`` (``table_rdata``) are gated
+with exactly the condition that selected them in 1.0, so each still loads only
+under the synchronized request or acknowledge. The sending registers keep
+their names, and their values are unchanged.
+
+Register read outside its load valid. ``t0_phase`` and the ``trk_format``
+queue are read in every cycle, but both are kind 1 with their exact enables,
+so they never differ from 1.0.
+
+Scan. Every new gate is a ``clock_gate`` with its test enable on ``scan_en``.
+Registers with an asynchronous reset behind a gate (``counts`` and the tag
+registers) still clear without a clock.
+
+
 Test
 ----
 
@@ -806,6 +1649,53 @@ the 3%. Sign-off feeds the grid at the points where the chip's TopMetal2
 straps will cross the block's TopMetal1 stripes, and the block's figure with
 the share left for the chip is in *Shama-3DF integration notes*, section IR
 drop.
+
+Power figures
+~~~~~~~~~~~~~
+
+The block's power is given for two windows of the bench's ``workload`` run,
+at the typical corner, on the routed block with its extracted parasitics, as
+sign-off's power check measures it. The run loads the x-t table bins that its
+events read over APB, with the fitter idle, and then sends 240 events, one
+every 48 cycles, most of them with three candidates. That is the trigger's
+sustained rate, and the figure that the chip budgets is the power in it.
+
+The bench's cycle ``c`` starts on the rising edge at ``(c - 0.5) * 7.86`` ns,
+since the clock starts low and rises at half a period. A window from the start
+of cycle ``a`` to the end of cycle ``b`` therefore runs from ``(a - 0.5)`` to
+``(b + 0.5)`` periods. The case generator writes both windows into the
+workload's expected results, and the model check holds sign-off's two
+configurations to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - From
+     - To
+     - Cycles
+     - Time (ns)
+   * - Sustained
+     - first west word of the first event
+     - last east word of the last event
+     - 36,174 to 47,747
+     - 284,323.71 to 375,295.35
+   * - Table load
+     - first APB command
+     - the cycle before the first west word
+     - 30 to 36,173
+     - 231.87 to 284,323.71
+
+The sustained window holds 11,574 cycles. The pipeline fills during the
+first event's latency and drains during the last one's, about 100 cycles
+each, so 1.7% of the window runs below full load. With the 60 events of
+release 1.0's workload that share was 6.5%, which is why the run was
+lengthened. Release 1.0 gave a power averaged over the whole run, of which
+table loading took 92%.
+
+The sustained power may be at most 85% of the release 1.0 layout's in the
+same window, which sign-off measured at 95.41 mW (record *Power of release
+1.0 by window*). The goal, 81.09 mW, is in the sign-off configuration.
 
 RTL freeze
 ----------

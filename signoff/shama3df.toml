@@ -32,6 +32,13 @@ workload = "test=workload"
 from_ns = 284323.71
 to_ns = 375295.35
 
+# Power goal of release 1.1: at most 85% of the release 1.0 layout's power in
+# the same sustained window, 95.408 mW at typical (run record Power of release
+# 1.0 by window, sign-off's power check on the v1.0 layout), SRAMs included.
+[[goal]]
+figure = "power_mw"
+max = 81.09
+
 # The kit's extra rules on a block of this size take over an hour, and a
 # release run of a block over 10,000 cells leaves them out as well. They run
 # on their own by signoff/shama3df_extra_rules.toml.
