@@ -8,6 +8,7 @@ module arc_length_unit
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // stereo segment, in the order of its superlayer
   input  logic item_valid,
@@ -67,7 +68,16 @@ module arc_length_unit
       held <= item_valid && odd && !killed(item_context);
   end
 
-  always_ff @(posedge clk) begin
+  logic held_clock;
+
+  clock_gate u_held_gate (
+    .clk(clk),
+    .enable(item_valid && odd),
+    .test_enable(scan_en),
+    .gated_clk(held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
     held_context <= item_context;
     held_index <= item_index;
     held_turn <= turn;
@@ -96,7 +106,16 @@ module arc_length_unit
       square_valid <= start;
   end
 
-  always_ff @(posedge clk) begin
+  logic square_clock;
+
+  clock_gate u_square_gate (
+    .clk(clk),
+    .enable(start),
+    .test_enable(scan_en),
+    .gated_clk(square_clock)
+  );
+
+  always_ff @(posedge square_clock) begin
     square_context <= start_context;
     square_index <= start_index;
     square <= 17'((32'(start_turn * start_turn) + 32'd8192) >> 14);
@@ -124,7 +143,16 @@ module arc_length_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic multiplier_clock;
+
+  clock_gate u_multiplier_gate (
+    .clk(clk),
+    .enable(square_valid || weighted_valid),
+    .test_enable(scan_en),
+    .gated_clk(multiplier_clock)
+  );
+
+  always_ff @(posedge multiplier_clock) begin
     product <= multiplicand * multiplier;
   end
 
@@ -155,7 +183,16 @@ module arc_length_unit
       product_valid <= square_valid && !killed(square_context);
   end
 
-  always_ff @(posedge clk) begin
+  logic product_clock;
+
+  clock_gate u_product_gate (
+    .clk(clk),
+    .enable(square_valid),
+    .test_enable(scan_en),
+    .gated_clk(product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     product_context <= square_context;
     product_index <= square_index;
     product_radius <= radius;
@@ -168,7 +205,16 @@ module arc_length_unit
       arc_stage_valid <= product_valid && !killed(product_context);
   end
 
-  always_ff @(posedge clk) begin
+  logic arc_stage_clock;
+
+  clock_gate u_arc_stage_gate (
+    .clk(clk),
+    .enable(product_valid),
+    .test_enable(scan_en),
+    .gated_clk(arc_stage_clock)
+  );
+
+  always_ff @(posedge arc_stage_clock) begin
     arc_stage_context <= product_context;
     arc_stage_index <= product_index;
     arc_stage_length <= product_radius + 12'((product + 33'd131072) >> 18);
@@ -185,7 +231,16 @@ module arc_length_unit
       weighted_valid <= arc_stage_valid && !killed(arc_stage_context);
   end
 
-  always_ff @(posedge clk) begin
+  logic weighted_clock;
+
+  clock_gate u_weighted_gate (
+    .clk(clk),
+    .enable(arc_stage_valid),
+    .test_enable(scan_en),
+    .gated_clk(weighted_clock)
+  );
+
+  always_ff @(posedge weighted_clock) begin
     weighted_context <= arc_stage_context;
     weighted_last <= arc_stage_index == 2'd3;
     weighted_arc <= arc_stage_length;

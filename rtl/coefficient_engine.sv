@@ -9,6 +9,7 @@ module coefficient_engine
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // job request, one bit per context
   input  logic [CONTEXTS-1:0] pending,
@@ -65,7 +66,16 @@ module coefficient_engine
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic stage_clock;
+
+  clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(eligible != '0 || busy),
+    .test_enable(scan_en),
+    .gated_clk(stage_clock)
+  );
+
+  always_ff @(posedge stage_clock or negedge rst_n) begin
     if (!rst_n)
       stage <= '0;
     else if (pick)
@@ -124,6 +134,9 @@ module coefficient_engine
     end
   end
 
+  // Each data register below is clocked only in the steps whose value a later
+  // step reads, so an idle engine draws no clock past its gates.
+
   // multiplier A: Ss * Ss in two halves, then Ss * s_i and Sw * s_i
   logic [21:0] a_multiplicand;
   logic [11:0] a_multiplier;
@@ -131,18 +144,50 @@ module coefficient_engine
 
   assign arc_rotate = slot(stage, -1, 4);
 
-  always_ff @(posedge clk) begin
-    if (pick) begin
+  logic a_multiplicand_clock;
+
+  clock_gate u_a_multiplicand_gate (
+    .clk(clk),
+    .enable(pick || slot(stage, -1, 4) || slot(stage, 0, 4)),
+    .test_enable(scan_en),
+    .gated_clk(a_multiplicand_clock)
+  );
+
+  logic a_multiplier_clock;
+
+  clock_gate u_a_multiplier_gate (
+    .clk(clk),
+    .enable(pick || stage[0] || slot(stage, -1, 4)),
+    .test_enable(scan_en),
+    .gated_clk(a_multiplier_clock)
+  );
+
+  logic product_a_clock;
+
+  clock_gate u_product_a_gate (
+    .clk(clk),
+    .enable(stage[0] || stage[1] || slot(stage, 0, 4) || slot(stage, 1, 4)),
+    .test_enable(scan_en),
+    .gated_clk(product_a_clock)
+  );
+
+  always_ff @(posedge a_multiplicand_clock) begin
+    if (pick || slot(stage, -1, 4))
       a_multiplicand <= arc_sum;
-      a_multiplier <= arc_sum[11:0];
-    end else if (stage[0]) begin
-      a_multiplier <= 12'(arc_sum[21:12]);
-    end else if (slot(stage, -1, 4)) begin
-      a_multiplicand <= arc_sum;
-      a_multiplier <= arc_head[job_context];
-    end else if (slot(stage, 0, 4)) begin
+    else
       a_multiplicand <= 22'(weight_sum);
-    end
+  end
+
+  always_ff @(posedge a_multiplier_clock) begin
+    if (pick)
+      a_multiplier <= arc_sum[11:0];
+    else if (stage[0])
+      a_multiplier <= 12'(arc_sum[21:12]);
+    else
+      a_multiplier <= arc_head[job_context];
+  end
+
+  always_ff @(posedge product_a_clock) begin
     product_a <= a_multiplicand * a_multiplier;
   end
 
@@ -160,10 +205,19 @@ module coefficient_engine
   // det = Sw * Sss - Ss * Ss
   logic signed [46:0] det;
 
-  always_ff @(posedge clk) begin
+  logic det_clock;
+
+  clock_gate u_det_gate (
+    .clk(clk),
+    .enable(stage[1] || stage[2]),
+    .test_enable(scan_en),
+    .gated_clk(det_clock)
+  );
+
+  always_ff @(posedge det_clock) begin
     if (stage[1])
       det <= 47'(product_d) - $signed({13'd0, product_a});
-    else if (stage[2])
+    else
       det <= det + $signed({product_d[28:0], 17'd0}) - $signed({1'b0, product_a, 12'd0});
   end
 
@@ -185,12 +239,19 @@ module coefficient_engine
   logic [5:0] shift;
   logic exact_power;
 
-  always_ff @(posedge clk) begin
-    if (stage[3]) begin
-      divisor <= mantissa;
-      shift <= bit_length;
-      exact_power <= mantissa == 16'h8000;
-    end
+  logic divisor_clock;
+
+  clock_gate u_divisor_gate (
+    .clk(clk),
+    .enable(stage[3]),
+    .test_enable(scan_en),
+    .gated_clk(divisor_clock)
+  );
+
+  always_ff @(posedge divisor_clock) begin
+    divisor <= mantissa;
+    shift <= bit_length;
+    exact_power <= mantissa == 16'h8000;
   end
 
   assign singular_write = stage[3];
@@ -216,7 +277,16 @@ module coefficient_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic divider_clock;
+
+  clock_gate u_divider_gate (
+    .clk(clk),
+    .enable(stage[8:4] != '0),
+    .test_enable(scan_en),
+    .gated_clk(divider_clock)
+  );
+
+  always_ff @(posedge divider_clock) begin
     remainder <= partial[3];
     quotient <= {quotient[11:0], digits};
   end
@@ -226,32 +296,84 @@ module coefficient_engine
 
   assign pseudo_item = slot(stage, 1, 5) && !slot(stage, 1, 4);
 
-  always_ff @(posedge clk) begin
-    if (pick) begin
-      d_multiplicand <= 24'(weight_sum);
-      d_multiplier <= 18'(arc_squared_sum[16:0]);
-    end else if (stage[0]) begin
-      d_multiplier <= 18'(arc_squared_sum[33:17]);
-    end else if (stage[9]) begin
-      d_multiplier <= exact_power ? 18'h20000 : {2'b01, quotient, digits[2]};
-    end
-    // V_i = Sw * s_i - Ss, and -Ss for the pseudo-point
+  logic d_multiplicand_clock;
+
+  clock_gate u_d_multiplicand_gate (
+    .clk(clk),
+    .enable(pick || slot(stage, 2, 5) || slot(stage, 3, 5) || slot(stage, 4, 5)),
+    .test_enable(scan_en),
+    .gated_clk(d_multiplicand_clock)
+  );
+
+  logic d_multiplier_clock;
+
+  clock_gate u_d_multiplier_gate (
+    .clk(clk),
+    .enable(pick || stage[0] || stage[9]),
+    .test_enable(scan_en),
+    .gated_clk(d_multiplier_clock)
+  );
+
+  logic product_d_clock;
+
+  clock_gate u_product_d_gate (
+    .clk(clk),
+    .enable(stage[0] || stage[1] || slot(stage, 3, 5) || slot(stage, 4, 5) || slot(stage, 5, 5)),
+    .test_enable(scan_en),
+    .gated_clk(product_d_clock)
+  );
+
+  // V_i = Sw * s_i - Ss, and -Ss for the pseudo-point, then na_i in two
+  // parts: 23 low bits, then the signed rest
+  always_ff @(posedge d_multiplicand_clock) begin
     if (slot(stage, 2, 5))
       d_multiplicand <= slot(stage, 2, 4) ? 24'($signed({1'b0, product_a}) - $signed({1'b0, arc_sum})) : -$signed({2'b0, arc_sum});
-    // na_i in two parts: 23 low bits, then the signed rest
-    if (slot(stage, 3, 5))
+    else if (slot(stage, 3, 5))
       d_multiplicand <= $signed({1'b0, product_c[22:0]});
-    if (slot(stage, 4, 5))
+    else if (slot(stage, 4, 5))
       d_multiplicand <= 24'($signed(product_c[42:23]));
+    else
+      d_multiplicand <= 24'(weight_sum);
+  end
+
+  always_ff @(posedge d_multiplier_clock) begin
+    if (pick)
+      d_multiplier <= 18'(arc_squared_sum[16:0]);
+    else if (stage[0])
+      d_multiplier <= 18'(arc_squared_sum[33:17]);
+    else
+      d_multiplier <= exact_power ? 18'h20000 : {2'b01, quotient, digits[2]};
+  end
+
+  always_ff @(posedge product_d_clock) begin
     product_d <= d_multiplicand * $signed({1'b0, d_multiplier});
   end
 
   // U_i = Sss - Ss * s_i, and Sss for the pseudo-point
-  always_ff @(posedge clk) begin
-    if (slot(stage, 1, 5)) begin
-      c_multiplicand <= pseudo_item ? $signed({8'd0, arc_squared_sum}) : 42'($signed({1'b0, arc_squared_sum}) - $signed({1'b0, product_a}));
-      c_multiplier <= item_weight;
-    end
+  logic c_multiplicand_clock;
+
+  clock_gate u_c_multiplicand_gate (
+    .clk(clk),
+    .enable(slot(stage, 1, 5)),
+    .test_enable(scan_en),
+    .gated_clk(c_multiplicand_clock)
+  );
+
+  logic product_c_clock;
+
+  clock_gate u_product_c_gate (
+    .clk(clk),
+    .enable(slot(stage, 2, 5) || slot(stage, 3, 5) || slot(stage, 4, 5)),
+    .test_enable(scan_en),
+    .gated_clk(product_c_clock)
+  );
+
+  always_ff @(posedge c_multiplicand_clock) begin
+    c_multiplicand <= pseudo_item ? $signed({8'd0, arc_squared_sum}) : 42'($signed({1'b0, arc_squared_sum}) - $signed({1'b0, product_a}));
+    c_multiplier <= item_weight;
+  end
+
+  always_ff @(posedge product_c_clock) begin
     product_c <= c_operand * $signed({1'b0, c_multiplier});
   end
 
@@ -261,7 +383,16 @@ module coefficient_engine
   logic [39:0] low_part;
   logic signed [59:0] numerator_a;
 
-  always_ff @(posedge clk) begin
+  logic low_part_clock;
+
+  clock_gate u_low_part_gate (
+    .clk(clk),
+    .enable(slot(stage, 5, 5)),
+    .test_enable(scan_en),
+    .gated_clk(low_part_clock)
+  );
+
+  always_ff @(posedge low_part_clock) begin
     low_part <= product_d[39:0];
   end
 

@@ -123,7 +123,16 @@ module fit_lane
   end
 
   // present and lr of each segment
-  always_ff @(posedge clk) begin
+  logic load_clock;
+
+  clock_gate u_load_gate (
+    .clk(clk),
+    .enable(load_candidate || load_segments || load_abandon),
+    .test_enable(scan_en),
+    .gated_clk(load_clock)
+  );
+
+  always_ff @(posedge load_clock) begin
     loaded_context <= load_context;
     segment_word <= load_word_index;
     for (int k = 0; k < 3; k++)
@@ -220,6 +229,7 @@ module fit_lane
   arc_length_unit u_arc_length (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .item_valid(turn_valid),
     .item_context(turn_context),
     .item_index(turn_index),
@@ -278,6 +288,7 @@ module fit_lane
   coefficient_engine u_coefficients (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .pending(pending),
     .kill(abandon),
     .kill_context(abandoned_context),
@@ -527,10 +538,37 @@ module fit_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    tag[1] <= tag_in;
-    for (int t = 2; t <= 6; t++)
-      tag[t] <= tag[t - 1];
+  // Two stages share a gate, which opens while either takes a valid tag,
+  // because the last two stages keep only seven bits each.
+  for (genvar k = 0; k < 3; k++) begin : tag_pair
+    logic entering_valid;
+    slot_tag_t entering;
+    logic pair_clock;
+    slot_tag_t earlier;
+    slot_tag_t later;
+
+    if (k == 0) begin : from_sequencer
+      assign entering_valid = tag_valid;
+      assign entering = tag_in;
+    end else begin : from_pipeline
+      assign entering_valid = slot_valid[2 * k];
+      assign entering = tag[2 * k];
+    end
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(entering_valid || slot_valid[2 * k + 1]),
+      .test_enable(scan_en),
+      .gated_clk(pair_clock)
+    );
+
+    always_ff @(posedge pair_clock) begin
+      earlier <= entering;
+      later <= earlier;
+    end
+
+    assign tag[2 * k + 1] = earlier;
+    assign tag[2 * k + 2] = later;
   end
 
   // axial hit units
@@ -562,6 +600,8 @@ module fit_lane
 
     hit_unit u_hit (
       .clk(clk),
+      .scan_en(scan_en),
+      .stage_valid({slot_valid[5], slot_valid[4], slot_valid[3]}),
       .present(select_present),
       .distance(select_distance),
       .velocity(select_velocity),
@@ -591,12 +631,19 @@ module fit_lane
       sum_valid <= slot_valid[6] && tag[6].last;
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_valid[6]) begin
-      sum_phase <= tag[6].phase;
-      sum_rv <= (tag[6].first ? '0 : sum_rv) + slot_rv;
-      sum_vv <= (tag[6].first ? '0 : sum_vv) + slot_vv;
-    end
+  logic sum_clock;
+
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(slot_valid[6]),
+    .test_enable(scan_en),
+    .gated_clk(sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    sum_phase <= tag[6].phase;
+    sum_rv <= (tag[6].first ? '0 : sum_rv) + slot_rv;
+    sum_vv <= (tag[6].first ? '0 : sum_vv) + slot_vv;
   end
 
   // third iteration: stereo distances and the clipped-hit flag, straight off the buses

@@ -201,7 +201,16 @@ module geometry_unit
       bend_valid <= issue;
   end
 
-  always_ff @(posedge clk) begin
+  logic bend_clock;
+
+  clock_gate u_bend_gate (
+    .clk(clk),
+    .enable(issue),
+    .test_enable(scan_en),
+    .gated_clk(bend_clock)
+  );
+
+  always_ff @(posedge bend_clock) begin
     bend_context <= queue[0].context_index;
     bend_superlayer <= superlayer;
     bend_lr <= segment[9];
@@ -241,7 +250,16 @@ module geometry_unit
       delta_valid <= bend_live;
   end
 
-  always_ff @(posedge clk) begin
+  logic delta_clock;
+
+  clock_gate u_delta_gate (
+    .clk(clk),
+    .enable(bend_valid),
+    .test_enable(scan_en),
+    .gated_clk(delta_clock)
+  );
+
+  always_ff @(posedge delta_clock) begin
     delta_context <= bend_context;
     delta_superlayer <= bend_superlayer;
     delta_lr <= bend_lr;
@@ -261,7 +279,16 @@ module geometry_unit
       turn_valid <= bend_live && stereo(bend_superlayer);
   end
 
-  always_ff @(posedge clk) begin
+  logic turn_clock;
+
+  clock_gate u_turn_gate (
+    .clk(clk),
+    .enable(bend_valid && stereo(bend_superlayer)),
+    .test_enable(scan_en),
+    .gated_clk(turn_clock)
+  );
+
+  always_ff @(posedge turn_clock) begin
     turn_context <= bend_context;
     turn_index <= bend_superlayer[2:1];
     turn <= 16'(saturate(32'(turn_wide), 16));
@@ -284,7 +311,16 @@ module geometry_unit
       product_valid <= delta_live;
   end
 
-  always_ff @(posedge clk) begin
+  logic product_clock;
+
+  clock_gate u_product_gate (
+    .clk(clk),
+    .enable(delta_valid),
+    .test_enable(scan_en),
+    .gated_clk(product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     product_context <= delta_context;
     product_superlayer <= delta_superlayer;
     product_lr <= delta_lr;

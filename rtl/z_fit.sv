@@ -174,7 +174,16 @@ module z_fit
       drift_valid <= pending != '0;
   end
 
-  always_ff @(posedge clk) begin
+  logic drift_clock;
+
+  clock_gate u_drift_gate (
+    .clk(clk),
+    .enable(pending != '0),
+    .test_enable(scan_en),
+    .gated_clk(drift_clock)
+  );
+
+  always_ff @(posedge drift_clock) begin
     drift_item <= passing;
     drift_buffer <= pass_buffer;
     drift_offset <= pass_offset;
@@ -189,7 +198,7 @@ module z_fit
       flipped[i] = STEREO_DRIFT_Z[i] < 0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge drift_clock) begin
     drift_negative <= pass_lr != ((passing & flipped) != '0);
   end
 
@@ -234,10 +243,20 @@ module z_fit
 
   localparam int STEPS = 16;
 
-  // step of each fit in flight
+  // Step of each fit in flight. Each pipeline register below is clocked only
+  // in the steps in which it takes an item.
   logic [STEPS-1:0] stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic stage_clock;
+
+  clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(start || stage != '0),
+    .test_enable(scan_en),
+    .gated_clk(stage_clock)
+  );
+
+  always_ff @(posedge stage_clock or negedge rst_n) begin
     if (!rst_n)
       stage <= '0;
     else
@@ -301,7 +320,16 @@ module z_fit
   assign coefficient_shift = stage[5:1] != '0;
   assign coefficient_context = sum_context;
 
-  always_ff @(posedge clk) begin
+  logic operand_clock;
+
+  clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(stage[4:0] != '0),
+    .test_enable(scan_en),
+    .gated_clk(operand_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
     operand_z <= 18'(pseudo_z[sum_context]);
     for (int k = 0; k < 2; k++) begin
       for (int i = 0; i < 4; i++) begin
@@ -315,7 +343,16 @@ module z_fit
   logic signed [37:0] product_a;
   logic signed [37:0] product_b;
 
-  always_ff @(posedge clk) begin
+  logic product_clock;
+
+  clock_gate u_product_gate (
+    .clk(clk),
+    .enable(stage[5:1] != '0),
+    .test_enable(scan_en),
+    .gated_clk(product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     product_a <= z0_head[sum_context] * operand_z;
     product_b <= cot_head[sum_context] * operand_z;
   end
@@ -335,23 +372,42 @@ module z_fit
   assign sum_a_shifted = next_sum_a >>> 16;
   assign sum_b_shifted = next_sum_b >>> 12;
 
-  always_ff @(posedge clk) begin
+  logic sum_clock;
+
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(stage[5:2] != '0),
+    .test_enable(scan_en),
+    .gated_clk(sum_clock)
+  );
+
+  logic fitted_clock;
+
+  clock_gate u_fitted_gate (
+    .clk(clk),
+    .enable(stage[6]),
+    .test_enable(scan_en),
+    .gated_clk(fitted_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
     sum_a <= next_sum_a;
     sum_b <= next_sum_b;
-    if (stage[6]) begin
-      if (sum_a_shifted > 41'sd8388607)
-        z0 <= 24'sd8388607;
-      else if (sum_a_shifted < -41'sd8388608)
-        z0 <= -24'sd8388608;
-      else
-        z0 <= 24'(sum_a_shifted);
-      if (sum_b_shifted > 41'sd524287)
-        cot <= 20'sd524287;
-      else if (sum_b_shifted < -41'sd524288)
-        cot <= -20'sd524288;
-      else
-        cot <= 20'(sum_b_shifted);
-    end
+  end
+
+  always_ff @(posedge fitted_clock) begin
+    if (sum_a_shifted > 41'sd8388607)
+      z0 <= 24'sd8388607;
+    else if (sum_a_shifted < -41'sd8388608)
+      z0 <= -24'sd8388608;
+    else
+      z0 <= 24'(sum_a_shifted);
+    if (sum_b_shifted > 41'sd524287)
+      cot <= 20'sd524287;
+    else if (sum_b_shifted < -41'sd524288)
+      cot <= -20'sd524288;
+    else
+      cot <= 20'(sum_b_shifted);
   end
 
   // residuals: operands, arc lengths straight from the chain head
@@ -366,7 +422,16 @@ module z_fit
   assign arc_shift = stage[10:7] != '0;
   assign arc_context = residual_context;
 
-  always_ff @(posedge clk) begin
+  logic residual_clock;
+
+  clock_gate u_residual_gate (
+    .clk(clk),
+    .enable(stage[10:6] != '0),
+    .test_enable(scan_en),
+    .gated_clk(residual_clock)
+  );
+
+  always_ff @(posedge residual_clock) begin
     residual_z <= 18'(pseudo_z[residual_context]);
     residual_weight <= pseudo_weight[residual_context];
     for (int i = 0; i < 4; i++) begin
@@ -384,7 +449,16 @@ module z_fit
   logic signed [24:0] line_offset;
   logic [7:0] line_weight;
 
-  always_ff @(posedge clk) begin
+  logic line_clock;
+
+  clock_gate u_line_gate (
+    .clk(clk),
+    .enable(stage[11:7] != '0),
+    .test_enable(scan_en),
+    .gated_clk(line_clock)
+  );
+
+  always_ff @(posedge line_clock) begin
     line_product <= cot * $signed({1'b0, residual_arc});
     line_offset <= 25'(residual_z) - 25'(z0);
     line_weight <= residual_weight;
@@ -397,7 +471,16 @@ module z_fit
 
   assign error_wide = 26'(line_offset) - 26'((line_product + 33'sd2048) >>> 12);
 
-  always_ff @(posedge clk) begin
+  logic error_clock;
+
+  clock_gate u_error_gate (
+    .clk(clk),
+    .enable(stage[12:8] != '0),
+    .test_enable(scan_en),
+    .gated_clk(error_clock)
+  );
+
+  always_ff @(posedge error_clock) begin
     if (error_wide > 26'sd32767)
       error <= 16'sd32767;
     else if (error_wide < -26'sd32768)
@@ -412,9 +495,30 @@ module z_fit
   logic [7:0] square_weight;
   logic [38:0] weighted_square;
 
-  always_ff @(posedge clk) begin
+  logic square_clock;
+
+  clock_gate u_square_gate (
+    .clk(clk),
+    .enable(stage[13:9] != '0),
+    .test_enable(scan_en),
+    .gated_clk(square_clock)
+  );
+
+  logic weighted_square_clock;
+
+  clock_gate u_weighted_square_gate (
+    .clk(clk),
+    .enable(stage[14:10] != '0),
+    .test_enable(scan_en),
+    .gated_clk(weighted_square_clock)
+  );
+
+  always_ff @(posedge square_clock) begin
     error_squared <= 31'(error * error);
     square_weight <= error_weight;
+  end
+
+  always_ff @(posedge weighted_square_clock) begin
     weighted_square <= square_weight * error_squared;
   end
 
@@ -426,7 +530,16 @@ module z_fit
   assign shift = chi2_shift[output_context];
   assign next_chi2_sum = (stage[11] ? (42'd1 << shift) >> 1 : chi2_sum) + 42'(weighted_square);
 
-  always_ff @(posedge clk) begin
+  logic chi2_clock;
+
+  clock_gate u_chi2_gate (
+    .clk(clk),
+    .enable(stage[14:11] != '0),
+    .test_enable(scan_en),
+    .gated_clk(chi2_clock)
+  );
+
+  always_ff @(posedge chi2_clock) begin
     chi2_sum <= next_chi2_sum;
   end
 
@@ -468,12 +581,19 @@ module z_fit
 
   logic fit_line_clipped;
 
-  always_ff @(posedge clk) begin
-    if (stage[11]) begin
-      fit_z0 <= z0_field;
-      fit_cot <= cot_field;
-      fit_line_clipped <= line_clipped;
-    end
+  logic line_field_clock;
+
+  clock_gate u_line_field_gate (
+    .clk(clk),
+    .enable(stage[11]),
+    .test_enable(scan_en),
+    .gated_clk(line_field_clock)
+  );
+
+  always_ff @(posedge line_field_clock) begin
+    fit_z0 <= z0_field;
+    fit_cot <= cot_field;
+    fit_line_clipped <= line_clipped;
   end
 
   // chi2 field: 12 bits of the sum from bit CHI2_SHIFT on, clipped when any higher bit is set
@@ -506,15 +626,22 @@ module z_fit
       fit_valid <= stage[15];
   end
 
-  always_ff @(posedge clk) begin
-    if (stage[15]) begin
-      fit_phase <= output_phase;
-      fit_context <= output_context;
-      fit_chi2 <= chi2_clipped ? 12'hfff : chi2_window;
-      fit_singular <= output_singular;
-      fit_hit_saturated <= output_buffer ? hit_saturated[1] : hit_saturated[0];
-      fit_value_saturated <= fit_line_clipped || chi2_clipped;
-    end
+  logic result_clock;
+
+  clock_gate u_result_gate (
+    .clk(clk),
+    .enable(stage[15]),
+    .test_enable(scan_en),
+    .gated_clk(result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    fit_phase <= output_phase;
+    fit_context <= output_context;
+    fit_chi2 <= chi2_clipped ? 12'hfff : chi2_window;
+    fit_singular <= output_singular;
+    fit_hit_saturated <= output_buffer ? hit_saturated[1] : hit_saturated[0];
+    fit_value_saturated <= fit_line_clipped || chi2_clipped;
   end
 
   // The passes of a fit end the cycle before its start, so every z is stored
