@@ -11,6 +11,7 @@ module apb_regs
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // APB3 slave
   input  logic apb_psel,
@@ -275,9 +276,17 @@ module apb_regs
       cross_op <= OP_CONSTANTS;
   end
 
-  always_ff @(posedge clk) begin
-    if (answered && cross_op == OP_TABLE_READ)
-      table_rdata <= cross_answer;
+  logic answer_clk;
+
+  clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(answered && cross_op == OP_TABLE_READ),
+    .test_enable(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    table_rdata <= cross_answer;
   end
 
   // Register writes
@@ -287,39 +296,46 @@ module apb_regs
   wire store = apb_psel && apb_pwrite && held && channel_idle
                && (transfer_state == TRANSFER_IDLE || transfer_state == TRANSFER_WRITE);
 
-  always_ff @(posedge clk) begin
-    if (store) begin
-      case (address)
-        ADDRESS_T0_INIT: begin
-          cross_constants.t0_init <= apb_pwdata[15:0];
-        end
-        ADDRESS_WEIGHTS: begin
-          cross_constants.weight7 <= apb_pwdata[31:24];
-          cross_constants.weight5 <= apb_pwdata[23:16];
-          cross_constants.weight3 <= apb_pwdata[15:8];
-          cross_constants.weight1 <= apb_pwdata[7:0];
-        end
-        ADDRESS_PSEUDO: begin
-          cross_constants.pseudo_z <= apb_pwdata[31:16];
-          cross_constants.pseudo_weight <= apb_pwdata[7:0];
-        end
-        ADDRESS_FORMAT: begin
-          cross_constants.chi2_shift <= apb_pwdata[4:0];
-        end
-        ADDRESS_TBL_ADDR: begin
-          cross_superlayer <= apb_pwdata[19:16];
-          cross_bin <= apb_pwdata[8:0];
-        end
-        ADDRESS_TBL_WDATA_LO: begin
-          cross_wdata[31:0] <= apb_pwdata;
-        end
-        ADDRESS_TBL_WDATA_HI: begin
-          cross_wdata[63:32] <= apb_pwdata;
-        end
-        default: begin
-        end
-      endcase
-    end
+  logic store_clk;
+
+  clock_gate u_store_gate (
+    .clk(clk),
+    .enable(store),
+    .test_enable(scan_en),
+    .gated_clk(store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    case (address)
+      ADDRESS_T0_INIT: begin
+        cross_constants.t0_init <= apb_pwdata[15:0];
+      end
+      ADDRESS_WEIGHTS: begin
+        cross_constants.weight7 <= apb_pwdata[31:24];
+        cross_constants.weight5 <= apb_pwdata[23:16];
+        cross_constants.weight3 <= apb_pwdata[15:8];
+        cross_constants.weight1 <= apb_pwdata[7:0];
+      end
+      ADDRESS_PSEUDO: begin
+        cross_constants.pseudo_z <= apb_pwdata[31:16];
+        cross_constants.pseudo_weight <= apb_pwdata[7:0];
+      end
+      ADDRESS_FORMAT: begin
+        cross_constants.chi2_shift <= apb_pwdata[4:0];
+      end
+      ADDRESS_TBL_ADDR: begin
+        cross_superlayer <= apb_pwdata[19:16];
+        cross_bin <= apb_pwdata[8:0];
+      end
+      ADDRESS_TBL_WDATA_LO: begin
+        cross_wdata[31:0] <= apb_pwdata;
+      end
+      ADDRESS_TBL_WDATA_HI: begin
+        cross_wdata[63:32] <= apb_pwdata;
+      end
+      default: begin
+      end
+    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -338,7 +354,6 @@ module apb_regs
       command_carried <= 1'b0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
-      apb_prdata <= '0;
     end else begin
       if (arm_command)
         command_carried <= 1'b1;
@@ -352,14 +367,12 @@ module apb_regs
               transfer_state <= TRANSFER_DONE;
               apb_pready <= 1'b1;
               apb_pslverr <= 1'b1;
-              apb_prdata <= '0;
             end else if (command) begin
               transfer_state <= TRANSFER_COMMAND;
             end else if (store || access_error || !apb_pwrite) begin
               transfer_state <= TRANSFER_DONE;
               apb_pready <= 1'b1;
               apb_pslverr <= access_error;
-              apb_prdata <= (access_error || apb_pwrite) ? '0 : register_data;
             end else begin
               transfer_state <= TRANSFER_WRITE;
             end
@@ -370,7 +383,6 @@ module apb_regs
             transfer_state <= TRANSFER_DONE;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b0;
-            apb_prdata <= '0;
           end
         end
         TRANSFER_COMMAND: begin
@@ -378,12 +390,10 @@ module apb_regs
             transfer_state <= TRANSFER_DONE;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b0;
-            apb_prdata <= answer_data;
           end else if (!core_ready_sync) begin
             transfer_state <= TRANSFER_DONE;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
-            apb_prdata <= '0;
           end
         end
         TRANSFER_DONE: begin
@@ -393,6 +403,30 @@ module apb_regs
         end
       endcase
     end
+  end
+
+  // Read data, loaded in the cycle that ends a transfer and held after it
+  wire respond = (decoding && (command ? !core_ready_sync || bad_superlayer : store || access_error || !apb_pwrite))
+                 || (transfer_state == TRANSFER_WRITE && store)
+                 || (transfer_state == TRANSFER_COMMAND && ((command_carried && answered) || !core_ready_sync));
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk(clk),
+    .enable(respond),
+    .test_enable(scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n)
+      apb_prdata <= '0;
+    else if (transfer_state == TRANSFER_COMMAND && command_carried && answered)
+      apb_prdata <= answer_data;
+    else if (transfer_state == TRANSFER_IDLE && !command && !access_error && !apb_pwrite)
+      apb_prdata <= register_data;
+    else
+      apb_prdata <= '0;
   end
 
 endmodule

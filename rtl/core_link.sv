@@ -9,6 +9,7 @@ module core_link
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // crossing from apb_regs
   input  logic cross_request,
@@ -25,6 +26,7 @@ module core_link
   // constant shadow
   output constants_t shadow,
   output logic shadow_valid,
+  output logic shadow_loaded,
 
   // table access
   output logic table_request,
@@ -96,37 +98,63 @@ module core_link
   assert property (@(posedge clk) disable iff (!core_ready) table_done |-> table_request);
 
   // Table command, captured once
-  always_ff @(posedge clk) begin
-    if (start_table) begin
-      table_write <= cross_op == OP_TABLE_WRITE;
-      table_superlayer <= cross_superlayer;
-      table_bin <= cross_bin;
-      table_wdata <= cross_wdata;
-    end
+  logic command_clk;
+
+  clock_gate u_command_gate (
+    .clk(clk),
+    .enable(start_table),
+    .test_enable(scan_en),
+    .gated_clk(command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    table_write <= cross_op == OP_TABLE_WRITE;
+    table_superlayer <= cross_superlayer;
+    table_bin <= cross_bin;
+    table_wdata <= cross_wdata;
   end
 
   // Answer
-  always_ff @(posedge clk) begin
+  logic answer_clk;
+
+  clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(fetch_counters || (table_closed && !table_write)),
+    .test_enable(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     if (fetch_counters)
       cross_answer <= {15'b0, shadow_valid, counts};
-    else if (table_closed && !table_write)
+    else
       cross_answer <= table_rdata;
   end
 
   // Constant shadow
-  always_ff @(posedge clk) begin
-    if (load_constants)
-      shadow <= cross_constants;
+  logic shadow_clk;
+
+  clock_gate u_shadow_gate (
+    .clk(clk),
+    .enable(load_constants),
+    .test_enable(scan_en),
+    .gated_clk(shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    shadow <= cross_constants;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_valid <= 1'b0;
+      shadow_loaded <= 1'b0;
       core_wants_constants <= 1'b0;
       core_ready <= 1'b0;
     end else begin
       if (load_constants)
         shadow_valid <= 1'b1;
+      shadow_loaded <= load_constants;
       core_wants_constants <= !shadow_valid && !load_constants;
       core_ready <= 1'b1;
     end
@@ -134,8 +162,16 @@ module core_link
 
   // Saturating counters: protocol, dropped, accepted
   wire [2:0] increments = {count_protocol, count_dropped, count_accepted};
+  logic count_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(increments != '0),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       counts <= '0;
     end else begin

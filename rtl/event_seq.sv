@@ -14,6 +14,7 @@ module event_seq
 
   // constants
   input  constants_t          shadow,
+  input  logic                shadow_loaded,
   output constants_t          context_constants [CONTEXTS],
 
   // contexts
@@ -41,6 +42,7 @@ module event_seq
 
   // slot tags one cycle earlier, for the SRAM enables
   output logic                ahead_valid,
+  output logic                ahead_final,
   output logic [1:0]          ahead_context,
   output logic [2:0]          ahead_slot,
   output logic                ahead_free,
@@ -98,10 +100,20 @@ module event_seq
 
   // constant copies
   // The header's pulse arrives one cycle after the header, so the copy is
-  // taken from the shadow as it was in the header's cycle.
+  // taken from the shadow as it was in the header's cycle. The shadow changes
+  // only at a constant load, so its one-cycle-old copy is clocked only in the
+  // cycle after a load.
   constants_t shadow_previous;
+  logic shadow_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_shadow_gate (
+    .clk(clk),
+    .enable(shadow_loaded),
+    .test_enable(scan_en),
+    .gated_clk(shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     shadow_previous <= shadow;
   end
 
@@ -328,28 +340,59 @@ module event_seq
 
   logic [1:0] ahead_phase;
   logic [1:0] ahead_iteration;
+  logic ahead_clk;
+  logic tag_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ahead_valid <= 1'b0;
       ahead_free <= 1'b0;
+      tag_valid <= 1'b0;
+    end else begin
+      ahead_valid <= window_valid;
+      ahead_free <= !window;
+      tag_valid <= ahead_valid;
+    end
+  end
+
+  // Tag fields are only read with their valid, so they hold between slots.
+  clock_gate u_ahead_gate (
+    .clk(clk),
+    .enable(window_valid),
+    .test_enable(scan_en),
+    .gated_clk(ahead_clk)
+  );
+
+  always_ff @(posedge ahead_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ahead_phase <= '0;
       ahead_context <= '0;
       ahead_slot <= '0;
       ahead_iteration <= '0;
-      tag_valid <= 1'b0;
+      ahead_final <= 1'b0;
+    end else begin
+      ahead_phase <= window_phase;
+      ahead_context <= window_context;
+      ahead_slot <= window_slot;
+      ahead_iteration <= window_iteration;
+      ahead_final <= window_iteration == 2'd2;
+    end
+  end
+
+  clock_gate u_tag_gate (
+    .clk(clk),
+    .enable(ahead_valid),
+    .test_enable(scan_en),
+    .gated_clk(tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tag_phase <= '0;
       tag_context <= '0;
       tag_slot <= '0;
       tag_iteration <= '0;
     end else begin
-      ahead_valid <= window_valid;
-      ahead_free <= !window;
-      ahead_phase <= window_phase;
-      ahead_context <= window_context;
-      ahead_slot <= window_slot;
-      ahead_iteration <= window_iteration;
-      tag_valid <= ahead_valid;
       tag_phase <= ahead_phase;
       tag_context <= ahead_context;
       tag_slot <= ahead_slot;

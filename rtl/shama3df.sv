@@ -83,6 +83,7 @@ module shama3df
   apb_regs #(.LANES(LANES)) u_apb_regs (
     .clk(clk_apb),
     .rst_n(rst_apb_sync_n),
+    .scan_en(scan_en),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),
@@ -105,6 +106,7 @@ module shama3df
 
   constants_t shadow;
   logic shadow_valid;
+  logic shadow_loaded;
   logic table_request;
   logic table_write;
   logic [3:0] table_superlayer;
@@ -119,6 +121,7 @@ module shama3df
   core_link u_core_link (
     .clk(clk_core),
     .rst_n(rst_core_sync_n),
+    .scan_en(scan_en),
     .cross_request(cross_request),
     .cross_op(cross_op),
     .cross_superlayer(cross_superlayer),
@@ -131,6 +134,7 @@ module shama3df
     .core_wants_constants(core_wants_constants),
     .shadow(shadow),
     .shadow_valid(shadow_valid),
+    .shadow_loaded(shadow_loaded),
     .table_request(table_request),
     .table_write(table_write),
     .table_superlayer(table_superlayer),
@@ -163,6 +167,7 @@ module shama3df
   seg_unpack #(.LANES(LANES)) u_seg_unpack (
     .clk(clk_core),
     .rst_n(rst_core_sync_n),
+    .scan_en(scan_en),
     .seg_valid(seg_valid),
     .seg_data(seg_data),
     .shadow_valid(shadow_valid),
@@ -199,6 +204,7 @@ module shama3df
   logic [2:0] tag_slot;
   logic [1:0] tag_iteration;
   logic ahead_valid;
+  logic ahead_final;
   logic [1:0] ahead_context;
   logic [2:0] ahead_slot;
   logic ahead_free;
@@ -213,6 +219,7 @@ module shama3df
     .rst_n(rst_core_sync_n),
     .scan_en(scan_en),
     .shadow(shadow),
+    .shadow_loaded(shadow_loaded),
     .context_constants(context_constants),
     .header_valid(header_valid),
     .load_context(load_context),
@@ -232,6 +239,7 @@ module shama3df
     .tag_slot(tag_slot),
     .tag_iteration(tag_iteration),
     .ahead_valid(ahead_valid),
+    .ahead_final(ahead_final),
     .ahead_context(ahead_context),
     .ahead_slot(ahead_slot),
     .ahead_free(ahead_free),
@@ -264,6 +272,7 @@ module shama3df
       .load_lr(load_segment[s % 3][18]),
       .load_drift(load_segment[s % 3][8:0]),
       .ahead_valid(ahead_valid),
+      .ahead_final(ahead_final),
       .ahead_context(ahead_context),
       .ahead_slot(ahead_slot),
       .ahead_free(ahead_free),
@@ -287,8 +296,10 @@ module shama3df
   // Table answer
   // The read word is registered where the nine read buses meet, and core_link
   // takes it one cycle after the port's done. A done pulse from an SRAM row
-  // could not reach the 64 enables of the held answer within one cycle.
+  // could not reach the 64 enables of the held answer within one cycle, so
+  // the register is clocked for the whole access instead.
   logic [63:0] port_answer;
+  logic answer_clk;
 
   always_comb begin
     port_answer = '0;
@@ -299,7 +310,14 @@ module shama3df
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  clock_gate u_answer_gate (
+    .clk(clk_core),
+    .enable(table_request),
+    .test_enable(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     table_rdata <= port_answer;
   end
 
@@ -365,6 +383,7 @@ module shama3df
   t0_solver #(.LANES(LANES)) u_t0_solver (
     .clk(clk_core),
     .rst_n(rst_core_sync_n),
+    .scan_en(scan_en),
     .start_valid(start_valid),
     .start_phase(start_phase),
     .start_context(start_context),

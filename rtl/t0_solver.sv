@@ -10,6 +10,7 @@ module t0_solver
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // event start, one cycle before slot 0 of iteration 1
   input  logic start_valid,
@@ -54,7 +55,16 @@ module t0_solver
       captured <= sum_valid[0];
   end
 
-  always_ff @(posedge clk) begin
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(sum_valid[0]),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     captured_phase <= sum_phase[0];
     for (int l = 0; l < LANES; l++) begin
       captured_rv[l] <= sum_rv[l];
@@ -87,7 +97,16 @@ module t0_solver
       summed <= captured;
   end
 
-  always_ff @(posedge clk) begin
+  logic sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(captured),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     summed_phase <= captured_phase;
     total_rv <= lanes_rv;
     total_vv <= lanes_vv;
@@ -140,17 +159,47 @@ module t0_solver
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (summed) begin
-      divide_phase <= summed_phase;
-      positive <= !total_rv[RV_BITS-1] && total_rv != '0;
-      no_axial <= total_vv == '0;
-      step_clipped <= total_vv != '0 && magnitude_times_four >= (RV_BITS + 2)'(total_vv);
-      divisor <= total_vv;
+  logic operand_clk;
+  logic remainder_clk;
+  logic quotient_clk;
+
+  clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(summed),
+    .test_enable(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  clock_gate u_remainder_gate (
+    .clk(clk),
+    .enable(summed || dividing),
+    .test_enable(scan_en),
+    .gated_clk(remainder_clk)
+  );
+
+  clock_gate u_quotient_gate (
+    .clk(clk),
+    .enable(dividing),
+    .test_enable(scan_en),
+    .gated_clk(quotient_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    divide_phase <= summed_phase;
+    positive <= !total_rv[RV_BITS-1] && total_rv != '0;
+    no_axial <= total_vv == '0;
+    step_clipped <= total_vv != '0 && magnitude_times_four >= (RV_BITS + 2)'(total_vv);
+    divisor <= total_vv;
+  end
+
+  always_ff @(posedge remainder_clk) begin
+    if (summed)
       remainder <= (VV_BITS + 1)'(magnitude_times_four);
-    end else begin
+    else
       remainder <= second_bit[VV_BITS+1:1];
-    end
+  end
+
+  always_ff @(posedge quotient_clk) begin
     quotient <= {quotient[9:0], first_bit[0], second_bit[0]};
   end
 
@@ -204,14 +253,30 @@ module t0_solver
   end
 
   // per phase: the event's T0, its solves so far and its clip flag
+  for (genvar p = 0; p < 3; p++) begin : phase_t0
+    logic start_here;
+    logic update_here;
+    logic t0_clk;
+    logic signed [15:0] value;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 3; p++) begin
-      if (start_valid && start_phase == 2'(p))
-        t0_phase[p] <= context_constants[start_context].t0_init;
-      else if (update && divide_phase == 2'(p))
-        t0_phase[p] <= t0_next;
+    assign start_here = start_valid && start_phase == 2'(p);
+    assign update_here = update && divide_phase == 2'(p);
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(start_here || update_here),
+      .test_enable(scan_en),
+      .gated_clk(t0_clk)
+    );
+
+    always_ff @(posedge t0_clk) begin
+      if (start_here)
+        value <= context_constants[start_context].t0_init;
+      else
+        value <= t0_next;
     end
+
+    assign t0_phase[p] = value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -241,13 +306,20 @@ module t0_solver
       result_valid <= update && phase_solves == 2'd2;
   end
 
-  always_ff @(posedge clk) begin
-    if (update) begin
-      result_phase <= divide_phase;
-      result_t0 <= t0_next;
-      result_no_axial <= no_axial;
-      result_t0_clipped <= phase_clipped || step_clipped || update_clipped;
-    end
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk(clk),
+    .enable(update),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_phase <= divide_phase;
+    result_t0 <= t0_next;
+    result_no_axial <= no_axial;
+    result_t0_clipped <= phase_clipped || step_clipped || update_clipped;
   end
 
   // every lane sums in step, and a phase's sums never find the divider busy

@@ -147,7 +147,17 @@ module trk_format
     filled_below[0] = 1'b1;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The queue changes only when an event enters, is marked ready or leaves.
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(done_valid || empty_ready_valid || finish_valid || pop),
+    .test_enable(scan_en),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue <= '0;
     end else begin
@@ -196,7 +206,16 @@ module trk_format
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(word_valid),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     current_context <= word_context;
     current_count <= word_count;
     current_phase <= word_phase;
@@ -267,7 +286,8 @@ module trk_format
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The east word holds while trk_valid is low.
+  always_ff @(posedge word_clk) begin
     trk_data <= word;
   end
 

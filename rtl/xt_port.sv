@@ -2,7 +2,9 @@
 // lane in each of the four contexts. In each slot it subtracts the phase's T0
 // from the drift time of lane (SUPERLAYER + slot) mod LANES, clips the result
 // to the table, reads the bin and interpolates, so the read bus is valid three
-// cycles after the SRAM address. APB table commands are served in free slots.
+// cycles after the SRAM address, and APB table commands are served in free
+// slots. A stereo superlayer reads only in the third iteration, and its read
+// bus holds the last read's result through the first two.
 module xt_port
   import shama3df_pkg::*;
 #(
@@ -25,6 +27,7 @@ module xt_port
 
   // schedule
   input  logic               ahead_valid,
+  input  logic               ahead_final,
   input  logic [1:0]         ahead_context,
   input  logic [2:0]         ahead_slot,
   input  logic               ahead_free,
@@ -98,8 +101,31 @@ module xt_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Only the z fit takes stereo distances, and only in the third iteration.
+  logic lane_read;
+  logic hit_clk;
+
+  assign lane_read = ahead_valid && (!STEREO[SUPERLAYER] || ahead_final);
+
+  clock_gate u_hit_gate (
+    .clk(clk),
+    .enable(lane_read),
+    .test_enable(scan_en),
+    .gated_clk(hit_clk)
+  );
+
+  always_ff @(posedge hit_clk) begin
     {present, lr, drift} <= ahead_entry;
+  end
+
+  // lane read valid, address cycle to read bus
+  logic [2:0] lane_read_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      lane_read_stage <= '0;
+    else
+      lane_read_stage <= {lane_read_stage[1:0], lane_read};
   end
 
   // corrected time, clip, bin and fraction
@@ -157,13 +183,22 @@ module xt_port
       sram_write <= 1'b0;
       table_select <= 1'b0;
     end else begin
-      sram_enable <= ahead_valid || issue;
+      sram_enable <= lane_read || issue;
       sram_write <= issue && table_write;
       table_select <= issue;
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic command_clk;
+
+  clock_gate u_command_gate (
+    .clk(clk),
+    .enable(issue),
+    .test_enable(scan_en),
+    .gated_clk(command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     table_address <= table_bin;
     write_data <= table_wdata;
   end
@@ -187,26 +222,70 @@ module xt_port
   );
 
   // capture at the macro outputs
+  // The macro's outputs change only after a read, so the capture register
+  // is clocked in the cycle after one and still follows them exactly. Its D
+  // pins stay straight on the macro, because the read path binds.
+  logic read_done;
+  logic capture_clk;
   logic [63:0] captured;
 
   always_ff @(posedge clk) begin
+    if (!rst_sram_n)
+      read_done <= 1'b0;
+    else
+      read_done <= sram_enable && !sram_write_pin;
+  end
+
+  clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(read_done),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     captured <= sram_rdata;
   end
 
   assign table_rdata = captured;
 
   // hit attributes to the interpolation stage
-  logic [5:0] fraction [2];
-  logic [1:0] right;
-  logic [1:0] present_stage;
-  logic [1:0] saturated_stage;
+  typedef struct packed {
+    logic [5:0] fraction;
+    logic right;
+    logic present;
+    logic saturated;
+  } stage_t;
 
-  always_ff @(posedge clk) begin
-    fraction[0] <= clipped[5:0];
-    fraction[1] <= fraction[0];
-    right <= {right[0], lr};
-    present_stage <= {present_stage[0], present};
-    saturated_stage <= {saturated_stage[0], below || above};
+  stage_t first_stage;
+  stage_t second_stage;
+
+  logic first_stage_clk;
+  logic second_stage_clk;
+
+  clock_gate u_first_stage_gate (
+    .clk(clk),
+    .enable(lane_read_stage[0]),
+    .test_enable(scan_en),
+    .gated_clk(first_stage_clk)
+  );
+
+  clock_gate u_second_stage_gate (
+    .clk(clk),
+    .enable(lane_read_stage[1]),
+    .test_enable(scan_en),
+    .gated_clk(second_stage_clk)
+  );
+
+  always_ff @(posedge first_stage_clk) begin
+    first_stage.fraction <= clipped[5:0];
+    first_stage.right <= lr;
+    first_stage.present <= present;
+    first_stage.saturated <= below || above;
+  end
+
+  always_ff @(posedge second_stage_clk) begin
+    second_stage <= first_stage;
   end
 
   // left or right, interpolation, read bus
@@ -217,17 +296,26 @@ module xt_port
   logic [16:0] distance;
   logic usable;
 
-  assign start_distance = right[1] ? captured[31:16] : captured[15:0];
+  assign start_distance = second_stage.right ? captured[31:16] : captured[15:0];
   assign velocity = captured[47:32];
-  assign slope_product = velocity * fraction[1];
+  assign slope_product = velocity * second_stage.fraction;
   assign slope_step = 8'((slope_product + 22'd8192) >> 14);
   assign distance = {1'b0, start_distance} + {9'd0, slope_step};
-  assign usable = present_stage[1] && !saturated_stage[1];
+  assign usable = second_stage.present && !second_stage.saturated;
 
-  always_ff @(posedge clk) begin
+  logic bus_clk;
+
+  clock_gate u_bus_gate (
+    .clk(clk),
+    .enable(lane_read_stage[2]),
+    .test_enable(scan_en),
+    .gated_clk(bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
     xt_distance <= distance;
     xt_velocity <= usable ? velocity : 16'd0;
-    xt_saturated <= present_stage[1] && saturated_stage[1];
+    xt_saturated <= second_stage.present && second_stage.saturated;
   end
 
 endmodule
