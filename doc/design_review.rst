@@ -240,3 +240,60 @@ Review of the specification
      - Padding applies to standard cells (LEF class CORE); the SRAMs have
        their own halo. The specification now says so.
      - Rule report.
+
+Review of the clock gating plan
+-------------------------------
+
+The clock gating plan of release 1.1 (specification, section Clock gating)
+was reviewed before its RTL was taken into the design, by a reviewer who had
+no part in it and read only the requirements, the specification and the
+release 1.0 RTL. The reviewer worked every gated group's enable against the
+cycles in which its readers use it, including a coefficient job picked in
+its predecessor's last step, two z fits seven cycles apart, a table read
+just before a read window, the stereo read skip from power-up, a kill, and
+each reset alone, and found them sound. Summing the planned duties against
+the 1.0 power report gives about 39 mW of the 47.7 mW that the always-clocked
+flip-flops took at sustained load, against the 14.3 mW that the goal needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - medium
+     - The plan put the three 16-bit event counters behind one gate opened
+       by any increment, as a group whose hold multiplexer goes away. Read
+       that way, every accepted header also steps ``DROPPED`` and
+       ``PROTOCOL``, and ``DROPPED`` reads 240 after the sustained workload.
+     - The RTL keeps each counter's own increment select and saturation
+       under the shared gate, and only the hold of the idle cycles goes. The
+       plan's row now says so.
+     - Bench runs that read the three counters against the model:
+       ``protocol`` (221 accepted, 2 dropped, 103 protocol errors),
+       ``core_reset``, ``reset_edges``, ``apb_reset`` and ``arith``.
+   * - G2
+     - low
+     - The fast-corner skew limit rests on both registers of a scan hop
+       sharing the tree down to its last two or three levels. A hop from one
+       gate's subtree into another's shares it only above both gates, which
+       take 0.13 to 0.20 ns at the fast corner, so its derates take about
+       0.05 ns and a hop at 0.14 ns of skew fails hold without a delay cell.
+     - The derivation (specification, section Clock tree) now covers hops
+       within one subtree only, and hops across gates are left to the shift
+       mode's hold repair. The limit stays.
+     - Sign-off's hold slack in ``shift`` at the fast corner, the clock
+       report, and the scan shift simulation of all eight chains.
+   * - G3
+     - low
+     - The row of the SRAM capture register named ``lane_read_stage[1]`` as
+       its reader's qualifier. Its reader, the interpolation into the read
+       bus, uses it a cycle later, under ``lane_read_stage[2]``.
+     - The row names ``lane_read_stage[2]``. An assertion in ``xt_port``
+       (``capture_loaded``) holds that a lane read reaches the bus only from
+       a capture of the cycle before.
+     - The assertion, in every bench run.

@@ -664,7 +664,12 @@ The 5% derates apply to the clock paths below the two registers' common
 point. Chains are stitched by location, so the two registers of a hop share
 the tree down to its last two or three levels, about 0.3 ns at the fast
 corner, and the derates take 0.03 ns. Registers whose clocks arrive less than
-0.15 ns apart therefore meet hold on a direct hop without a delay cell.
+0.15 ns apart therefore meet hold on a direct hop without a delay cell. This
+holds for hops between registers of one gate's subtree or of the free
+branches. A hop from one gate's subtree into another's shares the tree only
+above both gates, whose cell takes 0.13 to 0.20 ns at the fast corner, so its
+derates take about 0.05 ns and such a hop can need a delay cell at a skew
+below the limit. Those hops are left to the hold repair of the shift mode.
 
 At the slow corner hold has about 0.4 ns in hand on the same hops, and setup
 sets the limit. A register path gives up at most the skew from its setup
@@ -1230,7 +1235,7 @@ that window every x-t port of an axial superlayer reads 9 times per event
      - ``read_done``, new flip-flop: the SRAM read enable (``sram_enable``
        and not ``sram_write_pin``) one cycle later, same synchronous reset as
        the enable flip-flops
-     - interpolation under ``lane_read_stage[1]``; ``table_rdata`` of the
+     - interpolation into the read bus under ``lane_read_stage[2]``; ``table_rdata`` of the
        top level under ``table_done``
      - 19% axial, 6% stereo
    * - ``xt_port``
@@ -1350,8 +1355,9 @@ that window every x-t port of an axial superlayer reads 9 times per event
      - ``counts``
      - 48
      - 1
-     - any of ``count_accepted``, ``count_dropped``, ``count_protocol``
-       (saturation stays in the data path)
+     - any of ``count_accepted``, ``count_dropped``, ``count_protocol``;
+       each counter keeps its own increment select and its saturation, and
+       only the hold of the idle cycles goes
      - ``cross_answer`` under ``fetch_counters``
      - 2%
    * - ``core_link``

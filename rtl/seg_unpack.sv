@@ -10,7 +10,6 @@ module seg_unpack
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   scan_en,
 
   // west stream
   input  logic                   seg_valid,
@@ -122,19 +121,8 @@ module seg_unpack
   assign segment_load = seg_valid && expecting == EXPECT_SEGMENT && expected_word && !dropping;
   assign last_word = word_index == 2'd2 && record == count - 3'd1;
 
-  // The framing state and the load fields change only with a word. The gate
-  // takes its enable straight from the port, within the input budget.
-  logic word_clk;
-
-  clock_gate u_word_gate (
-    .clk(clk),
-    .enable(seg_valid),
-    .test_enable(scan_en),
-    .gated_clk(word_clk)
-  );
-
   // framing state
-  always_ff @(posedge word_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expecting <= EXPECT_HEADER;
       record <= '0;
@@ -156,7 +144,7 @@ module seg_unpack
       end
     end else if (unexpected) begin
       expecting <= EXPECT_HEADER;
-    end else begin
+    end else if (seg_valid) begin
       if (expecting == EXPECT_CANDIDATE) begin
         expecting <= EXPECT_SEGMENT;
         word_index <= '0;
@@ -199,13 +187,13 @@ module seg_unpack
   end
 
   // load fields
-  always_ff @(posedge word_clk) begin
+  always_ff @(posedge clk) begin
     word <= seg_data[61:0];
     load_lane <= record;
     abandon_context <= event_context;
     if (accept) begin
       load_context <= chosen;
-    end else begin
+    end else if (seg_valid) begin
       load_context <= event_context;
     end
   end
