@@ -354,6 +354,7 @@ module apb_regs
       command_carried <= 1'b0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
+      apb_prdata <= '0;
     end else begin
       if (arm_command)
         command_carried <= 1'b1;
@@ -367,12 +368,14 @@ module apb_regs
               transfer_state <= TRANSFER_DONE;
               apb_pready <= 1'b1;
               apb_pslverr <= 1'b1;
+              apb_prdata <= '0;
             end else if (command) begin
               transfer_state <= TRANSFER_COMMAND;
             end else if (store || access_error || !apb_pwrite) begin
               transfer_state <= TRANSFER_DONE;
               apb_pready <= 1'b1;
               apb_pslverr <= access_error;
+              apb_prdata <= (access_error || apb_pwrite) ? '0 : register_data;
             end else begin
               transfer_state <= TRANSFER_WRITE;
             end
@@ -383,6 +386,7 @@ module apb_regs
             transfer_state <= TRANSFER_DONE;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b0;
+            apb_prdata <= '0;
           end
         end
         TRANSFER_COMMAND: begin
@@ -390,10 +394,12 @@ module apb_regs
             transfer_state <= TRANSFER_DONE;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b0;
+            apb_prdata <= answer_data;
           end else if (!core_ready_sync) begin
             transfer_state <= TRANSFER_DONE;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
+            apb_prdata <= '0;
           end
         end
         TRANSFER_DONE: begin
@@ -403,30 +409,6 @@ module apb_regs
         end
       endcase
     end
-  end
-
-  // Read data, loaded in the cycle that ends a transfer and held after it
-  wire respond = (decoding && (command ? !core_ready_sync || bad_superlayer : store || access_error || !apb_pwrite))
-                 || (transfer_state == TRANSFER_WRITE && store)
-                 || (transfer_state == TRANSFER_COMMAND && ((command_carried && answered) || !core_ready_sync));
-  logic response_clk;
-
-  clock_gate u_response_gate (
-    .clk(clk),
-    .enable(respond),
-    .test_enable(scan_en),
-    .gated_clk(response_clk)
-  );
-
-  always_ff @(posedge response_clk or negedge rst_n) begin
-    if (!rst_n)
-      apb_prdata <= '0;
-    else if (transfer_state == TRANSFER_COMMAND && command_carried && answered)
-      apb_prdata <= answer_data;
-    else if (transfer_state == TRANSFER_IDLE && !command && !access_error && !apb_pwrite)
-      apb_prdata <= register_data;
-    else
-      apb_prdata <= '0;
   end
 
 endmodule

@@ -167,7 +167,6 @@ module shama3df
   seg_unpack #(.LANES(LANES)) u_seg_unpack (
     .clk(clk_core),
     .rst_n(rst_core_sync_n),
-    .scan_en(scan_en),
     .seg_valid(seg_valid),
     .seg_data(seg_data),
     .shadow_valid(shadow_valid),

@@ -206,16 +206,7 @@ module trk_format
     end
   end
 
-  logic word_clk;
-
-  clock_gate u_word_gate (
-    .clk(clk),
-    .enable(word_valid),
-    .test_enable(scan_en),
-    .gated_clk(word_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
+  always_ff @(posedge clk) begin
     current_context <= word_context;
     current_count <= word_count;
     current_phase <= word_phase;
@@ -286,8 +277,7 @@ module trk_format
     end
   end
 
-  // The east word holds while trk_valid is low.
-  always_ff @(posedge word_clk) begin
+  always_ff @(posedge clk) begin
     trk_data <= word;
   end
 
