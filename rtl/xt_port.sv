@@ -318,4 +318,8 @@ module xt_port
     xt_saturated <= second_stage.present && second_stage.saturated;
   end
 
+  // a lane read reaches the bus only from a capture of the cycle before
+  capture_loaded : assert property (@(posedge clk) disable iff (!rst_n)
+    lane_read_stage[2] |-> $past(read_done));
+
 endmodule
