@@ -167,6 +167,31 @@ chip grid with straps at these places, or denser, feeds the block as sign-off
 did. A sparser one adds drop inside the block that the figure below does not
 contain.
 
+Power figures
+-------------
+
+The chip should budget the block at its sustained power, the power while
+events arrive at the trigger's rate of one every 48 cycles. The release 1.0
+notes gave 69.98 mW, which sign-off had averaged over the whole workload
+run of the testbench. That run spends 92% of its time loading the x-t tables
+over APB with the fitter idle, so the figure was mostly the power of table
+loading and lay well below the sustained power. Both windows are now given
+separately, as the specification defines them (*Shama-3DF specification*,
+section Power figures), at the typical corner on the routed block with its
+extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Sustained (mW)
+     - Table load (mW)
+     - Run
+   * - Release 1.0
+     - 95.41
+     - 68.56
+     - record *Power of release 1.0 by window*
+
 IR drop
 -------
 
@@ -174,11 +199,13 @@ Static drops at the two levels add. The specification's limit of 3% per rail
 holds for the drop from the chip's bumps down to the block's cells, so the
 chip's share is what the block leaves of it.
 
-The block's static drop from the feed points above is 0.967 mV (0.081% of
-1.20 V) on VSS and 0.718 mV (0.060%) on VDD, at the typical corner with the
-69.98 mW of the testbench's workload run (record *Release 1.0*). That leaves
-2.92% of each rail, 35.0 mV at 1.20 V, for the chip's bumps, TopMetal2 straps
-and vias down to TopMetal1.
+The block's static drop from the feed points above, at the sustained power,
+is given below at the typical corner. On the release 1.0 layout it is 1.032 mV
+(0.086% of 1.20 V) on VSS and 0.813 mV (0.068%) on VDD, at 95.41 mW (record
+*Power of release 1.0 by window*). That leaves 2.91% of each rail, 34.9 mV at
+1.20 V, for the chip's bumps, TopMetal2 straps and vias down to TopMetal1.
+The figures of release 1.0's notes (0.967 mV on VSS at 69.98 mW) were taken at
+the lower whole-run power.
 
 Clocks
 ------
