@@ -41,7 +41,7 @@ unless the row says otherwise.
 | Modes and scan | functional and shift, eight chains, clock gating | both modes signed off; 8 chains of 2,200 or 2,201 flip-flops shift cleanly |
 | Manufacturability rules | clean rule report | 0 trunk shapes below Metal4, 0 unpadded cells, 0 reserved-track shapes (record *Rule report of the release layout*) |
 | DRC, LVS, antennas, routing | no marker | all clean; the kit's extra rules, run on their own, also clean (record *The kit's extra DRC rules*) |
-| Power | not specified | 69.98 mW on the workload at typical, 21.31 mW of it clock |
+| Power at typical | sustained at most 81.09 mW, 85% of the 1.0 layout's (release 1.1 goal) | 1.0 layout: 95.41 mW sustained, 68.56 mW while loading tables (record *Power of release 1.0 by window*). The 69.98 mW given at release 1.0 was averaged over a run that was 92% table loading |
 
 The block is one flat level, so there is no flat-timing script across a
 hierarchy. Its IR drop and the chip's add up, and *Shama-3DF integration
