@@ -37,10 +37,12 @@ VIEWS_WIDE_SPACING := 0.24
 # Model check
 # Ports of the interfaces with a budget on clk_core or clk_apb, and how much
 # less (pessimism) or more (optimism) slack in ns the model may give than
-# the block.
+# the block. The input slew is the kit's max_transition, at which the model
+# writer holds the other inputs while it times one input's setup.
 MODEL_CHECK_PORTS := seg_* trk_* apb_*
 MODEL_CHECK_PESSIMISM := 0.010
 MODEL_CHECK_OPTIMISM := 0.001
+MODEL_CHECK_INPUT_SLEW := 2.5074
 
 CELL_LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 VIEWS_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_lvs.v \
@@ -144,7 +146,7 @@ model-check-views-%: $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_SOURCE).odb $(VIEWS_SOURC
 	mkdir -p $(VIEWS_DIR)/checks $(VIEWS_WORK)
 	export MODEL_CHECK_CORNER=$* MODEL_CHECK_SDC='$(MODEL_SDC)' MODEL_CHECK_TABLE=$(VIEWS_WORK)/model_check_$*_block.txt \
 	    MODEL_CHECK_REPORT=$(VIEWS_DIR)/checks/model_check_$*.txt MODEL_CHECK_PESSIMISM=$(MODEL_CHECK_PESSIMISM) \
-	    MODEL_CHECK_OPTIMISM=$(MODEL_CHECK_OPTIMISM) \
+	    MODEL_CHECK_OPTIMISM=$(MODEL_CHECK_OPTIMISM) MODEL_CHECK_INPUT_SLEW=$(MODEL_CHECK_INPUT_SLEW) \
 	    MODEL_CHECK_PORTS='$(MODEL_CHECK_PORTS)'; \
 	    rm -f $$MODEL_CHECK_TABLE $$MODEL_CHECK_REPORT; \
 	    MODEL_CHECK_SIDE=block MODEL_CHECK_LIBS='$(call views_libs,$*)' MODEL_CHECK_DB=$(VIEWS_SOURCE).odb \

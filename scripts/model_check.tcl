@@ -75,6 +75,12 @@ proc worst {arguments} {
     if {![llength $slacks]} { return none }
     format %.4f [tcl::mathfunc::min {*}$slacks]
 }
+proc listed {name} {
+    foreach pattern $::env(MODEL_CHECK_PORTS) {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
 set measured {}
 foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
@@ -87,8 +93,43 @@ foreach port [concat [all_inputs] [all_outputs]] {
     }
 }
 
+# Input setup under the model writer's slews
+# The writer times each input's setup with every other input at the top of
+# its slew tables, and a gate that two ports share passes the larger slew on.
+# The block is timed the same way, so that only the model's own error is
+# compared. Hold keeps the other inputs at 0, as the writer does. Only the
+# listed ports are timed one by one, since a reset port's fanout takes
+# minutes to time again.
 if {$side eq "block"} {
+    set others_slew $::env(MODEL_CHECK_INPUT_SLEW)
+    set inputs [lmap port [all_inputs] {
+        if {[get_full_name $port] in $clock_ports} continue
+        set port
+    }]
+    set_input_transition $others_slew $inputs
+    set merge_effect 0.0
+    set merge_worst none
+    foreach port $inputs {
+        set name [get_full_name $port]
+        if {![listed $name]} continue
+        set_input_transition 0 $port
+        foreach edge {rise fall} {
+            set key [list $name $edge setup]
+            set slack [worst [list -${edge}_from $port -path_delay max]]
+            if {[string is double -strict $slack] && [string is double -strict [dict get $measured $key]]} {
+                set effect [expr {[dict get $measured $key] - $slack}]
+                if {$effect > $merge_effect} {
+                    set merge_effect $effect
+                    set merge_worst "$name $edge"
+                }
+            }
+            dict set measured $key $slack
+        }
+        set_input_transition $others_slew $port
+    }
+
     set out [open $table w]
+    puts $out [format "# other inputs at %s ns take up to %.4f ns of input setup slack (%s)" $others_slew $merge_effect $merge_worst]
     dict for {key slack} $measured {
         puts $out "$key $slack"
     }
@@ -103,8 +144,13 @@ if {$side eq "block"} {
 # than it may be optimistic. The others (resets and scan data, bounded
 # by set_max_delay, and ports under case analysis) are only counted.
 set expected {}
+set note ""
 set source [open $table]
 while {[gets $source row] >= 0} {
+    if {[string index $row 0] eq "#"} {
+        set note [string trimleft $row "# "]
+        continue
+    }
     dict set expected [lrange $row 0 2] [lindex $row 3]
 }
 close $source
@@ -121,11 +167,7 @@ foreach key [lsort [dict keys [dict merge $expected $measured]]] {
     lassign $key port edge check
     set block [expr {[dict exists $expected $key] ? [dict get $expected $key] : "missing"}]
     set model [expr {[dict exists $measured $key] ? [dict get $measured $key] : "missing"}]
-    set listed 0
-    foreach pattern $::env(MODEL_CHECK_PORTS) {
-        if {[string match $pattern $port]} { set listed 1 }
-    }
-    if {!$listed} {
+    if {![listed $port]} {
         dict set others $port 1
         continue
     }
@@ -146,6 +188,7 @@ foreach key [lsort [dict keys [dict merge $expected $measured]]] {
 }
 set summary [format "model check at %s: %d slacks compared, model minus block %.4f to %.4f ns against %.4f to %.4f ns, %d failed (%d ports outside the listed interfaces not compared: %s)" \
     $corner $compared $lowest $highest -$pessimism $optimism $failures [dict size $others] [join [lsort [dict keys $others]] " "]]
+puts $report "block: $note"
 puts $report $summary
 close $report
 puts $summary
