@@ -1,9 +1,10 @@
 # ECO round on the routed block of shama3df: repair on sign-off's parasitics and incremental routing
 # Routing's own repair reads the layout tool's extraction at nominal
 # capacitance. A round reads the corner parasitics that sign-off extracts,
-# repairs setup, hold, slew and load in the functional mode and hold in scan
-# shift, and routes the changed nets again. Rerouting moves some neighbours,
-# so a second round starts from the first one's extraction.
+# repairs setup, hold, slew and load in the functional mode and setup and
+# hold in scan shift, and routes the changed nets again. Rerouting moves some
+# neighbours, so a second round starts from the first one's extraction. The
+# first round also recovers power on paths with setup slack.
 set ::clock_tree_built 1
 set timing_corners {slow typ fast}
 set source_stage $::env(ECO_FROM)
@@ -36,14 +37,120 @@ puts "eco: [llength $strayed] clock trunk nets off their layers, routed again: [
 # Functional mode
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# Power recovery
+# Only the first round gives slack away, so that the second round repairs
+# what routing the changed nets moved and changes little itself.
+if {$stage in $eco_recovery_stages} {
+    report_design_area
+
+    # Cells on the ports keep their size, so that the block's port timing
+    # and drive stay those of the release.
+    set port_cells {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$inst isDoNotTouch]} { lappend port_cells $inst }
+        }
+    }
+    foreach inst $port_cells { $inst setDoNotTouch 1 }
+
+    # Rebuffer cells of placement's repair
+    # A buffer that isolates a critical branch has plenty of slack at its own
+    # output, so the slack is taken at the driver of its input net. Of two
+    # neighbours in a chain only one goes, since the merged net of both would
+    # hang the whole chain's wire on one driver.
+    proc fanout_tree {block ports} {
+        set nets {}
+        set queue [lmap port $ports { [$block findBTerm $port] getNet }]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            if {[dict exists $nets $net]} continue
+            dict set nets $net 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
+            }
+        }
+        return $nets
+    }
+    proc wire_length {net} {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} { return 0.0 }
+        return [expr {[$wire getLength] / double($::dbu)}]
+    }
+    set scan_tree [fanout_tree $block {scan_en scan_mode}]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]] || [$inst isDoNotTouch]} continue
+        if {![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        if {$input eq "NULL" || $output eq "NULL"} continue
+        if {[llength [$input getBTerms]] || [llength [$output getBTerms]]} continue
+        if {[$input getSigType] eq "CLOCK" || [$output getSigType] eq "CLOCK"} continue
+        if {[dict exists $scan_tree $input]} continue
+        set fanout [expr {[llength [$input getITerms]] + [llength [$output getITerms]] - 3}]
+        if {$fanout > $eco_unbuffer_fanout} continue
+        if {[wire_length $input] + [wire_length $output] > $eco_unbuffer_wire} continue
+        set driver [$input getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set buffer_pin [get_pins [get_full_name [get_cells [$inst getName]]]/X]
+        if {[llength [get_property $buffer_pin clocks]]} continue
+        set driver_pin [get_pins [get_full_name [get_cells [[$driver getInst] getName]]]/[[$driver getMTerm] getName]]
+        set setup [get_property $driver_pin slack_max]
+        set hold [get_property $buffer_pin slack_min]
+        if {$setup eq "INF" || $hold eq "INF"} continue
+        if {$setup < $eco_unbuffer_setup_slack || $hold < $eco_unbuffer_hold_slack} continue
+        lappend found [list $setup $inst $input $output]
+    }
+    set taken {}
+    set removed {}
+    foreach entry [lsort -real -decreasing -index 0 $found] {
+        lassign $entry setup inst input output
+        if {[dict exists $taken $input] || [dict exists $taken $output]} continue
+        dict set taken $input 1
+        dict set taken $output 1
+        lappend removed [$inst getName]
+    }
+    # remove_buffers with no argument takes out every buffer, the clock
+    # trees too, so it is never called with an empty list.
+    puts "eco: [llength $found] rebuffer cells with slack, [llength $removed] removed"
+    if {[llength $removed]} {
+        remove_buffers {*}$removed
+        repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+        repair_timing -setup -setup_margin $eco_recovery_setup_floor
+    }
+
+    # Downsizing
+    set masters [dict create]
+    foreach inst [$block getInsts] { dict set masters $inst [[$inst getMaster] getName] }
+    repair_timing -recover_power 100 -setup_margin $eco_recovery_setup_floor
+    repair_timing -setup -setup_margin $eco_recovery_setup_floor
+    set resized 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $masters $inst] && [dict get $masters $inst] ne [[$inst getMaster] getName]} { incr resized }
+    }
+    puts "eco: $resized cells of another size after power recovery"
+    foreach inst $port_cells { $inst setDoNotTouch 0 }
+    report_design_area
+}
+
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Scan shift
 # Reading the shift constraints into a mode of their own drops the functional
-# ones. Only hold is repaired here, since shift setup has over a core period
-# in hand.
+# ones. Setup is repaired here too, because the resets come from their ports
+# in shift and are held to one core period, and power recovery, which sees
+# only the functional mode, slows their trees.
 read_sdc -mode shift constraints/shift.sdc
 set_propagated_clock [all_clocks]
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Placement and routes of the changed cells

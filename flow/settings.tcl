@@ -84,3 +84,16 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.03
 set eco_slew_margin 10
 set eco_cap_margin 5
+# Power recovery in the rounds named here. Downsizing and buffer removal stop
+# at the recovery floor of setup slack at the slow corner. The flow's slack
+# agrees with sign-off's within 2 ps on the same routes, so the floor covers
+# only the routing of the changed nets, which the next round repairs.
+set eco_recovery_stages {7_eco_1}
+set eco_recovery_setup_floor 0.05
+# A rebuffer cell is removed when the driver of its input has this much setup
+# slack (ns), its own output this much hold slack (ns), and the merged net
+# stays within the fanout limit and this much wire (um).
+set eco_unbuffer_setup_slack 0.3
+set eco_unbuffer_hold_slack 0.1
+set eco_unbuffer_fanout 8
+set eco_unbuffer_wire 300
