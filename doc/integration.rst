@@ -638,18 +638,50 @@ and the clocks are not compared, for the reasons given under Timing models.
 The model may give at most 10 ps less slack than the block and at most 1 ps
 more.
 
-We derive those limits from the sources of error. Input checks are looked up
-at their first grid point (no transition at the port or the clock), so they
-are not interpolated. Output arcs are interpolated in load at the 20 fF load,
-and the second difference of their first three load points bounds that error
-at 0.6 ps (slow) and 0.4 ps (typical, fast). Rounding of the tables adds
-0.01 ps, and the derates add nothing. The model writer's handling of paths and
-transitions makes the model more pessimistic than the block, never more
-optimistic, most at the ``apb_paddr`` setup checks: by up to 7.3 ps on the
-routed block before the ECO stage and by up to 9.5 ps on the release layout.
-The optimism is therefore bounded by interpolation and rounding, rounded up to
-1 ps. The pessimism limit of 10 ps was set from the first figure and leaves
-only 0.5 ps above the release's, so a later layout may need it reviewed.
+The model writer times the setup of each input with every other input at the
+top of its slew tables, the kit's ``max_transition`` of 2.5074 ns. Where two
+ports meet at a gate, the timer carries the larger slew on, so the setup of an
+input is tighter than the block's own timing with ideal slews. In the release
+models this takes up to 9.5 ps (slow), 9.2 ps (typical) and 7.3 ps (fast),
+on ``apb_paddr[13]`` to ``apb_paddr[15]`` rising, through the address decode
+that the APB address bits share. ``seg_data[61]`` and ``seg_data[62]`` lose up
+to 6.2 ps, and every other input less than 0.5 ps. The model therefore holds
+for any slew that the chip gives the other inputs. The check times the block's
+input setup the same way (``MODEL_CHECK_INPUT_SLEW``), each listed input at 0
+and the others at 2.5074 ns, so that only the model's own error is compared.
+Hold is timed with every input at 0 on both sides, as the writer does.
+
+We derive the limits from the model's remaining sources of error:
+
+- Input checks are looked up at their first grid point (no transition at the
+  port or the clock), so they are not interpolated. The clock tree, the
+  block's derate and the port's own wiring are inside these tables, and the
+  driving cell is left out on both sides.
+- Clock-to-output arcs are written without the derate, and the check's 5% on
+  the whole arc equals the block's derate on every stage of the path.
+- The load of an output is the 20 fF of the constraints plus the pin's
+  capacitance, which is the block's own net at the port (5 to 18 fF). The
+  writer times each arc at seven loads but keeps three or four of them. Its
+  early table is exact at the kept loads and lies below the block's delay
+  between them, since that curve bends down. Its late table is the early one
+  raised by a fixed allowance. The error at 20 fF is therefore pessimistic on
+  both sides, and at most the allowance times the 1.05 derate. The largest
+  allowance in the release models is 7.66 ps at slow (``apb_prdata[7]``
+  rising), 2.51 ps at typical and 1.64 ps at fast, at most 0.2% of the arc.
+- Tables are rounded to 0.01 ps and slacks to 0.1 ps, so a difference can be
+  off by 0.1 ps either way.
+
+The pessimism is thus bounded by 1.05 x 7.66 + 0.1 = 8.1 ps at slow, 2.7 ps at
+typical and 1.8 ps at fast. The limit of 10 ps leaves 1.9 ps for a later
+layout's tables at slow. Every term is pessimistic or zero, so the optimism
+comes from rounding alone, and the limit of 1 ps leaves 0.9 ps. A stretch of
+load where the delay bends up would make the early table optimistic, and the
+check would show it.
+
+The figures below are from the check on the release database and models
+(record *Model check tolerance*). The models written in that run are the
+release models byte for byte. Before the change, the check compared input
+setup with the other inputs at 0 and read -9.5, -9.2 and -7.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -657,26 +689,34 @@ only 0.5 ps above the release's, so a later layout may need it reviewed.
    * - Corner
      - Model minus block, least (ns)
      - Model minus block, most (ns)
+     - Worst port
      - Result
    * - slow
-     - -0.0095
+     - -0.0041
      - +0.0001
+     - ``apb_prdata[7]`` rise setup
      - pass
    * - typical
-     - -0.0092
+     - -0.0023
      - +0.0001
+     - ``apb_prdata[6]`` rise hold
      - pass
    * - fast
-     - -0.0073
+     - -0.0014
      - +0.0001
+     - ``apb_prdata[6]`` rise hold
      - pass
 
-The model check was seen to fail on a copy of the slow model in which one late
-clock-to-output arc of ``trk_data[5]`` was made 50 ps longer. The rise setup
-slack of that port came out 0.052 ns below the block's. The read-back of the
-mode constraints was seen to fail on a copy of ``shama3df_func.sdc`` without
-the input delays of ``seg_data[7]``, with 3 differences in a session of the
-slow corner.
+The model check was seen to fail on two bad inputs. The typical model checked
+against the slow block failed 847 of 848 slacks, by up to 2.2 ns. A copy of
+the slow model with the rising setup table of ``apb_paddr[13]`` lowered by
+2 ps failed on that slack alone (model 2.0 ps optimistic). The check as it
+stood before this change passed that copy, because the slew of the other
+inputs hid the error.
+
+The read-back of the mode constraints was seen to fail on a copy of
+``shama3df_func.sdc`` without the input delays of ``seg_data[7]``, with 3
+differences in a session of the slow corner.
 
 What the views leave out
 ------------------------
