@@ -26,7 +26,6 @@ module core_link
   // constant shadow
   output constants_t shadow,
   output logic shadow_valid,
-  output logic shadow_loaded,
 
   // table access
   output logic table_request,
@@ -148,13 +147,11 @@ module core_link
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_valid <= 1'b0;
-      shadow_loaded <= 1'b0;
       core_wants_constants <= 1'b0;
       core_ready <= 1'b0;
     end else begin
       if (load_constants)
         shadow_valid <= 1'b1;
-      shadow_loaded <= load_constants;
       core_wants_constants <= !shadow_valid && !load_constants;
       core_ready <= 1'b1;
     end

@@ -14,7 +14,6 @@ module event_seq
 
   // constants
   input  constants_t          shadow,
-  input  logic                shadow_loaded,
   output constants_t          context_constants [CONTEXTS],
 
   // contexts
@@ -100,20 +99,12 @@ module event_seq
 
   // constant copies
   // The header's pulse arrives one cycle after the header, so the copy is
-  // taken from the shadow as it was in the header's cycle. The shadow changes
-  // only at a constant load, so its one-cycle-old copy is clocked only in the
-  // cycle after a load.
+  // taken from the shadow as it was in the header's cycle. Its one-cycle-old
+  // copy stays on the free clock: its registers lie along the whole south
+  // band, and behind one gate they came up to 0.17 ns early.
   constants_t shadow_previous;
-  logic shadow_clk;
 
-  clock_gate u_shadow_gate (
-    .clk(clk),
-    .enable(shadow_loaded),
-    .test_enable(scan_en),
-    .gated_clk(shadow_clk)
-  );
-
-  always_ff @(posedge shadow_clk) begin
+  always_ff @(posedge clk) begin
     shadow_previous <= shadow;
   end
 
@@ -341,7 +332,6 @@ module event_seq
   logic [1:0] ahead_phase;
   logic [1:0] ahead_iteration;
   logic ahead_clk;
-  logic tag_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -379,14 +369,9 @@ module event_seq
     end
   end
 
-  clock_gate u_tag_gate (
-    .clk(clk),
-    .enable(ahead_valid),
-    .test_enable(scan_en),
-    .gated_clk(tag_clk)
-  );
-
-  always_ff @(posedge tag_clk or negedge rst_n) begin
+  // The slot tag goes to the nine x-t ports and the lanes on both sides of
+  // the middle row, so it stays on the free clock.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_phase <= '0;
       tag_context <= '0;

@@ -106,7 +106,6 @@ module shama3df
 
   constants_t shadow;
   logic shadow_valid;
-  logic shadow_loaded;
   logic table_request;
   logic table_write;
   logic [3:0] table_superlayer;
@@ -134,7 +133,6 @@ module shama3df
     .core_wants_constants(core_wants_constants),
     .shadow(shadow),
     .shadow_valid(shadow_valid),
-    .shadow_loaded(shadow_loaded),
     .table_request(table_request),
     .table_write(table_write),
     .table_superlayer(table_superlayer),
@@ -218,7 +216,6 @@ module shama3df
     .rst_n(rst_core_sync_n),
     .scan_en(scan_en),
     .shadow(shadow),
-    .shadow_loaded(shadow_loaded),
     .context_constants(context_constants),
     .header_valid(header_valid),
     .load_context(load_context),
@@ -298,7 +295,6 @@ module shama3df
   // could not reach the 64 enables of the held answer within one cycle, so
   // the register is clocked for the whole access instead.
   logic [63:0] port_answer;
-  logic answer_clk;
 
   always_comb begin
     port_answer = '0;
@@ -309,14 +305,10 @@ module shama3df
     end
   end
 
-  clock_gate u_answer_gate (
-    .clk(clk_core),
-    .enable(table_request),
-    .test_enable(scan_en),
-    .gated_clk(answer_clk)
-  );
-
-  always_ff @(posedge answer_clk) begin
+  // The answer's registers lie along the nine read buses on both sides of
+  // the middle SRAM row, so they stay on the free clock: behind one gate
+  // the far ones came 0.25 ns late.
+  always_ff @(posedge clk_core) begin
     table_rdata <= port_answer;
   end
 
