@@ -1405,12 +1405,10 @@ that window every x-t port of an axial superlayer reads 9 times per event
    * - ``event_seq``
      - ``shadow_previous``
      - 77
-     - 2
-     - ``shadow_loaded``, new flip-flop in ``core_link``: ``load_constants``
-       one cycle later
-     - context copies under ``header_valid``; the value stays exactly one
-       cycle behind ``shadow`` as in 1.0
-     - 0
+     - left
+     - 
+     - on both sides of the middle SRAM row (see below)
+     - 
    * - ``event_seq``
      - slot tag, ahead: ``ahead_phase``, ``ahead_context``, ``ahead_slot``,
        ``ahead_iteration``, new ``ahead_final``
@@ -1423,11 +1421,10 @@ that window every x-t port of an axial superlayer reads 9 times per event
      - slot tag: ``tag_phase``, ``tag_context``, ``tag_slot``,
        ``tag_iteration``
      - 9
-     - 2
-     - ``ahead_valid``
-     - x-t address and stage 0 under ``lane_read_stage[0]``; lanes under
-       ``tag_valid``
-     - 19%
+     - left
+     - 
+     - on both sides of the middle SRAM row (see below)
+     - 
    * - ``event_seq``
      - ``frame``, ``allocated``, ``countdown``, ``empty_event``, queue,
        phase state, ``start_*``, ``finish_*``, ``ahead_valid``,
@@ -1482,11 +1479,10 @@ that window every x-t port of an axial superlayer reads 9 times per event
    * - ``shama3df``
      - table answer: ``table_rdata``
      - 64
-     - 2
-     - ``table_request`` (``core_link`` flip-flop)
-     - ``cross_answer`` under ``table_closed`` and not ``table_write``, one
-       cycle after the port's done, while ``table_request`` is still high
-     - 0
+     - left
+     - 
+     - on both sides of the middle SRAM row (see below)
+     - 
 
 
 Stereo read skip. ``event_seq`` gives ``ahead_final`` (the iteration is the
@@ -1515,10 +1511,16 @@ straight on the macro's output.
 
 New valid pipelines. ``lane_read_stage[2:0]`` in every port (3 flip-flops,
 asynchronous core reset), ``read_done`` (1 flip-flop, the SRAM enables'
-synchronous reset) and ``ahead_final`` (1 flip-flop in the sequencer). A new
-flip-flop ``shadow_loaded`` in ``core_link`` and a new ``core_link`` port
-carry the constant load to the sequencer, so that ``shadow_previous`` loads
-exactly in the cycle in which ``shadow`` has just changed.
+synchronous reset) and ``ahead_final`` (1 flip-flop in the sequencer).
+
+Groups across the middle row. Three groups were gated at first and then put
+back on the free clock: the top's table answer, the sequencer's slot tag and
+its shadow copy. Their registers lie on both sides of the middle SRAM row,
+so a gate's subtree had to cross the row through a gap, and on the routed
+block their far registers came 0.17 to 0.28 ns off the mean clock arrival,
+which alone broke the skew limits of section Clock tree (record *Clock
+gating*). They load rarely (the answer and the shadow copy never at
+sustained load) and together take 0.8 mW on the free clock.
 
 Enables from ports. The APB enable ``store`` comes from the APB inputs at
 9.0 ns of the 20 ns cycle through the address decode, which leaves over 9 ns
@@ -1711,7 +1713,7 @@ run. From there on, an RTL change needs a reason from a sign-off report, a
 review finding or a failing test, named in its commit message, and the
 design is taken through the flow and sign-off again.
 
-Two changes followed the freeze:
+These changes followed the freeze:
 
 .. list-table::
    :header-rows: 1
@@ -1731,6 +1733,18 @@ Two changes followed the freeze:
        x-t port's ``table_done`` to the 64 enables of ``core_link``'s held
        answer, because synthesis merged the enable into the nine-way read
        multiplexer, whose terms lie by the SRAM rows.
+   * - Clock gates on the register groups of section Clock gating, and
+       the stereo x-t ports read only in the third iteration. The function,
+       latency and ports are unchanged.
+     - Sign-off's power check on the release 1.0 layout gave 95.41 mW in the
+       sustained window, half of it in 8,577 flip-flops clocked in every
+       cycle that load in a small share of them (record *Power of release
+       1.0 by window*). Release 1.1 must draw at most 85% of that.
+   * - The top's table answer, the sequencer's slot tag and its shadow copy
+       go back to the free clock.
+     - The clock report on the routed block: their gated subtrees crossed
+       the middle SRAM row, and the skew limits failed (record *Clock
+       gating*).
 
 A table access now takes one core cycle more. The APB side sees no change
 beyond that, since a command ends when the acknowledge arrives through the
