@@ -49,9 +49,9 @@ VIEWS_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_lvs.v \
     $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
     $(foreach mode,$(VIEWS_MODES),$(TOP)_$(mode).sdc)
 
-.PHONY: views lef-check model-check-views
+.PHONY: views lef-check model-check-views drop-in-check
 
-views: $(VIEWS_DIR)/README lef-check model-check-views
+views: $(VIEWS_DIR)/README lef-check model-check-views drop-in-check
 
 # GDS, routed netlist and parasitics, as the stage wrote them
 $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_SOURCE).gds
@@ -137,6 +137,13 @@ lef-check: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_SOURCE).def scripts/lef_check.py flow
 	$(PYTHON) scripts/lef_check.py --lef $< --def $(VIEWS_SOURCE).def \
 	    --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(CELL_LEF_FILES) \
 	    --settings flow/settings.tcl --wide-spacing $(VIEWS_WIDE_SPACING) --report $(VIEWS_DIR)/checks/lef_check.txt
+
+# Outline and pins against release 1.0's abstract, so the block stays a drop-in
+DROP_IN_REFERENCE := runs/v1_0_abstract_pins.txt
+drop-in-check: $(VIEWS_DIR)/$(TOP).lef scripts/lef_pins.py $(DROP_IN_REFERENCE)
+	mkdir -p $(VIEWS_DIR)/checks
+	$(PYTHON) scripts/lef_pins.py $< --reference $(DROP_IN_REFERENCE) > $(VIEWS_DIR)/checks/drop_in.txt; \
+	    status=$$?; cat $(VIEWS_DIR)/checks/drop_in.txt; exit $$status
 
 # Model check against the block, at each corner
 model-check-views: $(addprefix model-check-views-,$(VIEWS_CORNERS))
