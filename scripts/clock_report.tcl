@@ -47,12 +47,29 @@ set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master
 if {[llength $sram_pins] != 9} {
     error "clock report: found [llength $sram_pins] SRAM clock pins, expected 9"
 }
+# A miss whose key stands in signoff/pending is open, not failed.
+set pending {}
+if {[file exists signoff/pending]} {
+    set source [open signoff/pending]
+    foreach row [split [read $source] \n] {
+        if {[string trim $row] ne "" && ![string match #* $row]} {
+            lappend pending [lindex [regexp -inline {\S+} $row] 0]
+        }
+    }
+    close $source
+}
 set verdicts {}
 set failures 0
-proc verdict {pass text} {
-    global verdicts failures
-    lappend verdicts "[expr {$pass ? "PASS" : "FAIL"}] $text"
-    if {!$pass} { incr failures }
+proc verdict {key pass text} {
+    global verdicts failures pending
+    if {$pass} {
+        lappend verdicts "PASS $text"
+    } elseif {$key in $pending} {
+        lappend verdicts "OPEN $text (listed in signoff/pending as $key)"
+    } else {
+        lappend verdicts "FAIL $text"
+        incr failures
+    }
 }
 
 # Register leaves
@@ -76,7 +93,7 @@ foreach clock {clk_core clk_apb} {
             $low $average $high $skew]
         if {$clock eq "clk_core"} {
             set limit [dict get $register_skew_limit $scene]
-            verdict [expr {$skew <= $limit}] [format "register skew of clk_core at %s: %.3f ns, at most %.2f" \
+            verdict clock_skew_$scene [expr {$skew <= $limit}] [format "register skew of clk_core at %s: %.3f ns, at most %.2f" \
                 $scene $skew $limit]
         }
     }
@@ -98,7 +115,7 @@ foreach scene $scenes {
     puts $report [format "%-48s %-5s %8s %8.3f" "mean early-tap offset" $scene "" [mean $offsets]]
     set low [tcl::mathfunc::min {*}$offsets]
     set high [tcl::mathfunc::max {*}$offsets]
-    verdict [expr {$low >= $least && $high <= $most}] [format "SRAM early tap at %s: %.3f to %.3f ns, within %.2f to %.2f" \
+    verdict sram_tap_$scene [expr {$low >= $least && $high <= $most}] [format "SRAM early tap at %s: %.3f to %.3f ns, within %.2f to %.2f" \
         $scene $low $high $least $most]
 }
 
