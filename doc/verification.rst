@@ -369,44 +369,64 @@ the lane was reworked.
 Coverage
 ~~~~~~~~
 
-``signoff run --only coverage`` on ``3fa766a`` passed all three items. No
-pragma switches coverage off, and lines and branches are as below.
+``signoff run --only coverage`` on ``864c64e`` (the gated RTL of release
+1.1, in CI from a clean clone) passed all three items. No pragma switches
+coverage off, and lines and branches are as below, with release 1.0's
+(``3fa766a``) beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Result
+     - Release 1.0
      - Bar
    * - Lines
+     - 97.8% (1351 of 1381)
      - 98.3% (1351 of 1375)
      - 90%
    * - Branches
+     - 96.5% (519 of 538)
      - 97.1% (542 of 558)
      - 90%
+
+The gates took away branches that the bench reached only in idle cycles,
+when the ungated registers loaded whatever their inputs held: a kill of the
+coefficient engine's running job (``else if (killed)``) and both clips of a
+stereo hit's z in the z fit. No run of the bench kills a running job or
+sends a valid stereo hit whose z clips, so these are now untested. The kill
+was compared outside the bench, old engine against new over 400,000 random
+cycles with 2,187 kills of a running job, with no mismatch (a throwaway
+harness, not kept).
 
 Mutants
 ~~~~~~~
 
 The mutants check was run on ``314fdbc``, on ``ec8ebff`` and on ``3fa766a``
-(the registered table answer), with the same result each time.
+(the registered table answer) with the same result each time, and on the
+gated RTL of release 1.1 (``71a5de2`` and ``864c64e``, the second in CI from a
+clean clone), again with one result.
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
-     - Caught
+     - Caught, 1.1
+     - Caught, 1.0
      - Bar
    * - All modules
+     - 29 of 30
      - 28 of 30
      - 26
    * - Control logic
      - 18 of 20
+     - 18 of 20
      - 14
 
-One mutant in each draw was proved equivalent and replaced. Two in the draw
-over all modules were set aside by rule, an SRAM enable that changes only
-unused reads and an SRAM address bit inverted at every access.
+In the draw on ``864c64e``, one mutant over all modules and two in control
+logic were proved equivalent and replaced, and three over all modules were
+set aside by rule (SRAM pins while idle, unused reads or scan mode). Before,
+one in each draw was proved equivalent, and two were set aside.
 The mutants check has had no open item since ``c1487be``, and the one list of open items is ``signoff/pending``.
 
 The survivors of earlier draws were answered with new stimulus rather than
@@ -419,19 +439,17 @@ unit that starts a segment of a killed context. In the draw at ``ec8ebff``
 the bit 62 mutant is caught by ``table`` and the arc-length one by
 ``protocol``.
 
-The four survivors left change no port value that the interface defines.
+The three survivors left change no port value that the interface defines.
+The bench is held unchanged while release 1.1 recovers power, so none of
+them has a new test. Release 1.0's fourth survivor, ``ahead_context`` never
+reset in ``event_seq``, is no longer drawn, since that register now sits
+behind a gate.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no run can show it
-   * - ``event_seq``: ``ahead_context`` never reset
-     - The register is stale only until the next clock edge, and every use
-       of it is gated by valid bits that the reset clears. A comparison of
-       port traces over 261 placements of a core reset in mid-traffic, with
-       this ``event_seq`` and ``t0_solver``, found no difference at the
-       ports.
    * - ``t0_solver``: ``result_valid`` never reset
      - It shows only in ``trk_data`` while ``trk_valid`` is 0, which the
        interface leaves undefined.
