@@ -116,6 +116,25 @@ set_io_pin_constraint -pin_names $apb_ports -region top:[expr {[lindex $west_gap
 set_io_pin_constraint -pin_names $core_ports -region top:[expr {[lindex $east_gap 0] + 20}]-[expr {[lindex $east_gap 1] - 20}]
 place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20
 
+# Pins of release 1.0
+# The block is a drop-in for release 1.0, so every signal pin goes back to
+# its place in that release's abstract, whatever place_pins chose for the
+# netlist at hand.
+set moved_pins 0
+set pin_table [open $pin_places]
+foreach row [split [read $pin_table] \n] {
+    if {[lindex $row 0] ne "pin" || [lindex $row 3] ni {SIGNAL CLOCK}} continue
+    lassign $row - name - - layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr moved_pins
+}
+close $pin_table
+if {$moved_pins != [llength [get_ports *]]} {
+    error "floorplan: $moved_pins pins placed from $pin_places, the block has [llength [get_ports *]]"
+}
+puts "floorplan: $moved_pins pins placed as in $pin_places"
+
 # Power grid
 source flow/pdn.tcl
 

@@ -5,7 +5,11 @@ set core_utilization 0.62
 set die_aspect 1.6
 set core_margin {7.68 7.56}
 set placed_growth 1.06
-set core_size {}
+# The outline and the pins are release 1.0's, so that 1.1 is a drop-in for it.
+# The gated netlist of 1.1 has 0.4% less cell area, so its utilization is
+# about 62.0% in place of 62.3%.
+set core_size {3057.12 1905.12}
+set pin_places runs/v1_0_abstract_pins.txt
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_gap_min 100.0
 set sram_halo {5.0 10.0}
