@@ -23,3 +23,13 @@ eco_3fa766a,3fa766a,3,ECO two rounds,149629,0.054,0.00,0.079,0,0,5899899,cell_gr
 clock_skew_band_taps,ec8ebff,3,final (corner extraction),145928,-0.012,-0.012,0.050 (shift),0,0,5899899,clock_skew.rst
 release_1_0,3fa766a,3,sign-off (release),146638,0.054,0.00,0.088,0,0,5899899,release_1_0.rst
 extra_rules_release,3fa766a,3,kit's extra DRC rules on the release GDS,146638,,,,,0,5899899,extra_rules.rst
+power_v1_0_windows,3fa766a,3,sign-off power of the 1.0 layout in the sustained and table-load windows,146638,,,,,,5899899,power_baseline.rst
+eco_power,3fa766a,3,ECO two rounds with power recovery,145378,0.054,0.00,0.081,0,0,5899899,eco_power.rst
+reserved_envelope,a0c6665,3,ECO two rounds with the reserved blockage at the 0.68 um envelope,146770,-0.012,-0.019,0.061,0,0,5899899,reserved_envelope.rst
+gated_first,71a5de2,3,ECO two rounds (skew 0.397/0.239 ns),144852,0.053,0.00,0.085,0,0,5877246,clock_gating.rst
+gated_band_copies,f918ffd,3,ECO two rounds with gate copies per band (skew 0.301/0.147 ns),143114,0.051,0.00,0.075,0,0,5877246,clock_gating.rst
+gated_tight_tree,f918ffd,3,ECO two rounds with gate copies and a 0.10 ns tree (skew 0.319/0.149 ns),143070,0.047,0.00,0.078,0,0,5877246,clock_gating.rst
+gated_envelope,f918ffd,3,ECO two rounds with gate copies and the 0.68 um envelope (skew 0.397/0.182 ns),144104,0.052,0.00,0.076,0,0,5877246,reserved_envelope.rst
+gated_straddlers_free,1977510,3,final (skew 0.446/0.296 ns),144583,,,,0,0,5877246,clock_gating.rst
+gated_straddlers_free_copies,1977510,3,final with gate copies (skew 0.362/0.244 ns),143088,,,,0,0,5877246,clock_gating.rst
+gated_gate_buffers,1977510,3,ECO two rounds with gate-input buffers (skew 0.626/0.318 ns),143692,0.056,0.00,0.087,0,0,5877246,clock_gating.rst
