@@ -1583,6 +1583,13 @@ core edges and with two inner gaps of at least 100 um, so the core must be at
 least 3 x 784.48 + 2 x 100 = 2553.4 um wide. That holds down to about 1.2 mm2
 of cells. The whole outline stays within 7 mm2.
 
+Release 1.0 fixed the outline at a core of 3057.12 x 1905.12 um (die 3072.48 x
+1920.24 um), and release 1.1 keeps it, with every signal pin at its 1.0
+place, so that the chip can take 1.1 in place of 1.0. The floorplan reads
+the core size from ``core_size`` and the pins from the 1.0 abstract's pin
+table (``runs/v1_0_abstract_pins.txt``). The gated netlist of 1.1 has a
+little less cell area, so its utilization is about 62.0% in place of 62.3%.
+
 Floorplan
 ~~~~~~~~~
 
