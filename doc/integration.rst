@@ -11,15 +11,19 @@ clock, route, time and test it. Port formats, registers and the behaviour at
 the ports are in *Shama-3DF interface*. A figure taken from a layout names the
 run that gave it.
 
-The block is signed off: release 1.0 (record *Release 1.0*, commit 337f254)
-gave SIGNOFF PASS, and its layout figures below come from that run unless a
-paragraph names another.
+Release 1.1 (record *Release 1.1*, commit c0a187c) is signed off with two
+items of the project's own open, and is a drop-in for release 1.0: the same
+outline, pins, reserved tracks, function and latency, with clock gates that
+cut the power at sustained load from 95.41 to 42.89 mW. Its figures are in
+sections Power figures, IR drop, Clocks and Checks of the views. The other
+layout figures below come from release 1.0's run (record *Release 1.0*,
+commit 337f254), since 1.1 keeps them, unless a paragraph names another.
 
 Outline
 -------
 
 The die is 3072.48 x 1920.24 um (5.90 mm2, aspect 1.60), long side east-west
-(record *Release 1.0*). The abstract has
+(records *Release 1.0* and *Release 1.1*). The abstract has
 its origin at the die's lower left corner and no ``SYMMETRY``, so the block is
 placed in R0 only. That keeps the pin edges and the reserved tracks where the
 chip expects them.
@@ -118,13 +122,17 @@ block (grid stripes, via pads) lie under a strip.
 There is one known limit. The block's narrow Metal5 wires on the tracks next
 to a reserved line have their edges 0.32 um from the centre line, and a few
 short pieces 0.31 um. They reach up to 0.03 um into the 0.68 um envelope,
-outside the strips, and the abstract does not show these parts (37,636 of them
-on the routed block). They keep at least 0.21 um from the edge of a centred
+outside the strips, and the abstract does not show these parts (40,758 of them
+on the release 1.1 block, 40,282 on 1.0's). They keep at least 0.21 um from the edge of a centred
 0.20 um reserved wire, which is the spacing two narrow wires need, so such a
 wire is legal beside them. The block's rule report holds all Metal5 shapes of
 the block to that 0.62 um envelope. A chip wire on a reserved track that is
 wider than 0.20 um, or off its centre line, can break spacing to these wires
 without the abstract showing it, and only DRC on the merged GDS will find it.
+A blockage matched to the 0.68 um envelope removes these parts, but it takes a
+third of the block's Metal5 and pushed the clock trunks off their layers, so
+release 1.1 keeps the 1.0 construction and the limit stays open (record
+*Reserved Metal5 envelope*).
 
 Power
 -----
@@ -187,10 +195,18 @@ extracted parasitics.
      - Sustained (mW)
      - Table load (mW)
      - Run
+   * - Release 1.1
+     - 42.89
+     - 13.15
+     - record *Release 1.1*
    * - Release 1.0
      - 95.41
      - 68.56
      - record *Power of release 1.0 by window*
+
+With the fitter idle, release 1.1's clock gates keep almost every register
+still, so the table-load figure fell further than the sustained one. The
+chip should budget 42.89 mW for each block at the trigger's rate.
 
 IR drop
 -------
@@ -199,13 +215,34 @@ Static drops at the two levels add. The specification's limit of 3% per rail
 holds for the drop from the chip's bumps down to the block's cells, so the
 chip's share is what the block leaves of it.
 
-The block's static drop from the feed points above, at the sustained power,
-is given below at the typical corner. On the release 1.0 layout it is 1.032 mV
-(0.086% of 1.20 V) on VSS and 0.813 mV (0.068%) on VDD, at 95.41 mW (record
-*Power of release 1.0 by window*). That leaves 2.91% of each rail, 34.9 mV at
-1.20 V, for the chip's bumps, TopMetal2 straps and vias down to TopMetal1.
-The figures of release 1.0's notes (0.967 mV on VSS at 69.98 mW) were taken at
-the lower whole-run power.
+The block's static drop from the feed points above, at the sustained power
+and the typical corner, is below. The worst ``VDD`` point of release 1.1 is
+a cell at the west edge (x = 18.5 um, y = 1205.4 um), and its drop is higher
+than release 1.0's worst although the block's power fell. The cause was not
+traced. Release 1.1 leaves 2.90% of each rail, 34.9 mV at 1.20 V, for the
+chip's bumps, TopMetal2 straps and vias down to TopMetal1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Power (mW)
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - Release 1.1
+     - 42.89
+     - 1.096 mV (0.091%)
+     - 0.899 mV (0.075%)
+     - record *Release 1.1*
+   * - Release 1.0
+     - 95.41
+     - 0.813 mV (0.068%)
+     - 1.032 mV (0.086%)
+     - record *Power of release 1.0 by window*
+
+The figures of release 1.0's notes (0.967 mV on ``VSS`` at 69.98 mW) were
+taken at the lower whole-run power.
 
 Clocks
 ------
@@ -236,43 +273,57 @@ two-stage synchronizer or carries held data behind a synchronized request, so
 the chip may run the two clocks from unrelated sources. In scan shift one
 clock drives both domains and the crossings are timed for hold, so the flow
 lengthens the APB tree towards the core tree's mean arrival. In the release
-run the mean register arrivals at the slow corner were 2.037 ns on
-``clk_apb`` and 2.355 ns on ``clk_core``, and shift hold met by 0.088 ns at
+1.1 run the mean register arrivals at the slow corner were 1.915 ns on
+``clk_apb`` and 1.926 ns on ``clk_core``, and shift hold met by 0.081 ns at
 the fast corner. The chip must bring the shift clock to both pins with the
 same latency.
 
 ``clk_core`` runs from its pin to two taps in the middle SRAM row's east gap,
 one for each band, and the SRAM clock pins are fed early on purpose
-(*Shama-3DF specification*, section Clock tree). The clock report of the
-release layout, on the corner parasitics, gives the arrivals below, counted
-from the clock pin (record *Release 1.0*).
+(*Shama-3DF specification*, section Clock tree). Release 1.1 puts most
+registers behind clock gates, each with a subtree of its own below the band
+taps. The clock report of each release layout, on the corner parasitics,
+gives the arrivals below, counted from the clock pin (records *Release 1.1*
+and *Release 1.0*).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (ns)
-     - Slow
-     - Fast
+     - Slow, 1.1
+     - Fast, 1.1
+     - Slow, 1.0
+     - Fast, 1.0
    * - ``clk_core`` register arrival, least / mean / most
+     - 1.804 / 1.926 / 2.146
+     - 0.797 / 0.853 / 0.942
      - 2.261 / 2.356 / 2.481
      - 0.955 / 1.012 / 1.065
    * - ``clk_core`` register skew
+     - 0.342
+     - 0.145
      - 0.220
      - 0.111
    * - SRAM clock pins ahead of the mean register arrival (early tap)
+     - 0.497 to 0.617
+     - 0.194 to 0.253
      - 0.538 to 0.597
      - 0.201 to 0.272
 
-Both skews are within the specification's limits of 0.30 ns (slow) and
-0.15 ns (fast), which the project's clock report holds. The typical corner's
-mean register arrival on ``clk_core`` is 1.507 ns (sign-off's figure); the
-clock report does not time that corner.
+The clocks arrive about 0.43 ns (slow) and 0.16 ns (fast) earlier than in
+release 1.0. The fast skew is within the specification's limit of 0.15 ns,
+and the slow skew is over its 0.30 ns by 0.042 ns, an open item (record
+*Clock gating*). Sign-off's setup and hold pass in both modes at every corner
+with it, and the port registers lie within 0.057 ns of the mean arrival. The
+typical corner's mean register arrival on ``clk_core`` is 1.241 ns in 1.1 and
+1.507 ns in 1.0 (sign-off's figures); the clock report does not time that
+corner.
 
 The Liberty models carry the block's clock tree at each corner as the earliest
 and latest path from the clock pin (``min_clock_tree_path`` and
 ``max_clock_tree_path``, here at zero clock transition and rising). The
 earliest ``clk_core`` paths are the SRAM clock pins. Figures from the views of
-the release run:
+the release 1.1 run (1.0's in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -282,33 +333,37 @@ the release run:
      - ``clk_apb`` tree, earliest / latest (ns)
      - ``clk_core`` minimum period (ns)
    * - slow, 1.08 V, 125 C
-     - 1.69 / 2.41
-     - 1.99 / 2.11
-     - 7.81
+     - 1.25 / 2.08 (1.69 / 2.41)
+     - 1.82 / 1.94 (1.99 / 2.11)
+     - 7.81 (7.81)
    * - typical, 1.20 V, 25 C
-     - 1.08 / 1.54
-     - 1.25 / 1.33
-     - 4.92
+     - 0.83 / 1.34 (1.08 / 1.54)
+     - 1.14 / 1.24 (1.25 / 1.33)
+     - 4.95 (4.92)
    * - fast, 1.32 V, -40 C
-     - 0.72 / 1.04
-     - 0.84 / 0.91
-     - 3.31
+     - 0.58 / 0.92 (0.72 / 1.04)
+     - 0.77 / 0.87 (0.84 / 0.91)
+     - 3.37 (3.31)
 
 Port budgets count from the mean clock arrival at the block's registers, not
 from the clock pins. The constraints ask sign-off's SDC procedure
 (``at_mean_arrival``) for the register nearest that mean at each corner, and
 give each port delay that register's clock pin as ``-reference_pin``. A 3.5 ns
 input delay on ``seg_data`` thus means that the data must be stable 3.5 ns
-after the clock edge reaches the block's registers, which is about 2.36 ns
-(slow) after it reaches ``clk_core``.
+after the clock edge reaches the block's registers, which is about 1.93 ns
+(slow) after it reaches ``clk_core`` in release 1.1 (2.36 ns in 1.0).
 
 For the chip's clock tree, ``clk_core`` and ``clk_apb`` are sinks with the
 clock pin latency that the Liberty model gives, and the chip balances its
 registers at the block's ports to the block's registers rather than to the
 clock pins. The mean register arrival lies between the model's earliest and
 latest tree paths. Take the latency from the delivered model, because the
-tree changed with the band taps. A tree that reaches the clock pins together
-with the chip's registers clocks the block about 2.36 ns (slow) late. That time
+tree changed with the clock gates of release 1.1, which brought the mean
+arrival 0.43 ns (slow) earlier than 1.0's. A chip that swaps the 1.1 views in
+for 1.0's must therefore time its ports with the new model, and rebalance its
+tree to the block's registers if it had balanced to 1.0's. A tree that
+reaches the clock pins together with the chip's registers clocks the block
+about 1.93 ns (slow) late. That time
 is lost from the east budget, and the west inputs then change before the
 block's registers have taken them, which breaks hold. Timing the chip with the
 model shows either case, since the model's arcs start at the clock pins.
@@ -494,7 +549,7 @@ Netlists
 ``shama3df.v`` is the stage's routed netlist, without fill cells and supply
 connections. ``shama3df_lvs.v`` is written from the database with the supply
 ports ``VDD`` and ``VSS`` (inout) and all instances, and is checked against
-the database by master when it is written. In the release run it held all
+the database by master when it is written. In release 1.0's run it held all
 365,568 instances of 61 masters, among them 218,934 fill cells and antenna
 diodes (4 diodes), with no tap or decap cells. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are on ``VDD`` and
 their ``VSS!`` on ``VSS``. Pins that the database leaves unconnected are left
@@ -542,11 +597,12 @@ Mode constraints
 The chip cannot source sign-off's SDC procedure, so each mode's constraints
 are read on the routed block with all three corners and propagated clocks, and
 written out resolved. Each port delay names as its reference pin the register
-nearest the mean clock arrival at all three corners. In the views of the
-release run these were
-``g_lane[2].u_fit_lane.candidate_set[1].curv[17]$_DFF_P_/CLK`` for
-``clk_core`` and ``u_apb_regs.table_rdata[14]$_DFFE_PP_/CLK`` for
-``clk_apb``. Driving cells are written without a library name, so that a
+nearest the mean clock arrival at all three corners. In the views of release
+1.1 these are
+``g_lane[1].u_fit_lane.context_store[0].arc_sum[3]$_DFF_P_/CLK`` for
+``clk_core`` and ``u_apb_regs.cross_wdata[5]$_DFFE_PP_/CLK`` for
+``clk_apb`` (in 1.0 ``g_lane[2].u_fit_lane.candidate_set[1].curv[17]`` and
+``u_apb_regs.table_rdata[14]``). Driving cells are written without a library name, so that a
 session of any one corner reads them.
 
 .. list-table::
@@ -582,11 +638,11 @@ SPEF alone, without a warning.
 Checks of the views
 -------------------
 
-``make views`` runs two checks besides the read-back of the mode constraints
-and the instance count of the LVS netlist. The LEF check, the model check and
-the read-back were each seen to fail on a broken copy of their input. The
-results below are from ``make views`` in the release run (record *Release
-1.0*).
+``make views`` runs three checks besides the read-back of the mode
+constraints and the instance count of the LVS netlist. The LEF check, the
+model check, the drop-in check and the read-back were each seen to fail on a
+broken copy of their input. The results below are from ``make views`` in the
+release 1.1 run (record *Release 1.1*) unless a paragraph names another.
 
 The LEF check (``make lef-check``, ``scripts/lef_check.py``) reads the
 abstract with KLayout's LEF reader and the routed DEF with its DEF reader, and
@@ -606,7 +662,7 @@ fails on any item below. The layout tool also reads the abstract back as a
      - All Metal5 shapes of the block are covered by the obstruction or a
        pin, except narrow parts between 0.31 and 0.34 um from a reserved
        centre line. Wide shapes have no exception
-     - 234,593 shapes, 40,282 narrow parts up to 0.03 um deep, pass
+     - 237,051 shapes, 40,758 narrow parts up to 0.03 um deep, pass
    * - ``reserved_open``
      - No Metal5 of the abstract in any 0.68 um envelope
      - 1,144 tracks, pass
@@ -678,10 +734,10 @@ comes from rounding alone, and the limit of 1 ps leaves 0.9 ps. A stretch of
 load where the delay bends up would make the early table optimistic, and the
 check would show it.
 
-The figures below are from the check on the release database and models
-(record *Model check tolerance*). The models written in that run are the
-release models byte for byte. Before the change, the check compared input
-setup with the other inputs at 0 and read -9.5, -9.2 and -7.3 ps.
+The figures below are from the release 1.1 views. On release 1.0's database
+and models the same check read -4.1, -2.3 and -1.4 ps (record *Model check
+tolerance*). Before this way of timing the inputs, the check compared input
+setup with the other inputs at 0 and read -9.5, -9.2 and -7.3 ps on 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -689,22 +745,18 @@ setup with the other inputs at 0 and read -9.5, -9.2 and -7.3 ps.
    * - Corner
      - Model minus block, least (ns)
      - Model minus block, most (ns)
-     - Worst port
      - Result
    * - slow
-     - -0.0041
+     - -0.0028
      - +0.0001
-     - ``apb_prdata[7]`` rise setup
      - pass
    * - typical
-     - -0.0023
+     - -0.0020
      - +0.0001
-     - ``apb_prdata[6]`` rise hold
      - pass
    * - fast
      - -0.0014
-     - +0.0001
-     - ``apb_prdata[6]`` rise hold
+     - +0.0002
      - pass
 
 The model check was seen to fail on two bad inputs. The typical model checked
@@ -713,6 +765,13 @@ the slow model with the rising setup table of ``apb_paddr[13]`` lowered by
 2 ps failed on that slack alone (model 2.0 ps optimistic). The check as it
 stood before this change passed that copy, because the slew of the other
 inputs hid the error.
+
+The drop-in check (``make drop-in-check``, ``scripts/lef_pins.py``) holds the
+abstract's size and every pin shape (name, direction, use, layer, rectangle)
+to the table of release 1.0's abstract (``runs/v1_0_abstract_pins.txt``). On
+the release 1.1 abstract all 318 pin shapes of the 239 pins and the size are
+equal to 1.0's. It was seen to fail on a copy of the 1.0 abstract with one
+``VDD`` stripe moved by 0.02 um.
 
 The read-back of the mode constraints was seen to fail on a copy of
 ``shama3df_func.sdc`` without the input delays of ``seg_data[7]``, with 3

@@ -33,3 +33,4 @@ gated_envelope,f918ffd,3,ECO two rounds with gate copies and the 0.68 um envelop
 gated_straddlers_free,1977510,3,final (skew 0.446/0.296 ns),144583,,,,0,0,5877246,clock_gating.rst
 gated_straddlers_free_copies,1977510,3,final with gate copies (skew 0.362/0.244 ns),143088,,,,0,0,5877246,clock_gating.rst
 gated_gate_buffers,1977510,3,ECO two rounds with gate-input buffers (skew 0.626/0.318 ns),143692,0.056,0.00,0.087,0,0,5877246,clock_gating.rst
+release_1_1,c0a187c,3,sign-off (release 1.1),144830,0.055,0.00,0.081,0,0,5899899,release_1_1.rst
