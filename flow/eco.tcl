@@ -3,8 +3,9 @@
 # capacitance. A round reads the corner parasitics that sign-off extracts,
 # repairs setup, hold, slew and load in the functional mode and setup and
 # hold in scan shift, and routes the changed nets again. Rerouting moves some
-# neighbours, so a second round starts from the first one's extraction. The
-# first round also recovers power on paths with setup slack.
+# neighbours, so a second round starts from the first one's extraction. Each
+# round first sizes up clock cells above late registers (clock balance), and
+# the first round also recovers power on paths with setup slack.
 set ::clock_tree_built 1
 set timing_corners {slow typ fast}
 set source_stage $::env(ECO_FROM)
@@ -33,6 +34,10 @@ foreach net $strayed {
     odb::dbWire_destroy [$net getWire]
 }
 puts "eco: [llength $strayed] clock trunk nets off their layers, routed again: [lmap net $strayed { $net getName }]"
+
+# Clock balance
+source flow/clock_balance.tcl
+clock_balance $block $clock_balance_spread $clock_balance_rounds
 
 # Functional mode
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
