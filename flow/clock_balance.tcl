@@ -4,13 +4,13 @@
 # Once routed, a subtree whose weak inverters drive long wires can come out
 # late: on the release 1.1 layout the 64 capture registers of one x-t port,
 # spread over 750 um under one gate, were 0.20 ns behind the mean at the slow
-# corner, because two sg13g2_inv_2 stages on 250 um and 90 um of Metal5 took
-# 0.20 ns each against 0.12 ns estimated (record *Clock gating*). Each ECO
-# round reads the routed latencies at the slow corner and sizes up clock
-# cells whose registers are all late, one drive step at a time, until the
-# late registers are within the aimed spread from the earliest register. It
-# only sizes cells: the tree keeps its shape, and the round places and
-# routes the resized cells like any other.
+# corner, because two sg13g2_inv_2 stages on 248 um and 90 um of Metal5 took
+# 0.20 and 0.23 ns against 0.12 and 0.09 ns estimated (record *Clock
+# gating*). Each ECO round reads the routed latencies at the slow corner and
+# sizes up clock cells whose registers are all late, one drive step at a
+# time, until the late registers are within the aimed spread from the
+# earliest register. It only sizes cells: the tree keeps its shape, and the
+# round places and routes the resized cells like any other.
 
 # Latency of a register clock pin at the slow corner, midway between early
 # and late

@@ -111,10 +111,63 @@ We tried four changes, each from the same placed block unless stated:
      - The median moved with every buffer and the repairs around it, and
        the tree came out worse. Dropped.
 
-The tree builder's balance of gated subtrees is the limit here, and none of
-these changes holds it within 0.30 and 0.15 ns. Both limits are listed in
-``signoff/pending`` with the release layout's figures. Sign-off's setup and
-hold pass in both modes at every corner on that layout, including hold in
-``shift`` at the fast corner, which the fast limit was derived to protect
-without delay cells (*Shama-3DF specification*, section Clock tree): the
-shift mode's hold repair covers the scan hops between gated subtrees.
+After these four, release 1.1 went out with the slow corner's 0.342 ns
+listed in ``signoff/pending``, and the fast corner at 0.145 ns within its
+limit (record *Release 1.1*).
+
+Where the release 1.1 skew came from
+------------------------------------
+
+Each register's clock arrival on the release 1.1 layout at the slow corner,
+with sign-off's parasitics, was grouped by the clock gate above it and set
+beside the same figure on the tree step's placement estimates. The spread
+was 0.124 ns on the estimates and 0.342 ns routed. Between the two, the
+groups' mean arrivals moved by 0.031 ns (one standard deviation), with one
+exception: the 64 capture registers of ``g_sl[1].u_xt_port``, spread over
+750 um along the SRAM's data pins below one gate, moved from the mean to
+0.20 ns after it, and alone made the late tail beyond +0.15 ns. Their
+subtree has two ``sg13g2_inv_2`` stages on 248 um and 90 um of Metal5, which
+took 0.20 ns and 0.23 ns routed against 0.12 ns and 0.09 ns estimated (the
+first one's output slew 0.23 ns against 0.14 ns). The 248 um net carries
+51 fF routed at the slow corner, 40% of it coupling, where the estimate's
+0.145 fF per um gives about 37 fF; the median clock net of the block
+carries 0.142 fF per um routed, as estimated. A weak driver
+on a long wire is what turns the coupling of a crowded route into delay.
+
+Two more attempts
+-----------------
+
+Both start from the release 1.1 placement (commit 40e5ae2), with the tree
+step and everything after it run again at four threads; the spread is taken
+on the routed block before the ECO (``6_final``) and after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Skew slow / fast (ns)
+     - Result
+   * - The tree builder given only cells of drive 4 and more
+       (``-buf_list`` of ``sg13g2_buf_4`` to ``_16`` and ``sg13g2_inv_4`` to
+       ``_16``)
+     - 0.378 / 0.224 routed, before the ECO
+     - The insertion delay fell by 0.15 ns, but the late tail moved to the
+       registers of ``g_sl[4]`` and the T0 solver, 0.21 to 0.26 ns after the
+       mean, under one branch of the band tree. Dropped.
+   * - Clock balance in each ECO round (``flow/clock_balance.tcl``): on the
+       routed latencies at the slow corner, a clock cell whose registers are
+       all later than the earliest register plus 0.26 ns less 0.06 ns is
+       sized up by one drive step, until every register is within 0.26 ns of
+       the earliest. The tree keeps its shape.
+     - 0.339 / 0.145 before the ECO, 0.250 / 0.114 after it
+     - Kept. The first round sized up 8 cells (five of them the capture
+       subtree's ``sg13g2_inv_2``, to ``_4``), the second one more. Setup
+       +0.064 ns at slow and hold +0.081 ns at fast on the flow's timing,
+       as before.
+
+In the second row the tree step was run with ``-sink_buffer_max_cap_derate
+0.5``, which the tree builder left without effect: its figures (0.204 ns of
+estimated skew, latencies 1.266 to 1.871 ns) equal the release's.
+
+The clock balance is part of the ECO stage from commit d2a98c4. The release
+that carries it has its own record with the sign-off figures.
