@@ -634,6 +634,16 @@ The SRAM clock pins are tapped early. The layout's views of the SRAM give
 against the register leaves, so at the slow corner each SRAM is clocked about
 that much ahead of its registers.
 
+The tree builder balances the trees on placement estimates, and the routes
+move each clock gate's subtree by their own amount: about 0.03 ns as a rule,
+and far more where weak inverters drive long, crowded wires. Each ECO round
+therefore balances the routed tree once more on the extracted latencies at
+the slow corner: a clock buffer or inverter whose registers are all late
+grows one drive step at a time until every register of ``clk_core`` lies
+within 0.26 ns of the earliest, the slow limit below less 0.04 ns for the
+routes of the resized nets (``flow/clock_balance.tcl``; record *Clock
+gating*). Cells only change size, so the tree keeps its shape.
+
 Register skew is the spread of the clock arrivals at the register clock pins
 of ``clk_core``, each arrival taken midway between its early and late value,
 with the clock gates and SRAMs left out. The early tap of an SRAM is the mean
