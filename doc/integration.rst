@@ -11,13 +11,16 @@ clock, route, time and test it. Port formats, registers and the behaviour at
 the ports are in *Shama-3DF interface*. A figure taken from a layout names the
 run that gave it.
 
-Release 1.1 (record *Release 1.1*, commit c0a187c) is signed off with two
-items of the project's own open, and is a drop-in for release 1.0: the same
-outline, pins, reserved tracks, function and latency, with clock gates that
-cut the power at sustained load from 95.41 to 42.89 mW. Its figures are in
-sections Power figures, IR drop, Clocks and Checks of the views. The other
-layout figures below come from release 1.0's run (record *Release 1.0*,
-commit 337f254), since 1.1 keeps them, unless a paragraph names another.
+Release 1.1.1 (record *Release 1.1.1*, commit b0871ca) is signed off with
+one item of the project's own open, the reserved Metal5 envelope below, and
+is a drop-in for releases 1.0 and 1.1: the same outline, pins, reserved
+tracks, function and latency. Release 1.1 added clock gates that cut the
+power at sustained load from 95.41 to 42.89 mW; release 1.1.1 keeps its RTL
+and placement and balances the routed clock tree, which brings the register
+skew within the specification's limits. Their figures are in sections Power
+figures, IR drop, Clocks and Checks of the views. The other layout figures
+below come from release 1.0's run (record *Release 1.0*, commit 337f254),
+since the later releases keep them, unless a paragraph names another.
 
 Outline
 -------
@@ -122,17 +125,17 @@ block (grid stripes, via pads) lie under a strip.
 There is one known limit. The block's narrow Metal5 wires on the tracks next
 to a reserved line have their edges 0.32 um from the centre line, and a few
 short pieces 0.31 um. They reach up to 0.03 um into the 0.68 um envelope,
-outside the strips, and the abstract does not show these parts (40,758 of them
-on the release 1.1 block, 40,282 on 1.0's). They keep at least 0.21 um from the edge of a centred
+outside the strips, and the abstract does not show these parts (40,770 of them
+on the release 1.1.1 block, 40,758 on 1.1's, 40,282 on 1.0's). They keep at least 0.21 um from the edge of a centred
 0.20 um reserved wire, which is the spacing two narrow wires need, so such a
 wire is legal beside them. The block's rule report holds all Metal5 shapes of
 the block to that 0.62 um envelope. A chip wire on a reserved track that is
 wider than 0.20 um, or off its centre line, can break spacing to these wires
 without the abstract showing it, and only DRC on the merged GDS will find it.
 A blockage matched to the 0.68 um envelope removes these parts, but it takes a
-third of the block's Metal5 and pushed the clock trunks off their layers, so
-release 1.1 keeps the 1.0 construction and the limit stays open (record
-*Reserved Metal5 envelope*).
+third of the block's Metal5 and pushed the clock trunks off their layers in
+three attempts, so releases 1.1 and 1.1.1 keep the 1.0 construction and the
+limit stays open (record *Reserved Metal5 envelope*).
 
 Power
 -----
@@ -195,6 +198,10 @@ extracted parasitics.
      - Sustained (mW)
      - Table load (mW)
      - Run
+   * - Release 1.1.1
+     - 42.89
+     - 13.15
+     - record *Release 1.1.1*
    * - Release 1.1
      - 42.89
      - 13.15
@@ -204,7 +211,7 @@ extracted parasitics.
      - 68.56
      - record *Power of release 1.0 by window*
 
-With the fitter idle, release 1.1's clock gates keep almost every register
+With the fitter idle, the clock gates of release 1.1 keep almost every register
 still, so the table-load figure fell further than the sustained one. The
 chip should budget 42.89 mW for each block at the trigger's rate.
 
@@ -216,10 +223,11 @@ holds for the drop from the chip's bumps down to the block's cells, so the
 chip's share is what the block leaves of it.
 
 The block's static drop from the feed points above, at the sustained power
-and the typical corner, is below. The worst ``VDD`` point of release 1.1 is
-a cell at the west edge (x = 18.5 um, y = 1205.4 um), and its drop is higher
-than release 1.0's worst although the block's power fell. The cause was not
-traced. Release 1.1 leaves 2.90% of each rail, 34.9 mV at 1.20 V, for the
+and the typical corner, is below. The worst ``VDD`` point of releases 1.1
+and 1.1.1 is a cell at the west edge (x = 18.5 um, y = 1205.4 um), and its
+drop is higher than release 1.0's worst although the block's power fell. The
+cause was not traced. Release 1.1.1 leaves 2.90% of each rail, 34.9 mV at
+1.20 V, for the
 chip's bumps, TopMetal2 straps and vias down to TopMetal1.
 
 .. list-table::
@@ -230,6 +238,11 @@ chip's bumps, TopMetal2 straps and vias down to TopMetal1.
      - ``VDD``
      - ``VSS``
      - Run
+   * - Release 1.1.1
+     - 42.89
+     - 1.096 mV (0.091%)
+     - 0.899 mV (0.075%)
+     - record *Release 1.1.1*
    * - Release 1.1
      - 42.89
      - 1.096 mV (0.091%)
@@ -273,8 +286,8 @@ two-stage synchronizer or carries held data behind a synchronized request, so
 the chip may run the two clocks from unrelated sources. In scan shift one
 clock drives both domains and the crossings are timed for hold, so the flow
 lengthens the APB tree towards the core tree's mean arrival. In the release
-1.1 run the mean register arrivals at the slow corner were 1.915 ns on
-``clk_apb`` and 1.926 ns on ``clk_core``, and shift hold met by 0.081 ns at
+1.1.1 run the mean register arrivals at the slow corner were 1.915 ns on
+``clk_apb`` and 1.925 ns on ``clk_core``, and shift hold met by 0.081 ns at
 the fast corner. The chip must bring the shift clock to both pins with the
 same latency.
 
@@ -282,48 +295,50 @@ same latency.
 one for each band, and the SRAM clock pins are fed early on purpose
 (*Shama-3DF specification*, section Clock tree). Release 1.1 puts most
 registers behind clock gates, each with a subtree of its own below the band
-taps. The clock report of each release layout, on the corner parasitics,
-gives the arrivals below, counted from the clock pin (records *Release 1.1*
-and *Release 1.0*).
+taps, and release 1.1.1 sizes up nine clock inverters of late subtrees after
+routing. The clock report of each release layout, on the corner parasitics,
+gives the arrivals below, counted from the clock pin (records *Release
+1.1.1*, *Release 1.1* and *Release 1.0*).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (ns)
-     - Slow, 1.1
-     - Fast, 1.1
+     - Slow, 1.1.1
+     - Fast, 1.1.1
      - Slow, 1.0
      - Fast, 1.0
    * - ``clk_core`` register arrival, least / mean / most
-     - 1.804 / 1.926 / 2.146
-     - 0.797 / 0.853 / 0.942
+     - 1.804 / 1.925 / 2.054
+     - 0.797 / 0.852 / 0.910
      - 2.261 / 2.356 / 2.481
      - 0.955 / 1.012 / 1.065
    * - ``clk_core`` register skew
-     - 0.342
-     - 0.145
+     - 0.250
+     - 0.114
      - 0.220
      - 0.111
    * - SRAM clock pins ahead of the mean register arrival (early tap)
-     - 0.497 to 0.617
-     - 0.194 to 0.253
+     - 0.497 to 0.616
+     - 0.194 to 0.252
      - 0.538 to 0.597
      - 0.201 to 0.272
 
 The clocks arrive about 0.43 ns (slow) and 0.16 ns (fast) earlier than in
-release 1.0. The fast skew is within the specification's limit of 0.15 ns,
-and the slow skew is over its 0.30 ns by 0.042 ns, an open item (record
-*Clock gating*). Sign-off's setup and hold pass in both modes at every corner
-with it, and the port registers lie within 0.057 ns of the mean arrival. The
-typical corner's mean register arrival on ``clk_core`` is 1.241 ns in 1.1 and
-1.507 ns in 1.0 (sign-off's figures); the clock report does not time that
-corner.
+release 1.0. Both skews are within the specification's limits of 0.30 ns and
+0.15 ns. Release 1.1 had the same least and mean arrivals, but its latest
+registers came at 2.146 ns (slow) and 0.942 ns (fast), 0.342 ns and 0.145 ns
+after the earliest (record *Clock gating*). Sign-off's setup and hold pass in
+both modes at every corner, and the port registers lie within 0.057 ns of the
+mean arrival. The typical corner's mean register arrival on ``clk_core`` is
+1.240 ns in 1.1.1, 1.241 ns in 1.1 and 1.507 ns in 1.0 (sign-off's figures);
+the clock report does not time that corner.
 
 The Liberty models carry the block's clock tree at each corner as the earliest
 and latest path from the clock pin (``min_clock_tree_path`` and
 ``max_clock_tree_path``, here at zero clock transition and rising). The
 earliest ``clk_core`` paths are the SRAM clock pins. Figures from the views of
-the release 1.1 run (1.0's in brackets):
+the release 1.1.1 run (1.0's in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -333,17 +348,17 @@ the release 1.1 run (1.0's in brackets):
      - ``clk_apb`` tree, earliest / latest (ns)
      - ``clk_core`` minimum period (ns)
    * - slow, 1.08 V, 125 C
-     - 1.25 / 2.08 (1.69 / 2.41)
-     - 1.82 / 1.94 (1.99 / 2.11)
-     - 7.81 (7.81)
+     - 1.25 / 1.99 (1.69 / 2.41)
+     - 1.83 / 1.94 (1.99 / 2.11)
+     - 7.80 (7.81)
    * - typical, 1.20 V, 25 C
-     - 0.83 / 1.34 (1.08 / 1.54)
+     - 0.83 / 1.29 (1.08 / 1.54)
      - 1.14 / 1.24 (1.25 / 1.33)
-     - 4.95 (4.92)
+     - 5.07 (4.92)
    * - fast, 1.32 V, -40 C
-     - 0.58 / 0.92 (0.72 / 1.04)
+     - 0.58 / 0.89 (0.72 / 1.04)
      - 0.77 / 0.87 (0.84 / 0.91)
-     - 3.37 (3.31)
+     - 3.49 (3.31)
 
 Port budgets count from the mean clock arrival at the block's registers, not
 from the clock pins. The constraints ask sign-off's SDC procedure
@@ -351,7 +366,8 @@ from the clock pins. The constraints ask sign-off's SDC procedure
 give each port delay that register's clock pin as ``-reference_pin``. A 3.5 ns
 input delay on ``seg_data`` thus means that the data must be stable 3.5 ns
 after the clock edge reaches the block's registers, which is about 1.93 ns
-(slow) after it reaches ``clk_core`` in release 1.1 (2.36 ns in 1.0).
+(slow) after it reaches ``clk_core`` in releases 1.1 and 1.1.1 (2.36 ns in
+1.0).
 
 For the chip's clock tree, ``clk_core`` and ``clk_apb`` are sinks with the
 clock pin latency that the Liberty model gives, and the chip balances its
@@ -359,8 +375,8 @@ registers at the block's ports to the block's registers rather than to the
 clock pins. The mean register arrival lies between the model's earliest and
 latest tree paths. Take the latency from the delivered model, because the
 tree changed with the clock gates of release 1.1, which brought the mean
-arrival 0.43 ns (slow) earlier than 1.0's. A chip that swaps the 1.1 views in
-for 1.0's must therefore time its ports with the new model, and rebalance its
+arrival 0.43 ns (slow) earlier than 1.0's. A chip that swaps the 1.1 or 1.1.1
+views in for 1.0's must therefore time its ports with the new model, and rebalance its
 tree to the block's registers if it had balanced to 1.0's. A tree that
 reaches the clock pins together with the chip's registers clocks the block
 about 1.93 ns (slow) late. That time
@@ -642,7 +658,7 @@ Checks of the views
 constraints and the instance count of the LVS netlist. The LEF check, the
 model check, the drop-in check and the read-back were each seen to fail on a
 broken copy of their input. The results below are from ``make views`` in the
-release 1.1 run (record *Release 1.1*) unless a paragraph names another.
+release 1.1.1 run (record *Release 1.1.1*) unless a paragraph names another.
 
 The LEF check (``make lef-check``, ``scripts/lef_check.py``) reads the
 abstract with KLayout's LEF reader and the routed DEF with its DEF reader, and
@@ -662,7 +678,7 @@ fails on any item below. The layout tool also reads the abstract back as a
      - All Metal5 shapes of the block are covered by the obstruction or a
        pin, except narrow parts between 0.31 and 0.34 um from a reserved
        centre line. Wide shapes have no exception
-     - 237,051 shapes, 40,758 narrow parts up to 0.03 um deep, pass
+     - 237,151 shapes, 40,770 narrow parts up to 0.03 um deep, pass
    * - ``reserved_open``
      - No Metal5 of the abstract in any 0.68 um envelope
      - 1,144 tracks, pass
@@ -734,7 +750,8 @@ comes from rounding alone, and the limit of 1 ps leaves 0.9 ps. A stretch of
 load where the delay bends up would make the early table optimistic, and the
 check would show it.
 
-The figures below are from the release 1.1 views. On release 1.0's database
+The figures below are from the release 1.1.1 views, which equal release
+1.1's. On release 1.0's database
 and models the same check read -4.1, -2.3 and -1.4 ps (record *Model check
 tolerance*). Before this way of timing the inputs, the check compared input
 setup with the other inputs at 0 and read -9.5, -9.2 and -7.3 ps on 1.0.
@@ -769,7 +786,7 @@ inputs hid the error.
 The drop-in check (``make drop-in-check``, ``scripts/lef_pins.py``) holds the
 abstract's size and every pin shape (name, direction, use, layer, rectangle)
 to the table of release 1.0's abstract (``runs/v1_0_abstract_pins.txt``). On
-the release 1.1 abstract all 318 pin shapes of the 239 pins and the size are
+the release 1.1.1 abstract all 318 pin shapes of the 239 pins and the size are
 equal to 1.0's. It was seen to fail on a copy of the 1.0 abstract with one
 ``VDD`` stripe moved by 0.02 um.
 

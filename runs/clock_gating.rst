@@ -169,5 +169,7 @@ In the second row the tree step was run with ``-sink_buffer_max_cap_derate
 0.5``, which the tree builder left without effect: its figures (0.204 ns of
 estimated skew, latencies 1.266 to 1.871 ns) equal the release's.
 
-The clock balance is part of the ECO stage from commit d2a98c4. The release
-that carries it has its own record with the sign-off figures.
+The clock balance is part of the ECO stage from commit d2a98c4. Release
+1.1.1 carries it, and its run (record *Release 1.1.1*), on eight threads
+from a clean clone, gave the same figures: 0.250 ns at slow and 0.114 ns at
+fast, with sign-off's setup and hold met in both modes at every corner.

@@ -220,12 +220,70 @@ The failed item is ``clock_layers``, with ``clk_core`` and
 ``clk_core_south112854`` among the nets on Metal3. The same RTL and flow
 without the change pass both limits and the rule report.
 
+On the release 1.1 flow
+-----------------------
+
+Three more runs took the same construction (the 0.20 um blockage with a
+spacing of 0.24 um, Metal5 tracks at y = 0.21 + 0.42 * k um, the LEF check
+and rule report on the 0.68 um envelope, all from the saved change) onto
+the gated RTL and flow of release 1.1 (commit 40e5ae2), from the floorplan
+on, at six threads. The saved change holds the floorplan, the settings, the
+LEF check and the rule report; the floorplan check was not run on these
+runs, and their changes to the routing steps live in no commit either. The placement came out equal to release 1.1's (the
+same ``COMPONENTS`` section of ``3_place.def``), and so did the clock tree
+on placement estimates. Global routing ended with no overflow, Metal5 at
+26.3% of its 894,696 tracks, and 12% of the die over what detailed routing
+can fill, against 7% on release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at slow, hold at fast (ns)
+     - Register skew slow / fast (ns)
+     - Trunk shapes below Metal4 (rule report)
+   * - The construction alone
+     - -0.802 (31 endpoints), +0.009
+     - 0.357 / 0.199
+     - 765; 46 trunk nets off their layers after routing, 42 after the ECO
+   * - With the clock balance of the ECO (record *Clock gating*), and the
+       trunk nets held to Metal4 and Metal5 in detailed routing and in the
+       ECO as in global routing
+     - -0.810 (38 endpoints), +0.081
+     - 0.254 / 0.176
+     - 413; 46 nets after routing, 40 after the ECO
+   * - As the second, with the trunk nets also given a length bound far
+       above their length, which puts them first in detailed routing
+     - -0.725 (91 endpoints), +0.055; 19 router violations after the ECO
+     - 0.744 / 0.489
+     - 608; 39 nets after the first ECO round, 37 after the second
+
+In the second run, 208 of the 8,377 trunk shapes below Metal4 lay more than
+1.5 um from a pin of their net, 178 of them 10 um or more, 1,730 um of
+Metal3 in all, up to 53 um in one piece, on the upper levels of both band
+trees (``clknet_1_*`` and ``clknet_2_*``). Their global routes keep to Metal4
+and Metal5 but at the pin gcells, so detailed routing leaves them where
+Metal5 is full. The bound on length in the third run left the same number
+of such shapes after routing (219 against 210) and made the tree worse.
+
+The setup miss of the first two runs is one path from the sequencer into
+``u_trk_format.trk_data[18]`` through three cells in the middle row's east
+gap, whose nets cross the row, 260 to 320 um each, with slews up to 1.8 ns.
+The first ECO round's power recovery had removed the rebuffer cell between
+two of them (``rebuffer84980``, ``sg13g2_buf_2``): its input and output
+wires summed to 282 um, under the removal's bound of 300 um, and the
+repair after it did not put a buffer back. Release 1.1's layout has no such
+path, but the bound lets a gate of drive 1 take a 300 um net, which is a
+weakness of the removal that these runs show.
+
 Decision
 --------
 
-A third of Metal5's capacity is what the chip asks for, and the block's
-clock trunks lose the room that kept them on Metal4 and Metal5. Keeping the
-trunks there needs its own routing step for them before the signal nets,
-which this release does not have. Release 1.1 therefore keeps the 1.0
-reserved tracks, and ``signoff/pending`` lists the envelope with this record.
-
+The 0.68 um envelope leaves room for two minimum Metal5 wires in each
+1.68 um band, not three, so it takes a third of the block's Metal5, and in
+five runs (two in the first sections, three above) the block's clock trunks
+lost the room that kept them on Metal4 and Metal5, and the skew or setup
+limits failed with them. Keeping the trunks there needs a routing step of
+their own before the signal nets, which the flow does not have. Releases 1.1
+and 1.1.1 therefore keep the 1.0 reserved tracks, and ``signoff/pending``
+lists the envelope with this record.

@@ -34,3 +34,9 @@ gated_straddlers_free,1977510,3,final (skew 0.446/0.296 ns),144583,,,,0,0,587724
 gated_straddlers_free_copies,1977510,3,final with gate copies (skew 0.362/0.244 ns),143088,,,,0,0,5877246,clock_gating.rst
 gated_gate_buffers,1977510,3,ECO two rounds with gate-input buffers (skew 0.626/0.318 ns),143692,0.056,0.00,0.087,0,0,5877246,clock_gating.rst
 release_1_1,c0a187c,3,sign-off (release 1.1),144830,0.055,0.00,0.081,0,0,5899899,release_1_1.rst
+tree_drive4,40e5ae2,3,final with a tree of drive-4 cells and more (skew 0.378/0.224 ns),144830,,,,0,0,5899899,clock_gating.rst
+clock_balance,40e5ae2,3,ECO two rounds with the clock balance (skew 0.250/0.114 ns),144830,0.064,0.00,0.081,0,0,5899899,clock_gating.rst
+gated_envelope_2,40e5ae2,3,ECO two rounds with the 0.68 um envelope (skew 0.357/0.199 ns; 765 trunk shapes below Metal4),144830,-0.802,-3.165,0.009,0,0,5899899,reserved_envelope.rst
+gated_envelope_3,40e5ae2,3,ECO two rounds with the 0.68 um envelope and clock balance and trunk layers held in routing (skew 0.254/0.176 ns; 413 trunk shapes below Metal4),144830,-0.810,-3.234,0.081,0,0,5899899,reserved_envelope.rst
+release_1_1_1,b0871ca,3,sign-off (release 1.1.1),144830,0.065,0.00,0.081,0,0,5899899,release_1_1_1.rst
+gated_envelope_4,40e5ae2,3,ECO two rounds with the 0.68 um envelope and clock balance and trunks held and first in routing (skew 0.744/0.489 ns; 608 trunk shapes below Metal4),144830,-0.725,-16.297,0.055,0,19,5899899,reserved_envelope.rst
