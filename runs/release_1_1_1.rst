@@ -196,9 +196,29 @@ The LEF check still passes narrow Metal5 wires up to 0.03 um into the 0.68 um
 envelope as a stated exception (40,770 parts here), since no construction
 that removes them has closed (record *Reserved Metal5 envelope*).
 
+The kit's extra DRC rules
+-------------------------
+
+A whole run of a block this size leaves the kit's extra rules out, so
+``make extra-rules`` ran them alone on this run's GDS in the same clone,
+from 05:34 to 07:01 with other runs beside it. All nine decks came out
+without a marker (``drc/*.lyrdb``: main front end, back end and wells, and
+extra0 to extra5), as on release 1.0 (record *The kit's extra DRC rules*)::
+
+    PASS  drc          3 of 3 items passed, 5211 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+CI
+--
+
+``make ci`` from a clean clone of commit 525a0e4 (this record's first
+version, whose sources are the run's) with an empty HOME: 8 passed, 0
+failed, in 22.4 minutes, of them the flow 12.6 and the proof of the ECO
+netlist against the RTL 8.1 (EQUIVALENT).
+
 Open and not run
 ----------------
 
 - The reserved Metal5 envelope exception, listed in ``signoff/pending``.
-- EXTRA_RULES
 - Density rules were not checked: the block leaves metal fill to the chip.

@@ -53,7 +53,7 @@ row says otherwise. Release 1.1 (commit c0a187c) has the same figures as
 | Static IR drop | 3% per rail, shared with the chip | 0.091% (1.10 mV) VDD, 0.075% VSS at the sustained power | 0.068% VDD, 0.086% VSS at sustained power on the 1.0 layout |
 | Modes and scan | functional and shift, eight chains, clock gating | both modes signed off; 8 chains of 2,205 or 2,206 flip-flops shift cleanly | 2,200 or 2,201 |
 | Manufacturability rules | clean rule report | 0 trunk shapes below Metal4, 0 unpadded cells, 0 reserved-track shapes | the same |
-| DRC, LVS, antennas, routing | no marker | all clean; EXTRA_RULES_README | all clean, extra rules too |
+| DRC, LVS, antennas, routing | no marker | all clean, the kit's extra rules too (not run on 1.1) | all clean, extra rules too |
 
 The block is one flat level, so there is no flat-timing script across a
 hierarchy. Its IR drop and the chip's add up, and *Shama-3DF integration
@@ -105,10 +105,10 @@ chains, unknown control outputs after reset and from a random start, SRAM pin
 resets, the manufacturability rule report), sign-off's early run on the
 placed DEF, the clock report against the specification's skew and early-tap
 limits (a miss listed in `signoff/pending` reads OPEN there), and the proof
-of the ECO netlist against the RTL. It took 21.0 minutes (8 passed, 0
-failed) from a clean clone of commit 8f67ae5, whose sources are release
-1.1's, with an empty HOME: the flow 12.1 minutes and the proof 7.2, against
-about one minute for release 1.0's proof.
+of the ECO netlist against the RTL. It took 22.4 minutes (8 passed, 0
+failed) from a clean clone of commit 525a0e4, whose sources are release
+1.1.1's, with an empty HOME: the flow 12.6 minutes and the proof 8.1,
+against about one minute for release 1.0's proof.
 
 | Target | What it does | Time on eight threads |
 |---|---|---|
