@@ -128,9 +128,10 @@ proc balance_output {cell} {
     error "clock balance: [$cell getName] has no output"
 }
 
-# Late rising or falling arrival of clk_core at a pin of the tree, at slow.
-# Inverters alternate the edges, so the larger of the two is the one that
-# the rising edge at the root makes.
+# Late arrival of clk_core's rising edge at a pin of the tree, at slow. Behind
+# an odd number of inverters the edge arrives falling, so the report gives a
+# value for one of the two edges and dashes for the other; the value is taken
+# whichever it is.
 proc balance_pin_arrival {pin} {
     with_output_to_variable text { report_arrival -scene slow -digits 6 $pin }
     set values {}
