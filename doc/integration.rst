@@ -134,8 +134,8 @@ wider than 0.20 um, or off its centre line, can break spacing to these wires
 without the abstract showing it, and only DRC on the merged GDS will find it.
 A blockage matched to the 0.68 um envelope removes these parts, but it takes a
 third of the block's Metal5 and pushed the clock trunks off their layers in
-three attempts, so releases 1.1 and 1.1.1 keep the 1.0 construction and the
-limit stays open (record *Reserved Metal5 envelope*).
+five runs, so releases 1.1 and 1.1.1 keep the 1.0 construction and the limit
+stays open (record *Reserved Metal5 envelope*).
 
 Power
 -----
@@ -227,8 +227,7 @@ and the typical corner, is below. The worst ``VDD`` point of releases 1.1
 and 1.1.1 is a cell at the west edge (x = 18.5 um, y = 1205.4 um), and its
 drop is higher than release 1.0's worst although the block's power fell. The
 cause was not traced. Release 1.1.1 leaves 2.90% of each rail, 34.9 mV at
-1.20 V, for the
-chip's bumps, TopMetal2 straps and vias down to TopMetal1.
+1.20 V, for the chip's bumps, TopMetal2 straps and vias down to TopMetal1.
 
 .. list-table::
    :header-rows: 1
