@@ -80,7 +80,11 @@ proc clock_balance {block spread rounds} {
     for {set round 1} {$round <= $rounds} {incr round} {
         # A late register's cells that may grow: all registers below the cell
         # are past the bound less the margin, so none of them comes early.
+        # Timing stands still until the chosen cells are resized, so each
+        # cell's stage delay is read once a round, however many late
+        # registers lie below it.
         set chosen [dict create]
+        set stage [dict create]
         dict for {name value} $latency {
             if {$value <= $bound} continue
             set best ""
@@ -91,12 +95,15 @@ proc clock_balance {block spread rounds} {
                 if {$bigger eq ""} continue
                 set least [tcl::mathfunc::min {*}[lmap sink [dict get $below $cell] { dict get $latency $sink }]]
                 if {$least < $bound - $::clock_balance_margin} continue
-                set cell_name [$cell getName]
-                set input [balance_pin_arrival [get_pins $cell_name/A]]
-                set output [balance_pin_arrival [get_pins $cell_name/[balance_output $cell]]]
-                if {$output - $input > $best_delay} {
+                if {![dict exists $stage $cell]} {
+                    set cell_name [$cell getName]
+                    set input [balance_pin_arrival [get_pins $cell_name/A]]
+                    set output [balance_pin_arrival [get_pins $cell_name/[balance_output $cell]]]
+                    dict set stage $cell [expr {$output - $input}]
+                }
+                if {[dict get $stage $cell] > $best_delay} {
                     set best $cell
-                    set best_delay [expr {$output - $input}]
+                    set best_delay [dict get $stage $cell]
                 }
             }
             if {$best ne ""} { dict set chosen $best [balance_upsize [[$best getMaster] getName]] }
