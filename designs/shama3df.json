@@ -5,6 +5,7 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/metal_revision.sv",
     "rtl/xt_sram.sv",
     "rtl/xt_port.sv",
     "rtl/geometry_unit.sv",

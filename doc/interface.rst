@@ -288,8 +288,8 @@ the core and hold ``apb_pready`` low until the core has answered.
    * - 0x000
      - ``ID``
      - RO
-     - 31:16 = 0x3DF0, 15:8 = 0x01, 7:0 = ``LANES``
-     - Identification
+     - 31:16 = 0x3DF0, 15:8 = revision, 7:0 = ``LANES``
+     - Identification, see below
    * - 0x004
      - ``STATUS``
      - RO
@@ -380,6 +380,26 @@ stop at 0xFFFF and are cleared only by the core reset.
 ``TBL_WDATA`` registers are not reset by either reset. They are undefined after
 power-up until written. ``TBL_RDATA_LO`` and ``TBL_RDATA_HI`` are also not
 reset.
+
+Revision
+~~~~~~~~
+
+``ID`` bits 15:8 give the revision of the block. Bits 15:12 are the base
+revision, which changes with the base layers, and bits 11:8 the metal
+revision, which a change made in metal alone steps from 0. Every bit is wired
+in metal to one of two tie cells, so a metal-only change can set any value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID`` bits 15:8
+   * - 1.0, 1.1, 1.1.1
+     - 0x01, a fixed value from before the field was split
+   * - 1.2
+     - 0x20, base revision 2, metal revision 0
+
+The next metal-only change of release 1.2 reads 0x21.
 
 STATUS bits
 ~~~~~~~~~~~

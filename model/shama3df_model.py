@@ -5,6 +5,8 @@ import math
 
 SUPERLAYERS = 9
 CONTEXTS = 4
+# ID bits 15:8, base revision above metal revision
+REVISION = 0x20
 READY_DELAY = 12
 RESULT_DELAY = 6
 HEADER_SPACING = 48
@@ -595,7 +597,7 @@ AUTOMATIC_EARLIEST = 5
 
 
 def identification(lanes):
-    return 0x3DF0 << 16 | 0x01 << 8 | lanes
+    return 0x3DF0 << 16 | REVISION << 8 | lanes
 
 
 # port-level model

@@ -60,7 +60,13 @@ module apb_regs
   localparam logic [15:0] ADDRESS_PROTOCOL = 16'h0058;
   localparam logic [15:0] ADDRESS_CORE_STATUS = 16'h005C;
 
-  localparam logic [31:0] IDENTITY = {16'h3DF0, 8'h01, 8'(LANES)};
+  logic [7:0] revision;
+
+  metal_revision #(
+    .VALUE(REVISION)
+  ) u_revision (
+    .value(revision)
+  );
 
   typedef enum logic [1:0] {
     TRANSFER_IDLE,
@@ -132,7 +138,7 @@ module apb_regs
     case (address)
       ADDRESS_ID: begin
         read_only = 1'b1;
-        register_data = IDENTITY;
+        register_data = {16'h3DF0, revision, 8'(LANES)};
       end
       ADDRESS_STATUS: begin
         read_only = 1'b1;

@@ -19,6 +19,10 @@ package shama3df_pkg;
     return (SUPERLAYERS + lanes - 1) / lanes;
   endfunction
 
+  // identification: revision in ID bits 15:8, base revision in the upper
+  // nibble and metal revision in the lower one
+  localparam logic [7:0] REVISION = 8'h20;
+
   localparam int READY_DELAY = 12;
   localparam int RESULT_DELAY = 6;
 

@@ -1,0 +1,8 @@
+// Model of the kit's tie-lo cell, for our own simulations
+module sg13g2_tielo (
+  output wire L_LO
+);
+
+  assign L_LO = 1'b0;
+
+endmodule
