@@ -16,8 +16,8 @@ from shama3df_model import (  # noqa: E402
     DROPPED, FORMAT, GAIN, HEADER_SPACING, ID, LANE_COUNTS, PROTOCOL, PSEUDO, RADIUS, SIMPLE_SPACING,
     STATUS, STEREO, SUPERLAYERS, SYNC_WINDOW, T0_INIT, TAN_STEREO, TBL_ADDR, TBL_CMD, TBL_RDATA_HI,
     TBL_RDATA_LO, TBL_WDATA_HI, TBL_WDATA_LO, WEIGHTS, WIRE_COUNT, WIRE_PITCH, Candidate, Constants, Segment,
-    READY_LATEST, Shama3DF, bend, candidate_words, fit_event, header_word, interpolate, period, rshr, sat,
-    stereo_geometry, stereo_z, table_address,
+    DRIFT_Z, READY_LATEST, Shama3DF, azimuth_difference, bend, candidate_words, fit_event, header_word,
+    interpolate, period, rshr, sat, stereo_geometry, stereo_z, table_address,
 )
 import check_schedule  # noqa: E402
 
@@ -529,6 +529,7 @@ def arith(run):
     rng = random.Random(run.random.getrandbits(32))
     far_hits(run, rng)
     determinant_spread(run, rng)
+    clipped_z(run, rng)
     run.read_counters(run.west + 200)
 
 
@@ -666,6 +667,54 @@ def determinant_spread(run, rng):
             run.send(candidates, header)
             header += HEADER_SPACING
     assert covered == set(range(16, 42)), sorted(covered)
+
+
+# Clipped z. A stereo wire a quarter turn away from the track drives a_z to
+# either end of its 18 bits, and a drift term of the same sign then takes the
+# hit's z past the z fit's clip. Record l clips high in stereo superlayer
+# l mod 4 and low in (l + 2) mod 4.
+CLIP_TURN = 2**22
+
+
+def clip_wire(value, s, side):
+    """Wire and side whose a_z and drift term both have the sign of side."""
+    delta = side * CLIP_TURN if GAIN[s] > 0 else -side * CLIP_TURN
+    track = (value.phi0 - bend(value, s)) % 2**24
+    wire = round(((track - delta) % 2**24) / WIRE_PITCH[s]) % WIRE_COUNT[s]
+    lr = 0 if (DRIFT_Z[s] > 0) == (side > 0) else 1
+    return wire, lr
+
+
+def clipped_z(run, rng):
+    stereo = [s for s in range(SUPERLAYERS) if STEREO[s]]
+    records = []
+    clips = []
+    for lane in range(run.lanes):
+        base = candidate(random_track(rng), 0.0, rng)
+        changes = {}
+        for s, side in ((stereo[lane % 4], 1), (stereo[(lane + 2) % 4], -1)):
+            wire, lr = clip_wire(base, s, side)
+            changes[s] = replace(base.segments[s], wire=wire, lr=lr)
+            clips.append((lane, s, side))
+        records.append(with_segments(base, changes))
+
+    # every chosen hit must clip in the third iteration, at T0_3
+    fit = fit_event(records, DEFAULT, run.lanes, lambda s, b, i, l: run.tables[s][b])
+    for lane, s, side in clips:
+        segment = records[lane].segments[s]
+        assert abs(azimuth_difference(records[lane], s, segment.wire)) > CLIP_TURN - WIRE_PITCH[s]
+        geometry = stereo_geometry(records[lane], s, segment)
+        bin_index, fraction, saturated = table_address(segment.drift, fit.t0[2])
+        d, _ = interpolate(run.tables[s][bin_index], segment.lr, fraction, saturated)
+        z = geometry.a_z + rshr(geometry.b_z * d, 14)
+        assert (z > 2**17 - 1) if side > 0 else (z < -2**17), (lane, s, z)
+
+    if run.constants != DEFAULT:
+        run.set_constants(DEFAULT, run.west)
+    run.load(run.reached([records], DEFAULT), edges=False)
+    header = run.after_apb(20)
+    run.notes.append(f"{header}: stereo z clipped high and low in every lane")
+    run.send(records, header)
 
 
 def bunched(run):
@@ -1050,6 +1099,23 @@ def protocol(run):
         run.send(events[(index + 1) % len(events)], header + HEADER_SPACING)
         header += 2 * HEADER_SPACING
     run.notes.append(f"{len(cuts)} records cut before a header")
+    run.read_counters(header + 200)
+
+    # Abandons while a coefficient job runs. A lane's job starts 16 cycles
+    # after the last word of its record and takes 26. The complete records end
+    # `end` cycles after the header, and the next header cuts the event 48
+    # cycles after its own, so the job of the last complete record is cut at
+    # every third of its steps. The next event may take the freed context
+    # while the cut job would still be running. The last lane's record always
+    # completes the event, so its job is never cut.
+    jobs = [(records, end) for records in range(1, run.lanes) for end in range(9, 34, 3) if end >= 4 * records]
+    header = run.apb + HEADER_SPACING
+    for index, (records, end) in enumerate(jobs):
+        stream = words(events[index % len(events)])[:1 + 4 * records]
+        run.send([], header, words=stream, layout=[0] + list(range(end + 1 - 4 * records, end + 1)))
+        run.send(events[(index + 1) % len(events)], header + HEADER_SPACING)
+        header += 2 * HEADER_SPACING
+    run.notes.append(f"{len(jobs)} events cut while a coefficient job runs")
     run.read_counters(header + 200)
 
 
