@@ -883,9 +883,19 @@ def core_reset(run):
     run.send([], release)
     run.send(pool.candidates(run.lanes, 0.0), active, "contiguous")
 
+    # Writes to a held register while the constants go back to the core wait
+    # for the transfer to end. The refused read takes one simple transfer. ID
+    # is read just before, so that apb_prdata holds a value through the first
+    # wait, and the last write is read back below.
+    run.apb = release + SIMPLE_SPACING
+    run.read(ID)
+    for index in range(8):
+        run.write(TBL_WDATA_LO, 0x5EED_0000 | index)
+
     # constants come back by themselves, then traffic resumes
     run.read(STATUS, active + SYNC_WINDOW + 2 * COMMAND_WINDOW + 20)
     run.read(CORE_STATUS)
+    run.read(TBL_WDATA_LO)
     header = run.after_apb(20)
     for candidates in after:
         run.send(candidates, header)
