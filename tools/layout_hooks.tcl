@@ -8,6 +8,12 @@ proc tool_options {command} {
             # arrival that the port budgets count from.
             return [list -max_skew $::cts_max_skew]
         }
+        metal_detailed_route {
+            # laypnr's router may cure an antenna with a repeater, a new cell
+            # that a metal-only change can not add. -bridge_antennas keeps
+            # its cures to metal.
+            return [list -bridge_antennas]
+        }
     }
     return {}
 }
