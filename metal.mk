@@ -1,0 +1,114 @@
+# Metal-only change on a released layout: base, patched sources, the change, sign-off
+
+METAL_CHANGE ?= revision_step
+METAL_CHANGE_DIR = eco/$(METAL_CHANGE)
+METAL_CHANGE_FILE = $(METAL_CHANGE_DIR)/change.txt
+METAL_PATCH = $(METAL_CHANGE_DIR)/rtl.patch
+METAL_BUILD ?= build/metal-$(METAL_CHANGE)
+
+# The release that the change starts from, by commit, and the checksum of its
+# final DEF, both from the change file
+metal_field = $(shell sed -n 's/^base  *$(1)  *\([^ #]*\).*/\1/p' $(METAL_CHANGE_FILE))
+METAL_BASE_COMMIT ?= $(call metal_field,commit)
+METAL_BASE_SHA256 ?= $(call metal_field,def_sha256)
+
+# The base is rebuilt from the release's own sources in a folder of its own.
+# METAL_BASE_DIR may name another routed build to try a change on, whose DEF
+# must then match METAL_BASE_SHA256 as given on the command line.
+METAL_BASE_SOURCE = $(METAL_BUILD)/base/src
+METAL_BASE_DIR ?= $(METAL_BASE_SOURCE)/build/$(TOP)
+METAL_SOURCE = $(METAL_BUILD)/src
+METAL_LAYOUT = $(METAL_BUILD)/layout
+METAL_STAGE := 8_metal
+
+# Sub-makes in a copy of the sources see none of this checkout's settings.
+METAL_CLEAN_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u TOP -u BUILD_DIR -u PLATFORM_DIR -u MACROS \
+    -u RTL_FILES -u SYNTH_PARAMETERS -u SDC_FILES -u SIGNOFF_SDC_DIR -u SYNTH_DONT_USE -u MACRO_LIB_DIR \
+    -u LAYOUT_LIB_DIR -u MIN_ROUTING_LAYER -u MAX_ROUTING_LAYER -u SYNTH_EFFORT -u LAYOUT_HOOKS
+
+.PHONY: metal metal-base metal-source metal-layout metal-signoff
+
+# Values that decide a step, kept as content stamps of their own
+$(METAL_BUILD)/stamps/%: FORCE
+	@mkdir -p $(@D)
+	@echo '$(METAL_STAMP_$*)' > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+METAL_STAMP_base = $(METAL_BASE_COMMIT)
+METAL_STAMP_checksum = $(METAL_BASE_SHA256) $(METAL_BASE_DIR)
+METAL_STAMP_source = $(METAL_BASE_COMMIT) $(shell sha256sum $(METAL_PATCH) signoff/$(TOP)_metal.toml)
+
+# Base
+$(METAL_BASE_SOURCE)/Makefile: $(METAL_BUILD)/stamps/base
+	@test -n "$(METAL_BASE_COMMIT)" || { echo "metal: $(METAL_CHANGE_FILE) names no base commit" >&2; exit 1; }
+	rm -rf $(METAL_BASE_SOURCE)
+	mkdir -p $(METAL_BASE_SOURCE)
+	git archive $(METAL_BASE_COMMIT) | tar -x -C $(METAL_BASE_SOURCE)
+
+$(METAL_BASE_SOURCE)/build/$(TOP)/7_eco.def $(METAL_BASE_SOURCE)/build/$(TOP)/7_eco.odb &: $(METAL_BASE_SOURCE)/Makefile
+	$(METAL_CLEAN_ENV) $(MAKE) -C $(METAL_BASE_SOURCE) eco THREADS=$(THREADS)
+
+$(METAL_BUILD)/base.sha256: $(METAL_BASE_DIR)/7_eco.def $(METAL_BUILD)/stamps/checksum
+	@sum=$$(sha256sum < $< | cut -d ' ' -f 1); \
+	echo "metal: base $< has SHA-256 $$sum"; \
+	if [ "$$sum" != "$(METAL_BASE_SHA256)" ]; then \
+	    echo "metal: the change expects '$(METAL_BASE_SHA256)'" >&2; exit 1; \
+	fi; \
+	echo $$sum > $@
+
+metal-base: $(METAL_BUILD)/base.sha256
+
+# Patched sources
+# The change's patch goes onto the release's sources, with the model, so
+# that the regenerated cases expect the changed behaviour. Sign-off runs
+# from this copy, with the metal configuration of this checkout.
+$(METAL_SOURCE)/.patched: $(METAL_BUILD)/stamps/source $(METAL_PATCH) signoff/$(TOP)_metal.toml
+	@test -n "$(METAL_BASE_COMMIT)" || { echo "metal: $(METAL_CHANGE_FILE) names no base commit" >&2; exit 1; }
+	rm -rf $(METAL_SOURCE)
+	mkdir -p $(METAL_SOURCE)
+	git archive $(METAL_BASE_COMMIT) | tar -x -C $(METAL_SOURCE)
+	patch -d $(METAL_SOURCE) -p1 --batch --forward < $(METAL_PATCH)
+	cp signoff/$(TOP)_metal.toml $(METAL_SOURCE)/signoff/
+	$(METAL_CLEAN_ENV) $(MAKE) -C $(METAL_SOURCE) cases
+	touch $@
+
+$(METAL_SOURCE)/build/$(TOP)/1_synth.v: $(METAL_SOURCE)/.patched
+	$(METAL_CLEAN_ENV) $(MAKE) -C $(METAL_SOURCE) synth THREADS=$(THREADS)
+
+metal-source: $(METAL_SOURCE)/build/$(TOP)/1_synth.v
+
+# The change, its parasitics, timing and GDS
+# These steps run in a make of their own on the change's build folder, so
+# that the flow's rules for extraction, timing and GDS serve it.
+metal: $(METAL_BUILD)/base.sha256 $(METAL_SOURCE)/build/$(TOP)/1_synth.v
+	$(MAKE) BUILD_DIR=$(METAL_LAYOUT) METAL_BASE_DIR=$(METAL_BASE_DIR) metal-layout
+
+STAMP_metal = flow/metal_change.tcl flow/trunks.tcl flow/extract.tcl $(METAL_CHANGE_FILE) $(LAYOUT_SOURCES)
+STAMP_VALUES_metal = $(STAMP_VALUES_layout) $(METAL_BASE_DIR)
+
+$(BUILD_DIR)/$(METAL_STAGE).odb $(BUILD_DIR)/$(METAL_STAGE).def $(BUILD_DIR)/$(METAL_STAGE).v &: \
+    $(METAL_BASE_DIR)/7_eco.odb $(call stamp,metal) $(LAYOUT_SETUP)
+	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	METAL_BASE=$(METAL_BASE_DIR)/7_eco.odb METAL_CHANGE_FILE=$(METAL_CHANGE_FILE) METAL_STAGE=$(METAL_STAGE) \
+	    METAL_EXTRACTOR='$(OPENROAD)' \
+	    $(call layout,$(BUILD_DIR)/logs/$(METAL_STAGE),flow/metal_change.tcl); \
+	    status=$$?; grep -h -e '^metal change' -e '^\[ERROR' $(BUILD_DIR)/logs/$(METAL_STAGE).log; exit $$status
+
+.SECONDARY: $(foreach corner,$(EXTRACTION_CORNERS),$(BUILD_DIR)/$(METAL_STAGE)_$(corner).spef)
+
+# Timing that the change breaks fails here, against signoff/pending like the
+# flow's own gate.
+metal-layout: $(BUILD_DIR)/$(METAL_STAGE).gds $(BUILD_DIR)/reports/$(METAL_STAGE)_slack.txt
+	$(PYTHON) scripts/flow_gate.py --timing $(BUILD_DIR)/reports/$(METAL_STAGE)_slack.txt \
+	    --drc $(BUILD_DIR)/reports/$(METAL_STAGE)_drc.rpt
+
+# Sign-off of the change, whole, or some checks with METAL_ONLY (each set of
+# checks has its own output folder in the copy)
+METAL_ONLY ?=
+metal_comma := ,
+METAL_SIGNOFF_OUT ?= build/signoff/$(TOP)_metal$(if $(METAL_ONLY),-$(subst $(metal_comma),-,$(METAL_ONLY)))
+METAL_SIGNOFF_JOBS ?= $(SIGNOFF_WHOLE_JOBS)
+metal-signoff: metal
+	cd $(METAL_SOURCE) && $(SIGNOFF) run signoff/$(TOP)_metal.toml -j $(METAL_SIGNOFF_JOBS) \
+	    $(if $(METAL_ONLY),--only $(METAL_ONLY)) --out $(METAL_SIGNOFF_OUT) \
+	    -D layout=$(abspath $(METAL_LAYOUT)) -D base=$(abspath $(METAL_BASE_DIR))
