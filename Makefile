@@ -211,3 +211,5 @@ equivalence: $(EQUIVALENCE_NETLIST)
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+include metal.mk
