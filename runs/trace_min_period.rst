@@ -38,8 +38,8 @@ least period and 7.86 ns less the worst register path's slack to 0.1 ps::
                     to g_lane[2].u_fit_lane.context_store[1].z0_chain[4][7]$_DFF_P_/D
 
 Pulse width and the SRAM do not set it. The model's pulse width on
-``clk_core`` is 0.38 to 0.49 ns at typical, and the SRAM's Liberty has no minimum
-period at any corner, only a pulse width of 0.40, 0.21 and 0.12 ns on
+``clk_core`` is 0.38 to 0.49 ns at typical, and the SRAM's Liberty has no
+minimum period at any corner, only a pulse width of 0.40, 0.21 and 0.12 ns on
 ``A_CLK``. The SRAM's own paths do appear among the register paths (the
 address pins from ``u_event_seq.tag_phase[0]``, 4.96 ns at typical in 1.1.1)
 but not as the worst.
@@ -83,9 +83,10 @@ register at 1.1079 and 1.1083 ns. The data arrives later, 5.5982 against
 5.7490 ns at typical, and 0.12 ns of the 0.15 ns are lost by the output of
 the first gate after the first long net. There the launch flip-flop (at
 1464.0, 892.1 um) drives an inverter pair that the ECO put in, whose second
-inverter stands 260 to 270 um to the west and drives the ``sg13g2_and2_2`` ``_110912_`` at 1529.8, 1134.0 um. The
-net is routed differently in the two releases (1990.7 um in 1.1, 1591.4 um in
-1.1.1) and is slower in 1.1.1 (typical)::
+inverter stands 260 to 270 um to the west and drives the ``sg13g2_and2_2``
+``_110912_`` at 1529.8, 1134.0 um. The net is routed differently in the two
+releases (1990.7 um in 1.1, 1591.4 um in 1.1.1) and is slower in 1.1.1
+(typical)::
 
     1.1    2    0.3128    0.0585    0.0632    1.7897 v rebuffer115480/Y (sg13g2_inv_16)
                           0.3667    0.1890    1.9788 v _110912_/A (sg13g2_and2_2)
@@ -123,27 +124,29 @@ its final slack in each release, so the second round did not change it.
      - 4.3712
 
 The first round's power recovery gives setup slack back down to a floor of
-0.05 ns at the slow corner, by removing rebuffer cells and downsizing, and
-the setup repair that follows puts buffers back where that went too far
+0.05 ns at the slow corner, by removing rebuffer cells and downsizing, and the
+setup repair that follows puts buffers back where that went too far
 (``flow/eco.tcl``, with ``eco_recovery_setup_floor`` in
 ``flow/settings.tcl``). In both releases the round downsized cells on this
-path and added the inverter pair. In 1.1.1 the
-round first sized up eight clock cells (the clock balance), which moved the
-clock arrival of the registers below them and so the slacks that repair and
-recovery worked on. The round's setup repair then resized 6 cells, against
-427 resized and 120 buffers added in 1.1, and recovery removed 1,286
-rebuffer cells against 1,285. The path left the round at 0.0665 ns at slow
-in 1.1.1, just above the floor, and at 0.2368 ns in 1.1. We did not find
-which repair step made the slower net, since the ECO was not run again step
-by step.
+path and added the inverter pair. In 1.1.1 the round first sized up eight
+clock cells (the clock balance), which moved the clock arrival of the
+registers below them and so the slacks that repair and recovery worked on. The
+round's setup repair then resized 6 cells, against 427 resized and 120 buffers
+added in 1.1, and recovery removed 1,286 rebuffer cells against 1,285. The
+path left the round at 0.0665 ns at slow in 1.1.1, just above the floor, and
+at 0.2368 ns in 1.1. We did not find which repair step made the slower net,
+since the ECO was not run again step by step.
 
 The path shows at typical and fast, and not at slow, because its slack
-grows less from the slow corner than the multiplier paths' do. It carries
-0.52 ns of wire delay at typical (11.6% of its data delay after the launch
-register), where the lane multiplier path carries 0.05 ns (1.3%), and wire
-delay shrinks less than cell delay at the faster corners. Each path's gain
-is nearly the same in both releases, so what changed is where the ECO left
-it at slow.
+grows less from the slow corner than that of the other paths near the slow
+floor. Part of this is its wire: it carries 0.52 ns of wire delay at typical
+(11.6% of its data delay after the launch register), where the lane
+multiplier path carries 0.05 ns (1.3%), and wire delay shrinks less than
+cell delay at the faster corners. Wire share alone does not order the paths,
+since the formatter path carries 8.8% and gains the most, and we did not
+split the gains further into clock and cell terms. Each path's gain is nearly
+the same in both releases, so what changed is where the ECO left this path at
+slow.
 
 .. list-table:: Slack gained from slow to typical and fast, release 1.1.1 (ns)
    :header-rows: 1
@@ -172,16 +175,17 @@ it at slow.
 In 1.1 the same path gained +2.720 ns to typical (0.2368 to 2.9572 ns), and
 stayed 0.043 ns behind the worst multiplier path there (2.9143 ns).
 
-Before the ECO the block's least period was 4.78 ns at typical and 3.22 ns
-at fast (the same in both releases). The power recovery reads slow slack
-alone, so the typical and fast figures follow whichever path it leaves
-nearest its floor and gains least towards the faster corners.
+Before the ECO the block's least period was 4.78 ns at typical and 3.22 ns at
+fast (timed on 1.1's ``6_final``, which equals 1.1.1's). The power recovery
+reads slow slack alone, so the typical and fast figures follow whichever path
+it leaves nearest its floor and gains least towards the faster corners.
 
 Outcome
 -------
 
-No limit is missed. The specification times setup at the slow corner only,
-and the block meets 7.86 ns there in both releases. The typical and fast
+No limit is missed. The specification sets the core clock at the slow
+corner, and sign-off's setup passes at 7.86 ns at both of its corners in both
+releases. The typical and fast
 figures of the models are correct for their databases and need no fix. A
 chip that runs the block faster than 7.86 ns at typical or fast would see
 5.07 and 3.49 ns for release 1.1.1. The figures stay with the models, and
@@ -192,12 +196,12 @@ Not checked
 
 - Which single repair or recovery step in the first 1.1.1 ECO round made
   the slower net. The ECO was not run again with reports between its steps.
-- Why the repair placed the inverter pair about 270 um west of both ends of
-  the net.
+- Why the repair placed the inverter pair 260 to 270 um west of both ends
+  of the net.
 - The paths behind release 1.0's models (7.81, 4.92 and 3.31 ns).
 - Hold, and the minimum period of ``clk_apb``.
 
 ``scripts/min_period_paths.tcl`` stays in the project for the next change of
 the models' figures. It stops with an error on a clock that the SDC does not
-define (seen with ``PERIOD_CLOCK=clk_none``) and on a clock without a
-register path.
+define (seen with ``PERIOD_CLOCK=clk_none``), and on a clock without a
+register path (not tried).
