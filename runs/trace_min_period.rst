@@ -185,11 +185,11 @@ Outcome
 
 No limit is missed. The specification sets the core clock at the slow
 corner, and sign-off's setup passes at 7.86 ns at both of its corners in both
-releases. The typical and fast
-figures of the models are correct for their databases and need no fix. A
-chip that runs the block faster than 7.86 ns at typical or fast would see
-5.07 and 3.49 ns for release 1.1.1. The figures stay with the models, and
-the integration notes' table of release 1.1.1 already gives them.
+releases. The typical and fast figures of the models are correct for their
+databases and need no fix. A chip that runs the block faster than 7.86 ns at
+typical or fast would see 5.07 and 3.49 ns for release 1.1.1. The figures
+stay with the models, and the integration notes' table of release 1.1.1
+already gives them.
 
 Not checked
 -----------
