@@ -297,3 +297,35 @@ flip-flops took at sustained load, against the 14.3 mW that the goal needs.
        (``capture_loaded``) holds that a lane read reaches the bus only from
        a capture of the cycle before.
      - The assertion, in every bench run.
+
+Reach of the gated branches
+---------------------------
+
+Release 1.1.1 brought the branches that the clock gates had taken out of the
+bench's reach back into it from the ports (*Shama-3DF verification plan*,
+section Coverage). One instance of them stays out of reach of every port
+input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - low
+     - In the last lane (``LANES - 1``) the coefficient engine never kills a
+       running job (``else if (killed)``). That lane's record is the last of
+       its event, so its job starts only after the event's last word, and a
+       complete event is never abandoned. A later abandon always names the
+       context that is loading, never one whose job runs.
+     - None. All lanes are one module, and every other lane reaches the
+       branch, so the logic stays. In the last lane it is a compare of two
+       context bits and the clear of ``stage``, which never act and change
+       nothing that a port shows.
+     - Bench run ``protocol`` (cuts while a job runs, in every lane but the
+       last); ``signoff run --only coverage``, which counts the module once
+       for all its instances.
