@@ -671,8 +671,8 @@ def determinant_spread(run, rng):
 
 # Clipped z. A stereo wire a quarter turn away from the track drives a_z to
 # either end of its 18 bits, and a drift term of the same sign then takes the
-# hit's z past the z fit's clip. Record l clips high in stereo superlayer
-# l mod 4 and low in (l + 2) mod 4.
+# hit's z past the z fit's clip. Record l clips high on its stereo hit
+# l mod 4 and low on its stereo hit (l + 2) mod 4 (superlayers 1, 3, 5, 7).
 CLIP_TURN = 2**22
 
 
