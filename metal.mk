@@ -92,7 +92,7 @@ $(BUILD_DIR)/$(METAL_STAGE).odb $(BUILD_DIR)/$(METAL_STAGE).def $(BUILD_DIR)/$(M
 	METAL_BASE=$(METAL_BASE_DIR)/7_eco.odb METAL_CHANGE_FILE=$(METAL_CHANGE_FILE) METAL_STAGE=$(METAL_STAGE) \
 	    METAL_EXTRACTOR='$(OPENROAD)' \
 	    $(call layout,$(BUILD_DIR)/logs/$(METAL_STAGE),flow/metal_change.tcl); \
-	    status=$$?; grep -h -e '^metal change' -e '^\[ERROR' $(BUILD_DIR)/logs/$(METAL_STAGE).log; exit $$status
+	    status=$$?; grep -h -e '^metal change' -e '^Error' -e '^\[ERROR' $(BUILD_DIR)/logs/$(METAL_STAGE).log; exit $$status
 
 .SECONDARY: $(foreach corner,$(EXTRACTION_CORNERS),$(BUILD_DIR)/$(METAL_STAGE)_$(corner).spef)
 

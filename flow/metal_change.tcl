@@ -264,10 +264,14 @@ route_round [dict keys $touched]
 
 # Timing of the touched nets
 # The routed layout is extracted as sign-off extracts it (flow/extract.tcl)
-# and timed in the functional mode at every corner. A load pin of a touched
-# net with negative setup slack gets a spare buffer in front of it, one with
-# negative hold slack a spare delay cell, each the free spare of its kind
-# nearest the pin. The round routes those and times again.
+# and timed in the functional mode at every corner. Where a touched net
+# fails setup, its loads that meet setup go behind the free spare buffer
+# nearest its driver, which takes their wire and pins off the late ones; if
+# every load fails, they all go behind the spare buffer nearest the middle
+# of the net. A net gets one such buffer, and if it still fails the stage
+# stops, since a second one would only lengthen the path. A load that fails
+# hold gets the free spare delay cell nearest it in front of it. The round
+# routes these and times again.
 set repair_rounds 3
 set setup_spares {sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_4}
 set hold_spares {sg13g2_dlygate4sd3_1}
@@ -290,11 +294,17 @@ proc sta_pin {iterm} {
     get_pins [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]
 }
 
+proc loads_of {net} {
+    lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
+        set iterm
+    }
+}
+
 proc failing_loads {nets} {
     set failing {}
     foreach net $nets {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
+        foreach iterm [loads_of $net] {
             set pin [sta_pin $iterm]
             foreach {check property} {setup slack_max hold slack_min} {
                 set slack [get_property $pin $property]
@@ -305,10 +315,18 @@ proc failing_loads {nets} {
     return $failing
 }
 
-proc nearest_spare {masters iterm} {
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+proc centre {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+proc nearest_spare {masters x y} {
     set best NULL
     set best_distance 0
     foreach inst [$::block getInsts] {
@@ -324,13 +342,28 @@ proc nearest_spare {masters iterm} {
     return $best
 }
 
+# Puts the spare of one of the masters nearest x y between net and the loads
+proc insert_spare {masters x y net loads purpose} {
+    set spare [nearest_spare $masters $x $y]
+    if {$spare eq "NULL"} { error "metal change: no free spare cell of $masters left for $purpose" }
+    dict set ::used_spares $spare $purpose
+    set input [lindex [lmap pin [$spare getITerms] { if {![$pin isInputSignal]} continue; set pin }] 0]
+    set output [lindex [lmap pin [$spare getITerms] { if {![$pin isOutputSignal]} continue; set pin }] 0]
+    set branch [odb::dbNet_create $::block metal_[$spare getName]]
+    puts "metal change: spare [$spare getName] ([[$spare getMaster] getName]) for $purpose, [llength $loads] loads behind it"
+    move_pin $input $net
+    move_pin $output $branch
+    foreach iterm $loads { move_pin $iterm $branch }
+}
+
+set isolated {}
 for {set round 1} {1} {incr round} {
     time_layout $round
     set failing [failing_loads [dict keys $touched]]
     puts "metal change: timing round $round, [llength $failing] load pins of the touched nets with negative slack"
     foreach entry $failing {
         lassign $entry check iterm slack
-        puts [format "metal change:   %s %.3f ns at %s" $check $slack [pin_name $iterm]]
+        puts [format "metal change:   %s %.3f ns at %s on %s" $check $slack [pin_name $iterm] [[$iterm getNet] getName]]
     }
     if {![llength $failing]} break
     if {$round > $repair_rounds} {
@@ -340,22 +373,32 @@ for {set round 1} {1} {incr round} {
     global_route -start_incremental
     set before [dict keys $touched]
     set touched {}
-    set repaired {}
+    set late {}
     foreach entry $failing {
         lassign $entry check iterm slack
-        if {[dict exists $repaired $iterm]} continue
-        dict set repaired $iterm 1
-        set spare [nearest_spare [expr {$check eq "setup" ? $setup_spares : $hold_spares}] $iterm]
-        if {$spare eq "NULL"} { error "metal change: no free spare cell left for $check at [pin_name $iterm]" }
-        dict set used_spares $spare "$check repair of [pin_name $iterm]"
-        set input [lindex [lmap pin [$spare getITerms] { if {![$pin isInputSignal]} continue; set pin }] 0]
-        set output [lindex [lmap pin [$spare getITerms] { if {![$pin isOutputSignal]} continue; set pin }] 0]
-        set net [$iterm getNet]
-        set branch [odb::dbNet_create $block metal_[$spare getName]]
-        puts "metal change: spare [$spare getName] ([[$spare getMaster] getName]) in front of [pin_name $iterm] for $check"
-        move_pin $input $net
-        move_pin $output $branch
-        move_pin $iterm $branch
+        if {$check eq "setup"} { dict lappend late [$iterm getNet] $iterm }
+    }
+    dict for {net pins} $late {
+        if {[dict exists $isolated $net]} {
+            error "metal change: setup of [$net getName] still fails behind a spare buffer, so no spare cell near enough can mend it"
+        }
+        dict set isolated $net 1
+        set others [lmap iterm [loads_of $net] { if {$iterm in $pins} continue; set iterm }]
+        set driver [$net getFirstOutput]
+        if {[llength $others] && $driver ne "NULL"} {
+            lassign [centre [list $driver]] x y
+            insert_spare $setup_spares $x $y $net $others "setup of [$net getName]"
+        } else {
+            set ends [expr {$driver eq "NULL" ? $pins : [concat [list $driver] $pins]}]
+            lassign [centre $ends] x y
+            insert_spare $setup_spares $x $y $net $pins "setup of [$net getName]"
+        }
+    }
+    foreach entry $failing {
+        lassign $entry check iterm slack
+        if {$check ne "hold" || [dict exists $late [$iterm getNet]]} continue
+        lassign [centre [list $iterm]] x y
+        insert_spare $hold_spares $x $y [$iterm getNet] [list $iterm] "hold of [pin_name $iterm]"
     }
     route_round [dict keys $touched]
     foreach net $before { dict set touched $net 1 }
