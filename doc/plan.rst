@@ -1767,6 +1767,114 @@ A table access now takes one core cycle more. The APB side sees no change
 beyond that, since a command ends when the acknowledge arrives through the
 synchronizer (*Shama-3DF interface*, section Commands).
 
+Metal-only changes
+------------------
+
+From release 1.2 on, a fix can be made after the base layers of a release
+are frozen, in the metal and via layers alone. Every cell, fill cell and pin
+then stays where the release put it, and only wires and vias change. The
+release provides for this with spare cells, whose inputs are tied low until
+a change uses them, and with the revision field, whose every bit has a
+tie-hi and a tie-lo cell side by side (*Shama-3DF interface*, section
+Revision).
+
+A change starts from the release's final database and a written change,
+and is made by the metal-change stage (``flow/metal_change.tcl``). The
+stage may move a pin from its net to another net, give a spare cell a
+function by wiring its pins, make new nets, and route the nets that it
+touched. It never adds, removes, resizes or moves a cell, fill cell or pin,
+and never changes the outline. The router's antenna cure is held to metal
+bridges, since a diode or a repeater would be a new cell. The stage stops
+with an error on a statement that needs a base-layer edit, on an unknown
+instance, pin or net, on a net that would get a second driver or lose its
+only one, and whenever its own comparison with the base finds a cell moved,
+resized, added or removed.
+
+Written change
+~~~~~~~~~~~~~~
+
+A change lives in ``eco/NAME/``. ``change.txt`` holds one statement a line,
+with ``#`` starting a comment. ``rtl.patch`` holds the same fix in the RTL,
+and in the model where the bench's expected results change, as a patch for
+``patch -p1`` on the release's sources. The release's own RTL and scripts
+are never edited for a change, so that make still rebuilds its database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Statement
+     - Meaning
+   * - ``base commit HASH``
+     - The release's commit, whose sources rebuild the base
+   * - ``base def_sha256 SUM``
+     - SHA-256 of the release's final DEF (``7_eco.def``), as its release
+       record gives it
+   * - ``spare INSTANCE MASTER FUNCTION``
+     - The free spare cell INSTANCE takes on FUNCTION, a name for the
+       record. It must be of MASTER, drive nothing, and have every input on
+       a tie cell
+   * - ``net NAME``
+     - A new net
+   * - ``connect INSTANCE/PIN NET``
+     - The pin leaves its net and joins NET
+   * - ``move_loads FROM TO``
+     - Every input pin on net FROM joins net TO
+
+Names are those of the routed netlist, written plainly
+(``u_apb_regs.u_revision.g_bit[0].low``). Any other statement fails, and
+``add``, ``remove``, ``resize``, ``move``, ``place``, ``swap`` and the like
+fail as base-layer edits. The trial change ``eco/revision_step`` steps the
+metal revision from 0x20 to 0x21. Only bit 0 changes, so beside its two
+``base`` lines its ``change.txt`` holds one statement, which moves the one
+load of the bit's tie-lo net onto its tie-hi net::
+
+    move_loads u_apb_regs.u_revision.g_bit[0].low u_apb_regs.u_revision.g_bit[0].high
+
+Its ``rtl.patch`` sets ``REVISION`` to ``8'h21`` in ``shama3df_pkg`` and to
+0x21 in the model.
+
+Timing
+~~~~~~
+
+After routing, the stage extracts the layout as sign-off extracts it and
+times the functional mode at the three corners. Where a touched net fails
+setup, the loads that meet setup go behind the free spare buffer nearest the
+driver, which takes their pins and wire off the late path. If every load
+fails, they all go behind the spare buffer nearest the middle of the net. A
+net gets one such buffer, and if it still fails the stage stops, because a
+second buffer would only lengthen the path. A load that fails hold gets the
+nearest free spare delay cell (``sg13g2_dlygate4sd3_1``) in front of it. The
+stage routes these and times again, for three rounds at most. Make then extracts the result
+again and times both modes at the three corners, and the flow's gate fails on
+any negative slack or router violation that ``signoff/pending`` does not
+list. Timing that a change breaks is therefore mended by routing or by more
+spare cells, or the change does not pass.
+
+Sign-off of a change
+~~~~~~~~~~~~~~~~~~~~
+
+A change has its own sign-off configuration, ``signoff/shama3df_metal.toml``,
+with the release's locked limits and every check of the release. Sign-off
+runs from the root of the patched copy of the release's sources, so that the
+bench, coverage, mutants and the RTL check read the changed RTL and the cases
+regenerated from the changed model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Judged against
+   * - ``frozen``
+     - The base's final DEF, keeping ``base_layers``, ``pins`` and
+       ``outline``. ``cells_added``, ``cells_removed``, ``cells_resized`` and
+       ``cells_moved`` must be 0, and ``nets_rerouted`` is recorded
+   * - ``equiv``
+     - The synthesis of the patched RTL
+   * - ``rtl``, ``bench``, ``coverage``, ``mutants``, ``gatesim``
+     - The patched RTL and its cases
+   * - Every other check
+     - As for a release
+
 Verification
 ------------
 
