@@ -29,9 +29,11 @@ MODE_SDC_func := constraints/$(TOP).sdc constraints/func.sdc
 MODE_SDC_shift := constraints/shift.sdc
 
 # Reserved Metal5 envelope
-# The kit's Metal5 spacing for a shape over 0.39 um wide with over 1 um of
-# parallel run. The abstract's Metal5 strips are such shapes, so each stays
-# this far from the reserved wire.
+# The kit's minimum Metal5 spacing, which the abstract leaves open on both
+# sides of each reserved wire, and its spacing for a shape over 0.39 um wide
+# with over 1 um of parallel run, which the block's own wide Metal5 keeps
+# from that wire.
+VIEWS_MIN_SPACING := 0.21
 VIEWS_WIDE_SPACING := 0.24
 
 # Model check
@@ -49,9 +51,9 @@ VIEWS_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_lvs.v \
     $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
     $(foreach mode,$(VIEWS_MODES),$(TOP)_$(mode).sdc)
 
-.PHONY: views lef-check model-check-views drop-in-check
+.PHONY: views lef-check model-check-views drop-in-check abstract-test
 
-views: $(VIEWS_DIR)/README lef-check model-check-views drop-in-check
+views: $(VIEWS_DIR)/README lef-check model-check-views drop-in-check abstract-test
 
 # GDS, routed netlist and parasitics, as the stage wrote them
 $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_SOURCE).gds
@@ -69,8 +71,7 @@ $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef): $(VIEWS_D
 # LEF abstract
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_SOURCE).def flow/views/abstract.tcl flow/settings.tcl flow/lefs.tcl
 	mkdir -p $(@D) $(VIEWS_WORK)
-	VIEWS_DEF=$< VIEWS_LEF=$@.partial VIEWS_WIDE_SPACING=$(VIEWS_WIDE_SPACING) \
-	    $(call layout,$(VIEWS_WORK)/abstract,flow/views/abstract.tcl)
+	VIEWS_DEF=$< VIEWS_LEF=$@.partial $(call layout,$(VIEWS_WORK)/abstract,flow/views/abstract.tcl)
 	mv $@.partial $@
 
 # Netlist with supply pins and physical cells
@@ -136,7 +137,8 @@ lef-check: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_SOURCE).def scripts/lef_check.py flow
 	mkdir -p $(VIEWS_DIR)/checks
 	$(PYTHON) scripts/lef_check.py --lef $< --def $(VIEWS_SOURCE).def \
 	    --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(CELL_LEF_FILES) \
-	    --settings flow/settings.tcl --wide-spacing $(VIEWS_WIDE_SPACING) --report $(VIEWS_DIR)/checks/lef_check.txt
+	    --settings flow/settings.tcl --min-spacing $(VIEWS_MIN_SPACING) --wide-spacing $(VIEWS_WIDE_SPACING) \
+	    --report $(VIEWS_DIR)/checks/lef_check.txt
 
 # Outline and pins against release 1.0's abstract, so the block stays a drop-in
 DROP_IN_REFERENCE := runs/v1_0_abstract_pins.txt
@@ -144,6 +146,48 @@ drop-in-check: $(VIEWS_DIR)/$(TOP).lef scripts/lef_pins.py $(DROP_IN_REFERENCE)
 	mkdir -p $(VIEWS_DIR)/checks
 	$(PYTHON) scripts/lef_pins.py $< --reference $(DROP_IN_REFERENCE) > $(VIEWS_DIR)/checks/drop_in.txt; \
 	    status=$$?; cat $(VIEWS_DIR)/checks/drop_in.txt; exit $$status
+
+# Chip-side test of the abstract
+# A chip routes a minimum-width Metal5 wire along every reserved line across
+# the block, reading only the abstract, and the kit's Metal5 rules then run
+# on the block's GDS with those wires. Two cases draw one wire 0.02 um wider
+# or 0.02 um off its line and must give markers, so that the test is seen to
+# fail. Line 6 runs between two Metal5 supply stripes of the south SRAM row,
+# whose edges stand at the wide-metal spacing from a centred wire.
+ABSTRACT_TEST_DIR ?= $(VIEWS_DIR)/abstract_test
+ABSTRACT_TEST_MARGIN := 10.08
+ABSTRACT_TEST_LINE := 6
+ABSTRACT_TEST_CHANGE := 0.02
+ABSTRACT_TEST_CASES := nominal wider off-centre
+ABSTRACT_TEST_RULES := M5.a M5.b M5.e M5.f M5.g M5.i
+DRC_DECK_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+
+abstract-test: $(addprefix abstract-test-,$(ABSTRACT_TEST_CASES))
+
+$(ABSTRACT_TEST_DIR)/chip.def: $(VIEWS_DIR)/$(TOP).lef tests/abstract/chip_route.tcl flow/settings.tcl
+	rm -rf $(ABSTRACT_TEST_DIR)
+	mkdir -p $(ABSTRACT_TEST_DIR)
+	ABSTRACT_LEF=$< ABSTRACT_MACRO=$(TOP) ABSTRACT_TEST_MARGIN=$(ABSTRACT_TEST_MARGIN) ABSTRACT_TEST_DIR=$(ABSTRACT_TEST_DIR) \
+	    ABSTRACT_TEST_DEF=$@.partial $(call layout,$(ABSTRACT_TEST_DIR)/route,tests/abstract/chip_route.tcl)
+	grep -h "^chip:\|Number of violations\|Total wire length =" $(ABSTRACT_TEST_DIR)/route.log | tail -n 3
+	test -f $(ABSTRACT_TEST_DIR)/route_drc.rpt
+	@if [ -s $(ABSTRACT_TEST_DIR)/route_drc.rpt ]; then echo "FAIL router: violations in $(ABSTRACT_TEST_DIR)/route_drc.rpt"; exit 1; fi
+	mv $@.partial $@
+
+.PHONY: $(addprefix abstract-test-,$(ABSTRACT_TEST_CASES))
+$(addprefix abstract-test-,$(ABSTRACT_TEST_CASES)): abstract-test-%: $(ABSTRACT_TEST_DIR)/chip.def $(VIEWS_DIR)/$(TOP).gds \
+    tests/abstract/merge.py tests/abstract/drc_markers.py
+	rm -rf $(ABSTRACT_TEST_DIR)/$*
+	mkdir -p $(ABSTRACT_TEST_DIR)/$*
+	$(PYTHON) tests/abstract/merge.py --chip-def $< --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    --abstract-lef $(VIEWS_DIR)/$(TOP).lef --block-gds $(VIEWS_DIR)/$(TOP).gds --block $(TOP) --settings flow/settings.tcl \
+	    --variant $* --variant-line $(ABSTRACT_TEST_LINE) --change $(ABSTRACT_TEST_CHANGE) \
+	    --merged $(ABSTRACT_TEST_DIR)/$*/merged.gds --drc-input $(ABSTRACT_TEST_DIR)/$*/metal5.gds
+	$(PYTHON) $(DRC_DECK_DIR)/run_drc.py --path=$(ABSTRACT_TEST_DIR)/$*/metal5.gds --topcell=chip --table=metaln \
+	    --run_dir=$(ABSTRACT_TEST_DIR)/$*/drc --mp=$(THREADS) > $(ABSTRACT_TEST_DIR)/$*/drc.log 2>&1 || true
+	$(PYTHON) tests/abstract/drc_markers.py --report $(ABSTRACT_TEST_DIR)/$*/drc/metal5_chip_metaln.lyrdb --case $* \
+	    --expect $(if $(filter nominal,$*),clean,markers) --rules $(ABSTRACT_TEST_RULES) > $(ABSTRACT_TEST_DIR)/$*/markers.txt; \
+	    status=$$?; cat $(ABSTRACT_TEST_DIR)/$*/markers.txt; exit $$status
 
 # Model check against the block, at each corner
 model-check-views: $(addprefix model-check-views-,$(VIEWS_CORNERS))

@@ -12,6 +12,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--tech-lef", required=True)
 parser.add_argument("--cell-lef", nargs="+", required=True)
 parser.add_argument("--settings", required=True)
+parser.add_argument("--min-spacing", type=float, required=True)
 parser.add_argument("--wide-spacing", type=float, required=True)
 parser.add_argument("--report", required=True)
 args = parser.parse_args()
@@ -61,7 +62,7 @@ if missing:
 
 # LEF text: macro, pins and obstructions
 def parse_lef(path):
-    macro = {"pins": {}, "obs": {}, "class": None, "size": None, "name": None}
+    macro = {"pins": {}, "obs": {}, "obs_layers": [], "class": None, "size": None, "name": None}
     pin = None
     layer = None
     section = None
@@ -91,6 +92,8 @@ def parse_lef(path):
                 pin["use"] = words[1]
             elif key == "LAYER":
                 layer = words[1]
+                if section == "obs":
+                    macro["obs_layers"].append((layer, " ".join(words[2:]).rstrip(";").strip()))
             elif key == "RECT":
                 box = tuple(round(float(value) * 1000) for value in words[1:5])
                 target = pin["rects"] if section == "pin" else macro["obs"]
@@ -266,16 +269,17 @@ if lef_layout.top_cell().name != top.name:
 verdict("macro", len(problems), f"CLASS BLOCK and SIZE of the {um(die.width())} x {um(die.height())} um die", problems)
 
 # Reserved track envelopes
-# Each reserved centre line gets the reserved wire plus the wide-shape
-# spacing on both sides (outer) and the wire plus the minimum spacing of
-# 0.21 um (inner), which every Metal5 shape of the block keeps.
+# Each reserved centre line keeps the reserved wire plus the kit's minimum
+# Metal5 spacing open on both sides (envelope), and the block's wide Metal5
+# keeps the wide-metal spacing from that wire (wide envelope).
 pitch = round(settings["reserved_pitch"] * 1000)
 offset = round(settings["reserved_offset"] * 1000)
-wire_half = round(settings["reserved_width"] * 500)
-outer_half = wire_half + round(args.wide_spacing * 1000)
-inner_half = wire_half + 210
-outer = db.Region()
-inner = db.Region()
+wire_width = round(settings["reserved_width"] * 1000)
+wire_half = wire_width // 2
+envelope_half = wire_half + round(args.min_spacing * 1000)
+wide_half = wire_half + round(args.wide_spacing * 1000)
+envelopes = db.Region()
+wide_envelopes = db.Region()
 first = (die.bottom - offset) // pitch - 1
 last = (die.top - offset) // pitch + 1
 lines = 0
@@ -283,10 +287,10 @@ for index in range(first, last + 1):
     centre = offset + index * pitch
     if die.bottom <= centre <= die.top:
         lines += 1
-    outer.insert(db.Box(die.left, centre - outer_half, die.right, centre + outer_half))
-    inner.insert(db.Box(die.left, centre - inner_half, die.right, centre + inner_half))
-outer &= db.Region(die)
-inner &= db.Region(die)
+    envelopes.insert(db.Box(die.left, centre - envelope_half, die.right, centre + envelope_half))
+    wide_envelopes.insert(db.Box(die.left, centre - wide_half, die.right, centre + wide_half))
+envelopes &= db.Region(die)
+wide_envelopes &= db.Region(die)
 
 # Metal5 coverage
 # The DEF's own Metal5 blockages mark the reserved centre lines for the
@@ -303,31 +307,46 @@ else:
     metal5 = shapes(block, "Metal5", METAL)
     obstruction = shapes(lef_layout, "Metal5", {".OBS"})
     lef_metal5_pins = shapes(lef_layout, "Metal5", {".PIN"})
-    residue = metal5 - obstruction - lef_metal5_pins
-    # A narrow shape may stand up to the inner envelope, 0.21 um from a
-    # minimum reserved wire, and pass the obstruction's edge there. Every
-    # wide shape must be covered.
-    wide = db.Region()
-    for polygon in metal5.each():
-        box = polygon.bbox()
-        if min(box.width(), box.height()) > 390:
-            wide.insert(polygon)
-    uncovered_wide = wide - obstruction - lef_metal5_pins
-    deep = residue & inner
-    outside = residue - outer
-    depth = max((min(polygon.bbox().width(), polygon.bbox().height()) for polygon in residue.each()), default=0)
-    verdict("metal5_covered", outside.count() + uncovered_wide.count() + deep.count(),
-            f"uncovered parts of the block's {metal5.count()} Metal5 shapes, but for narrow ones in the outer envelope "
-            f"({residue.count()} uncovered parts up to {um(depth)} um deep, {outside.count()} outside the envelopes, "
-            f"{uncovered_wide.count()} of wide shapes, {deep.count()} in the inner envelope)",
-            where(outside) + where(uncovered_wide) + where(deep))
+    uncovered = metal5 - obstruction - lef_metal5_pins
+    verdict("metal5_covered", uncovered.count(),
+            f"uncovered parts of the block's {metal5.count()} Metal5 shapes", where(uncovered))
 
     lef_metal5 = shapes(lef_layout, "Metal5", {".OBS", ".PIN"})
-    blocked = lef_metal5 & outer
+    blocked = lef_metal5 & envelopes
     verdict("reserved_open", blocked.count(),
             f"LEF Metal5 shapes in the envelopes of {lines} reserved tracks "
-            f"({um(2 * outer_half)} um, pitch {um(pitch)}, offset {um(offset)}, {obstruction.count()} obstruction rectangles)",
+            f"({um(2 * envelope_half)} um, pitch {um(pitch)}, offset {um(offset)}, {obstruction.count()} obstruction rectangles)",
             where(blocked))
+
+    # Together with reserved_open, the open Metal5 of the abstract is then
+    # exactly the envelopes.
+    open_elsewhere = db.Region(die) - envelopes - lef_metal5
+    verdict("reserved_exact", open_elsewhere.count(),
+            "open Metal5 areas of the abstract outside the envelopes", where(open_elsewhere))
+
+    # The strips are declared at the reserved wire's width, which holds only
+    # while no wide shape of the block stands within the wide-metal spacing
+    # of a centred reserved wire.
+    wide = db.Region()
+    for polygon in metal5.merged().sized(-195).sized(195).each():
+        if polygon.bbox().width() > 1000:
+            wide.insert(polygon)
+    close = wide & wide_envelopes
+    verdict("metal5_wide", close.count(),
+            f"wide Metal5 shapes of the block within {um(wide_half - wire_half)} um of a reserved wire "
+            f"({wide.count()} parts over 0.39 um wide and 1 um long)", where(close))
+
+    problems = []
+    declarations = [rule for layer, rule in lef["obs_layers"] if layer == "Metal5"]
+    expected = f"DESIGNRULEWIDTH {wire_width / 1000:.3f}"
+    for rule in declarations:
+        words = rule.split()
+        if len(words) != 2 or words[0] != "DESIGNRULEWIDTH" or round(float(words[1]) * 1000) != wire_width:
+            problems.append(f"LAYER Metal5 {rule or 'without a declaration'}")
+    if not declarations:
+        problems.append("no Metal5 obstruction")
+    verdict("metal5_declared", len(problems),
+            f"Metal5 obstruction statements without {expected} ({len(declarations)} statements)", problems)
 
 # TopMetal2
 lef_top = shapes(lef_layout, "TopMetal2", METAL).count()

@@ -162,19 +162,24 @@ foreach layer {Metal1 Metal2 Metal3 Metal4} {
 }
 
 # Metal5 obstruction
-# Strips between the reserved tracks cover the block's Metal5. Each reserved
-# centre line keeps an envelope of the reserved wire and the kit's spacing
-# for wide Metal5 (0.24 um, over 0.39 um wide and 1 um of parallel run) on
-# both sides open over the whole die, since the strips themselves are wide
-# shapes to the chip's router. Narrow wires on the tracks beside a reserved
-# line reach up to 0.03 um past a strip's edge. They keep the 0.21 um that
-# a narrow shape needs from a minimum reserved wire, so the strips leave
-# them out.
+# Strips between the reserved tracks cover the block's Metal5 and leave the
+# reserved wire plus the kit's minimum Metal5 spacing open on both sides of
+# each centre line. A strip is a wide shape to a router, which would keep the
+# wide-metal spacing from it and find no room for the wire. The strips are
+# therefore declared at the reserved wire's width, so a router keeps only the
+# minimum spacing. That holds for the block's own metal under them, because
+# its wide shapes keep the wide-metal spacing from a centred reserved wire,
+# which the rule report and the LEF check hold.
+set metal5 [$tech findLayer Metal5]
 set pitch [expr {round($reserved_pitch * $dbu)}]
 set offset [expr {round($reserved_offset * $dbu)}]
-set envelope_half [expr {round(($reserved_width / 2 + $::env(VIEWS_WIDE_SPACING)) * $dbu)}]
+set rule_width [expr {round($reserved_width * $dbu)}]
+if {$rule_width < [$metal5 getWidth]} {
+    error "abstract: reserved wire of [um $rule_width] um below the Metal5 minimum width of [um [$metal5 getWidth]] um"
+}
+set envelope_half [expr {$rule_width / 2 + [$metal5 getSpacing]}]
 set strips 0
-puts $lef "    LAYER Metal5 ;"
+puts $lef "    LAYER Metal5 DESIGNRULEWIDTH [um $rule_width] ;"
 set first [expr {int(floor(double($die_y - $offset) / $pitch)) - 1}]
 set last [expr {int(ceil(double($die_y2 - $offset) / $pitch))}]
 for {set line $first} {$line <= $last} {incr line} {
@@ -189,7 +194,7 @@ puts $lef "END [$block getName]"
 puts $lef ""
 puts $lef "END LIBRARY"
 close $lef
-puts "abstract: [llength [$block getBTerms]] pins, $supply_stripes supply stripes, $strips Metal5 strips with an envelope of [um [expr {2 * $envelope_half}]] um"
+puts "abstract: [llength [$block getBTerms]] pins, $supply_stripes supply stripes, $strips Metal5 strips with an envelope of [um [expr {2 * $envelope_half}]] um, DESIGNRULEWIDTH [um $rule_width]"
 
 # The layout tool reads the abstract back as a master
 read_lef $::env(VIEWS_LEF)
@@ -198,4 +203,16 @@ if {$master eq "NULL" || [llength [$master getMTerms]] != [llength [$block getBT
     [$master getWidth] != $die_width || [$master getHeight] != $die_height} {
     error "abstract: the written LEF does not read back as [$block getName] with [llength [$block getBTerms]] pins"
 }
-puts "abstract: read back as a [$master getType] of [um [$master getWidth]] x [um [$master getHeight]] um with [llength [$master getMTerms]] pins"
+set declared 0
+foreach box [$master getObstructions] {
+    if {[$box getTechLayer] eq $metal5} {
+        if {[$box getDesignRuleWidth] != $rule_width} {
+            error "abstract: a Metal5 strip reads back with DESIGNRULEWIDTH [$box getDesignRuleWidth] dbu"
+        }
+        incr declared
+    }
+}
+if {$declared != $strips} {
+    error "abstract: $declared of $strips Metal5 strips read back"
+}
+puts "abstract: read back as a [$master getType] of [um [$master getWidth]] x [um [$master getHeight]] um with [llength [$master getMTerms]] pins and $declared Metal5 strips at DESIGNRULEWIDTH [um $rule_width]"
