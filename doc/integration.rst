@@ -99,8 +99,8 @@ belongs to the chip.
      - Blocked over the whole die but for a notch round each pin on the layer
        (the pin grown by 0.21 um), so the chip reaches each pin from outside
    * - Metal5
-     - Blocked in strips 1.00 um high across the whole die width, which leave
-       the reserved tracks open
+     - Blocked in strips 1.06 um high across the whole die width, declared at
+       the reserved wire's width, which leave the reserved tracks open
    * - TopMetal1
      - Only the supply pins. The space between them is free
    * - TopMetal2, cut layers
@@ -110,32 +110,43 @@ One Metal5 track in four is reserved for the chip. The reserved centre lines
 lie at y = 1.68 * k um from the die's south edge (``reserved_pitch`` and
 ``reserved_offset`` in ``flow/settings.tcl``), 1,144 of them from the south
 edge to the north edge. The chip may route one minimum-width (0.20 um) Metal5
-wire on each centre line, along the whole die width.
+wire on each ceThe abstract leaves an envelope of exactly 0.62 um open round each centre
+line, the 0.20 um wire and the kit's minimum Metal5 spacing of 0.21 um on each
+side. The strips between two envelopes are 1.68 - 0.62 = 1.06 um high and
+cover every Metal5 shape of the block. A strip that high is a wide shape (over
+0.39 um wide, with over 1 um of parallel run), from which the kit asks
+0.24 um, and a router that took it so would find no room for the wire. The
+Metal5 obstruction is therefore declared at the reserved wire's width
+(``LAYER Metal5 DESIGNRULEWIDTH 0.200``), so a router keeps 0.21 um from a
+strip and fits exactly one centred minimum wire on each line. This is true of
+the metal under the strips. The block's narrow wires next to a reserved line
+have their edges 0.31 or 0.32 um from it, and its wide shapes (the SRAMs'
+1.00 um supply stripes, 0.62 um fill patches) at least 0.34 um, so they keep
+0.21 um and 0.24 um from a centred 0.20 um wire. The LEF check holds the
+abstract to all of this.
 
-The abstract shows this as an open envelope of 0.68 um round each centre line,
-made of the 0.20 um wire and 0.24 um on each side. We keep 0.24 um rather than
-the kit's minimum Metal5 spacing of 0.21 um because the obstruction strips are
-wide shapes to the chip's router (over 0.39 um wide, with over 1 um of
-parallel run), and the kit asks 0.24 um between a wire and such a shape.
-Between two reserved lines 1.68 - 0.68 = 1.00 um are left for the strip. A
-router that reads the abstract therefore fits exactly one minimum wire on each
-reserved line and nothing else in its envelope. All wide Metal5 shapes of the
-block (grid stripes, via pads) lie under a strip.
+A chip wire on a reserved track that is wider than 0.20 um or off its centre
+line breaks the kit's spacing rules. For example, on the line at y = 10.08 um,
+between two supply stripes of the south SRAM row, a wire 0.02 um wider gives 6
+markers of rule M5.e and one 0.02 um off its line gives 3. A wire 0.02 um off
+the line at y = 504.00 um, between narrow wires, gives 72 markers of M5.b.
 
-There is one known limit. The block's narrow Metal5 wires on the tracks next
-to a reserved line have their edges 0.32 um from the centre line, and a few
-short pieces 0.31 um. They reach up to 0.03 um into the 0.68 um envelope,
-outside the strips, and the abstract does not show these parts (40,770 of them
-on the release 1.1.1 block, 40,758 on 1.1's, 40,282 on 1.0's). They keep at least 0.21 um from the edge of a centred
-0.20 um reserved wire, which is the spacing two narrow wires need, so such a
-wire is legal beside them. The block's rule report holds all Metal5 shapes of
-the block to that 0.62 um envelope. A chip wire on a reserved track that is
-wider than 0.20 um, or off its centre line, can break spacing to these wires
-without the abstract showing it, and only DRC on the merged GDS will find it.
-A blockage matched to the 0.68 um envelope removes these parts, but it takes a
-third of the block's Metal5 and pushed the clock trunks off their layers in
-five runs, so releases 1.1 and 1.1.1 keep the 1.0 construction and the limit
-stays open (record *Reserved Metal5 envelope*).
+``make abstract-test``, which ``make views`` runs, checks the abstract from
+the chip's side. A chip that holds only the block's abstract gets a net along
+every reserved line inside the die, lines 1 to 1142 (lines 0 and 1143 lie on
+the die's south and north edges). The router routes each net as one centred
+0.20 um Metal5 wire across the block with no violation, and the kit's Metal5
+rules find no marker on the block's GDS with these wires. The wider and
+off-centre wires above must give markers, so the test is seen to fail. The
+router fails on an abstract without the declaration, or with the strips
+0.01 um into the envelopes (record *Abstract of the reserved Metal5 tracks*).
+
+Note that the global router of OpenROAD 26Q2 found no room on the reserved
+lines over the block with this abstract and sent the nets round it. A chip
+flow should be checked with a test like ours before it relies on the
+reserved tracks.
+
+ (record *Reserved Metal5 envelope*).
 
 Power
 -----
