@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # LEF abstract of the block held against the routed database (DEF)
 import argparse
+import os
 import re
 import sys
 
@@ -239,6 +240,13 @@ def where(region, limit=5):
             break
     return found
 
+
+# KLayout's reader passes over a LEF file that is not there, and the DEF's
+# wires then come out without width.
+for path in [args.lef, args.def_file, args.tech_lef] + args.cell_lef:
+    if not os.path.isfile(path):
+        broken("inputs", f"no file {path}")
+        finish()
 
 try:
     lef = parse_lef(args.lef)
