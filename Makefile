@@ -74,7 +74,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 # Sources of each step
 STAMP_synth = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 STAMP_VALUES_synth = $(SYNTH_PARAMETERS) $(SYNTH_DONT_USE)
-STAMP_floorplan = flow/floorplan.tcl flow/pdn.tcl flow/scan_replace.tcl runs/v1_0_abstract_pins.txt $(LAYOUT_SOURCES)
+STAMP_floorplan = flow/floorplan.tcl flow/spares.tcl flow/pdn.tcl flow/scan_replace.tcl runs/v1_0_abstract_pins.txt $(LAYOUT_SOURCES)
 STAMP_place = flow/place.tcl flow/guides.tcl flow/scan_stitch.tcl $(LAYOUT_SOURCES)
 STAMP_cts = flow/cts.tcl flow/shift_hold.tcl constraints/shift.sdc $(LAYOUT_SOURCES)
 STAMP_grt = flow/global_route.tcl flow/trunks.tcl $(LAYOUT_SOURCES)

@@ -135,6 +135,11 @@ if {$moved_pins != [llength [get_ports *]]} {
 }
 puts "floorplan: $moved_pins pins placed as in $pin_places"
 
+# Spare cells and revision ties
+# They go in ahead of the power grid, whose global connection then reaches
+# their supply pins.
+source flow/spares.tcl
+
 # Power grid
 source flow/pdn.tcl
 

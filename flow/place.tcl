@@ -8,6 +8,36 @@ source flow/setup.tcl
 # region, so it would be pushed out of all of them, often to the far side of
 # an SRAM row from its driver.
 source flow/guides.tcl
+
+# APB side
+# apb_regs and core_link take the gap of the north SRAM row that holds the
+# APB pins, from the core edge down as far as their area needs at the guide
+# density. The revision tie pairs stand there, fixed, beside the ID read
+# logic. Left free, that read logic drew both units into the middle row's
+# west gap, and the gated registers of core_link came 0.5 ns after the other
+# registers at the slow corner.
+set apb_x {}
+foreach bterm [$block getBTerms] {
+    if {![string match apb_* [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    lappend apb_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set apb_x [expr {[tcl::mathop::+ {*}$apb_x] / [llength $apb_x]}]
+set north_row [lsort -real -index 0 [lmap superlayer {0 1 2} { dict get $sram_box $superlayer }]]
+foreach left [lrange $north_row 0 end-1] right [lrange $north_row 1 end] {
+    set gap_left [expr {[lindex $left 1] + $halo_x}]
+    set gap_right [expr {[lindex $right 0] - $halo_x}]
+    if {$apb_x > $gap_left && $apb_x < $gap_right} break
+}
+set apb_members {}
+foreach unit {u_apb_regs u_core_link} {
+    foreach inst [dict get $members $unit] {
+        if {![$inst isFixed]} { lappend apb_members $inst }
+    }
+}
+set core_ury [expr {[$core yMax] / double($dbu)}]
+set apb_depth [expr {[cell_area $apb_members] / ($gap_right - $gap_left) / $guide_density}]
+add_region apb_side [list [list $gap_left [expr {$core_ury - $apb_depth}] $gap_right $core_ury]] $apb_members
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 # Band guides

@@ -11,9 +11,12 @@ set apb_registers {}
 foreach cell [all_registers -clock clk_apb -cells] {
     dict set apb_registers [string map {\\ {}} [get_full_name $cell]] 1
 }
+# Spare flip-flops stay out of the chains. Their inputs are tied, and a
+# metal change that takes one into use does not stitch it.
 set registers {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     lassign [$inst getLocation] x y
     set row [expr {$y / $strip}]
     set key [expr {$row % 2 ? -$x : $x}]

@@ -15,6 +15,40 @@ set sram_gap_min 100.0
 set sram_halo {5.0 10.0}
 set middle_row_shift 60.0
 
+# Spare cells
+# One cluster holds what a typical metal fix needs: four registers, an
+# enable and a clear of four bits each, an extra term in a compare and
+# some glue, with buffers for a long wire and delay cells for hold. Clusters
+# stand on a grid of rows and columns in each band and beside each group of
+# pins. Every input is tied low by its own tie cells, at most the library's
+# fanout limit each.
+set spare_cluster {
+    sg13g2_sdfrbpq_1 4
+    sg13g2_mux2_1 4
+    sg13g2_a21oi_1 2
+    sg13g2_o21ai_1 2
+    sg13g2_a22oi_1 2
+    sg13g2_xor2_1 4
+    sg13g2_nand3_1 2
+    sg13g2_nand2_1 6
+    sg13g2_nor2_1 6
+    sg13g2_inv_1 4
+    sg13g2_buf_2 2
+    sg13g2_dlygate4sd3_1 2
+}
+set spare_columns 6
+set spare_band_rows 2
+set spare_row_width 60.0
+set spare_port_inset 30.0
+set spare_tie_cell sg13g2_tielo
+set spare_tie_fanout 8
+# Spares that a metal change has wired into the function, by instance name.
+# They leave the pool that the rule report checks, and a flip-flop among them
+# stays outside the scan chains.
+set spare_in_use {}
+# The revision tie pairs stand this far below the north core edge (um).
+set revision_depth 100.0
+
 # Reserved Metal5 tracks
 set reserved_pitch 1.68
 set reserved_offset 0.0

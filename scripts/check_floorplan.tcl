@@ -27,14 +27,20 @@ verdict die_aspect [expr {$aspect >= 1.58 && $aspect <= 1.62}] [format "%.3f (1.
 verdict die_area [expr {$die_width * $die_height <= 7.0e6}] [format "%.0f um2 (at most 7000000)" [expr {$die_width * $die_height}]]
 
 # Utilization, padding not counted
+# Spare cells take their place like any other and are also given apart.
 set used 0.0
+set spare_used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set used [expr {$used + $area}]
+    if {[string match spare_* [$inst getName]]} { set spare_used [expr {$spare_used + $area}] }
 }
-set utilization [expr {100 * $used / ([um [$core dx]] * [um [$core dy]])}]
-verdict utilization [expr {abs($utilization - 62.0) <= 2.0}] [format "%.1f%% (62 +- 2)" $utilization]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100 * $used / $core_area}]
+verdict utilization [expr {abs($utilization - 62.0) <= 2.0}] \
+    [format "%.1f%% (62 +- 2), of it %.2f%% spare cells" $utilization [expr {100 * $spare_used / $core_area}]]
 verdict setting_util [expr {$core_utilization == 0.62 && $die_aspect == 1.6}] "core_utilization $core_utilization, die_aspect $die_aspect"
 
 # SRAM rows
@@ -227,13 +233,17 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {!$reached} { lappend broken "chain $chain does not reach scan_out\[$chain\]" }
     lappend lengths $length
 }
+# Spare flip-flops stay out of the chains and are counted apart.
 set registers 0
+set spares 0
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr registers }
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} { incr spares; continue }
+    incr registers
 }
 set total [tcl::mathop::+ 0 {*}$lengths]
 verdict scan_chains [expr {![llength $broken] && $total == $registers}] \
-    [expr {[llength $broken] ? [join $broken "; "] : "8 chains hold $total of $registers scan flip-flops"}]
+    [expr {[llength $broken] ? [join $broken "; "] : "8 chains hold $total of $registers scan flip-flops, $spares spare flip-flops outside"}]
 if {[llength $lengths]} {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
     verdict chain_balance [expr {$spread <= max(2, 0.01 * [tcl::mathfunc::max {*}$lengths])}] "lengths $lengths"

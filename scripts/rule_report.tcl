@@ -366,6 +366,126 @@ if {[catch {
     broken reserved_tracks $message
 }
 
+# Spare cells
+# Every cluster keeps the settings' mix, fixed in place, each input on a tie
+# of its own cluster and each output open. Spares that a metal change has
+# taken into use are listed in the settings and left out.
+if {[catch {
+    set expected_clusters [expr {2 * $spare_band_rows * $spare_columns + 4}]
+    set clusters {}
+    set faults 0
+    set examples {}
+    set spare_cells 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^(spare_.+?)_(tie_)?(\d+)$} $name -> cluster tie]} continue
+        if {$name in $spare_in_use} continue
+        set master [[$inst getMaster] getName]
+        if {$tie eq ""} {
+            dict incr clusters $cluster
+            dict incr cluster_masters $cluster,$master
+            incr spare_cells
+        }
+        set problems {}
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend problems "not fixed" }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {[$mterm getIoType] eq "OUTPUT"} {
+                if {$tie ne ""} {
+                    if {$net eq "NULL"} { lappend problems "tie output open"; continue }
+                    foreach load [$net getITerms] {
+                        if {[$load getInst] eq $inst} continue
+                        if {![regexp {^(spare_.+?)_(\d+)$} [[$load getInst] getName] -> owner] || $owner ne $cluster} {
+                            lappend problems "tie drives [[$load getInst] getName]"
+                        }
+                    }
+                    if {[llength [$net getITerms]] - 1 > $spare_tie_fanout} { lappend problems "tie fanout over $spare_tie_fanout" }
+                    if {[llength [$net getBTerms]]} { lappend problems "tie drives a pin" }
+                } elseif {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+                    lappend problems "output [$mterm getName] drives [expr {[llength [$net getITerms]] - 1}] pins"
+                }
+                continue
+            }
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $spare_tie_cell ||
+                ![string match ${cluster}_tie_* [[$driver getInst] getName]]} {
+                lappend problems "input [$mterm getName] not on a tie of its cluster"
+            }
+        }
+        if {[llength $problems]} {
+            incr faults
+            if {[llength $examples] < 5} { lappend examples "$name $master: [join $problems {, }]" }
+        }
+    }
+    dict for {cluster count} $clusters {
+        dict for {master wanted} $spare_cluster {
+            set found [expr {[info exists cluster_masters] && [dict exists $cluster_masters $cluster,$master] ? [dict get $cluster_masters $cluster,$master] : 0}]
+            if {$found != $wanted} {
+                incr faults
+                if {[llength $examples] < 5} { lappend examples "$cluster holds $found $master, not $wanted" }
+            }
+        }
+    }
+    if {[dict size $clusters] != $expected_clusters} {
+        incr faults
+        lappend examples "[dict size $clusters] clusters, not $expected_clusters"
+    }
+    verdict spare_cells $faults "faults in $spare_cells spare cells of [dict size $clusters] clusters (mix, fixed, inputs tied, outputs open; [llength $spare_in_use] in use)"
+    foreach example $examples { line "     $example" }
+} message]} {
+    broken spare_cells $message
+}
+
+# Revision tie pairs
+# Both cells of every bit stay, fixed and side by side in one row, and the
+# ID read logic takes exactly one of their nets.
+if {[catch {
+    set faults 0
+    set examples {}
+    set revision {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[regexp {^u_apb_regs\.u_revision\.g_bit\[(\d)\]\.u_(high|low)$} $name -> bit value]} {
+            dict set revision $bit $value $inst
+        }
+    }
+    for {set bit 0} {$bit < 8} {incr bit} {
+        set problems {}
+        set boxes {}
+        set readers 0
+        foreach value {high low} master {sg13g2_tiehi sg13g2_tielo} {
+            if {![dict exists $revision $bit $value]} { lappend problems "no u_$value"; continue }
+            set inst [dict get $revision $bit $value]
+            if {[[$inst getMaster] getName] ne $master} { lappend problems "u_$value is [[$inst getMaster] getName]" }
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend problems "u_$value not fixed" }
+            lappend boxes [$inst getBBox]
+            set net ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+            }
+            if {$net eq "" || $net eq "NULL"} { lappend problems "u_$value has no net"; continue }
+            incr readers [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+        if {[llength $boxes] == 2} {
+            lassign $boxes high low
+            if {[$high yMin] != [$low yMin] || ([$high xMax] != [$low xMin] && [$low xMax] != [$high xMin])} {
+                lappend problems "cells not side by side"
+            }
+        }
+        if {$readers != 1} { lappend problems "$readers readers of the pair" }
+        if {[llength $problems]} {
+            incr faults
+            lappend examples "bit $bit: [join $problems {, }]"
+        }
+    }
+    verdict revision_ties $faults "of 8 revision tie pairs broken (both cells, fixed, side by side, one reader)"
+    foreach example $examples { line "     $example" }
+} message]} {
+    broken revision_ties $message
+}
+
 line "$failures failed"
 close $report
 exit [expr {$failures ? 1 : 0}]

@@ -131,7 +131,9 @@ def main():
     options = parser.parse_args()
 
     design = netlist.load(options.netlist, options.lef)
-    total = sum(1 for name in design.instances if is_scan_register(design, name))
+    # Spare flip-flops stay out of the chains and are counted apart.
+    spares = sum(1 for name in design.instances if is_scan_register(design, name) and name.startswith("spare_"))
+    total = sum(1 for name in design.instances if is_scan_register(design, name)) - spares
     lengths = []
     faults = []
     for chain in range(options.chains):
@@ -153,7 +155,7 @@ def main():
         print(f"chain {chain}: {length} registers")
 
     stitched = sum(lengths)
-    print(f"{stitched} of {total} scan registers in {options.chains} chains")
+    print(f"{stitched} of {total} scan registers in {options.chains} chains, {spares} spare flip-flops outside")
     if stitched != total:
         faults.append(f"{total - stitched} scan registers outside the chains")
 
