@@ -1561,7 +1561,8 @@ shift mode both clock ports carry the 25 MHz shift clock, ``scan_en`` and
 ``scan_mode`` are 1, clock gates are transparent, and the reset synchronizers
 are bypassed so that the resets come from the ports. Each stitched
 ``scan_out`` leaves through an AND gate with ``scan_mode``, so in functional
-mode it is constant and needs no budget.
+mode it is constant and needs no budget. Spare flip-flops stay outside the chains
+(section Spare cells).
 
 Sizes and margins
 -----------------
@@ -1598,7 +1599,8 @@ Release 1.0 fixed the outline at a core of 3057.12 x 1905.12 um (die 3072.48 x
 place, so that the chip can take 1.1 in place of 1.0. The floorplan reads
 the core size from ``core_size`` and the pins from the 1.0 abstract's pin
 table (``runs/v1_0_abstract_pins.txt``). The gated netlist of 1.1 has a
-little less cell area, so its utilization is about 62.0% in place of 62.3%.
+little less cell area, so its utilization is about 62.0% in place of 62.3%. Release 1.2's spare
+cells add 0.35 points (section Spare cells).
 
 Floorplan
 ~~~~~~~~~
@@ -1626,8 +1628,10 @@ passes there and the middle row's x-t ports face that band. ``seg_unpack``
 stands at the west edge and ``trk_format`` at the east edge, each in the band
 that holds its pins, with their links to the other band through the nearest
 gap of the middle row. ``apb_regs`` and ``core_link`` stand near the north
-row's gap where the APB pins are. Lanes are placed in region guides, not
-fences.
+row's gap where the APB pins are, held there by a region guide in the first placement so
+that the revision tie pairs stand beside the ID read logic (section Spare
+cells). Lanes are placed in region guides, not fences. The spare cell
+clusters stand on a grid in both bands and beside each group of pins.
 
 Physical rules
 ~~~~~~~~~~~~~~
@@ -1721,6 +1725,206 @@ table loading took 92%.
 The sustained power may be at most 85% of the release 1.0 layout's in the
 same window, which sign-off measured at 95.41 mW (record *Power of release
 1.0 by window*). The goal, 81.09 mW, is in the sign-off configuration.
+
+Spare cells
+-----------
+
+Release 1.2 is the base for late fixes made in metal alone. A metal change
+can only rewire cells that the base layers already hold, so the base carries
+spare cells: small clusters of flip-flops and gates, fixed in place before
+global placement, with every input tied low and every output open. Spare
+cells are the one kind of cell in the block that serves no function of this
+release. They are there because a fault found after the base masks are made
+would otherwise need a new set of every mask, while a fix in the spares needs
+only the metal and via masks. Every figure of the block counts them apart from
+the function's cells (cells, cell area, utilization, scan registers).
+
+Where fixes fall
+~~~~~~~~~~~~~~~~
+
+Fixes follow the data flow, and most of the logic is in the lanes' datapath
+in both bands. The other likely places are the T0 solver below the centre of
+the middle row, ``core_link`` and ``apb_regs`` in the north row's gap below
+the APB pins, the unpacker by the west edge and the formatter by the east
+edge. A typical fix in any of them needs the cells below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Cells it needs
+   * - A few registers more, on either clock
+     - Up to four scan flip-flops with reset
+   * - An enable on an existing register of four bits
+     - Four MUX2 (on a gated register, one AND-OR term on the gate's enable)
+   * - A clear on an existing register of four bits
+     - Two AND-OR-invert and two OR-AND-invert gates, or NOR2 with inverters
+   * - An extra term in a compare
+     - An XOR2 for each bit of the term and NAND3 or NOR2 to merge it
+   * - Glue logic of a few dozen gates
+     - NAND2, NOR2, inverters, AND-OR gates
+   * - A long wire to the fix, or a hold miss that the fix makes
+     - BUF2, delay cells
+
+One cluster holds one such fix, 40 cells in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - In the block
+     - Area in the block (um2)
+   * - ``sg13g2_sdfrbpq_1`` (scan flip-flop with reset)
+     - 4
+     - 112
+     - 7,112.4
+   * - ``sg13g2_mux2_1``
+     - 4
+     - 112
+     - 2,032.1
+   * - ``sg13g2_xor2_1``
+     - 4
+     - 112
+     - 1,625.7
+   * - ``sg13g2_nand2_1``
+     - 6
+     - 168
+     - 1,219.3
+   * - ``sg13g2_nor2_1``
+     - 6
+     - 168
+     - 1,219.3
+   * - ``sg13g2_inv_1``
+     - 4
+     - 112
+     - 609.6
+   * - ``sg13g2_a21oi_1`` (AND-OR-invert)
+     - 2
+     - 56
+     - 508.0
+   * - ``sg13g2_o21ai_1`` (OR-AND-invert)
+     - 2
+     - 56
+     - 508.0
+   * - ``sg13g2_a22oi_1`` (AND-OR-invert, two terms)
+     - 2
+     - 56
+     - 609.6
+   * - ``sg13g2_nand3_1``
+     - 2
+     - 56
+     - 508.0
+   * - ``sg13g2_buf_2``
+     - 2
+     - 56
+     - 508.0
+   * - ``sg13g2_dlygate4sd3_1`` (delay cell)
+     - 2
+     - 56
+     - 914.5
+   * - ``sg13g2_tielo``, tying the inputs
+     - 14
+     - 392
+     - 2,845.1
+   * - Total
+     - 54
+     - 1,512
+     - 20,219.7
+
+A tie cell drives at most eight spare inputs, the library's fanout limit, so
+a cluster of 98 inputs in four rows needs 14 of them. The mix is set in the
+layout settings (``spare_cluster``).
+
+Grid and clusters
+~~~~~~~~~~~~~~~~~
+
+Each band holds two rows of six clusters, at the centres of equal cells of a
+grid over the band's height between the SRAM rows (with their halos) and over
+the core's width. The column pitch is 3057.12 / 6 = 509.5 um and the row
+pitch 292 um in the north band (584 um high) and 354 um in the south band
+(707 um high). No point of a band is then further than 255 + 177 = 432 um,
+measured along x and y, from a cluster. A wire of that length carries about
+75 fF on Metal2 or Metal3, which one of the cluster's BUF2 cells drives. Four
+more clusters stand beside the groups of pins, 30 um inside the core edge
+opposite the middle of each group: the segment stream on the west, the track
+stream on the east, the APB pins and the core clock, reset and scan pins on
+the north. That makes 28 clusters.
+
+A cluster stands in four rows of about 60 um. Every row begins and ends with
+one of its tie cells, and a pin-dense spare (the flip-flop with six signal
+pins and the two-term AND-OR with five) has a free site on each side, so the
+padding rule of section Physical rules holds whatever the placer puts against
+a cluster.
+
+The pool takes 20,220 um2, 0.86% of the 2,356,095 um2 of standard cells of
+the routed block (0.74% without its tie cells), and 0.35 points of
+utilization. The placed block stands at 62.4% against the bound of 62 +- 2%
+(record *Spare cells in the base*).
+
+Clock and reset of a spare flip-flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal change that takes a spare flip-flop into use moves its ``CLK`` pin
+from the tie cell to a leaf net of the clock tree of its domain, a net from a
+last-stage clock buffer or a clock gate to registers. Only a leaf with fewer
+than eight loads can take it, because eight is the library's fanout limit and
+the tree builder's leaf size. The spare adds its clock pin (2.75 fF at the
+slow corner) and the wire to it, about 0.17 fF per um, so 50 um of wire add
+about 11 fF to a leaf that carries 20 to 40 fF. That delays every register of
+the leaf by a few picoseconds, and the spare itself arrives a little after
+them. A leaf of the right clock gate must be taken (a register under an
+enable joins the leaf of that enable's gate, a free-running one a free leaf).
+
+The register skew of ``clk_core`` in the base has little margin (0.30 ns
+allowed at slow, 0.15 ns at fast), so the leaf is chosen from those whose
+registers lie near the mean arrival, and the metal-change stage must check
+afterwards, on its extracted routes at both corners: the clock report (skew
+and early tap within section Clock tree's limits), the leaf's fanout, slew
+and load, and setup and hold of every path into and out of the leaf's
+registers and the spare, in both modes.
+
+The reset pin moves from the tie to the nearest leaf of its domain's reset
+tree, the same net that resets the registers around it. Where the fix wants
+a register without reset, ``RESET_B`` goes to the output of a spare inverter
+whose input stays on its tie-lo cell. ``D`` takes the fix's logic. ``SCE`` and
+``SCD`` stay tied low.
+
+Scan
+~~~~
+
+Spare flip-flops are not stitched into the scan chains, and a metal change
+does not stitch the ones it uses. With ``SCE`` tied low such a register loads
+``D`` in both modes, so it is an ordinary register that the chains neither
+load nor observe. Every spare that a metal change takes into use is listed in
+the layout settings (``spare_in_use``) and in the change's run record, and the
+scan checks count the chains' registers without the spares.
+
+Revision tie pairs
+~~~~~~~~~~~~~~~~~~
+
+``ID`` bits 15:8 come from eight pairs of tie cells (``u_apb_regs.u_revision``,
+*Shama-3DF interface*, section Revision). Each pair stands in one row, tie-hi
+west and tie-lo east, abutting, and the eight pairs stand in eight rows below
+one another, from 100 um below the north core edge down, at the mean x of the
+pins ``apb_prdata[15:8]``. They are fixed before global placement, and the
+first placement holds ``apb_regs`` and ``core_link`` in the north row's gap
+around them, so the gate that reads each bit is placed 29 to 63 um from its
+pair, measured along x and y (record *Spare cells in the base*). A metal change then moves that gate's wire from one cell to the
+other, 1.92 um away.
+
+In the flow
+~~~~~~~~~~~
+
+The floorplan creates and places the clusters and the revision pairs
+(``flow/spares.tcl``), ahead of the power grid, and marks the cells and their
+tie nets dont-touch. Placement and legalization work round fixed cells, the
+tie-fanout repair leaves dont-touch nets whole, and repair, the clock tree,
+the ECO and its power recovery neither size, buffer nor remove dont-touch
+cells. The scan stitch leaves out every instance named ``spare_*``. The rule
+report checks the final database: every cluster with its mix, fixed, every
+input on a tie of its own cluster and every output open, and every revision
+pair present, fixed, side by side and read exactly once.
 
 RTL freeze
 ----------

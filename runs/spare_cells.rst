@@ -1,0 +1,170 @@
+Spare cells in the base
+=======================
+
+Release 1.2 carries spare cells for fixes made in metal alone, and the eight
+revision tie pairs of the ``ID`` register (specification, section Spare
+cells). This record covers the first two layouts with them, both made with
+``make BUILD_DIR=build/spares THREADS=7 eco`` on the RTL of commit 16097ff.
+The second is the flow of commit a811e9f. Neither is yet a base that can be
+released: the second misses setup at the slow corner and leaves router
+violations, as described below.
+
+The pool
+--------
+
+``flow/spares.tcl`` placed 28 clusters in the floorplan, 24 on a grid of two
+rows and six columns in each band and four beside the pin groups, from the
+floorplan log::
+
+    spares: spare_n0_0 at 262.4 1273.4 um, 40 cells and 14 ties in 4 rows
+    spares: spare_s1_5 at 2810.0 739.3 um, 40 cells and 14 ties in 4 rows
+    spares: spare_west at 67.7 587.9 um, 40 cells and 14 ties in 4 rows
+    spares: spare_east at 3004.8 835.8 um, 40 cells and 14 ties in 4 rows
+    spares: spare_apb at 1074.5 1882.7 um, 40 cells and 14 ties in 4 rows
+    spares: spare_clock at 2015.8 1882.7 um, 40 cells and 14 ties in 4 rows
+    spares: 28 clusters, 1512 cells, 20219.7 um2: sg13g2_sdfrbpq_1 112, sg13g2_tielo 392, sg13g2_mux2_1 112, sg13g2_a21oi_1 56, sg13g2_o21ai_1 56, sg13g2_a22oi_1 56, sg13g2_xor2_1 112, sg13g2_nand3_1 56, sg13g2_nand2_1 168, sg13g2_nor2_1 168, sg13g2_inv_1 112, sg13g2_buf_2 56, sg13g2_dlygate4sd3_1 56
+    spares: 8 revision tie pairs at x 1062.12 um from y 1814.40 um down
+
+The grid rows stand at y = 1273.4 and 1565.4 um (north band) and 385.7 and
+739.3 um (south band), the columns at x = 262.4, 772.0, 1281.5, 1791.0,
+2300.5 and 2810.0 um. The pool is 1,120 spare cells and 392 tie cells, 20,220
+um2, which is 0.86% of the 2,356,095 um2 of standard cells in the routed block
+(0.74% without the ties) and 0.35 points of utilization. The placed block
+reads 62.41% (the function's cells and the SRAMs 62.06%), within the
+specification's 62 +- 2%, computed from ``3_place.def`` with the LEF sizes
+(``make check-floorplan`` was not run on this layout).
+
+The rule report on the final DEF found every spare and pair intact::
+
+    PASS padding                 0  of 35046 cells with 5 or more signal pins lack a free site beside them
+    PASS spare_cells             0  faults in 1120 spare cells of 28 clusters (mix, fixed, inputs tied, outputs open; 0 in use)
+    PASS revision_ties           0  of 8 revision tie pairs broken (both cells, fixed, side by side, one reader)
+
+On a copy of that DEF with one spare MUX2 given the drive-2 master and
+another set to PLACED, the report failed with exit code 1::
+
+    FAIL spare_cells             2  faults in 1120 spare cells of 28 clusters (mix, fixed, inputs tied, outputs open; 0 in use)
+         spare_s1_3_7 sg13g2_mux2_1: not fixed
+         spare_n0_0 holds 3 sg13g2_mux2_1, not 4
+
+The tie-fanout repair of placement left the spare ties whole (``364 tie(s)
+keep several loads, up to 8 on net spare_clock_low_12``), the tree builder
+ran with the spare flip-flops dont-touch, and power recovery and the
+rebuffer removal of the ECO touched none of them. The gate that reads each
+revision bit stands 29 to 63 um from its pair (x plus y).
+
+``make equivalence`` proved the ECO netlist with the spares equal to the RTL::
+
+    Verdict: EQUIVALENT (exit 0) ... cells of the candidate that only load a net let off: 1
+
+The APB side
+------------
+
+The first layout placed the clusters and pairs with the flow otherwise as in
+release 1.1.1. Its ECO closed setup (+0.036 ns at slow) and routed clean, but
+the register skew of ``clk_core`` read 0.626 ns at slow and 0.272 ns at fast
+against 0.30 and 0.15 ns. The latest registers were the 64 ``table_wdata``
+flip-flops of ``core_link`` at 2.785 ns, which stood in the middle SRAM row's
+west gap (x 1075 to 1115 um, y 926 to 987 um). Their gate,
+``u_core_link.u_command_gate``, stood south of the row at (1195, 892) um on a
+leaf of the north tap, and its subtree ran to x 1482 um and back. Placement
+had put most of ``apb_regs`` and ``core_link`` into that gap, where release
+1.1.1 had them in the north row's gap below the APB pins (y 1600 to 1860 um).
+A placement of the same RTL without spares, from an export of commit 16097ff
+into ``build/spares/base``, did the same (260 of 272 named ``apb_regs`` cells
+between y 800 and 1200 um), so the change comes from the revision field's
+RTL, not from the spares. It also left the revision pairs about 700 um from
+their readers.
+
+The second layout therefore holds ``apb_regs`` and ``core_link`` (1,597
+cells) in an exclusive region in the north row's west gap during the first
+placement (``flow/place.tcl``). Both went back north, and the skew before the
+clock balance came down to 0.279 ns::
+
+    clock balance: clk_core registers 2.187 to 2.467 ns at slow, 0.279 ns apart, aim 0.260 ns
+    clock balance: 1 clock cells sized up, latest register 2.477 ns, 0.289 ns after the earliest
+
+The clock report was not run on the second layout.
+
+What failed
+-----------
+
+The second layout's timing at slow misses setup on 21 endpoints, and its
+second ECO round left 24 router violations and 16 antenna violations::
+
+    func   slow   setup      -0.232       -1.761       21
+    func   fast   hold        0.076        0.000        0
+    [WARNING DRT-9910] 24 violations are left after 20 rounds; this call does not close the route.
+
+The worst path runs inside lane 2's arc-length unit, from
+``arc_stage_context[1]`` to ``weighted[19]``, 7.37 ns of logic and wire with
+its launch clock at 2.48 ns and its capture clock at 2.22 ns: 0.26 ns of the
+register skew lies against it. The next ones are of lane 1's coefficient
+engine (-0.11 ns). Round 1 had left such paths failing, and round 2's setup
+repair added 605 buffers without closing them. The router violations (Metal2
+to Metal5 shorts and spacing) all lie in one window at x 1132 to 1146 um, y
+1115 to 1130 um, the north mouth of the middle row's west gap beside SRAM 4's
+halo, where the links between the APB side and the south band now pass. No
+spare cluster stands there (the nearest is ``spare_n0_2`` at 1281.5, 1273.4
+um).
+
+Figures against release 1.1.1
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1.1
+     - First layout (no APB region)
+     - Second layout (commit a811e9f)
+   * - Function's cells, placed
+     - 144,830
+     - not counted
+     - 142,754 (plus 1,512 spare)
+   * - Function's cells, routed
+     - not recorded
+     - not counted
+     - 145,651 (plus 1,512 spare)
+   * - Standard-cell area, routed (um2)
+     - 2,326,130
+     - not recorded
+     - 2,335,875 (plus 20,220 spare)
+   * - Utilization, placed
+     - 62.0%
+     - not recorded
+     - 62.41% (0.35 points spare)
+   * - Setup at slow, hold at fast (ns)
+     - +0.064, +0.081
+     - +0.036, +0.082
+     - -0.232, +0.076
+   * - Register skew of ``clk_core``, slow / fast (ns)
+     - 0.250 / 0.114
+     - 0.626 / 0.272
+     - not measured (0.291 at slow in the ECO's own estimate)
+   * - Router violations
+     - 0
+     - 0
+     - 24
+
+The figures of release 1.1.1 are those of its record (*Release 1.1.1*). The
+function's cell counts of the second layout are the DEF's components without
+fill and decap cells, less the spares.
+
+Not run
+-------
+
+No layout picture was made: ``make picture`` found the layout settings
+changed (a comment in ``flow/settings.tcl`` edited after the run) and began
+to rebuild the layout, which was stopped in its second ECO round. The files
+in ``build/spares`` up to ``7_eco_1`` are therefore from that rebuild of the
+same flow, and ``7_eco`` is missing until it is run again.
+``make check-floorplan``, ``make clock-report`` and ``make checks`` (but the
+rule report) on the second layout, the flow gate, and sign-off's structure,
+equiv, rtl, gatesim, power and coverage checks were not run, because the
+layout does not close and time ran out. Whether sign-off's structure check
+takes the spares' open outputs and constant inputs without an ``[[allow]]``
+is therefore not known, and ``signoff/shama3df.toml`` is unchanged. The
+clock and reset joining of a spare flip-flop (specification, section Spare
+cells) was derived from the library and the tree's leaf size and not tried on
+this layout.
