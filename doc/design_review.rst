@@ -329,3 +329,134 @@ input.
      - Bench run ``protocol`` (cuts while a job runs, in every lane but the
        last); ``signoff run --only coverage``, which counts the module once
        for all its instances.
+
+Review of the spare cells, the revision field and the metal-change stage
+------------------------------------------------------------------------
+
+Release 1.2's spare cells, revision field and metal-change stage
+(specification, sections Spare cells and Metal-only changes; *Shama-3DF
+interface*, section Revision; *Shama-3DF integration notes*, section
+Metal-only changes) were reviewed by a reviewer who had no part in them and
+read the requirements, the specification and the flow's scripts for the
+three. The cases were worked on the second layout of the record *Spare cells
+in the base*, in its first ECO round (``7_eco_1``), whose DEF, netlist and
+parasitics belong to one run. The pool measures 20,219.7 um2 from the LEF
+sizes, 0.87% of the 2,326,674 um2 of standard cells in that DEF, and the
+routed block stands at 63.1% utilization, both within the specification's
+bounds. At three lanes lane 2 stands in the south band, and every south-band
+cluster in its columns has a ``clk_core`` leaf with room within 8 to 29 um.
+A fix in ``trk_format`` is served by ``spare_east`` at the east pins, and a
+fix in ``apb_regs`` by ``spare_apb``, which has a ``clk_apb`` leaf with room
+31 um away. The eight revision pairs are whole: each tie-hi and tie-lo stand
+1.92 um apart and fixed, each bit has exactly one reader 29 to 63 um away,
+and bit 5 alone reads its tie-hi (0x20). The layout's antenna check gives 0
+violations. The stage's script was read line by line but not run, since the
+trial change's base lines are still placeholders. Its refusal of base-layer
+statements, unknown instances, pins and nets, second drivers and changed
+cells, its antenna cure by bridges, and sign-off's ``[frozen]`` table (the
+base's final DEF, keeping ``base_layers``, ``pins`` and ``outline``) were
+found sound. Not covered: the base rebuild and its checksum, the stage's
+routing and timing repair on a real change, the clock arrival of a joined
+spare (the figures below are loads and distances, not timing), the shift
+mode's hold on scan hops of a leaf that a spare joins, and whether sign-off
+takes the unclocked spare flip-flops without an allowance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - medium
+     - A change clocks a spare flip-flop from a leaf of ``clk_core``. The
+       base's register skew at slow is 0.289 ns in the ECO's own estimate,
+       11 ps inside the 0.30 ns limit, and the specification asks the stage
+       to check the clock report at both corners afterwards. ``make metal``
+       runs the stage, extraction, timing, the GDS and the flow's gate, and
+       nothing that measures skew or the early tap. ``make clock-report``
+       and the rule report read ``7_eco`` unless told otherwise, and
+       sign-off's clock check only asks for 300 ps from the mean. A change
+       that breaks the skew limit, or puts a wire on a reserved track or a
+       trunk below Metal4, therefore passes ``make metal``.
+     - Needs a flow change: ``make metal`` runs the clock report on
+       ``8_metal`` with its parasitics and the rule report on
+       ``8_metal.def``, and fails on their limits.
+     - None yet. The dry run of ``make metal-layout`` lists every step
+       that the target runs.
+   * - M2
+     - medium
+     - A register added to ``seg_unpack`` takes a flip-flop of
+       ``spare_west``. The nearest ``clk_core`` leaf with fewer than eight
+       loads is 313 um away, so the join adds about 56 fF to a leaf of 20 to
+       40 fF, where the specification's derivation assumes 50 um and 11 fF.
+       Seven clusters have no such leaf within 100 um (``spare_west`` 313 um,
+       ``spare_clock`` 177, ``spare_s0_0`` 127, ``spare_east`` 111,
+       ``spare_s0_5`` 111, ``spare_s1_0`` 102, ``spare_apb`` 97). Of the 571
+       clock gates, 19 have eight loads on every leaf (for example
+       ``u_core_link.u_answer_gate`` and the capture gates of x-t ports 0, 1,
+       2 and 5), so a register under their enable has no leaf that the rule
+       lets it join.
+     - Needs a specification rule and a flow change: a reach for the clock
+       join with its added load, a free-running leaf with a spare MUX2 as the
+       hold under the gate's enable where the gate's leaves are full, and
+       leaves with room near the clusters that have none.
+     - None yet. Figures from a query of the leaf nets of ``7_eco_1.def``.
+   * - M3
+     - low
+     - A register with reset added by ``spare_west`` or ``spare_east`` must
+       take "the same net that resets the registers around it". Every
+       register within reach of either cluster holds ``RESET_B`` on a tie-hi
+       net, and the nearest register on the core reset is 555 um from
+       ``spare_west`` and 475 um from ``spare_east``, beyond the 432 um that
+       the specification's BUF2 figure covers.
+     - Needs a specification rule: where no register nearby is reset, the
+       reset comes from the nearest leaf of the domain's reset tree through
+       a spare BUF2, with its distance stated.
+     - None yet. Figures from a query of the reset nets of
+       ``7_eco_1.def``.
+   * - M4
+     - low
+     - Every load of a touched net fails setup. The first round puts them all
+       behind a spare buffer, on the buffer's new net, but marks only the old
+       net as mended once. The next round finds them failing on the new net
+       and puts a second buffer in series, then a third, where the
+       specification allows one buffer a net and then a stop.
+     - Needs a flow change: the buffer's new net is marked like the net it
+       came from.
+     - None yet. Shown by reading the stage's timing repair.
+   * - M5
+     - low
+     - The change's checksum covers the base's ``7_eco.def``, but the stage
+       starts from ``7_eco.odb`` in the same folder. The ECO writes the
+       database before the DEF, so a run stopped between the two, or a
+       folder like ``build/spares`` that mixes runs, gives a new database
+       beside an old DEF whose checksum still matches.
+     - Needs a flow change: the stage reads the DEF whose checksum was
+       compared, or make checks the database as well.
+     - None yet.
+   * - M6
+     - low
+     - A change wires a spare MUX2, or the stage takes a spare buffer or
+       delay cell for timing. The rule report then fails on that spare unless
+       it is in ``spare_in_use`` in the layout settings. Listing it there
+       edits a release script, which the specification forbids for a change,
+       and changes the release layout's stamp, so make rebuilds the release.
+       The spares that the stage picks for timing are named only in its log.
+     - Needs a flow change: the rule report of a change takes the spares in
+       use from the change's ``spare`` statements and from the stage's own
+       list of the spares it took.
+     - None yet.
+   * - M7
+     - low
+     - The integration notes say that the block has full scan in eight
+       chains and that the chip takes a change's GDS and netlists in place of
+       the release's. A change that uses a spare flip-flop adds a register
+       outside every chain, and the notes do not say so.
+     - Needs a document change: the integration notes, section Metal-only
+       changes, say that spare registers in use stay outside the chains and
+       that the change's record lists them.
+     - None yet.
