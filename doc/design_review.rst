@@ -343,11 +343,11 @@ in the base*, in its first ECO round (``7_eco_1``), whose DEF, netlist and
 parasitics belong to one run. The pool measures 20,219.7 um2 from the LEF
 sizes, 0.87% of the 2,326,674 um2 of standard cells in that DEF, and the
 routed block stands at 63.1% utilization, both within the specification's
-bounds. At three lanes lane 2 stands in the south band, and every south-band
-cluster in its columns has a ``clk_core`` leaf with room within 8 to 29 um.
-A fix in ``trk_format`` is served by ``spare_east`` at the east pins, and a
-fix in ``apb_regs`` by ``spare_apb``, which has a ``clk_apb`` leaf with room
-31 um away. The eight revision pairs are whole: each tie-hi and tie-lo stand
+bounds. At three lanes lane 2 stands in the south band, where every cluster
+but the three at the band's west and east ends has a ``clk_core`` leaf with
+room within 8 to 29 um. A fix in ``trk_format`` is served by ``spare_east``
+at the east pins, and a fix in ``apb_regs`` by ``spare_apb``, which has a
+``clk_apb`` leaf with room 31 um away. The eight revision pairs are whole: each tie-hi and tie-lo stand
 1.92 um apart and fixed, each bit has exactly one reader 29 to 63 um away,
 and bit 5 alone reads its tie-hi (0x20). The layout's antenna check gives 0
 violations. The stage's script was read line by line but not run, since the
@@ -380,8 +380,9 @@ takes the unclocked spare flip-flops without an allowance.
        nothing that measures skew or the early tap. ``make clock-report``
        and the rule report read ``7_eco`` unless told otherwise, and
        sign-off's clock check only asks for 300 ps from the mean. A change
-       that breaks the skew limit, or puts a wire on a reserved track or a
-       trunk below Metal4, therefore passes ``make metal``.
+       that breaks the skew limit therefore passes ``make metal``, sign-off
+       does not hold it to the limit, and the rule report is never made on
+       the change's layout.
      - Needs a flow change: ``make metal`` runs the clock report on
        ``8_metal`` with its parasitics and the rule report on
        ``8_metal.def``, and fails on their limits.
@@ -408,11 +409,11 @@ takes the unclocked spare flip-flops without an allowance.
    * - M3
      - low
      - A register with reset added by ``spare_west`` or ``spare_east`` must
-       take "the same net that resets the registers around it". Every
-       register within reach of either cluster holds ``RESET_B`` on a tie-hi
-       net, and the nearest register on the core reset is 555 um from
-       ``spare_west`` and 475 um from ``spare_east``, beyond the 432 um that
-       the specification's BUF2 figure covers.
+       take "the same net that resets the registers around it", but every
+       register nearer holds ``RESET_B`` on a tie-hi net. The nearest
+       register on the core reset is 555 um from ``spare_west`` and 475 um
+       from ``spare_east``, beyond the 432 um that the specification's BUF2
+       figure covers.
      - Needs a specification rule: where no register nearby is reset, the
        reset comes from the nearest leaf of the domain's reset tree through
        a spare BUF2, with its distance stated.
@@ -433,16 +434,17 @@ takes the unclocked spare flip-flops without an allowance.
      - The change's checksum covers the base's ``7_eco.def``, but the stage
        starts from ``7_eco.odb`` in the same folder. The ECO writes the
        database before the DEF, so a run stopped between the two, or a
-       folder like ``build/spares`` that mixes runs, gives a new database
-       beside an old DEF whose checksum still matches.
+       database copied in by hand, leaves a new database beside an old DEF
+       whose checksum still matches.
      - Needs a flow change: the stage reads the DEF whose checksum was
        compared, or make checks the database as well.
      - None yet.
    * - M6
      - low
      - A change wires a spare MUX2, or the stage takes a spare buffer or
-       delay cell for timing. The rule report then fails on that spare unless
-       it is in ``spare_in_use`` in the layout settings. Listing it there
+       delay cell for timing. Once the rule report runs on a change (M1), it
+       fails on that spare unless it is in ``spare_in_use`` in the layout
+       settings. Listing it there
        edits a release script, which the specification forbids for a change,
        and changes the release layout's stamp, so make rebuilds the release.
        The spares that the stage picks for timing are named only in its log.
