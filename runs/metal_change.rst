@@ -1,0 +1,126 @@
+Metal-change stage
+==================
+
+The metal-change stage (``flow/metal_change.tcl``, ``metal.mk``) was
+developed on the routed release 1.1.1 layout and then on the first layout
+with spare cells and revision pairs. That layout was copied at 09:05 into
+``build/metal-spares-base`` (``7_eco.def`` SHA-256 ``dcec2fd3...c9a98``). Its
+sources were those of commit 2b4c6eb with the spare-cell flow, which was not
+yet committed, so it stands in for the 1.2 base and is not one. All runs used
+three threads, and the base rebuild four.
+
+Revision step
+-------------
+
+::
+
+    make metal-signoff METAL_BUILD=build/metal-trial METAL_BASE_DIR=build/metal-spares-base \
+        METAL_BASE_COMMIT=2b4c6eb04b0b365cc319b0f28132b0f36180cb5c METAL_BASE_SHA256=dcec2fd3... \
+        THREADS=3 METAL_SIGNOFF_JOBS=3 METAL_ONLY=design,bench,frozen,equiv,structure
+
+and a second run with ``METAL_ONLY=slack,drc,lvs,routing,antenna``. The stage
+moved the one load and changed no cell::
+
+    metal change: _168109_/A2 from u_apb_regs.u_revision.g_bit\[0\].low to u_apb_regs.u_revision.g_bit\[0\].high
+    metal change: timing round 1, 0 load pins of the touched nets with negative slack
+    metal change: 0 cells added, removed, moved or resized
+    metal change: 11 nets with other wires, 9 of them not touched by the change
+
+Sign-off, from the root of the patched copy::
+
+    PASS  design       14 of 14 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       3 of 3 items passed
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=11
+    PASS  antenna      1 of 1 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+
+The router moved nine nets that the change did not touch, two clock nets
+among them (``clknet_3_0__f_clk_core_south112681``,
+``clknet_4_1__f_clk_core_south112681``), and none left the trunk layers. A
+second run of the stage gave a DEF of the same SHA-256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow timing, sign-off's extraction)
+     - Base
+     - Revision step
+   * - Setup, func, slow (ns)
+     - 0.036
+     - 0.036
+   * - Setup, func, typ / fast (ns)
+     - 2.050 / 2.764
+     - 2.044 / 2.760
+   * - Hold, func, fast / slow (ns)
+     - 0.082 / 0.264
+     - 0.082 / 0.264
+   * - Router violations
+     - 0
+     - 0
+
+With the synthesis of the unpatched RTL as ``files.synth``, ``equiv`` failed
+on the same layout (``u_apb_regs.apb_prdata[8]`` differs), so the check sees
+the change.
+
+Timing repair with spare cells
+------------------------------
+
+Three practice changes (in ``build/metal-dev``, not committed) joined a far
+spare NAND input to a net on a setup-critical path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - First timing
+     - After a spare buffer
+     - Result
+   * - 900 um load on a ``buf_2`` net, nearest spare buffer 264 um away
+     - -0.275 ns
+     - -0.133 ns, then -0.129 and -0.224 with chained buffers
+     - stage stopped after three rounds
+   * - 550 um load on a ``nor2_1`` net, spare buffer within 40 um
+     - -1.516 ns
+     - -0.118 ns
+     - stage stopped (one buffer a net)
+   * - 515 um load on a ``buf_2`` net, spare buffer within 40 um
+     - -0.179 ns
+     - met
+     - gate passed, setup func slow 0.041 ns, ``frozen`` 0 cells changed,
+       32 nets rerouted
+
+The chained buffers of the first change made the path slower, so the stage
+now gives a net one buffer and stops if it still fails. The hold repair was
+never needed and is untried.
+
+Checks seen to fail
+-------------------
+
+The checksum comparison failed on a wrong sum. Change files with ``resize``,
+``place``, an unknown instance, pin or net, a spare of another master and a
+second driver each stopped the stage at its line. A copy of the stage that
+moved one cell by a site stopped with ``the base layers changed`` and wrote
+nothing.
+
+Base rebuild
+------------
+
+``make metal-base`` on commit b0871ca (release 1.1.1) unpacked its sources
+and ran their own ``make eco`` on four threads. The DEF matched release
+1.1.1's layout, SHA-256 ``aaae1dfb...f5f4b``, so a rebuild on another thread
+count gave the same bytes.
+
+Not run
+-------
+
+No whole sign-off was run, nor ``rtl``, ``gatesim``, ``coverage``,
+``mutants``, ``power``, ``ir``, ``clocks`` and the other checks that only the
+whole run covers. The project's own checks (rule report, clock report, scan
+shift) and ``make views`` were not run on a change's layout. The revision
+step's base fields stay ``pending`` until the 1.2 base exists.
