@@ -11,8 +11,7 @@ clock, route, time and test it. Port formats, registers and the behaviour at
 the ports are in *Shama-3DF interface*. A figure taken from a layout names the
 run that gave it.
 
-Release 1.1.1 (record *Release 1.1.1*, commit b0871ca) is signed off with
-one item of the project's own open, the reserved Metal5 envelope below, and
+Release 1.1.1 (record *Release 1.1.1*, commit b0871ca) is signed off and
 is a drop-in for releases 1.0 and 1.1: the same outline, pins, reserved
 tracks, function and latency. Release 1.1 added clock gates that cut the
 power at sustained load from 95.41 to 42.89 mW; release 1.1.1 keeps its RTL
@@ -21,6 +20,13 @@ skew within the specification's limits. Their figures are in sections Power
 figures, IR drop, Clocks and Checks of the views. The other layout figures
 below come from release 1.0's run (record *Release 1.0*, commit 337f254),
 since the later releases keep them, unless a paragraph names another.
+
+Release 1.2 is in preparation and not signed off. It keeps the outline, pins,
+reserved tracks and port timing, adds spare cells and a revision field set in
+metal (section Spare cells and revision), a way to ask for a metal-only change
+(section Metal-only changes), and an abstract that leaves exactly the 0.62 um
+envelope of each reserved track open (section Layers and reserved tracks).
+Its layout does not yet close (record *Spare cells in the base*).
 
 Outline
 -------
@@ -664,11 +670,14 @@ SPEF alone, without a warning.
 Checks of the views
 -------------------
 
-``make views`` runs three checks besides the read-back of the mode
-constraints and the instance count of the LVS netlist. The LEF check, the
-model check, the drop-in check and the read-back were each seen to fail on a
-broken copy of their input. The results below are from ``make views`` in the
-release 1.1.1 run (record *Release 1.1.1*) unless a paragraph names another.
+``make views`` runs four checks besides the read-back of the mode
+constraints and the instance count of the LVS netlist: the LEF check, the
+model check, the drop-in check and the chip-side test of the abstract
+(section Layers and reserved tracks). Each was seen to fail on a broken copy
+of its input. The results below are from ``make views`` in the release 1.1.1
+run (record *Release 1.1.1*), and the LEF check's from the abstract of
+record *Abstract of the reserved Metal5 tracks* on the same layout, unless a
+paragraph names another.
 
 The LEF check (``make lef-check``, ``scripts/lef_check.py``) reads the
 abstract with KLayout's LEF reader and the routed DEF with its DEF reader, and
@@ -686,12 +695,18 @@ fails on any item below. The layout tool also reads the abstract back as a
      - pass
    * - ``metal5_covered``
      - All Metal5 shapes of the block are covered by the obstruction or a
-       pin, except narrow parts between 0.31 and 0.34 um from a reserved
-       centre line. Wide shapes have no exception
-     - 237,151 shapes, 40,770 narrow parts up to 0.03 um deep, pass
-   * - ``reserved_open``
-     - No Metal5 of the abstract in any 0.68 um envelope
+       pin, with no exception
+     - 237,151 shapes, pass
+   * - ``reserved_open``, ``reserved_exact``
+     - No Metal5 of the abstract in any 0.62 um envelope, and the
+       obstruction reaches each envelope's edges exactly
      - 1,144 tracks, pass
+   * - ``metal5_declared``
+     - Every Metal5 obstruction carries ``DESIGNRULEWIDTH`` 0.20
+     - 1,143 strips, pass
+   * - ``metal5_wide``
+     - No wide block shape within 0.24 um of a centred reserved wire
+     - pass
    * - ``topmetal2_empty``
      - No TopMetal2 in the abstract or the block
      - pass
@@ -828,6 +843,50 @@ What the views leave out
   the typical corner only. Current density is not judged.
 - Antenna metal. The abstract gives gate and diffusion areas, not the
   block's metal on the port nets.
+
+Spare cells and revision
+------------------------
+
+Release 1.2 carries 1,512 spare cells in 28 clusters for fixes made in metal
+alone (record *Spare cells in the base*, specification, section Spare cells).
+They serve no function of the release, are counted apart from its cells and
+are kept out of the scan chains. Each input is tied low, each output is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Each cluster
+     - Block
+   * - ``sg13g2_sdfrbpq_1``, scan flip-flop with reset
+     - 4
+     - 112
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_inv_1``
+     - 4 each
+     - 112 each
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 6 each
+     - 168 each
+   * - ``sg13g2_nand3_1``, ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``,
+       ``sg13g2_o21ai_1``, ``sg13g2_buf_2``, ``sg13g2_dlygate4sd3_1``
+     - 2 each
+     - 56 each
+   * - ``sg13g2_tielo``, ties of the inputs
+     - 14
+     - 392
+
+The clusters stand in two rows of six in each logic band (y = 1273.4 and
+1565.4 um in the north band, 385.7 and 739.3 um in the south band, at x =
+262.4, 772.0, 1281.5, 1791.0, 2300.5 and 2810.0 um) and one beside each pin
+group: west (67.7, 587.9), east (3004.8, 835.8), APB (1074.5, 1882.7) and
+clock and scan (2015.8, 1882.7). Together they take 20,220 um2, 0.86% of the
+standard-cell area.
+
+``ID`` bits 15:8 give the revision (*Shama-3DF interface*, section
+Revision). Each bit is wired in metal to one of a tie-hi and tie-lo pair that
+stands fixed below the APB read-data pins at x = 1062 um, so a metal-only
+change can set any value. Releases 1.0 to 1.1.1 read 0x01, release 1.2 reads
+0x20 and its first metal-only change will read 0x21.
 
 Metal-only changes
 ------------------

@@ -151,20 +151,87 @@ The figures of release 1.1.1 are those of its record (*Release 1.1.1*). The
 function's cell counts of the second layout are the DEF's components without
 fill and decap cells, less the spares.
 
+The flow at commit ccef75b
+--------------------------
+
+The flow of a811e9f was then run whole, from synthesis to the second ECO
+round, in ``build/shama3df`` on eight threads (the thread count of CI). Its
+figures equal those of the second layout above to the last digit (21 setup
+misses, -0.232 ns, 24 router violations in the same window), so the seven
+threads of the first runs did not change the result. The picture of this run
+is ``runs/spare_cells.png``.
+
+::
+
+    func   slow   setup      -0.232       -1.761       21
+    func   fast   hold        0.076        0.000        0
+    FAIL register skew of clk_core at fast: 0.206 ns, at most 0.15
+    PASS register skew of clk_core at slow: 0.293 ns, at most 0.30
+    PASS utilization      62.4% (62 +- 2), of it 0.35% spare cells
+    PASS scan_chains      8 chains hold 17642 of 17642 scan flip-flops, 112 spare flip-flops outside
+    PASS spare_cells      0  faults in 1120 spare cells of 28 clusters
+    PASS revision_ties    0  of 8 revision tie pairs broken
+
+The floorplan check, the SRAM early tap, the scan shift through all eight
+chains, the SRAM pin resets and every section of the rule report pass.
+Sign-off's structure check passes on this layout with the spares in and no
+new ``[[allow]]`` (``PASS structure 7 of 7 items passed``), so their tied
+inputs and open outputs need no setting. Skew
+at the fast corner misses the specification's 0.15 ns, so the second layout's
+APB-side guide traded the slow-corner miss of the first layout for a smaller
+one at the fast corner.
+
+The worst setup path is the same as above. Its launch register sits two
+buffer levels below the arc-stage clock gate (2.49 ns at slow), while its
+capture register hangs on a leaf of the south trunk (2.19 ns), so 0.30 ns of
+skew lies against a data path of 7.33 ns. The ECO's clock balance finds this
+register as the one it cannot bring in (``1 registers still past 2.447
+ns``). After the first ECO round the path reads -0.23 ns on the corner
+parasitics, although the round's own estimate before routing was -0.016 ns.
+The second round then inserts 605 buffers against 7 failing endpoints, ends
+at -0.108 ns by its estimate and leaves 23 failing paths, and its routing of
+those buffers leaves the 24 violations.
+
+A third run tested whether the first round's power recovery, which stops at
+0.05 ns of setup slack, is what leaves the path short: with the recovery
+floor at 0.25 ns the first round still ends at -0.21 ns on the same path
+(``weighted[19]``, 0.30 ns of skew against it). The recovery is therefore not
+the cause, and the run was stopped after its first round. The setting was
+not kept.
+
+The three misses stand in ``signoff/pending`` with these figures. What
+remains is the gated branch of the arc-stage gate in lane 2 (two buffer
+levels below the gate, where the other leaves have one) and the buffering of
+the second ECO round at the west gap's mouth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at slow (ns)
+     - Skew slow / fast (ns)
+     - Router violations
+   * - First layout, spares without the APB-side guide
+     - +0.036
+     - 0.626 / 0.272
+     - 0
+   * - Second layout, with the guide (a811e9f, 7 and 8 threads)
+     - -0.232
+     - 0.293 / 0.206
+     - 24
+   * - Third, recovery floor 0.25 ns, first ECO round only
+     - -0.21 after round 1
+     - not measured
+     - not routed further
+
 Not run
 -------
 
-No layout picture was made: ``make picture`` found the layout settings
-changed (a comment in ``flow/settings.tcl`` edited after the run) and began
-to rebuild the layout, which was stopped in its second ECO round. The files
-in ``build/spares`` up to ``7_eco_1`` are therefore from that rebuild of the
-same flow, and ``7_eco`` is missing until it is run again.
-``make check-floorplan``, ``make clock-report`` and ``make checks`` (but the
-rule report) on the second layout, the flow gate, and sign-off's structure,
-equiv, rtl, gatesim, power and coverage checks were not run, because the
-layout does not close and time ran out. Whether sign-off's structure check
-takes the spares' open outputs and constant inputs without an ``[[allow]]``
-is therefore not known, and ``signoff/shama3df.toml`` is unchanged. The
-clock and reset joining of a spare flip-flop (specification, section Spare
-cells) was derived from the library and the tree's leaf size and not tried on
-this layout.
+The first two runs made no picture, and ``build/spares`` holds a mix of
+their files (``make picture`` began a rebuild there, which was stopped). The
+run at ccef75b in ``build/shama3df`` is whole, and its checks above stand for
+the second layout. Sign-off's equiv, rtl, gatesim, power and coverage checks
+were not run with the spares in, and neither was a whole sign-off, because the
+layout does not close. The clock and reset joining of a spare flip-flop
+(specification, section Spare cells) was derived from the library and the
+tree's leaf size and not tried on this layout.

@@ -13,26 +13,61 @@ APB. The block is implemented on IHP SG13G2 for 127.22 MHz.
 The release 1.1.1 layout: the nine SRAMs in three rows, the logic in the two
 bands between them, Metal5 in red.
 
-**Status: signed off, with one item open.** Release 1.1.1 (tag `v1.1.1`) is
-one `make signoff` of commit b0871ca in a clean clone, which gave SIGNOFF
-PASS with 28 checks passed, the power goal met and the project's own checks
-and the three checks of the hand-off views passing. The lock comparison,
-which the clone could not make, passed with `signoff lock` in the project's
-checkout (record *Release 1.1.1* in `runs/`). It is a drop-in for releases 1.0 and 1.1: the same function,
-latency, outline, pins and reserved tracks. Release 1.1 brought clock gates
-that cut the power at sustained load from 95.41 mW to 42.89 mW, and release
-1.1.1 balances the routed clock tree, which brings the register skew of
-`clk_core` within the specification's limits (0.250 ns at slow against 1.1's
-0.342 ns, record *Clock gating*). One item of the project's own stands open
-in `signoff/pending`: the reserved Metal5 envelope, whose LEF check still
-allows narrow wires up to 0.03 um into it (record *Reserved Metal5
-envelope*). Releases 1.0 and 1.1 are still built by their tags `v1.0` and
-`v1.1` (records *Release 1.0* and *Release 1.1*).
+**Status: release 1.1.1 is signed off; the main branch is work towards
+release 1.2 and is not signed off.** Release 1.1.1 is one `make signoff` of
+commit b0871ca in a clean clone, which gave SIGNOFF PASS with 28 checks
+passed, the power goal met and the project's own checks and the three checks
+of the hand-off views passing; the lock comparison, which the clone could not
+make, passed with `signoff lock` in the project's checkout (record *Release
+1.1.1* in `runs/`). It is a drop-in for releases 1.0 and 1.1: the same
+function, latency, outline, pins and reserved tracks.
+
+The main branch adds what makes the block a base for late fixes made in metal
+alone: spare cells in the base layout, a revision field in `ID` bits 15:8
+that a metal change can set, and a layout stage that makes such a change
+(`make metal`, specification, section Metal-only changes). Its hand-off
+abstract now leaves exactly the 0.62 um envelope open on each reserved
+Metal5 line (record *Abstract of the reserved Metal5 tracks*), so the LEF
+check holds with no exception. Its layout does not close yet. The run of
+commit ccef75b (record *Spare cells in the base*) misses setup at the slow
+corner by 0.232 ns on 21 endpoints, leaves 24 router violations in one window
+and gives 0.206 ns of register skew at the fast corner against the
+specification's 0.15 ns. These three, and three surviving mutants that no
+port shows (verification plan, section Mutants), stand in `signoff/pending`.
+
+### Releases
+
+A checkout may carry no tags, so every release is named by its commits. The
+sources commit is the one whose `make signoff` made the release; the release
+commit adds its records. A release is rebuilt by `make signoff` in a checkout
+of its sources commit; for release 1.1.1 such a rebuild from b0871ca gave a
+final DEF byte-equal to the release's (record *Metal-change stage*).
+
+| Release | Tag | Release commit | Sources commit | `ID` bits 15:8 |
+|---|---|---|---|---|
+| 1.0 | `v1.0` | 9ba0f5e | 337f254 | 0x01 |
+| 1.1 | `v1.1` | f3b2d74 | c0a187c | 0x01 |
+| 1.1.1 | `v1.1.1` | 29efbe6 | b0871ca | 0x01 |
+| 1.2, not released | | | main | 0x20 (base 2, metal 0) |
+
+### Spare cells
+
+The spares serve no function of this release; they are counted apart from
+the function's cells everywhere. There are 1,512 of them (20,220 um2, 0.86%
+of the standard-cell area, 0.35 points of the 62.4% utilization) in 28
+clusters: two rows of six in each band and one beside each pin group (west,
+east, APB, clock and scan). A cluster holds four scan flip-flops with reset
+(`sg13g2_sdfrbpq_1`), four each of MUX2, XOR2 and inverters, six each of NAND2
+and NOR2, two each of NAND3, AND-OR (`a21oi`, `a22oi`), OR-AND (`o21ai`),
+BUF2 and delay cells, and 14 tie-lo cells that tie every input. They are
+placed and fixed before global placement, kept out of the scan chains, and
+never resized or moved by a later stage (record *Spare cells in the base*,
+specification, section Spare cells).
 
 ## Targets and results
 
-All figures are from the release 1.1.1 run (record *Release 1.1.1*, commit
-b0871ca), and the 1.0 column from release 1.0's (commit 337f254) unless the
+The table gives release 1.1.1, the signed-off release. All figures are from
+the release 1.1.1 run (record *Release 1.1.1*, commit b0871ca), and the 1.0 column from release 1.0's (commit 337f254) unless the
 row says otherwise. Release 1.1 (commit c0a187c) has the same figures as
 1.1.1 but where a row gives its own.
 
@@ -67,7 +102,11 @@ reserved Metal5 tracks open, the routed netlist and one with supplies and
 physical cells for LVS, Liberty timing models at slow, typical and fast, SPEF
 at the three corners and the resolved SDC of both modes. It checks the LEF
 against the database, each timing model against the block's own timing, and
-the abstract's outline and pins against release 1.0's (the drop-in check).
+the abstract's outline and pins against release 1.0's (the drop-in check),
+and routes minimum-width Metal5 wires along the reserved lines across the
+abstract as a chip would, with the kit's Metal5 rules run on the merged
+result (`make abstract-test`, record *Abstract of the reserved Metal5
+tracks*).
 *Shama-3DF integration notes* describe each view and what it leaves out.
 
 ## Layout of the repository
@@ -79,7 +118,8 @@ the abstract's outline and pins against release 1.0's (the drop-in check).
 | `model/` | Bit-accurate reference model, case generator, schedule search |
 | `tests/cases/` | Bench stimulus and expected results, generated by `make cases` |
 | `tb/` | Self-checking top-level testbench |
-| `tests/` | Benches of the project's own checks (scan shift, unknowns after reset) |
+| `tests/` | Benches of the project's own checks (scan shift, unknowns after reset) and the chip-side test of the abstract |
+| `eco/` | Metal-only changes, each a written change and its RTL patch |
 | `constraints/` | SDC by mode (`func`, `shift`) and for layout |
 | `flow/` | Layout scripts by stage, the ECO and the views, settings in `flow/settings.tcl` |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -114,8 +154,9 @@ against about one minute for release 1.0's proof.
 |---|---|---|
 | `make eco` | synthesis, floorplan, placement, clock trees, routing, final database, corner extraction, two ECO rounds with the clock balance in each and power recovery in the first, timing in both modes, GDS | about 11 min |
 | `make signoff` | `make eco`, then the floorplan check, clock report, own checks and flow gate, sign-off's whole run with its figures written to `runs/signoff.csv`, and `make views` | 44.3 min from a clean clone for release 1.1.1 |
-| `make views` | the hand-off views and their three checks (LEF, timing models, drop-in against release 1.0), from the ECO database | a few minutes |
+| `make views` | the hand-off views and their four checks (LEF, timing models, drop-in against release 1.0, the chip-side test of the abstract), from the ECO database | a few minutes |
 | `signoff run signoff/shama3df_table_load.toml --only power` | sign-off's power check in the table-load window | about 7 min |
+| `make metal METAL_CHANGE=NAME` | a metal-only change written in `eco/NAME/`: the base rebuilt from its sources commit and compared by checksum, the RTL patch applied to a copy and synthesized, the change made in metal and via layers, extraction, timing, GDS and the slack gate; `make metal-signoff` then runs the whole sign-off on it | the base's `make eco`, then a few minutes |
 | `make extra-rules` | the kit's extra DRC rules on the ECO's GDS, which a whole sign-off run leaves out | over an hour |
 
 Only SIGNOFF PASS from `signoff` counts as signed off.
