@@ -243,7 +243,10 @@ The block's static drop from the feed points above, at the sustained power
 and the typical corner, is below. The worst ``VDD`` point of releases 1.1
 and 1.1.1 is a cell at the west edge (x = 18.5 um, y = 1205.4 um), and its
 drop is higher than release 1.0's worst although the block's power fell. The
-cause was not traced. Release 1.1.1 leaves 2.90% of each rail, 34.9 mV at
+grid and feed points are the same. The 1.1 placement put lane 0's arc-length
+unit at the west edge, where most ``VDD`` rails hang 51 um of Metal1 on their
+first via stack, and that stack carries 40.9 uA in 1.1.1 against 10.9 uA in
+1.0 (record *Static IR drop of VDD, release 1.0 to 1.1.1*). Release 1.1.1 leaves 2.90% of each rail, 34.9 mV at
 1.20 V, for the chip's bumps, TopMetal2 straps and vias down to TopMetal1.
 
 .. list-table::
@@ -375,6 +378,12 @@ the release 1.1.1 run (1.0's in brackets):
      - 0.58 / 0.89 (0.72 / 1.04)
      - 0.77 / 0.87 (0.84 / 0.91)
      - 3.49 (3.31)
+
+The minimum period is the 7.86 ns period less the worst register-to-register
+setup slack at each corner. At typical and fast, 1.1.1's figure is set by a
+path into lane 2's arc-length unit that the first ECO round left with less
+slack than in 1.1, while the clock arrivals did not move (record *Minimum
+period of the timing models, release 1.1 to 1.1.1*). It does not bear on setup at 7.86 ns.
 
 Port budgets count from the mean clock arrival at the block's registers, not
 from the clock pins. The constraints ask sign-off's SDC procedure
