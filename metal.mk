@@ -6,15 +6,17 @@ METAL_CHANGE_FILE = $(METAL_CHANGE_DIR)/change.txt
 METAL_PATCH = $(METAL_CHANGE_DIR)/rtl.patch
 METAL_BUILD ?= build/metal-$(METAL_CHANGE)
 
-# The release that the change starts from, by commit, and the checksum of its
-# final DEF, both from the change file
+# The release that the change starts from, by commit, and the checksums of
+# its final DEF and database, all from the change file
 metal_field = $(shell sed -n 's/^base  *$(1)  *\([^ #]*\).*/\1/p' $(METAL_CHANGE_FILE))
 METAL_BASE_COMMIT ?= $(call metal_field,commit)
 METAL_BASE_SHA256 ?= $(call metal_field,def_sha256)
+METAL_BASE_ODB_SHA256 ?= $(call metal_field,odb_sha256)
 
 # The base is rebuilt from the release's own sources in a folder of its own.
 # METAL_BASE_DIR may name another routed build to try a change on, whose DEF
-# must then match METAL_BASE_SHA256 as given on the command line.
+# and database must then match METAL_BASE_SHA256 and METAL_BASE_ODB_SHA256 as
+# given on the command line.
 METAL_BASE_SOURCE = $(METAL_BUILD)/base/src
 METAL_BASE_DIR ?= $(METAL_BASE_SOURCE)/build/$(TOP)
 METAL_SOURCE = $(METAL_BUILD)/src
@@ -22,11 +24,14 @@ METAL_LAYOUT = $(METAL_BUILD)/layout
 METAL_STAGE := 8_metal
 
 # Sub-makes in a copy of the sources see none of this checkout's settings.
+# That drops make's -n as well, so a dry run passes it on by hand, or it
+# would regenerate the copy's cases and rebuild its base.
+METAL_DRY = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n)
 METAL_CLEAN_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u TOP -u BUILD_DIR -u PLATFORM_DIR -u MACROS \
     -u RTL_FILES -u SYNTH_PARAMETERS -u SDC_FILES -u SIGNOFF_SDC_DIR -u SYNTH_DONT_USE -u MACRO_LIB_DIR \
     -u LAYOUT_LIB_DIR -u MIN_ROUTING_LAYER -u MAX_ROUTING_LAYER -u SYNTH_EFFORT -u LAYOUT_HOOKS
 
-.PHONY: metal metal-base metal-source metal-layout metal-signoff
+.PHONY: metal metal-base metal-source metal-layout metal-reports metal-signoff
 
 # Values that decide a step, kept as content stamps of their own
 $(METAL_BUILD)/stamps/%: FORCE
@@ -35,7 +40,7 @@ $(METAL_BUILD)/stamps/%: FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 METAL_STAMP_base = $(METAL_BASE_COMMIT)
-METAL_STAMP_checksum = $(METAL_BASE_SHA256) $(METAL_BASE_DIR)
+METAL_STAMP_checksum = $(METAL_BASE_SHA256) $(METAL_BASE_ODB_SHA256) $(METAL_BASE_DIR)
 METAL_STAMP_source = $(METAL_BASE_COMMIT) $(shell sha256sum $(METAL_PATCH) signoff/$(TOP)_metal.toml)
 
 # Base
@@ -46,15 +51,24 @@ $(METAL_BASE_SOURCE)/Makefile: $(METAL_BUILD)/stamps/base
 	git archive $(METAL_BASE_COMMIT) | tar -x -C $(METAL_BASE_SOURCE)
 
 $(METAL_BASE_SOURCE)/build/$(TOP)/7_eco.def $(METAL_BASE_SOURCE)/build/$(TOP)/7_eco.odb &: $(METAL_BASE_SOURCE)/Makefile
-	$(METAL_CLEAN_ENV) $(MAKE) -C $(METAL_BASE_SOURCE) eco THREADS=$(THREADS)
+	$(METAL_CLEAN_ENV) $(MAKE) $(METAL_DRY) -C $(METAL_BASE_SOURCE) eco THREADS=$(THREADS)
 
-$(METAL_BUILD)/base.sha256: $(METAL_BASE_DIR)/7_eco.def $(METAL_BUILD)/stamps/checksum
-	@sum=$$(sha256sum < $< | cut -d ' ' -f 1); \
-	echo "metal: base $< has SHA-256 $$sum"; \
-	if [ "$$sum" != "$(METAL_BASE_SHA256)" ]; then \
-	    echo "metal: the change expects '$(METAL_BASE_SHA256)'" >&2; exit 1; \
-	fi; \
-	echo $$sum > $@
+# The stage reads the database and sign-off's frozen check the DEF, so both
+# are compared: an ECO stopped between writing the two, or a database copied
+# in by hand, leaves a database that the DEF's checksum says nothing about.
+$(METAL_BUILD)/base.sha256: $(METAL_BASE_DIR)/7_eco.def $(METAL_BASE_DIR)/7_eco.odb $(METAL_BUILD)/stamps/checksum
+	@rm -f $@ $@.new; status=0; \
+	for kind in def odb; do \
+	    case $$kind in def) want='$(METAL_BASE_SHA256)';; odb) want='$(METAL_BASE_ODB_SHA256)';; esac; \
+	    sum=$$(sha256sum < $(METAL_BASE_DIR)/7_eco.$$kind | cut -d ' ' -f 1); \
+	    echo "metal: base $(METAL_BASE_DIR)/7_eco.$$kind has SHA-256 $$sum"; \
+	    if [ "$$sum" != "$$want" ]; then \
+	        echo "metal: the change expects $${kind}_sha256 '$$want'" >&2; status=1; \
+	    fi; \
+	    echo "$${kind}_sha256 $$sum" >> $@.new; \
+	done; \
+	if [ $$status -ne 0 ]; then rm -f $@.new; exit 1; fi; \
+	mv -f $@.new $@
 
 metal-base: $(METAL_BUILD)/base.sha256
 
@@ -69,24 +83,38 @@ $(METAL_SOURCE)/.patched: $(METAL_BUILD)/stamps/source $(METAL_PATCH) signoff/$(
 	git archive $(METAL_BASE_COMMIT) | tar -x -C $(METAL_SOURCE)
 	patch -d $(METAL_SOURCE) -p1 --batch --forward < $(METAL_PATCH)
 	cp signoff/$(TOP)_metal.toml $(METAL_SOURCE)/signoff/
-	$(METAL_CLEAN_ENV) $(MAKE) -C $(METAL_SOURCE) cases
+	$(METAL_CLEAN_ENV) $(MAKE) $(METAL_DRY) -C $(METAL_SOURCE) cases
 	touch $@
 
 $(METAL_SOURCE)/build/$(TOP)/1_synth.v: $(METAL_SOURCE)/.patched
-	$(METAL_CLEAN_ENV) $(MAKE) -C $(METAL_SOURCE) synth THREADS=$(THREADS)
+	$(METAL_CLEAN_ENV) $(MAKE) $(METAL_DRY) -C $(METAL_SOURCE) synth THREADS=$(THREADS)
 
 metal-source: $(METAL_SOURCE)/build/$(TOP)/1_synth.v
 
-# The change, its parasitics, timing and GDS
+# The change, its parasitics, timing and GDS, then its clock and rule reports
 # These steps run in a make of their own on the change's build folder, so
 # that the flow's rules for extraction, timing and GDS serve it.
 metal: $(METAL_BUILD)/base.sha256 $(METAL_SOURCE)/build/$(TOP)/1_synth.v
 	$(MAKE) BUILD_DIR=$(METAL_LAYOUT) METAL_BASE_DIR=$(METAL_BASE_DIR) metal-layout
+	$(MAKE) metal-reports
+
+# Clock tree and manufacturability rules on the change's layout, each failing
+# on the specification's limits. The layout is taken as it stands (-o), so
+# that these makes never start the stage or the base rebuild. The rule report
+# leaves out the spares that the change names and those that the stage took
+# for timing repair.
+METAL_SPARE_LIST ?= $(METAL_LAYOUT)/reports/$(METAL_STAGE)_spares.txt
+metal-reports:
+	$(MAKE) BUILD_DIR=$(METAL_LAYOUT) -o $(METAL_LAYOUT)/$(METAL_STAGE).odb \
+	    CLOCK_DB=$(METAL_LAYOUT)/$(METAL_STAGE).odb CLOCK_PARASITICS=$(METAL_LAYOUT)/$(METAL_STAGE)_%.spef clock-report
+	RULE_SPARE_FILES='$(METAL_CHANGE_FILE) $(METAL_SPARE_LIST)' \
+	    $(MAKE) BUILD_DIR=$(METAL_LAYOUT) RULE_DEF=$(METAL_LAYOUT)/$(METAL_STAGE).def CHECKS_DIR=$(METAL_LAYOUT)/checks rule-report
 
 STAMP_metal = flow/metal_change.tcl flow/trunks.tcl flow/extract.tcl $(METAL_CHANGE_FILE) $(LAYOUT_SOURCES)
 STAMP_VALUES_metal = $(STAMP_VALUES_layout) $(METAL_BASE_DIR)
 
-$(BUILD_DIR)/$(METAL_STAGE).odb $(BUILD_DIR)/$(METAL_STAGE).def $(BUILD_DIR)/$(METAL_STAGE).v &: \
+$(BUILD_DIR)/$(METAL_STAGE).odb $(BUILD_DIR)/$(METAL_STAGE).def $(BUILD_DIR)/$(METAL_STAGE).v \
+    $(BUILD_DIR)/reports/$(METAL_STAGE)_spares.txt &: \
     $(METAL_BASE_DIR)/7_eco.odb $(call stamp,metal) $(LAYOUT_SETUP)
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	METAL_BASE=$(METAL_BASE_DIR)/7_eco.odb METAL_CHANGE_FILE=$(METAL_CHANGE_FILE) METAL_STAGE=$(METAL_STAGE) \
