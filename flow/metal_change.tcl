@@ -120,9 +120,9 @@ while {[gets $source text] >= 0} {
     set verb [lindex $words 0]
     switch -- $verb {
         base {
-            # The release's commit and checksum, which make compares
-            if {[llength $words] != 3 || [lindex $words 1] ni {commit def_sha256}} {
-                change_error $line_number "base takes commit HASH or def_sha256 SUM"
+            # The release's commit and checksums, which make compares
+            if {[llength $words] != 3 || [lindex $words 1] ni {commit def_sha256 odb_sha256}} {
+                change_error $line_number "base takes commit HASH, def_sha256 SUM or odb_sha256 SUM"
             }
         }
         spare {
@@ -347,6 +347,7 @@ proc insert_spare {masters x y net loads purpose} {
     set spare [nearest_spare $masters $x $y]
     if {$spare eq "NULL"} { error "metal change: no free spare cell of $masters left for $purpose" }
     dict set ::used_spares $spare $purpose
+    dict set ::repair_spares $spare $purpose
     set input [lindex [lmap pin [$spare getITerms] { if {![$pin isInputSignal]} continue; set pin }] 0]
     set output [lindex [lmap pin [$spare getITerms] { if {![$pin isOutputSignal]} continue; set pin }] 0]
     set branch [odb::dbNet_create $::block metal_[$spare getName]]
@@ -354,9 +355,11 @@ proc insert_spare {masters x y net loads purpose} {
     move_pin $input $net
     move_pin $output $branch
     foreach iterm $loads { move_pin $iterm $branch }
+    return $branch
 }
 
 set isolated {}
+set repair_spares {}
 for {set round 1} {1} {incr round} {
     time_layout $round
     set failing [failing_loads [dict keys $touched]]
@@ -387,12 +390,15 @@ for {set round 1} {1} {incr round} {
         set driver [$net getFirstOutput]
         if {[llength $others] && $driver ne "NULL"} {
             lassign [centre [list $driver]] x y
-            insert_spare $setup_spares $x $y $net $others "setup of [$net getName]"
+            set branch [insert_spare $setup_spares $x $y $net $others "setup of [$net getName]"]
         } else {
             set ends [expr {$driver eq "NULL" ? $pins : [concat [list $driver] $pins]}]
             lassign [centre $ends] x y
-            insert_spare $setup_spares $x $y $net $pins "setup of [$net getName]"
+            set branch [insert_spare $setup_spares $x $y $net $pins "setup of [$net getName]"]
         }
+        # The buffer's own net counts as mended too, or a load failing behind
+        # it would get a second buffer in series.
+        dict set isolated $branch 1
     }
     foreach entry $failing {
         lassign $entry check iterm slack
@@ -441,6 +447,14 @@ if {$violations} {
 }
 check_placement -verbose
 detailed_route -check_only -output_drc $reports/${stage}_drc.rpt
+
+# Spares taken for timing, as spare statements for the rule report
+set listing [open $reports/${stage}_spares.txt w]
+dict for {spare purpose} $repair_spares {
+    puts $listing "spare [$spare getName] [[$spare getMaster] getName] [lindex [split $purpose] 0]  # $purpose"
+}
+close $listing
+puts "metal change: [dict size $repair_spares] spare cells taken for timing ($reports/${stage}_spares.txt)"
 
 write_db $build/$stage.odb
 write_def $build/$stage.def
