@@ -42,10 +42,6 @@ set spare_row_width 60.0
 set spare_port_inset 30.0
 set spare_tie_cell sg13g2_tielo
 set spare_tie_fanout 8
-# Spares that a metal change has wired into the function, by instance name.
-# They leave the pool that the rule report checks, and a flip-flop among them
-# stays outside the scan chains.
-set spare_in_use {}
 # The revision tie pairs stand this far below the north core edge (um).
 set revision_depth 100.0
 

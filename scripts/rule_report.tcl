@@ -368,18 +368,33 @@ if {[catch {
 
 # Spare cells
 # Every cluster keeps the settings' mix, fixed in place, each input on a tie
-# of its own cluster and each output open. Spares that a metal change has
-# taken into use are listed in the settings and left out.
+# of its own cluster and each output open. On a metal change's layout the
+# spares in use are read from the change's spare statements and the stage's
+# list of spares taken for timing (RULE_SPARE_FILES). They still count in the
+# mix and must stay fixed, but their pins are the change's.
 if {[catch {
+    set spares_in_use {}
+    if {[info exists ::env(RULE_SPARE_FILES)]} {
+        foreach path $::env(RULE_SPARE_FILES) {
+            set source [open $path]
+            foreach text [split [read $source] \n] {
+                set words [regexp -all -inline {\S+} [regsub {#.*$} $text {}]]
+                if {[lindex $words 0] ne "spare"} continue
+                if {[llength $words] != 4} { error "$path: '$text' is not spare INSTANCE MASTER FUNCTION" }
+                dict set spares_in_use [lindex $words 1] [lindex $words 2]
+            }
+            close $source
+        }
+    }
     set expected_clusters [expr {2 * $spare_band_rows * $spare_columns + 4}]
     set clusters {}
     set faults 0
     set examples {}
     set spare_cells 0
+    set found_in_use {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![regexp {^(spare_.+?)_(tie_)?(\d+)$} $name -> cluster tie]} continue
-        if {$name in $spare_in_use} continue
         set master [[$inst getMaster] getName]
         if {$tie eq ""} {
             dict incr clusters $cluster
@@ -388,6 +403,15 @@ if {[catch {
         }
         set problems {}
         if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend problems "not fixed" }
+        if {[dict exists $spares_in_use $name]} {
+            dict set found_in_use $name 1
+            if {[dict get $spares_in_use $name] ne $master} { lappend problems "in use as [dict get $spares_in_use $name]" }
+            if {[llength $problems]} {
+                incr faults
+                if {[llength $examples] < 5} { lappend examples "$name $master: [join $problems {, }]" }
+            }
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -432,7 +456,12 @@ if {[catch {
         incr faults
         lappend examples "[dict size $clusters] clusters, not $expected_clusters"
     }
-    verdict spare_cells $faults "faults in $spare_cells spare cells of [dict size $clusters] clusters (mix, fixed, inputs tied, outputs open; [llength $spare_in_use] in use)"
+    foreach name [dict keys $spares_in_use] {
+        if {[dict exists $found_in_use $name]} continue
+        incr faults
+        if {[llength $examples] < 5} { lappend examples "$name is named in use but is no spare cell of the layout" }
+    }
+    verdict spare_cells $faults "faults in $spare_cells spare cells of [dict size $clusters] clusters (mix, fixed, inputs tied, outputs open; [dict size $spares_in_use] in use)"
     foreach example $examples { line "     $example" }
 } message]} {
     broken spare_cells $message
