@@ -911,8 +911,8 @@ can tell the layouts apart.
 A change is asked for with the release it applies to and what must change
 at the ports or in the registers. It is written as a folder ``eco/NAME/``
 with the wiring of spare cells and pins (``change.txt``), the release's
-commit and the checksum of its final DEF, and the same fix as a patch of
-the RTL and the model (``rtl.patch``). The specification, section Metal-only
+commit and the checksums of its final DEF and database, and the same fix as
+a patch of the RTL and the model (``rtl.patch``). The specification, section Metal-only
 changes, gives the statements and what the stage may do. A fix that needs
 more gates than the spare cells near it hold, or a change of a cell, can not
 be made this way and needs a new base.
@@ -927,21 +927,23 @@ The change is made and judged by two targets:
    * - ``make metal METAL_CHANGE=NAME``
      - Unpacks the release's commit into ``build/metal-NAME/base/src`` and
        rebuilds its layout there with that tree's own ``make eco``, compares
-       the SHA-256 of its ``7_eco.def`` with ``change.txt``, copies the
-       release's sources with ``rtl.patch`` applied into
-       ``build/metal-NAME/src``, regenerates the cases and synthesizes the
-       copy, then runs the metal-change stage, the corner extraction, the
-       timing in both modes, the GDS and the flow's gate on slack and router
-       violations in ``build/metal-NAME/layout``
+       the SHA-256 of its ``7_eco.def`` and ``7_eco.odb`` with
+       ``change.txt``, copies the release's sources with ``rtl.patch``
+       applied into ``build/metal-NAME/src``, regenerates the cases and
+       synthesizes the copy, then runs the metal-change stage, the corner
+       extraction, the timing in both modes, the GDS and the flow's gate on
+       slack and router violations in ``build/metal-NAME/layout``, and last
+       the clock report and the rule report on that layout
    * - ``make metal-signoff METAL_CHANGE=NAME``
      - The above, then sign-off's whole run of ``signoff/shama3df_metal.toml``
        from the copy's root. ``METAL_ONLY=frozen,equiv`` runs some checks
        alone, each set into its own folder
 
 The release is named by its commit everywhere that a build reads, since a
-checkout of ``main`` may carry no tags. A DEF whose checksum differs from the
-change's stops the target before anything is built on it. The base rebuild
-takes about as long as ``make eco`` and the stage a few minutes.
+checkout of ``main`` may carry no tags. A DEF or database whose checksum
+differs from the change's stops the target before anything is built on it.
+The base rebuild takes about as long as ``make eco`` and the stage a few
+minutes.
 
 A change is handed over when its whole sign-off gives SIGNOFF PASS with
 ``frozen`` passing. Its layout is ``build/metal-NAME/layout/8_metal.gds``
@@ -950,3 +952,8 @@ netlists in place of the release's. The rerouted nets move the parasitics and
 timing a little, so the timing models and SPEF are to be written again from
 the change's layout (``make views BUILD_DIR=build/metal-NAME/layout
 VIEWS_STAGE=8_metal``, which has not yet been run on a change).
+
+Spare flip-flops that a change takes into use stay outside the eight scan
+chains, because the stage never stitches them. The chip's scan patterns
+therefore neither load nor observe them, and the change's run record lists
+every one of them.

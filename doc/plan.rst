@@ -1890,15 +1890,71 @@ a register without reset, ``RESET_B`` goes to the output of a spare inverter
 whose input stays on its tie-lo cell. ``D`` takes the fix's logic. ``SCE`` and
 ``SCD`` stay tied low.
 
+The base does not give every cluster such a leaf nearby. On the second
+layout of the record *Spare cells in the base*, after its first ECO round,
+seven clusters have their nearest ``clk_core`` leaf with fewer than eight
+loads about 100 um away or further, and the two edge clusters have no
+register on the core reset within the 432 um that one BUF2 drives (from a
+query of the leaf and reset nets of that layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Nearest ``clk_core`` leaf with room (um)
+     - Nearest register on ``rst_core_n``'s tree (um)
+   * - ``spare_west``
+     - 313
+     - 555
+   * - ``spare_clock``
+     - 177
+     - not measured
+   * - ``spare_s0_0``
+     - 127
+     - not measured
+   * - ``spare_east``
+     - 111
+     - 475
+   * - ``spare_s0_5``
+     - 111
+     - not measured
+   * - ``spare_s1_0``
+     - 102
+     - not measured
+   * - ``spare_apb``
+     - 97 (a ``clk_apb`` leaf with room at 31)
+     - not measured
+
+Joined directly, the 313 um at ``spare_west`` would add about 56 fF to a leaf
+of 20 to 40 fF. A change that takes a flip-flop of one of these clusters
+therefore clocks it through a spare BUF2 of the same cluster, whose input
+joins the nearest leaf with room and whose output drives the flip-flop's
+``CLK`` pin and no more than the cluster's other flip-flops. The buffer makes
+that register late by its own delay, so the clock report that ``make metal``
+runs on the change judges the result, and the change fails if the register
+skew or the early tap leaves the limits of section Clock tree. Of the 571
+clock gates, 19 have eight loads on every leaf (``u_core_link.u_answer_gate``
+and the capture gates of x-t ports 0, 1, 2 and 5 among them). A register that
+belongs under one of them joins a free-running leaf instead, and a spare MUX2
+in front of ``D`` feeds its own output back while the gate's enable is low.
+A spare flip-flop of ``spare_west`` or ``spare_east`` takes its reset from
+the nearest register on the core reset through spare BUF2 cells of the
+clusters on the way, at most 432 um of wire for each. Both are stopgaps until
+the spare placement gives every cluster a leaf with room and a reset within
+one buffer's reach.
+
 Scan
 ~~~~
 
 Spare flip-flops are not stitched into the scan chains, and a metal change
 does not stitch the ones it uses. With ``SCE`` tied low such a register loads
 ``D`` in both modes, so it is an ordinary register that the chains neither
-load nor observe. Every spare that a metal change takes into use is listed in
-the layout settings (``spare_in_use``) and in the change's run record, and the
-scan checks count the chains' registers without the spares.
+load nor observe, and the change's run record lists every spare flip-flop
+that the change uses. The scan checks count the chains' registers without
+the spares. The spares in use are named by the change itself, in its
+``spare`` statements and in the list of spares that the metal-change stage
+took for timing repair (``8_metal_spares.txt``), and the rule report of the
+change's layout reads both. No release script is edited for them.
 
 Revision tie pairs
 ~~~~~~~~~~~~~~~~~~
@@ -2013,6 +2069,11 @@ are never edited for a change, so that make still rebuilds its database.
    * - ``base def_sha256 SUM``
      - SHA-256 of the release's final DEF (``7_eco.def``), as its release
        record gives it
+   * - ``base odb_sha256 SUM``
+     - SHA-256 of the release's final database (``7_eco.odb``), which the
+       stage reads. Make compares both sums before it builds anything on the
+       base, since a database written after the DEF, or copied in, would
+       otherwise go unseen
    * - ``spare INSTANCE MASTER FUNCTION``
      - The free spare cell INSTANCE takes on FUNCTION, a name for the
        record. It must be of MASTER, drive nothing, and have every input on
@@ -2028,7 +2089,7 @@ Names are those of the routed netlist, written plainly
 (``u_apb_regs.u_revision.g_bit[0].low``). Any other statement fails, and
 ``add``, ``remove``, ``resize``, ``move``, ``place``, ``swap`` and the like
 fail as base-layer edits. The trial change ``eco/revision_step`` steps the
-metal revision from 0x20 to 0x21. Only bit 0 changes, so beside its two
+metal revision from 0x20 to 0x21. Only bit 0 changes, so beside its three
 ``base`` lines its ``change.txt`` holds one statement, which moves the one
 load of the bit's tie-lo net onto its tie-hi net::
 
@@ -2053,6 +2114,15 @@ again and times both modes at the three corners, and the flow's gate fails on
 any negative slack or router violation that ``signoff/pending`` does not
 list. Timing that a change breaks is therefore mended by routing or by more
 spare cells, or the change does not pass.
+
+Last, ``make metal`` runs the clock report on the change's database and
+parasitics at slow and fast, and the rule report on its DEF, both into the
+change's build folder, and fails when either fails. A spare flip-flop joined
+to a leaf can move the register skew of ``clk_core`` out of the limits of
+section Clock tree, and the rule report holds the change to the
+manufacturability rules and the spare pool. It leaves out the spares that the
+change uses, which it reads from the change's ``spare`` statements and the
+stage's list (section Spare cells).
 
 Sign-off of a change
 ~~~~~~~~~~~~~~~~~~~~
