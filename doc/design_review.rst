@@ -383,11 +383,16 @@ takes the unclocked spare flip-flops without an allowance.
        that breaks the skew limit therefore passes ``make metal``, sign-off
        does not hold it to the limit, and the rule report is never made on
        the change's layout.
-     - Needs a flow change: ``make metal`` runs the clock report on
-       ``8_metal`` with its parasitics and the rule report on
-       ``8_metal.def``, and fails on their limits.
-     - None yet. The dry run of ``make metal-layout`` lists every step
-       that the target runs.
+     - ``make metal`` ends with ``make metal-reports``: the clock report
+       on ``8_metal.odb`` with its parasitics at slow and fast and the rule
+       report on ``8_metal.def``, both into the change's build folder, and
+       the target fails when either fails.
+     - Run record *Metal-change stage*, section Reports on the change's
+       layout. On the trial layout the clock report fails with the base's
+       own skew (0.626 ns at slow, as on the base) and the target fails. The
+       rule report passes, and the target passes on the second spares
+       layout (0.293 ns at slow). A change's own skew is still unseen, since
+       no change has joined a spare to a leaf.
    * - M2
      - medium
      - A register added to ``seg_unpack`` takes a flip-flop of
@@ -401,11 +406,15 @@ takes the unclocked spare flip-flops without an allowance.
        ``u_core_link.u_answer_gate`` and the capture gates of x-t ports 0, 1,
        2 and 5), so a register under their enable has no leaf that the rule
        lets it join.
-     - Needs a specification rule and a flow change: a reach for the clock
-       join with its added load, a free-running leaf with a spare MUX2 as the
-       hold under the gate's enable where the gate's leaves are full, and
-       leaves with room near the clusters that have none.
-     - None yet. Figures from a query of the leaf nets of ``7_eco_1.def``.
+     - The specification, section Spare cells, lists the seven clusters
+       with their distances. A spare flip-flop there is clocked through a
+       spare BUF2 whose input joins the nearest leaf with room, under a full
+       gate it takes a free-running leaf with a spare MUX2 as the hold, and
+       the clock report that ``make metal`` runs judges the skew. Open: a
+       flow change to the spare placement or the tree builder that leaves a
+       leaf with room within 100 um of every cluster.
+     - Figures from a query of the leaf nets of ``7_eco_1.def``. No change
+       has yet clocked a spare flip-flop, so the BUF2 join is untried.
    * - M3
      - low
      - A register with reset added by ``spare_west`` or ``spare_east`` must
@@ -414,11 +423,14 @@ takes the unclocked spare flip-flops without an allowance.
        register on the core reset is 555 um from ``spare_west`` and 475 um
        from ``spare_east``, beyond the 432 um that the specification's BUF2
        figure covers.
-     - Needs a specification rule: where no register nearby is reset, the
-       reset comes from the nearest leaf of the domain's reset tree through
-       a spare BUF2, with its distance stated.
-     - None yet. Figures from a query of the reset nets of
-       ``7_eco_1.def``.
+     - The specification, section Spare cells, states both distances. A
+       spare flip-flop of ``spare_west`` or ``spare_east`` takes its reset
+       from the nearest register on the core reset through spare BUF2 cells
+       of the clusters on the way, at most 432 um of wire each. Open: a flow
+       change to the spare placement that puts a core-reset register or
+       reset leaf within one BUF2's reach of the edge clusters.
+     - Figures from a query of the reset nets of ``7_eco_1.def``. The
+       chained reset is untried.
    * - M4
      - low
      - Every load of a touched net fails setup. The first round puts them all
@@ -426,9 +438,12 @@ takes the unclocked spare flip-flops without an allowance.
        net as mended once. The next round finds them failing on the new net
        and puts a second buffer in series, then a third, where the
        specification allows one buffer a net and then a stop.
-     - Needs a flow change: the buffer's new net is marked like the net it
-       came from.
-     - None yet. Shown by reading the stage's timing repair.
+     - A net gets one spare buffer and the stage stops if it still fails
+       (ca95ac0). The buffer's new net is now marked like the net it came
+       from, which that commit had left out for the case of every load
+       failing.
+     - Read, not run: no change has failed setup behind a buffer since. The
+       earlier chain is in the run record *Metal-change stage*.
    * - M5
      - low
      - The change's checksum covers the base's ``7_eco.def``, but the stage
@@ -436,9 +451,13 @@ takes the unclocked spare flip-flops without an allowance.
        database before the DEF, so a run stopped between the two, or a
        database copied in by hand, leaves a new database beside an old DEF
        whose checksum still matches.
-     - Needs a flow change: the stage reads the DEF whose checksum was
-       compared, or make checks the database as well.
-     - None yet.
+     - The change file carries ``base odb_sha256`` beside
+       ``def_sha256``, and make compares both before the stage reads the
+       database. A rebuild gives the same database bytes, as it gives the
+       same DEF.
+     - Run record *Metal-change stage*, section Base checksums: both sums
+       match on the trial's base, and the base's DEF beside another layout's
+       database stops the target.
    * - M6
      - low
      - A change wires a spare MUX2, or the stage takes a spare buffer or
@@ -448,17 +467,22 @@ takes the unclocked spare flip-flops without an allowance.
        edits a release script, which the specification forbids for a change,
        and changes the release layout's stamp, so make rebuilds the release.
        The spares that the stage picks for timing are named only in its log.
-     - Needs a flow change: the rule report of a change takes the spares in
-       use from the change's ``spare`` statements and from the stage's own
-       list of the spares it took.
-     - None yet.
+     - The rule report of a change reads the change's ``spare``
+       statements and the stage's ``8_metal_spares.txt``. A spare in use
+       still counts in its cluster's mix and must stay fixed. ``spare_in_use``
+       is gone from the layout settings.
+     - Run record *Metal-change stage*, section Spares in use: a spare BUF2
+       wired into a copy of the trial DEF fails the report unlisted and
+       passes listed. The stage has not yet written a list on a real
+       change.
    * - M7
      - low
      - The integration notes say that the block has full scan in eight
        chains and that the chip takes a change's GDS and netlists in place of
        the release's. A change that uses a spare flip-flop adds a register
        outside every chain, and the notes do not say so.
-     - Needs a document change: the integration notes, section Metal-only
-       changes, say that spare registers in use stay outside the chains and
-       that the change's record lists them.
-     - None yet.
+     - The integration notes, section Metal-only changes, say that spare
+       flip-flops in use stay outside the chains and that the change's
+       record lists them, and the specification, section Spare cells, says
+       it once.
+     - Documents only. No change has used a spare flip-flop yet.
