@@ -230,8 +230,11 @@ Not run
 The first two runs made no picture, and ``build/spares`` holds a mix of
 their files (``make picture`` began a rebuild there, which was stopped). The
 run at ccef75b in ``build/shama3df`` is whole, and its checks above stand for
-the second layout. Sign-off's equiv, rtl, gatesim, power and coverage checks
-were not run with the spares in, and neither was a whole sign-off, because the
+the second layout. Sign-off's equiv, rtl and gatesim checks were run on it
+with the spares in and pass (``PASS equiv 6 of 6``, ``PASS rtl 7 of 7``, with
+1,824 of 55,527 compare points resting on random cycles as before, ``PASS
+gatesim 20 of 20``), and so does the project's own proof of the ECO netlist.
+Sign-off's power and coverage checks were not run with the spares in, and neither was a whole sign-off, because the
 layout does not close. The clock and reset joining of a spare flip-flop
 (specification, section Spare cells) was derived from the library and the
 tree's leaf size and not tried on this layout.
