@@ -145,10 +145,12 @@ chains, unknown control outputs after reset and from a random start, SRAM pin
 resets, the manufacturability rule report), sign-off's early run on the
 placed DEF, the clock report against the specification's skew and early-tap
 limits (a miss listed in `signoff/pending` reads OPEN there), and the proof
-of the ECO netlist against the RTL. It took 22.4 minutes (8 passed, 0
-failed) from a clean clone of commit 525a0e4, whose sources are release
-1.1.1's, with an empty HOME: the flow 12.6 minutes and the proof 8.1,
-against about one minute for release 1.0's proof.
+of the ECO netlist against the RTL. On release 1.1.1's sources (commit
+525a0e4) it took 22.4 minutes. On commit c928883, with the spares in, it took
+50.6 minutes from a clean clone with an empty HOME (8 passed, 0 failed), more
+than the 30 minutes it aims at: the flow took 42.1 minutes, most of it in the
+second ECO round's routing, which ends with the 24 router violations listed in
+`signoff/pending`, and the proof 6.8 minutes.
 
 | Target | What it does | Time on eight threads |
 |---|---|---|
