@@ -11,17 +11,10 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_step [$site getWidth]
 set row_step [$site getHeight]
 
-# A cell is pin-dense, and is kept one site clear on each side, when it has
-# as many signal pins as the padding rule counts.
-proc signal_pins {master} {
-    set count 0
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ni {POWER GROUND}} { incr count }
-    }
-    return $count
-}
+# A pin-dense cell, one of the padded masters of the setup, is kept one site
+# clear on each side.
 proc dense {master} {
-    expr {[signal_pins $master] >= $::padded_pin_count}
+    expr {[$master getName] in $::padded}
 }
 
 # Places a list of instances side by side in the row segment that holds the
