@@ -43,4 +43,4 @@ gated_envelope_4,40e5ae2,3,ECO two rounds with the 0.68 um envelope and clock ba
 spare_cells_2,a811e9f,3,ECO two rounds with 28 spare clusters and the APB region (skew 0.291 ns at slow by the ECO estimate; 16 antenna violations),145651 + 1512 spare,-0.232,-1.761,0.076,0,24,5899899,spare_cells.rst
 spare_cells_3,ccef75b,3,ECO two rounds at eight threads; same figures as spare_cells_2 (skew 0.293/0.206 ns),145651 + 1512 spare,-0.232,-1.761,0.076,0,24,5899899,spare_cells.rst
 spare_cells_floor,ccef75b,3,first ECO round only with the power recovery floor at 0.25 ns (not kept); worst -2.710 is one unrepaired slew that the second round mends (-2.671 in the same state of spare_cells_3); weighted[19] at -0.21,,-2.710,-3.159,0.237,,,5899899,spare_cells.rst
-metal_trial_dev,41ef75e,3,metal change revision_step on the first spare layout (not a 1.2 base); --only runs pass; frozen: 0 cells added/removed/resized/moved and 11 nets rerouted; skew 0.626 ns slow from the base,145651 + 1512 spare,0.036,0.000,0.082,0,0,5899899,metal_change.rst
+metal_trial_dev,41ef75e,3,metal change revision_step on the first spare layout (not a 1.2 base); --only runs pass; frozen: 0 cells added/removed/resized/moved and 11 nets rerouted; skew 0.626 ns slow from the base,,0.036,0.000,0.082,0,0,5899899,metal_change.rst
