@@ -65,6 +65,55 @@ for {set round 0} {$round < 30} {incr round} {
 }
 puts "guides: [dict size $unit_of] of [dict size $instances] cells given a unit in $round rounds"
 
+# Lane logic by its loads
+# Flattening merges equal registers of the three lanes, so one lane's copy
+# of a context store feeds the selects of all three. The vote reads nets
+# without direction, and gates that lie wholly in one lane's cone could take
+# another lane from those shared inputs: on the layout with spare cells and
+# the APB-side guide, seven gates of lane 2's arc-length selects (a22oi,
+# nand4 and their and-or inputs at x 1400 to 1430 um) were voted lane 0 and
+# held in the north band, and the worst setup path went across the middle
+# SRAM row and back through its west gap (record *Spare cells in the base*). Working back from the registers, a gate voted into a lane whose
+# loads all belong to one other lane takes that lane. Gates of other units,
+# and gates whose loads are shared, keep their vote.
+set named {}
+foreach inst [dict values $instances] {
+    if {[regexp {^(g_lane\[\d+\]|g_sl\[\d+\]|u_[a-z0-9_]+)\.} [string map {\\ {}} [$inst getName]]]} {
+        dict set named [$inst getId] 1
+    }
+}
+set relaned 0
+for {set round 0} {$round < 30} {incr round} {
+    set moved 0
+    dict for {id inst} $instances {
+        if {[dict exists $named $id] || ![dict exists $unit_of $id]} continue
+        set own [dict get $unit_of $id]
+        if {![string match g_lane* $own]} continue
+        set units {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set load_id [[$load getInst] getId]
+                if {![dict exists $unit_of $load_id]} continue
+                set unit [dict get $unit_of $load_id]
+                if {$unit ni $voiceless} { dict set units $unit 1 }
+            }
+        }
+        if {[dict size $units] != 1} continue
+        set unit [lindex [dict keys $units] 0]
+        if {[string match g_lane* $unit] && $unit ne $own} {
+            dict set unit_of $id $unit
+            incr moved
+        }
+    }
+    incr relaned $moved
+    if {!$moved} break
+}
+puts "guides: $relaned lane cells moved to the lane of their loads in $round rounds"
+
 # Band geometry from the SRAM rows
 set core [$block getCoreArea]
 set core_llx [expr {[$core xMin] / double($dbu)}]
