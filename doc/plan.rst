@@ -638,11 +638,15 @@ The tree builder balances the trees on placement estimates, and the routes
 move each clock gate's subtree by their own amount: about 0.03 ns as a rule,
 and far more where weak inverters drive long, crowded wires. Each ECO round
 therefore balances the routed tree once more on the extracted latencies at
-the slow corner: a clock buffer or inverter whose registers are all late
-grows one drive step at a time until every register of ``clk_core`` lies
-within 0.26 ns of the earliest, the slow limit below less 0.04 ns for the
-routes of the resized nets (``flow/clock_balance.tcl``; record *Clock
-gating*). Cells only change size, so the tree keeps its shape.
+the slow and the fast corner: each clock buffer or inverter above a late
+register, up to the band taps and through clock gates, tries one drive step
+up and one down, and keeps the step that brings the latest register below
+its driver earliest without taking any register before the earliest, until
+every register of ``clk_core`` lies within 0.26 ns of the earliest at slow
+and 0.13 ns at fast, the limits below less 0.04 and 0.02 ns for the routes
+of the resized nets (``flow/clock_balance.tcl``; records *Clock gating* and
+*Spare cells in the base*). A step down serves where a clock gate, which has
+one drive, drives large leaf buffers. Cells only change size, so the tree keeps its shape.
 
 Register skew is the spread of the clock arrivals at the register clock pins
 of ``clk_core``, each arrival taken midway between its early and late value,

@@ -1,4 +1,4 @@
-# Clock balance on the routed block: late register groups get stronger clock cells
+# Clock balance on the routed block: clock cells above late registers get another drive
 #
 # The tree builder balances the clock gates' subtrees on placement estimates.
 # Once routed, a subtree whose weak inverters drive long wires can come out
@@ -6,49 +6,86 @@
 # spread over 750 um under one gate, were 0.20 ns behind the mean at the slow
 # corner, because two sg13g2_inv_2 stages on 248 um and 90 um of Metal5 took
 # 0.20 and 0.23 ns against 0.12 and 0.09 ns estimated (record *Clock
-# gating*). Each ECO round reads the routed latencies at the slow corner and
-# sizes up clock cells whose registers are all late, one drive step at a
-# time, until the late registers are within the aimed spread from the
-# earliest register. It only sizes cells: the tree keeps its shape, and the
-# round places and routes the resized cells like any other.
+# gating*). Each ECO round reads the routed latencies at the slow and the
+# fast corner. A register is late where it lies more than the aimed spread
+# after the earliest register at either corner. For each late register the
+# round tries one drive step up and one down on each clock cell above it, up
+# to the nearest fixed cell and through clock gates, times every register that the step
+# can move (all those below the cell's driver), and keeps the step that
+# brings the latest of them earliest, so long as none of them comes before
+# the earliest register; a step that helps nothing is undone. A step down
+# serves where a clock gate, which has one drive, drives large leaf buffers:
+# on the layout whose lanes take their loads' gates (record *Spare cells in
+# the base*), the gate of x-t port 4's context 1, lane 1 drove a
+# sg13g2_buf_16 and a sg13g2_buf_8 with a 0.29 ns slew at slow, and its 11
+# registers came 0.33 ns after the earliest; sizing up alone made them
+# later in each of three rounds. Only cells change size: the tree keeps its
+# shape, and the round places and routes the resized cells like any other.
 
-# Latency of a register clock pin at the slow corner, midway between early
-# and late
-proc balance_latency {pin} {
-    with_output_to_variable text { report_arrival -scene slow -digits 6 $pin }
+# Latency of a register clock pin at one corner, midway between early and
+# late
+proc balance_latency {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
     set head "(clk_core ^) r "
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        error "clock balance: no rising arrival of clk_core at [get_full_name $pin]"
+        error "clock balance: no rising arrival of clk_core at [get_full_name $pin] at $scene"
     }
     expr {($early + $late) / 2}
 }
 
-# The next drive strength of a clock buffer or inverter, or "" at the top
-proc balance_upsize {master} {
+# A clock buffer or inverter one drive step up (1) or down (-1), or "" at
+# either end
+proc balance_resize {master step} {
     if {![regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} $master -> family drive]} { return "" }
     set steps {1 2 4 8 16}
     set at [lsearch $steps $drive]
-    if {$at < 0 || $at == [llength $steps] - 1} { return "" }
-    return ${family}_[lindex $steps [expr {$at + 1}]]
+    if {$at < 0} { return "" }
+    set to [expr {$at + $step}]
+    if {$to < 0 || $to >= [llength $steps]} { return "" }
+    return ${family}_[lindex $steps $to]
+}
+
+# Latencies of some registers at every corner of the aim, as a dict of
+# corner and register name
+proc balance_read {names} {
+    set values {}
+    foreach corner [dict keys $::balance_spread] {
+        foreach name $names {
+            dict set values $corner $name [balance_latency [get_pins $name] $corner]
+        }
+    }
+    return $values
+}
+
+# How far a register lies past the aim, the worse of the corners (ns; 0 or
+# less is within it)
+proc balance_past {latency name} {
+    set past -1e9
+    dict for {corner spread} $::balance_spread {
+        set bound [expr {[dict get $::balance_low $corner] + $spread}]
+        set past [expr {max($past, [dict get $latency $corner $name] - $bound)}]
+    }
+    return $past
 }
 
 proc clock_balance {block spread rounds} {
-    # Register leaves of clk_core and the clock cells above each, up to the
-    # nearest clock gate or fixed cell
+    set ::balance_spread $spread
+    # Register leaves of clk_core, the clock buffers and inverters above each
+    # up to the nearest fixed cell (the band taps), and the registers below
+    # each net of those paths
     set leaves {}
     foreach pin [get_pins -quiet [all_registers -clock clk_core -edge_triggered -clock_pins] -filter "is_register_clock"] {
         set inst [get_property $pin instance]
         if {[get_property $inst ref_name] eq $::sram_master} continue
-        lappend leaves $pin
+        lappend leaves [get_full_name $pin]
     }
     if {![llength $leaves]} {
         error "clock balance: clk_core reaches no register"
     }
     set above [dict create]
-    set below [dict create]
-    foreach pin $leaves {
-        set name [get_full_name $pin]
+    set net_sinks [dict create]
+    foreach name $leaves {
         set iterm [$block findITerm $name]
         if {$iterm eq "NULL"} {
             error "clock balance: no pin $name in the database"
@@ -56,99 +93,100 @@ proc clock_balance {block spread rounds} {
         set path {}
         set net [$iterm getNet]
         while {$net ne "NULL"} {
+            dict lappend net_sinks [$net getName] $name
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} break
             set cell [$driver getInst]
             if {[$cell isDoNotTouch] || [$cell getPlacementStatus] eq "FIRM"} break
-            if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$cell getMaster] getName]]} break
+            set master [[$cell getMaster] getName]
+            if {[regexp {^sg13g2_s?lgcp_1$} $master]} {
+                # A clock gate has one drive; the walk goes on above it.
+                set net [[$cell findITerm CLK] getNet]
+                continue
+            }
+            if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} break
             lappend path $cell
             set net [[$cell findITerm A] getNet]
         }
         dict set above $name $path
-        foreach cell $path { dict lappend below $cell $name }
     }
 
-    set latency [dict create]
-    foreach pin $leaves { dict set latency [get_full_name $pin] [balance_latency $pin] }
-    set low [tcl::mathfunc::min {*}[dict values $latency]]
-    set high [tcl::mathfunc::max {*}[dict values $latency]]
-    set bound [expr {$low + $spread}]
-    puts [format "clock balance: clk_core registers %.3f to %.3f ns at slow, %.3f ns apart, aim %.3f ns" \
-        $low $high [expr {$high - $low}] $spread]
+    set latency [balance_read $leaves]
+    set ::balance_low {}
+    set text {}
+    foreach corner [dict keys $spread] {
+        set values [dict values [dict get $latency $corner]]
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        dict set ::balance_low $corner $low
+        lappend text [format "%.3f to %.3f ns at %s, %.3f apart, aim %.3f" $low $high $corner \
+            [expr {$high - $low}] [dict get $spread $corner]]
+    }
+    puts "clock balance: clk_core registers [join $text {; }]"
 
     set resized 0
     for {set round 1} {$round <= $rounds} {incr round} {
-        # A late register's cells that may grow: all registers below the cell
-        # are past the bound less the margin, so none of them comes early.
-        # Timing stands still until the chosen cells are resized, so each
-        # cell's stage delay is read once a round, however many late
-        # registers lie below it.
-        set chosen [dict create]
-        set stage [dict create]
-        dict for {name value} $latency {
-            if {$value <= $bound} continue
-            set best ""
-            set best_delay -1
+        set late {}
+        foreach name $leaves {
+            set past [balance_past $latency $name]
+            if {$past > 0} { lappend late [list $past $name] }
+        }
+        if {![llength $late]} break
+        set tried {}
+        set changed 0
+        foreach entry [lsort -real -decreasing -index 0 $late] {
+            set name [lindex $entry 1]
             foreach cell [dict get $above $name] {
-                if {[dict exists $chosen $cell]} { set best ""; break }
-                set bigger [balance_upsize [[$cell getMaster] getName]]
-                if {$bigger eq ""} continue
-                set least [tcl::mathfunc::min {*}[lmap sink [dict get $below $cell] { dict get $latency $sink }]]
-                if {$least < $bound - $::clock_balance_margin} continue
-                if {![dict exists $stage $cell]} {
-                    set cell_name [$cell getName]
-                    set input [balance_pin_arrival [get_pins $cell_name/A]]
-                    set output [balance_pin_arrival [get_pins $cell_name/[balance_output $cell]]]
-                    dict set stage $cell [expr {$output - $input}]
+                if {[balance_past $latency $name] <= 0} break
+                if {[dict exists $tried $cell]} continue
+                dict set tried $cell 1
+                set cell_name [$cell getName]
+                set scope [dict get $net_sinks [[[$cell findITerm A] getNet] getName]]
+                set master [[$cell getMaster] getName]
+                set best $master
+                set best_past [tcl::mathfunc::max {*}[lmap sink $scope { balance_past $latency $sink }]]
+                set best_latency {}
+                foreach step {1 -1} {
+                    set other [balance_resize $master $step]
+                    if {$other eq ""} continue
+                    replace_cell [get_cells $cell_name] [get_lib_cells $other]
+                    set trial [balance_read $scope]
+                    set early 0
+                    dict for {corner low} $::balance_low {
+                        if {[tcl::mathfunc::min {*}[dict values [dict get $trial $corner]]] < $low} { set early 1 }
+                    }
+                    set past [tcl::mathfunc::max {*}[lmap sink $scope { balance_past $trial $sink }]]
+                    if {!$early && $past < $best_past - 0.001} {
+                        set best $other
+                        set best_past $past
+                        set best_latency $trial
+                    }
                 }
-                if {[dict get $stage $cell] > $best_delay} {
-                    set best $cell
-                    set best_delay [dict get $stage $cell]
+                if {[[$cell getMaster] getName] ne $best} {
+                    replace_cell [get_cells $cell_name] [get_lib_cells $best]
+                }
+                if {$best ne $master} {
+                    dict for {corner values} $best_latency {
+                        dict for {sink value} $values { dict set latency $corner $sink $value }
+                    }
+                    incr changed
+                    puts [format "clock balance: %s %s to %s, latest of its %d registers %.3f ns past the aim" \
+                        $cell_name $master $best [llength $scope] $best_past]
                 }
             }
-            if {$best ne ""} { dict set chosen $best [balance_upsize [[$best getMaster] getName]] }
         }
-        if {![dict size $chosen]} break
-        set touched {}
-        dict for {cell bigger} $chosen {
-            replace_cell [get_cells [$cell getName]] [get_lib_cells $bigger]
-            incr resized
-            foreach sink [dict get $below $cell] { dict set touched $sink 1 }
-        }
-        foreach name [dict keys $touched] {
-            dict set latency $name [balance_latency [get_pins $name]]
-        }
-        set late 0
-        dict for {name value} $latency { if {$value > $bound} { incr late } }
-        puts [format "clock balance: round %d sized up %d clock cells, %d registers still past %.3f ns" \
-            $round [dict size $chosen] $late $bound]
+        incr resized $changed
+        set still 0
+        foreach name $leaves { if {[balance_past $latency $name] > 0} { incr still } }
+        puts [format "clock balance: round %d resized %d clock cells, %d registers still past the aim" $round $changed $still]
+        if {!$changed} break
     }
-    set high [tcl::mathfunc::max {*}[dict values $latency]]
-    puts [format "clock balance: %d clock cells sized up, latest register %.3f ns, %.3f ns after the earliest" \
-        $resized $high [expr {$high - $low}]]
-}
-
-proc balance_output {cell} {
-    foreach iterm [$cell getITerms] {
-        if {[$iterm isOutputSignal]} { return [[$iterm getMTerm] getName] }
+    set text {}
+    foreach corner [dict keys $spread] {
+        set values [dict values [dict get $latency $corner]]
+        set high [tcl::mathfunc::max {*}$values]
+        lappend text [format "latest %.3f ns at %s, %.3f after the earliest" $high $corner \
+            [expr {$high - [dict get $::balance_low $corner]}]]
     }
-    error "clock balance: [$cell getName] has no output"
-}
-
-# Late arrival of clk_core's rising edge at a pin of the tree, at slow. Behind
-# an odd number of inverters the edge arrives falling, so the report gives a
-# value for one of the two edges and dashes for the other; the value is taken
-# whichever it is.
-proc balance_pin_arrival {pin} {
-    with_output_to_variable text { report_arrival -scene slow -digits 6 $pin }
-    set values {}
-    foreach line [regexp -all -inline {\(clk_core \^\)[^\n]*} $text] {
-        foreach {all edge early late} [regexp -all -inline {(r|f) +(-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $line] {
-            lappend values $late
-        }
-    }
-    if {![llength $values]} {
-        error "clock balance: no arrival of clk_core at [get_full_name $pin]"
-    }
-    tcl::mathfunc::max {*}$values
+    puts "clock balance: $resized clock cells resized, [join $text {; }]"
 }

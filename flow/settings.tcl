@@ -112,14 +112,12 @@ set route_setup_margin 0.25
 set route_hold_margin 0.0
 
 # ECO
-# Clock balance: clock cells above late registers are sized up until every
-# register of clk_core is clocked within this spread (ns) of the earliest at
-# the slow corner, in at most this many rounds. The spread is the
-# specification's 0.30 ns less 0.04 ns for the routes of the resized nets. A
-# cell grows only if all its registers are later than the aim less the
-# margin (ns), so that none of them comes before the earliest.
-set clock_balance_spread 0.26
-set clock_balance_margin 0.06
+# Clock balance: clock cells above late registers take another drive until
+# every register of clk_core is clocked within this spread (ns) of the
+# earliest at each corner, in at most this many rounds. The spreads are the
+# specification's 0.30 ns at slow and 0.15 ns at fast less 0.04 and 0.02 ns
+# for the routes of the resized nets.
+set clock_balance_spread {slow 0.26 fast 0.13}
 set clock_balance_rounds 4
 # The ECO repairs on the parasitics that sign-off reads, so its margins only
 # cover the nets that it routes again.
