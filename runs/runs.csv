@@ -44,3 +44,5 @@ spare_cells_2,a811e9f,3,ECO two rounds with 28 spare clusters and the APB region
 spare_cells_3,ccef75b,3,ECO two rounds at eight threads; same figures as spare_cells_2 (skew 0.293/0.206 ns),145651 + 1512 spare,-0.232,-1.761,0.076,0,24,5899899,spare_cells.rst
 spare_cells_floor,ccef75b,3,first ECO round only with the power recovery floor at 0.25 ns (not kept); worst -2.710 is one unrepaired slew that the second round mends (-2.671 in the same state of spare_cells_3); weighted[19] at -0.21,,-2.710,-3.159,0.237,,,5899899,spare_cells.rst
 metal_trial_dev,41ef75e,3,metal change revision_step on the first spare layout (not a 1.2 base); --only runs pass; frozen: 0 cells added/removed/resized/moved and 11 nets rerouted; skew 0.626 ns slow from the base,,0.036,0.000,0.082,0,0,5899899,metal_change.rst
+spare_cells_4,ebf35c8,3,ECO two rounds with the lanes' gates taken by their loads (skew 0.331/0.153 ns; the clock report fails at slow),,0.053,0.000,0.077,0,0,5899899,spare_cells.rst
+spare_cells_5,ce62e51,3,ECO two rounds with the clock balance at both corners (skew 0.259/0.148 ns),142228 + 1512 spare,0.052,0.000,0.077,0,0,5899899,spare_cells.rst

@@ -3,11 +3,14 @@ Spare cells in the base
 
 Release 1.2 carries spare cells for fixes made in metal alone, and the eight
 revision tie pairs of the ``ID`` register (specification, section Spare
-cells). This record covers the first two layouts with them, both made with
-``make BUILD_DIR=build/spares THREADS=7 eco`` on the RTL of commit 16097ff.
-The second is the flow of commit a811e9f. Neither is yet a base that can be
-released: the second misses setup at the slow corner and leaves router
-violations, as described below.
+cells). This record covers the layouts with them. The first two were made
+with ``make BUILD_DIR=build/spares THREADS=7 eco`` on the RTL of commit
+16097ff, the second with the flow of commit a811e9f; it missed setup at the
+slow corner and left router violations, as described below. Two flow
+changes then closed the layout: the lanes' gates taken by their loads in the
+placement guides, and the clock balance at both corners (section *Lanes by
+their loads, and the balance at both corners*). The fifth run's flow is
+release 1.2's.
 
 The pool
 --------
@@ -199,10 +202,8 @@ floor at 0.25 ns the first round still ends at -0.21 ns on the same path
 the cause, and the run was stopped after its first round. The setting was
 not kept.
 
-The three misses stand in ``signoff/pending`` with these figures. What
-remains is the gated branch of the arc-stage gate in lane 2 (two buffer
-levels below the gate, where the other leaves have one) and the buffering of
-the second ECO round at the west gap's mouth.
+The three misses stood in ``signoff/pending`` with these figures until the
+two runs of the next section, which close all three.
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +224,95 @@ the second ECO round at the west gap's mouth.
      - -0.21 after round 1
      - not measured
      - not routed further
+   * - Fourth, lanes taken by their loads (ebf35c8, 8 threads)
+     - +0.053
+     - 0.331 / 0.153
+     - 0
+   * - Fifth, clock balance at both corners (ce62e51, 8 threads)
+     - +0.052
+     - 0.259 / 0.148
+     - 0
+
+
+Lanes by their loads, and the balance at both corners
+-----------------------------------------------------
+
+Reading the worst path's cells in ``7_eco.odb`` of the run at ccef75b showed
+that the data path, not the clock, held most of the miss. Of its 7.37 ns,
+the stretch from ``rebuffer156103`` to ``_134149_`` is a chain of
+``sg13g2_inv_16`` pairs on nets of 0.16 to 0.24 pF: seven gates of lane 2's
+arc-length selects (``_134139_``, ``_134142_``, ``_134143_``, ``_110245_``,
+``_110246_``, ``_110248_``, ``_110253_``) stood at x 1400 to 1430 um, y 1130
+to 1150 um, north of the middle SRAM row, while their inputs and loads stood
+south of it (y 790 to 830 um), so the path went through the row's west gap
+and back. They were there in ``3_place.odb`` already. The first placement's
+unit vote had given them to lane 0 (and ``_110248_`` to lane 1), and the band
+guide then held them in the north band. Flattening merges the three lanes'
+equal context-store registers into lane 2's copy, whose selects feed all
+three lanes, and the vote reads nets without direction, so gates wholly in
+lane 2's cone took another lane from those shared inputs.
+
+``flow/guides.tcl`` (commit ebf35c8) now moves a gate that the vote put into
+a lane, and whose loads all belong to one other lane, into that lane,
+working back from the registers; gates of other units and gates with loads
+in several lanes keep their vote. On the same floorplan this moved 467 cells
+(the log: ``guides: 467 lane cells moved to the lane of their loads in 6
+rounds``), 156 of them from a north lane to lane 2 and 83 the other way. The
+run of that flow (``make BUILD_DIR=build/vote THREADS=8 eco``) met setup at
+every corner (+0.053 ns at slow) and both ECO rounds routed with no
+violation::
+
+    func   slow   setup       0.053        0.000        0
+    func   fast   hold        0.077        0.000        0
+    [INFO DRT-0199]   Number of violations = 0.
+
+Its clock report failed: 0.331 ns of register skew at slow and 0.153 ns at
+fast. The latest registers at slow were the eleven of x-t port 4's context 1,
+lane 1 (2.647 ns). Their gate, ``sg13g2_slgcp_1``, which has one drive,
+drove an ``sg13g2_buf_16`` and an ``sg13g2_buf_8`` with a 0.29 ns slew and
+0.37 ns of delay, and stood two leaf buffers below the south tree's branch.
+The clock balance could only size up the cells below the gate, and in the
+second ECO round it did so three times, each step loading the gate more::
+
+    clock balance: clk_core registers 2.317 to 2.603 ns at slow, 0.287 ns apart, aim 0.260 ns
+    clock balance: 3 clock cells sized up, latest register 2.635 ns, 0.319 ns after the earliest
+
+The latest register at fast was ``g_lane[0].u_fit_lane.u_geometry.entry[3].word[29]``
+(1.120 ns), the one register of its gate placed 1,000 um east of the gate,
+where its loads are, behind 1,213 um of clock wire.
+
+``flow/clock_balance.tcl`` (commit ce62e51) now aims at both corners (0.26
+ns at slow and 0.13 ns at fast, the limits less 0.04 and 0.02 ns), walks
+through clock gates to the band taps, and tries one step up and one down on
+each cell above a late register, keeping a step only if the latest register
+below the cell's driver comes earlier and none comes before the earliest
+register. Tried on the fourth run's final database with the walk stopping
+at the gates, it stepped the gate's ``sg13g2_buf_16`` leaf down to
+``sg13g2_buf_8`` (0.279 ns at slow, 0.137 ns at fast); walking through the
+gates, as committed, it sized up the two leaf buffers above the gate instead
+(0.262 and 0.137 ns). In the flow's run, the first round gave::
+
+    clock balance: clk_core registers 2.317 to 2.583 ns at slow, 0.266 apart, aim 0.260; 0.967 to 1.120 ns at fast, 0.154 apart, aim 0.130
+    clkbuf_2_1__f__001048_ sg13g2_buf_8 to sg13g2_buf_16, latest of its 35 registers 0.017 ns past the aim
+    clkbuf_0__001048_ sg13g2_buf_2 to sg13g2_buf_4, latest of its 35 registers 0.008 ns past the aim
+    clkbuf_leaf_58_clk_core_south114272 sg13g2_buf_8 to sg13g2_buf_16, latest of its 196 registers -0.021 ns past the aim
+    clock balance: 3 clock cells resized, latest 2.573 ns at slow, 0.257 after the earliest; latest 1.104 ns at fast, 0.138 after the earliest
+
+and the clock report on the routed block passes at both corners::
+
+    PASS register skew of clk_core at slow: 0.259 ns, at most 0.30
+    PASS register skew of clk_core at fast: 0.148 ns, at most 0.15
+    PASS SRAM early tap at slow: 0.566 to 0.603 ns, within 0.10 to 0.70
+    PASS SRAM early tap at fast: 0.213 to 0.273 ns, within 0.03 to 0.33
+
+The fast corner keeps 2 ps: ``entry[3].word[29]`` stays 0.148 ns after the
+earliest register, and no step on the cells above it helped further (the
+second round resized nothing). Setup (+0.052 ns at slow) and hold (+0.077 ns
+at fast) are met and the routes are clean. The block has 142,228 function
+cells routed (140,766 placed), 3,423 fewer than the run at ccef75b, and
+2,292,142 um2 of them (plus the 1,512 spares' 20,220 um2, 0.87% of the
+standard-cell area). This flow is the one of release 1.2 (record *Release
+1.2*), whose clean-clone run repeats it.
 
 Not run
 -------
