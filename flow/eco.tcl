@@ -99,6 +99,16 @@ if {$stage in $eco_recovery_stages} {
         if {$input eq "NULL" || $output eq "NULL"} continue
         if {[llength [$input getBTerms]] || [llength [$output getBTerms]]} continue
         if {[$input getSigType] eq "CLOCK" || [$output getSigType] eq "CLOCK"} continue
+        # A buffer that drives an SRAM pin stays: it stands between the pin
+        # and a weak driver. On the first clean-clone run of release 1.2 the
+        # removal left four sg13g2_a221oi_1 driving address pins of SRAM 7
+        # over 64 to 91 um, at 0.61 to 0.65 ns of slew at slow against the
+        # SRAM's 0.5952 ns, and repair_design left them so.
+        set into_block 0
+        foreach iterm [$output getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { set into_block 1 }
+        }
+        if {$into_block} continue
         if {[dict exists $scan_tree $input]} continue
         set fanout [expr {[llength [$input getITerms]] + [llength [$output getITerms]] - 3}]
         if {$fanout > $eco_unbuffer_fanout} continue
