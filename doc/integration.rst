@@ -11,22 +11,19 @@ clock, route, time and test it. Port formats, registers and the behaviour at
 the ports are in *Shama-3DF interface*. A figure taken from a layout names the
 run that gave it.
 
-Release 1.1.1 (record *Release 1.1.1*, commit b0871ca) is signed off and
-is a drop-in for releases 1.0 and 1.1: the same outline, pins, reserved
-tracks, function and latency. Release 1.1 added clock gates that cut the
-power at sustained load from 95.41 to 42.89 mW; release 1.1.1 keeps its RTL
-and placement and balances the routed clock tree, which brings the register
-skew within the specification's limits. Their figures are in sections Power
-figures, IR drop, Clocks and Checks of the views. The other layout figures
-below come from release 1.0's run (record *Release 1.0*, commit 337f254),
-since the later releases keep them, unless a paragraph names another.
-
-Release 1.2 is in preparation and not signed off. It keeps the outline, pins,
-reserved tracks and port timing, adds spare cells and a revision field set in
-metal (section Spare cells and revision), a way to ask for a metal-only change
+Release 1.2 (record *Release 1.2*, commit d34c794) is signed off and is a
+drop-in for releases 1.0 to 1.1.1: the same outline, pins, reserved tracks,
+function but for the revision field, and latency, with port timing within
+the same budgets. It adds spare cells and a revision field set in metal
+(section Spare cells and revision), a way to ask for a metal-only change
 (section Metal-only changes), and an abstract that leaves exactly the 0.62 um
 envelope of each reserved track open (section Layers and reserved tracks).
-Its layout does not yet close (record *Spare cells in the base*).
+Release 1.1 added clock gates that cut the power at sustained load from
+95.41 to 42.89 mW, and release 1.1.1 balanced the routed clock tree. The
+figures of releases 1.2 and 1.1.1 are in sections Power figures, IR drop,
+Clocks and Checks of the views. The other layout figures below come from
+release 1.0's run (record *Release 1.0*, commit 337f254), since the later
+releases keep them, unless a paragraph names another.
 
 Outline
 -------
@@ -215,6 +212,10 @@ extracted parasitics.
      - Sustained (mW)
      - Table load (mW)
      - Run
+   * - Release 1.2
+     - 41.99
+     - not run
+     - record *Release 1.2*
    * - Release 1.1.1
      - 42.89
      - 13.15
@@ -229,8 +230,11 @@ extracted parasitics.
      - record *Power of release 1.0 by window*
 
 With the fitter idle, the clock gates of release 1.1 keep almost every register
-still, so the table-load figure fell further than the sustained one. The
-chip should budget 42.89 mW for each block at the trigger's rate.
+still, so the table-load figure fell further than the sustained one. Release
+1.2's 41.99 mW includes the leakage of its 1,512 spare cells. The chip should
+budget 41.99 mW for each block of release 1.2 at the trigger's rate; the
+table-load window was not run on release 1.2, and 13.15 mW of release 1.1.1
+is the last figure for it.
 
 IR drop
 -------
@@ -246,8 +250,11 @@ drop is higher than release 1.0's worst although the block's power fell. The
 grid and feed points are the same. The 1.1 placement put lane 0's arc-length
 unit at the west edge, where most ``VDD`` rails hang 51 um of Metal1 on their
 first via stack, and that stack carries 40.9 uA in 1.1.1 against 10.9 uA in
-1.0 (record *Static IR drop of VDD, release 1.0 to 1.1.1*). Release 1.1.1 leaves 2.90% of each rail, 34.9 mV at
-1.20 V, for the chip's bumps, TopMetal2 straps and vias down to TopMetal1.
+1.0 (record *Static IR drop of VDD, release 1.0 to 1.1.1*). Release 1.2's
+placement, with the lanes' gates taken by their loads, has its worst ``VDD``
+point inside the north band (x = 996.2 um, y = 1425.4 um) at 0.616 mV. Release
+1.2 leaves 2.93% of each rail, 35.1 mV at 1.20 V, for the chip's bumps,
+TopMetal2 straps and vias down to TopMetal1.
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +264,11 @@ first via stack, and that stack carries 40.9 uA in 1.1.1 against 10.9 uA in
      - ``VDD``
      - ``VSS``
      - Run
+   * - Release 1.2
+     - 41.99
+     - 0.616 mV (0.051%)
+     - 0.726 mV (0.061%)
+     - record *Release 1.2*
    * - Release 1.1.1
      - 42.89
      - 1.096 mV (0.091%)
@@ -305,59 +317,74 @@ two-stage synchronizer or carries held data behind a synchronized request, so
 the chip may run the two clocks from unrelated sources. In scan shift one
 clock drives both domains and the crossings are timed for hold, so the flow
 lengthens the APB tree towards the core tree's mean arrival. In the release
-1.1.1 run the mean register arrivals at the slow corner were 1.915 ns on
-``clk_apb`` and 1.925 ns on ``clk_core``, and shift hold met by 0.081 ns at
-the fast corner. The chip must bring the shift clock to both pins with the
+1.2 run the mean register arrivals at the slow corner were 2.079 ns on
+``clk_apb`` and 2.442 ns on ``clk_core`` (1.915 and 1.925 ns in 1.1.1), and
+shift hold met by 0.077 ns at the fast corner. The chip must bring the shift clock to both pins with the
 same latency.
 
 ``clk_core`` runs from its pin to two taps in the middle SRAM row's east gap,
 one for each band, and the SRAM clock pins are fed early on purpose
 (*Shama-3DF specification*, section Clock tree). Release 1.1 puts most
 registers behind clock gates, each with a subtree of its own below the band
-taps, and release 1.1.1 sizes up nine clock inverters of late subtrees after
-routing. The clock report of each release layout, on the corner parasitics,
-gives the arrivals below, counted from the clock pin (records *Release
-1.1.1*, *Release 1.1* and *Release 1.0*).
+taps, and releases 1.1.1 and 1.2 resize clock cells of late subtrees after
+routing (release 1.2 at both corners). The clock report of each release
+layout, on the corner parasitics, gives the arrivals below, counted from the
+clock pin (records *Release 1.2*, *Release 1.1.1* and *Release 1.0*).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (ns)
+     - Slow, 1.2
+     - Fast, 1.2
      - Slow, 1.1.1
      - Fast, 1.1.1
      - Slow, 1.0
      - Fast, 1.0
    * - ``clk_core`` register arrival, least / mean / most
+     - 2.317 / 2.442 / 2.574
+     - 0.967 / 1.029 / 1.115
      - 1.804 / 1.925 / 2.054
      - 0.797 / 0.852 / 0.910
      - 2.261 / 2.356 / 2.481
      - 0.955 / 1.012 / 1.065
    * - ``clk_core`` register skew
+     - 0.257
+     - 0.149
      - 0.250
      - 0.114
      - 0.220
      - 0.111
    * - SRAM clock pins ahead of the mean register arrival (early tap)
+     - 0.565 to 0.603
+     - 0.213 to 0.273
      - 0.497 to 0.616
      - 0.194 to 0.252
      - 0.538 to 0.597
      - 0.201 to 0.272
 
-The clocks arrive about 0.43 ns (slow) and 0.16 ns (fast) earlier than in
-release 1.0. Both skews are within the specification's limits of 0.30 ns and
+Release 1.2's clocks arrive 0.52 ns (slow) and 0.18 ns (fast) later than
+1.1.1's. Its clock root runs from the pin through an ``sg13g2_buf_8`` and an
+``sg13g2_buf_1`` of 0.34 ns at slow to the band taps; the 1.1.1 tree was not
+compared with it, so that is a lead, not a traced cause. A chip that swaps the
+1.2 views in for 1.1.1's must take the new latency from the model, as below.
+
+In release 1.1.1 the clocks arrived about 0.43 ns (slow) and 0.16 ns (fast)
+earlier than in release 1.0. All skews are within the specification's limits of 0.30 ns and
 0.15 ns. Release 1.1 had the same least and mean arrivals, but its latest
 registers came at 2.146 ns (slow) and 0.942 ns (fast), 0.342 ns and 0.145 ns
 after the earliest (record *Clock gating*). Sign-off's setup and hold pass in
-both modes at every corner, and the port registers lie within 0.057 ns of the
-mean arrival. The typical corner's mean register arrival on ``clk_core`` is
-1.240 ns in 1.1.1, 1.241 ns in 1.1 and 1.507 ns in 1.0 (sign-off's figures);
+both modes at every corner, and in the functional mode the port registers lie
+within 0.052 ns of the mean arrival in 1.2 (0.057 ns in 1.1.1). The typical
+corner's mean register arrival on ``clk_core`` is 1.550 ns in 1.2, 1.240 ns
+in 1.1.1, 1.241 ns in 1.1 and 1.507 ns in 1.0 (sign-off's figures);
 the clock report does not time that corner.
 
 The Liberty models carry the block's clock tree at each corner as the earliest
 and latest path from the clock pin (``min_clock_tree_path`` and
 ``max_clock_tree_path``, here at zero clock transition and rising). The
 earliest ``clk_core`` paths are the SRAM clock pins. Figures from the views of
-the release 1.1.1 run (1.0's in brackets):
+the release 1.2 run (1.1.1's, then 1.0's, in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -367,17 +394,17 @@ the release 1.1.1 run (1.0's in brackets):
      - ``clk_apb`` tree, earliest / latest (ns)
      - ``clk_core`` minimum period (ns)
    * - slow, 1.08 V, 125 C
-     - 1.25 / 1.99 (1.69 / 2.41)
-     - 1.83 / 1.94 (1.99 / 2.11)
-     - 7.80 (7.81)
+     - 1.77 / 2.51 (1.25 / 1.99; 1.69 / 2.41)
+     - 2.03 / 2.08 (1.83 / 1.94; 1.99 / 2.11)
+     - 7.81 (7.80; 7.81)
    * - typical, 1.20 V, 25 C
-     - 0.83 / 1.29 (1.08 / 1.54)
-     - 1.14 / 1.24 (1.25 / 1.33)
-     - 5.07 (4.92)
+     - 1.12 / 1.60 (0.83 / 1.29; 1.08 / 1.54)
+     - 1.26 / 1.29 (1.14 / 1.24; 1.25 / 1.33)
+     - 4.96 (5.07; 4.92)
    * - fast, 1.32 V, -40 C
-     - 0.58 / 0.89 (0.72 / 1.04)
-     - 0.77 / 0.87 (0.84 / 0.91)
-     - 3.49 (3.31)
+     - 0.74 / 1.09 (0.58 / 0.89; 0.72 / 1.04)
+     - 0.85 / 0.87 (0.77 / 0.87; 0.84 / 0.91)
+     - 3.31 (3.49; 3.31)
 
 The minimum period is the 7.86 ns period less the worst register-to-register
 setup slack at each corner. At typical and fast, 1.1.1's figure is set by a
@@ -390,9 +417,9 @@ from the clock pins. The constraints ask sign-off's SDC procedure
 (``at_mean_arrival``) for the register nearest that mean at each corner, and
 give each port delay that register's clock pin as ``-reference_pin``. A 3.5 ns
 input delay on ``seg_data`` thus means that the data must be stable 3.5 ns
-after the clock edge reaches the block's registers, which is about 1.93 ns
-(slow) after it reaches ``clk_core`` in releases 1.1 and 1.1.1 (2.36 ns in
-1.0).
+after the clock edge reaches the block's registers, which is about 2.44 ns
+(slow) after it reaches ``clk_core`` in release 1.2, 1.93 ns in releases 1.1
+and 1.1.1 and 2.36 ns in 1.0.
 
 For the chip's clock tree, ``clk_core`` and ``clk_apb`` are sinks with the
 clock pin latency that the Liberty model gives, and the chip balances its
@@ -400,11 +427,12 @@ registers at the block's ports to the block's registers rather than to the
 clock pins. The mean register arrival lies between the model's earliest and
 latest tree paths. Take the latency from the delivered model, because the
 tree changed with the clock gates of release 1.1, which brought the mean
-arrival 0.43 ns (slow) earlier than 1.0's. A chip that swaps the 1.1 or 1.1.1
-views in for 1.0's must therefore time its ports with the new model, and rebalance its
-tree to the block's registers if it had balanced to 1.0's. A tree that
-reaches the clock pins together with the chip's registers clocks the block
-about 1.93 ns (slow) late. That time
+arrival 0.43 ns (slow) earlier than 1.0's. A chip that swaps one release's
+views in for another's must therefore time its ports with the new model, and rebalance its
+tree to the block's registers if it had balanced to the earlier ones; from
+1.1.1 to 1.2 the mean arrival is 0.52 ns (slow) later. A tree that reaches
+the clock pins together with the chip's registers clocks the block about
+2.44 ns (slow) late in release 1.2. That time
 is lost from the east budget, and the west inputs then change before the
 block's registers have taken them, which breaks hold. Timing the chip with the
 model shows either case, since the model's arcs start at the clock pins.
@@ -683,10 +711,8 @@ Checks of the views
 constraints and the instance count of the LVS netlist: the LEF check, the
 model check, the drop-in check and the chip-side test of the abstract
 (section Layers and reserved tracks). Each was seen to fail on a broken copy
-of its input. The results below are from ``make views`` in the release 1.1.1
-run (record *Release 1.1.1*), and the LEF check's from the abstract of
-record *Abstract of the reserved Metal5 tracks* on the same layout, unless a
-paragraph names another.
+of its input. The results below are from ``make views`` in the release 1.2
+run (record *Release 1.2*), unless a paragraph names another.
 
 The LEF check (``make lef-check``, ``scripts/lef_check.py``) reads the
 abstract with KLayout's LEF reader and the routed DEF with its DEF reader, and
@@ -705,7 +731,7 @@ fails on any item below. The layout tool also reads the abstract back as a
    * - ``metal5_covered``
      - All Metal5 shapes of the block are covered by the obstruction or a
        pin, with no exception
-     - 237,151 shapes, pass
+     - 236,091 shapes, pass
    * - ``reserved_open``, ``reserved_exact``
      - No Metal5 of the abstract in any 0.62 um envelope, and the
        obstruction reaches each envelope's edges exactly
@@ -784,8 +810,7 @@ comes from rounding alone, and the limit of 1 ps leaves 0.9 ps. A stretch of
 load where the delay bends up would make the early table optimistic, and the
 check would show it.
 
-The figures below are from the release 1.1.1 views, which equal release
-1.1's. On release 1.0's database
+The figures below are from the release 1.2 views. On release 1.0's database
 and models the same check read -4.1, -2.3 and -1.4 ps (record *Model check
 tolerance*). Before this way of timing the inputs, the check compared input
 setup with the other inputs at 0 and read -9.5, -9.2 and -7.3 ps on 1.0.
@@ -798,16 +823,16 @@ setup with the other inputs at 0 and read -9.5, -9.2 and -7.3 ps on 1.0.
      - Model minus block, most (ns)
      - Result
    * - slow
-     - -0.0028
+     - -0.0030
      - +0.0001
      - pass
    * - typical
-     - -0.0020
+     - -0.0021
      - +0.0001
      - pass
    * - fast
-     - -0.0014
-     - +0.0002
+     - -0.0015
+     - +0.0001
      - pass
 
 The model check was seen to fail on two bad inputs. The typical model checked
@@ -820,7 +845,7 @@ inputs hid the error.
 The drop-in check (``make drop-in-check``, ``scripts/lef_pins.py``) holds the
 abstract's size and every pin shape (name, direction, use, layer, rectangle)
 to the table of release 1.0's abstract (``runs/v1_0_abstract_pins.txt``). On
-the release 1.1.1 abstract all 318 pin shapes of the 239 pins and the size are
+the release 1.2 abstract all 318 pin shapes of the 239 pins and the size are
 equal to 1.0's. It was seen to fail on a copy of the 1.0 abstract with one
 ``VDD`` stripe moved by 0.02 um.
 
@@ -888,8 +913,8 @@ The clusters stand in two rows of six in each logic band (y = 1273.4 and
 1565.4 um in the north band, 385.7 and 739.3 um in the south band, at x =
 262.4, 772.0, 1281.5, 1791.0, 2300.5 and 2810.0 um) and one beside each pin
 group: west (67.7, 587.9), east (3004.8, 835.8), APB (1074.5, 1882.7) and
-clock and scan (2015.8, 1882.7). Together they take 20,220 um2, 0.86% of the
-standard-cell area.
+clock and scan (2015.8, 1882.7). Together they take 20,220 um2, 0.87% of the
+standard-cell area (record *Release 1.2*).
 
 ``ID`` bits 15:8 give the revision (*Shama-3DF interface*, section
 Revision). Each bit is wired in metal to one of a tie-hi and tie-lo pair that

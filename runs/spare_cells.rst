@@ -9,8 +9,8 @@ with ``make BUILD_DIR=build/spares THREADS=7 eco`` on the RTL of commit
 slow corner and left router violations, as described below. Two flow
 changes then closed the layout: the lanes' gates taken by their loads in the
 placement guides, and the clock balance at both corners (section *Lanes by
-their loads, and the balance at both corners*). The fifth run's flow is
-release 1.2's.
+their loads, and the balance at both corners*). Release 1.2 is the fifth
+run's flow with one more fix (record *Release 1.2*).
 
 The pool
 --------
@@ -311,8 +311,9 @@ second round resized nothing). Setup (+0.052 ns at slow) and hold (+0.077 ns
 at fast) are met and the routes are clean. The block has 142,228 function
 cells routed (140,766 placed), 3,423 fewer than the run at ccef75b, and
 2,292,142 um2 of them (plus the 1,512 spares' 20,220 um2, 0.87% of the
-standard-cell area). This flow is the one of release 1.2 (record *Release
-1.2*), whose clean-clone run repeats it.
+standard-cell area). Release 1.2's flow (commit d34c794, record *Release
+1.2*) adds one more change, in the ECO's power recovery, after the first
+clean-clone run of this flow failed sign-off's slew limit on four SRAM pins.
 
 Not run
 -------
@@ -324,7 +325,10 @@ the second layout. Sign-off's equiv, rtl and gatesim checks were run on it
 with the spares in and pass (``PASS equiv 6 of 6``, ``PASS rtl 7 of 7``, with
 1,824 of 55,527 compare points resting on random cycles as before, ``PASS
 gatesim 20 of 20``), and so does the project's own proof of the ECO netlist.
-Sign-off's power and coverage checks were not run with the spares in, and neither was a whole sign-off, because the
-layout does not close. The clock and reset joining of a spare flip-flop
+Sign-off's power and coverage checks, and its whole run, were first run with
+the spares in on release 1.2's layout, where every check passes with no
+setting for the spares (record *Release 1.2*). The fourth and fifth runs
+made no picture of their own; release 1.2's picture is of the same flow with
+the one later fix. The clock and reset joining of a spare flip-flop
 (specification, section Spare cells) was derived from the library and the
-tree's leaf size and not tried on this layout.
+tree's leaf size and has not been tried on any layout.

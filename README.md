@@ -8,32 +8,31 @@ cot theta and chi-square for every track, and sends the results east to the
 decision logic. Nine 512x64 SRAMs hold the x-t tables, which are loaded over
 APB. The block is implemented on IHP SG13G2 for 127.22 MHz.
 
-![Release layout](runs/release_1_1_1.png)
+![Release layout](runs/release_1_2.png)
 
-The release 1.1.1 layout: the nine SRAMs in three rows, the logic in the two
+The release 1.2 layout: the nine SRAMs in three rows, the logic in the two
 bands between them, Metal5 in red.
 
-**Status: release 1.1.1 is signed off; the main branch is work towards
-release 1.2 and is not signed off.** Release 1.1.1 is one `make signoff` of
-commit b0871ca in a clean clone, which gave SIGNOFF PASS with 28 checks
-passed, the power goal met and the project's own checks and the three checks
-of the hand-off views passing; the lock comparison, which the clone could not
-make, passed with `signoff lock` in the project's checkout (record *Release
-1.1.1* in `runs/`). It is a drop-in for releases 1.0 and 1.1: the same
-function, latency, outline, pins and reserved tracks.
+**Status: release 1.2 is signed off.** It is one `make signoff` of commit
+d34c794 in a clean clone, which gave SIGNOFF PASS with 28 checks passed, the
+power goal met and the project's own checks and the checks of the hand-off
+views passing; the lock comparison, which the clone could not make, passed
+with `signoff lock` in the project's checkout (record *Release 1.2* in
+`runs/`). It is a drop-in for releases 1.0 to 1.1.1: the same function but
+for the revision field, the same latency, outline, pins and reserved tracks,
+and port timing within the same budgets.
 
-The main branch adds what makes the block a base for late fixes made in metal
-alone: spare cells in the base layout, a revision field in `ID` bits 15:8
-that a metal change can set, and a layout stage that makes such a change
-(`make metal`, specification, section Metal-only changes). Its hand-off
-abstract now leaves exactly the 0.62 um envelope open on each reserved
-Metal5 line (record *Abstract of the reserved Metal5 tracks*), so the LEF
-check holds with no exception. Its layout does not close yet. The run of
-commit ccef75b (record *Spare cells in the base*) misses setup at the slow
-corner by 0.232 ns on 21 endpoints, leaves 24 router violations in one window
-and gives 0.206 ns of register skew at the fast corner against the
-specification's 0.15 ns. These three, and three surviving mutants that no
-port shows (verification plan, section Mutants), stand in `signoff/pending`.
+Release 1.2 is a base for late fixes made in metal alone: spare cells in the
+base layout, a revision field in `ID` bits 15:8 that a metal change can set,
+and a layout stage that makes such a change (`make metal`, specification,
+section Metal-only changes). TRIAL_SENTENCE Its hand-off abstract
+leaves exactly the 0.62 um envelope open on each reserved Metal5 line (record
+*Abstract of the reserved Metal5 tracks*), so the LEF check holds with no
+exception. Open: three surviving mutants that no port shows (verification
+plan, section Mutants), listed in `signoff/pending`; review rows M2 and M3
+(`doc/design_review.rst`), the reach of a spare flip-flop's clock and reset
+from seven and two clusters; and the kit's extra DRC rules, density and the
+table-load power window, not run on 1.2.
 
 ### Releases
 
@@ -41,20 +40,23 @@ A checkout may carry no tags, so every release is named by its commits. The
 sources commit is the one whose `make signoff` made the release; the release
 commit adds its records. A release is rebuilt by `make signoff` in a checkout
 of its sources commit; for release 1.1.1 such a rebuild from b0871ca gave a
-final DEF byte-equal to the release's (record *Metal-change stage*).
+final DEF byte-equal to the release's (record *Metal-change stage*), and the
+release 1.2 run from d34c794 gave the DEF and database whose checksums
+`eco/revision_step/change.txt` holds.
 
 | Release | Tag | Release commit | Sources commit | `ID` bits 15:8 |
 |---|---|---|---|---|
 | 1.0 | `v1.0` | 9ba0f5e | 337f254 | 0x01 |
 | 1.1 | `v1.1` | f3b2d74 | c0a187c | 0x01 |
 | 1.1.1 | `v1.1.1` | 29efbe6 | b0871ca | 0x01 |
-| 1.2, not released | | | main | 0x20 (base 2, metal 0) |
+| 1.2 | `v1.2` | the commit tagged `v1.2`, message "Release 1.2 ..." | d34c794 | 0x20 (base 2, metal 0) |
+| metal trial on 1.2, not a release | | | d34c794 with `eco/revision_step/rtl.patch` | 0x21 (base 2, metal 1) |
 
 ### Spare cells
 
 The spares serve no function of this release; they are counted apart from
-the function's cells everywhere. There are 1,512 of them (20,220 um2, 0.86%
-of the standard-cell area, 0.35 points of the 62.4% utilization) in 28
+the function's cells everywhere. There are 1,512 of them (20,220 um2, 0.87%
+of the standard-cell area, 0.35 points of the 62.2% utilization) in 28
 clusters: two rows of six in each band and one beside each pin group (west,
 east, APB, clock and scan). A cluster holds four scan flip-flops with reset
 (`sg13g2_sdfrbpq_1`), four each of MUX2, XOR2 and inverters, six each of NAND2
@@ -66,29 +68,29 @@ specification, section Spare cells).
 
 ## Targets and results
 
-The table gives release 1.1.1, the signed-off release. All figures are from
-the release 1.1.1 run (record *Release 1.1.1*, commit b0871ca), and the 1.0 column from release 1.0's (commit 337f254) unless the
-row says otherwise. Release 1.1 (commit c0a187c) has the same figures as
-1.1.1 but where a row gives its own.
+The table gives release 1.2, the signed-off release, beside release 1.1.1.
+All figures are from the release 1.2 run (record *Release 1.2*, commit
+d34c794), and the 1.1.1 column from release 1.1.1's (commit b0871ca) unless
+the row says otherwise.
 
-| Target | Specification | Release 1.1.1 | Release 1.0 |
+| Target | Specification | Release 1.2 | Release 1.1.1 |
 |---|---|---|---|
-| Core clock | 7.86 ns at slow 1.08 V 125 C, hold also fast | setup +0.065 ns slow (1.1: +0.055); hold +0.081 ns fast, +0.270 ns slow (both modes) | setup +0.054 ns; hold +0.088 ns fast |
-| APB clock, shift clock | 20 ns, 40 ns | met in both modes at all three corners; shift setup +1.576 ns slow | met; shift setup +1.194 ns |
+| Core clock | 7.86 ns at slow 1.08 V 125 C, hold also fast | setup +0.053 ns slow; hold +0.077 ns fast, +0.254 ns slow (both modes) | setup +0.065 ns; hold +0.081 ns fast, +0.270 ns slow |
+| APB clock, shift clock | 20 ns, 40 ns | met in both modes at all three corners; shift setup +1.083 ns slow | met; shift setup +1.576 ns |
 | Setup and hold uncertainty | 0.24 ns, 0.05 ns | in the SDC of both modes, checked by sign-off's `sdc` check | the same |
-| Port budgets | west in 3.5 ns, east out 3.1 ns, APB 9 ns | met; port register skew at most 0.057 ns from the mean arrival | met; 0.076 ns |
-| Clock tree | skew at most 0.30 ns slow, 0.15 ns fast (specification, section Clock tree) | 0.250 ns slow, 0.114 ns fast (1.1: 0.342 ns, 0.145 ns); mean arrival 1.925 ns slow, 0.852 ns fast | 0.220 ns, 0.111 ns; 2.355 ns, 1.012 ns |
-| Power at typical, sustained window | at most 81.09 mW, 85% of the 1.0 layout's | **42.89 mW** | 95.41 mW, measured on the 1.0 layout in the same window (record *Power of release 1.0 by window*) |
-| Power at typical, table loading | not specified | 13.15 mW | 68.56 mW in the same window. The 69.98 mW given at release 1.0 was averaged over a run that was 92% table loading |
+| Port budgets | west in 3.5 ns, east out 3.1 ns, APB 9 ns | met; port register skew at most 0.052 ns from the mean arrival in the functional mode | met; 0.057 ns |
+| Clock tree | skew at most 0.30 ns slow, 0.15 ns fast (specification, section Clock tree) | 0.257 ns slow, 0.149 ns fast; mean arrival 2.442 ns slow, 1.029 ns fast | 0.250 ns, 0.114 ns; 1.925 ns, 0.852 ns |
+| Power at typical, sustained window | at most 81.09 mW, 85% of the 1.0 layout's | **41.99 mW**, spares included | 42.89 mW |
+| Power at typical, table loading | not specified | not run on 1.2 | 13.15 mW |
 | Event rate | one event every 48 cycles | 48 cycles per event | 48 |
 | Latency | at most 128 cycles | 103 over the bench runs, 97 worst by exhaustive search (`model/check_schedule.py`) | the same |
-| Size | about 104,000 cells | 121,966 synthesized at three lanes, 144,830 placed | 124,873, 146,629 |
+| Size | about 104,000 cells | 122,102 synthesized at three lanes, 140,766 placed, plus 1,512 spare cells | 121,966, 144,830 |
 | Die area | at most 7 mm2, 1.6:1; at most 5,960,000 um2 at freeze | 5,899,899 um2, 3072.48 x 1920.24 um, 1.60 (1.0's outline) | the same |
-| Utilization | 62% without padding | 62.0% by the floorplan check | 62.3% |
-| Static IR drop | 3% per rail, shared with the chip | 0.091% (1.10 mV) VDD, 0.075% VSS at the sustained power | 0.068% VDD, 0.086% VSS at sustained power on the 1.0 layout |
-| Modes and scan | functional and shift, eight chains, clock gating | both modes signed off; 8 chains of 2,205 or 2,206 flip-flops shift cleanly | 2,200 or 2,201 |
-| Manufacturability rules | clean rule report | 0 trunk shapes below Metal4, 0 unpadded cells, 0 reserved-track shapes | the same |
-| DRC, LVS, antennas, routing | no marker | all clean, the kit's extra rules too (not run on 1.1) | all clean, extra rules too |
+| Utilization | 62% without padding | 62.2% by the floorplan check, of it 0.35 points spare cells | 62.0% |
+| Static IR drop | 3% per rail, shared with the chip | 0.051% (0.62 mV) VDD, 0.061% VSS at the sustained power | 0.091% VDD, 0.075% VSS |
+| Modes and scan | functional and shift, eight chains, clock gating | both modes signed off; 8 chains of 2,205 or 2,206 flip-flops shift cleanly, the 112 spare flip-flops outside them | 8 chains of 2,205 or 2,206 |
+| Manufacturability rules | clean rule report | 0 trunk shapes below Metal4, 0 unpadded cells, 0 reserved-track shapes, spares and revision pairs intact | the same, without spares |
+| DRC, LVS, antennas, routing | no marker | all clean; the kit's extra rules not run on 1.2 | all clean, extra rules too |
 
 The block is one flat level, so there is no flat-timing script across a
 hierarchy. Its IR drop and the chip's add up, and *Shama-3DF integration
@@ -154,8 +156,8 @@ second ECO round's routing, which ends with the 24 router violations listed in
 
 | Target | What it does | Time on eight threads |
 |---|---|---|
-| `make eco` | synthesis, floorplan, placement, clock trees, routing, final database, corner extraction, two ECO rounds with the clock balance in each and power recovery in the first, timing in both modes, GDS | about 11 min |
-| `make signoff` | `make eco`, then the floorplan check, clock report, own checks and flow gate, sign-off's whole run with its figures written to `runs/signoff.csv`, and `make views` | 44.3 min from a clean clone for release 1.1.1 |
+| `make eco` | synthesis, floorplan, placement, clock trees, routing, final database, corner extraction, two ECO rounds with the clock balance in each and power recovery in the first, timing in both modes, GDS | 9.5 min in the release 1.2 run |
+| `make signoff` | `make eco`, then the floorplan check, clock report, own checks and flow gate, sign-off's whole run with its figures written to `runs/signoff.csv`, and `make views` | 42.9 min from a clean clone for release 1.2 |
 | `make views` | the hand-off views and their four checks (LEF, timing models, drop-in against release 1.0, the chip-side test of the abstract), from the ECO database | a few minutes |
 | `signoff run signoff/shama3df_table_load.toml --only power` | sign-off's power check in the table-load window | about 7 min |
 | `make metal METAL_CHANGE=NAME` | a metal-only change written in `eco/NAME/`: the base rebuilt from its sources commit and compared by checksum, the RTL patch applied to a copy and synthesized, the change made in metal and via layers, extraction, timing, GDS and the slack gate; `make metal-signoff` then runs the whole sign-off on it | the base's `make eco`, then a few minutes |
