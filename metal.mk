@@ -136,7 +136,9 @@ METAL_ONLY ?=
 metal_comma := ,
 METAL_SIGNOFF_OUT ?= build/signoff/$(TOP)_metal$(if $(METAL_ONLY),-$(subst $(metal_comma),-,$(METAL_ONLY)))
 METAL_SIGNOFF_JOBS ?= $(SIGNOFF_WHOLE_JOBS)
+# A whole run writes its figures into the copy's runs/signoff.csv, as the
+# release's run does, for the change's record to take into this checkout.
 metal-signoff: metal
 	cd $(METAL_SOURCE) && $(SIGNOFF) run signoff/$(TOP)_metal.toml -j $(METAL_SIGNOFF_JOBS) \
-	    $(if $(METAL_ONLY),--only $(METAL_ONLY)) --out $(METAL_SIGNOFF_OUT) \
+	    $(if $(METAL_ONLY),--only $(METAL_ONLY),--record) --out $(METAL_SIGNOFF_OUT) \
 	    -D layout=$(abspath $(METAL_LAYOUT)) -D base=$(abspath $(METAL_BASE_DIR))
