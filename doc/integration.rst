@@ -214,7 +214,7 @@ extracted parasitics.
      - Run
    * - Release 1.2
      - 41.99
-     - not run
+     - 12.31
      - record *Release 1.2*
    * - Release 1.1.1
      - 42.89
@@ -232,9 +232,7 @@ extracted parasitics.
 With the fitter idle, the clock gates of release 1.1 keep almost every register
 still, so the table-load figure fell further than the sustained one. Release
 1.2's 41.99 mW includes the leakage of its 1,512 spare cells. The chip should
-budget 41.99 mW for each block of release 1.2 at the trigger's rate; the
-table-load window was not run on release 1.2, and 13.15 mW of release 1.1.1
-is the last figure for it.
+budget 41.99 mW for each block of release 1.2 at the trigger's rate.
 
 IR drop
 -------
@@ -977,6 +975,13 @@ netlists in place of the release's. The rerouted nets move the parasitics and
 timing a little, so the timing models and SPEF are to be written again from
 the change's layout (``make views BUILD_DIR=build/metal-NAME/layout
 VIEWS_STAGE=8_metal``, which has not yet been run on a change).
+
+A trial change on release 1.2 stepped the metal revision to 1 (``ID`` bits
+15:8 read 0x21) by moving one load between the tie pair of bit 8: no cell
+added, removed or moved, two nets rerouted, timing and skew as the base's,
+and a whole sign-off of SIGNOFF PASS with ``frozen`` passing (cells added 0,
+cells moved 0, nets rerouted 2; record *Metal-only change on release 1.2: the revision
+step*). The trial is not a release.
 
 Spare flip-flops that a change takes into use stay outside the eight scan
 chains, because the stage never stitches them. The chip's scan patterns

@@ -212,4 +212,6 @@ whole run covers. The scan shift and ``make views`` were not run on a
 change's layout. The stage was not run again after its changes (the base
 checksum line, the list of timing spares, the mark on a spare buffer's net),
 so no list was written by it yet and the second-buffer stop is untried. The
-revision step's base fields stay ``pending`` until the 1.2 base exists.
+revision step's base fields stayed ``pending`` until the 1.2 base existed.
+The stage's whole sign-off on release 1.2's own layout, with those fields
+set, is in record *Metal-only change on release 1.2: the revision step*.

@@ -159,6 +159,9 @@ Figures
    * - Power, sustained window, typical (mW)
      - 42.89
      - 41.99
+   * - Power, table-load window, typical (mW)
+     - 13.15
+     - 12.31
    * - Static IR drop at sustained power, VDD / VSS
      - 0.091% / 0.075%
      - 0.051% / 0.061%
@@ -195,6 +198,13 @@ Figures
    * - Mutants caught, all / control
      - 29 of 30 / 18 of 20
      - 29 of 30 / 18 of 20
+
+The table-load figure is sign-off's power check in that window on the same
+layout, after the run, in the same clone (``signoff run
+signoff/shama3df_table_load.toml --only power -j 4``)::
+
+    PASS  power        4 of 4 items passed, 455 s
+    figures: power_mw=12.309
 
 The 1.1.1 figures are those of its record (*Release 1.1.1*). The function's
 cell counts are the DEF's components without fill, decap and spare cells.
@@ -236,8 +246,10 @@ Open and not run
   have no ``clk_core`` leaf with room within 100 um, and the west and east
   clusters no core reset within one BUF2's reach. The specification gives
   the fallback; the flow change that would remove it was not made.
+- The mean register arrival of ``clk_core``, 0.52 ns later at slow than
+  1.1.1's. The port budgets hold, but a chip balanced to 1.1.1's latency
+  must rebalance to 1.2's models. The root's ``sg13g2_buf_1`` is a lead;
+  the cause was not traced against the 1.1.1 tree.
 - The kit's extra DRC rules and density were not run on this layout
   (sign-off's drc notes: ``the kit's extra rules were not run``, ``density
   was not checked``). The block leaves metal fill to the chip.
-- Sign-off's power check in the table-load window was not run on this
-  layout.

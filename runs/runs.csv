@@ -46,3 +46,6 @@ spare_cells_floor,ccef75b,3,first ECO round only with the power recovery floor a
 metal_trial_dev,41ef75e,3,metal change revision_step on the first spare layout (not a 1.2 base); --only runs pass; frozen: 0 cells added/removed/resized/moved and 11 nets rerouted; skew 0.626 ns slow from the base,,0.036,0.000,0.082,0,0,5899899,metal_change.rst
 spare_cells_4,ebf35c8,3,ECO two rounds with the lanes' gates taken by their loads (skew 0.331/0.153 ns; the clock report fails at slow),,0.053,0.000,0.077,0,0,5899899,spare_cells.rst
 spare_cells_5,ce62e51,3,ECO two rounds with the clock balance at both corners (skew 0.259/0.148 ns),142228 + 1512 spare,0.052,0.000,0.077,0,0,5899899,spare_cells.rst
+release_1_2_first,ce62e51,3,first clean-clone release run; SIGNOFF FAIL on electrical only (four address pins of SRAM 7 over the slew limit),142228 + 1512 spare,0.051,0.000,0.077,0,0,5899899,release_1_2.rst
+release_1_2,d34c794,3,release run from a clean clone; SIGNOFF PASS with 28 checks (skew 0.257/0.149 ns; 41.99 mW),142234 + 1512 spare,0.053,0.000,0.077,0,0,5899899,release_1_2.rst
+metal_trial_1_2,d34c794 + revision_step,3,metal change revision_step on release 1.2; SIGNOFF PASS with 29 checks; frozen: 0 cells added/removed/resized/moved and 2 nets rerouted,142234 + 1512 spare,0.053,0.000,0.077,0,0,5899899,metal_trial_1_2.rst

@@ -25,14 +25,19 @@ and port timing within the same budgets.
 Release 1.2 is a base for late fixes made in metal alone: spare cells in the
 base layout, a revision field in `ID` bits 15:8 that a metal change can set,
 and a layout stage that makes such a change (`make metal`, specification,
-section Metal-only changes). TRIAL_SENTENCE Its hand-off abstract
+section Metal-only changes). A trial change on 1.2's own layout, the metal revision stepped to 0x21, gave
+SIGNOFF PASS with `frozen` passing: 0 cells added, 0 moved, 2 nets rerouted
+(record *Metal-only change on release 1.2: the revision step*); main keeps
+0x20. Its hand-off abstract
 leaves exactly the 0.62 um envelope open on each reserved Metal5 line (record
 *Abstract of the reserved Metal5 tracks*), so the LEF check holds with no
 exception. Open: three surviving mutants that no port shows (verification
 plan, section Mutants), listed in `signoff/pending`; review rows M2 and M3
 (`doc/design_review.rst`), the reach of a spare flip-flop's clock and reset
-from seven and two clusters; and the kit's extra DRC rules, density and the
-table-load power window, not run on 1.2.
+from seven and two clusters; the clock's mean register arrival, 0.52 ns
+later at slow than 1.1.1's, with the port budgets met and the latency to be
+taken from the 1.2 models (*Shama-3DF integration notes*, section Clocks);
+and the kit's extra DRC rules and density, not run on 1.2.
 
 ### Releases
 
@@ -81,7 +86,7 @@ the row says otherwise.
 | Port budgets | west in 3.5 ns, east out 3.1 ns, APB 9 ns | met; port register skew at most 0.052 ns from the mean arrival in the functional mode | met; 0.057 ns |
 | Clock tree | skew at most 0.30 ns slow, 0.15 ns fast (specification, section Clock tree) | 0.257 ns slow, 0.149 ns fast; mean arrival 2.442 ns slow, 1.029 ns fast | 0.250 ns, 0.114 ns; 1.925 ns, 0.852 ns |
 | Power at typical, sustained window | at most 81.09 mW, 85% of the 1.0 layout's | **41.99 mW**, spares included | 42.89 mW |
-| Power at typical, table loading | not specified | not run on 1.2 | 13.15 mW |
+| Power at typical, table loading | not specified | 12.31 mW, sign-off's power check alone in that window on the release layout | 13.15 mW |
 | Event rate | one event every 48 cycles | 48 cycles per event | 48 |
 | Latency | at most 128 cycles | 103 over the bench runs, 97 worst by exhaustive search (`model/check_schedule.py`) | the same |
 | Size | about 104,000 cells | 122,102 synthesized at three lanes, 140,766 placed, plus 1,512 spare cells | 121,966, 144,830 |
