@@ -362,9 +362,10 @@ clock pin (records *Release 1.2*, *Release 1.1.1* and *Release 1.0*).
      - 0.201 to 0.272
 
 Release 1.2's clocks arrive 0.52 ns (slow) and 0.18 ns (fast) later than
-1.1.1's. Its clock root runs from the pin through an ``sg13g2_buf_8`` and an
-``sg13g2_buf_1`` of 0.34 ns at slow to the band taps; the 1.1.1 tree was not
-compared with it, so that is a lead, not a traced cause. A chip that swaps the
+1.1.1's. Its clock root runs from the pin through an ``sg13g2_buf_8`` 181 um
+away and an ``sg13g2_buf_1`` of 0.34 ns at slow to the band taps, where
+1.1.1's ran through an ``sg13g2_inv_8`` beside the pin, an ``sg13g2_inv_16``
+and an ``sg13g2_buf_16`` (record *Release 1.2*). A chip that swaps the
 1.2 views in for 1.1.1's must take the new latency from the model, as below.
 
 In release 1.1.1 the clocks arrived about 0.43 ns (slow) and 0.16 ns (fast)

@@ -21,9 +21,10 @@ The release 1.2 layout, drawn as the earlier pictures were.
 The run started at 17:04:50 on 2026-12-23 and ended at 17:47:41 (42.9
 minutes) with no error: the layout through both ECO rounds and the GDS, the
 project's own checks, sign-off's whole run (about 31 minutes) and the views.
-The commits after d34c794 up to the release commit change documents, run
-records, ``eco/revision_step/change.txt``, ``signoff.csv`` and the run
-table, and none of them changes a source of the flow, the RTL or the
+The commits after d34c794 up to the release commit (f860b0c) change
+documents, run records, ``eco/revision_step/change.txt``, ``signoff.csv``,
+the run table and ``metal.mk`` (``make metal-signoff`` records its figures),
+and none of them changes a source of the release's flow, the RTL or the
 constraints.
 
 The first attempt
@@ -210,10 +211,22 @@ The 1.1.1 figures are those of its record (*Release 1.1.1*). The function's
 cell counts are the DEF's components without fill, decap and spare cells.
 
 The mean register arrival is 0.52 ns later at slow than release 1.1.1's. The
-clock root of this layout runs from the pin through ``clkbuf_0_clk_core``
-(``sg13g2_buf_8``) and ``clkbuf_leaf_0_clk_core``, an ``sg13g2_buf_1`` of
-0.34 ns at slow, to the two band taps; this was read from the layout and the
-1.1.1 tree was not compared. The port budgets are met at every corner
+clock root from the pin to the band taps differs, as read from both final
+databases after the run::
+
+    release 1.1.1: clkbuf_0_clk_core sg13g2_inv_8 (1949,1890), 29 um from the pin
+                   clkbuf_1_0__f_clk_core sg13g2_inv_16 (2031,1512), 466 um
+                   clkbuf_leaf_0_clk_core sg13g2_buf_16 (2108,1021), 576 um, drives both taps
+    release 1.2:   clkbuf_0_clk_core sg13g2_buf_8 (1934,1754), 181 um from the pin
+                   clkbuf_leaf_0_clk_core sg13g2_buf_1 (2112,1009), 919 um, drives the south tap
+                   clkbuf_leaf_1_clk_core sg13g2_buf_16 (2115,1009), drives the north tap
+
+The ``sg13g2_buf_1`` takes 0.34 ns at slow. In 1.2 the spare cluster
+``spare_clock`` stands at (2015.8, 1882.7) um, beside the clock pin where
+1.1.1's first root inverter stood, and the root's first buffer lies 181 um
+away; whether the cluster is what made the tree builder choose this root was
+not tried. The clock balance leaves the root alone, since it moves every
+register by the same amount. The port budgets are met at every corner
 (sign-off's ``slack`` and ``clocks``), and the timing models of the views
 carry the new clock-to-output and setup figures.
 
@@ -248,8 +261,9 @@ Open and not run
   the fallback; the flow change that would remove it was not made.
 - The mean register arrival of ``clk_core``, 0.52 ns later at slow than
   1.1.1's. The port budgets hold, but a chip balanced to 1.1.1's latency
-  must rebalance to 1.2's models. The root's ``sg13g2_buf_1`` is a lead;
-  the cause was not traced against the 1.1.1 tree.
+  must rebalance to 1.2's models. The root tree differs from 1.1.1's (an
+  ``sg13g2_buf_1`` of 0.34 ns, the first buffer 181 um from the pin beside
+  the ``spare_clock`` cluster); no run tried a mend.
 - The kit's extra DRC rules and density were not run on this layout
   (sign-off's drc notes: ``the kit's extra rules were not run``, ``density
   was not checked``). The block leaves metal fill to the chip.

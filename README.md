@@ -54,7 +54,7 @@ release 1.2 run from d34c794 gave the DEF and database whose checksums
 | 1.0 | `v1.0` | 9ba0f5e | 337f254 | 0x01 |
 | 1.1 | `v1.1` | f3b2d74 | c0a187c | 0x01 |
 | 1.1.1 | `v1.1.1` | 29efbe6 | b0871ca | 0x01 |
-| 1.2 | `v1.2` | the commit tagged `v1.2`, message "Release 1.2 ..." | d34c794 | 0x20 (base 2, metal 0) |
+| 1.2 | `v1.2` | f860b0c | d34c794 | 0x20 (base 2, metal 0) |
 | metal trial on 1.2, not a release | | | d34c794 with `eco/revision_step/rtl.patch` | 0x21 (base 2, metal 1) |
 
 ### Spare cells
@@ -152,12 +152,10 @@ chains, unknown control outputs after reset and from a random start, SRAM pin
 resets, the manufacturability rule report), sign-off's early run on the
 placed DEF, the clock report against the specification's skew and early-tap
 limits (a miss listed in `signoff/pending` reads OPEN there), and the proof
-of the ECO netlist against the RTL. On release 1.1.1's sources (commit
-525a0e4) it took 22.4 minutes. On commit c928883, with the spares in, it took
-50.6 minutes from a clean clone with an empty HOME (8 passed, 0 failed), more
-than the 30 minutes it aims at: the flow took 42.1 minutes, most of it in the
-second ECO round's routing, which ends with the 24 router violations listed in
-`signoff/pending`, and the proof 6.8 minutes.
+of the ECO netlist against the RTL. On release 1.2's commit f860b0c, from a
+clean clone with an empty HOME, it took 21.2 minutes (8 passed, 0 failed): the
+flow 11.3 minutes, the proof of the ECO netlist 8.1 minutes (EQUIVALENT) and
+sign-off's function checks 7.3 minutes beside them.
 
 | Target | What it does | Time on eight threads |
 |---|---|---|
