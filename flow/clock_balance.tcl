@@ -6,21 +6,21 @@
 # spread over 750 um under one gate, were 0.20 ns behind the mean at the slow
 # corner, because two sg13g2_inv_2 stages on 248 um and 90 um of Metal5 took
 # 0.20 and 0.23 ns against 0.12 and 0.09 ns estimated (record *Clock
-# gating*). Each ECO round reads the routed latencies at the slow and the
-# fast corner. A register is late where it lies more than the aimed spread
-# after the earliest register at either corner. For each late register the
-# round tries one drive step up and one down on each clock cell above it, up
-# to the nearest fixed cell and through clock gates, times every register that the step
-# can move (all those below the cell's driver), and keeps the step that
-# brings the latest of them earliest, so long as none of them comes before
-# the earliest register; a step that helps nothing is undone. A step down
-# serves where a clock gate, which has one drive, drives large leaf buffers:
-# on the layout whose lanes take their loads' gates (record *Spare cells in
-# the base*), the gate of x-t port 4's context 1, lane 1 drove a
-# sg13g2_buf_16 and a sg13g2_buf_8 with a 0.29 ns slew at slow, and its 11
-# registers came 0.33 ns after the earliest; sizing up alone made them
-# later in each of three rounds. Only cells change size: the tree keeps its
-# shape, and the round places and routes the resized cells like any other.
+# gating*). Each ECO round reads the routed latencies at the slow and the fast
+# corner. A register is late where it lies more than the aimed spread after
+# the earliest register at either corner. For each late register the round
+# tries one drive step up and one down on each clock cell above it, up to the
+# nearest fixed cell and through clock gates, times every register that the
+# step can move (all those below the cell's driver), and keeps the step that
+# brings the latest of them earliest, so long as none of them comes before the
+# earliest register; a step that helps nothing is undone. A step down serves
+# where a clock gate, which has one drive, drives large leaf buffers: on the
+# layout whose lanes take their loads' gates (record *Spare cells in the
+# base*), the gate of x-t port 4's context 1, lane 1 drove a sg13g2_buf_16 and
+# a sg13g2_buf_8 with a 0.29 ns slew at slow, and its 11 registers came 0.33
+# ns after the earliest; sizing up alone made them later in each of three
+# rounds. Only cells change size: the tree keeps its shape, and the round
+# places and routes the resized cells like any other.
 
 # Latency of a register clock pin at one corner, midway between early and
 # late

@@ -24,6 +24,8 @@ foreach inst [$block getInsts] {
         dict set unit_of $id $unit
     }
 }
+# The cells that carry their unit's name, before any vote
+set named $unit_of
 set groups {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
@@ -73,15 +75,10 @@ puts "guides: [dict size $unit_of] of [dict size $instances] cells given a unit 
 # the APB-side guide, seven gates of lane 2's arc-length selects (a22oi,
 # nand4 and their and-or inputs at x 1400 to 1430 um) were voted lane 0 and
 # held in the north band, and the worst setup path went across the middle
-# SRAM row and back through its west gap (record *Spare cells in the base*). Working back from the registers, a gate voted into a lane whose
-# loads all belong to one other lane takes that lane. Gates of other units,
-# and gates whose loads are shared, keep their vote.
-set named {}
-foreach inst [dict values $instances] {
-    if {[regexp {^(g_lane\[\d+\]|g_sl\[\d+\]|u_[a-z0-9_]+)\.} [string map {\\ {}} [$inst getName]]]} {
-        dict set named [$inst getId] 1
-    }
-}
+# SRAM row and back through its west gap (record *Spare cells in the
+# base*). Working back from the registers, a gate voted into a lane whose
+# loads all belong to one other lane takes that lane. Cells named for their
+# unit, gates of other units and gates whose loads are shared keep theirs.
 set relaned 0
 for {set round 0} {$round < 30} {incr round} {
     set moved 0
