@@ -6,8 +6,8 @@ The block's grid has Metal1 rails under every cell row, TopMetal1 stripes of
 each net), and a via stack from Metal1 to TopMetal1 wherever a rail crosses
 a stripe of its own net. Over each SRAM, Metal5 stripes cross the macro's
 Metal4 supply pins and rise to the TopMetal1 stripes above them
-(``flow/pdn.tcl``, and the specification, section Power). The record *Static IR drop of VDD, release
-1.0 to 1.1.1* found release 1.1.1's worst ``VSS`` point beside
+(``flow/pdn.tcl``, and the specification, section Power). The record
+*Static IR drop of VDD, release 1.0 to 1.1.1* found release 1.1.1's worst ``VSS`` point beside
 ``clkbuf_leaf_0_clk_core_north103281`` at (1939.2, 1065.7) um and left open
 why the ``VSS`` stripe nearest to it, at x = 1911.28 um, has no stack there.
 This record settles that on release 1.2's layout (commit d34c794, the
@@ -47,10 +47,11 @@ Why the gap edges get stubs
 The ``VSS`` stripes stand at x = 21.28 + 75.6 k um and the ``VDD`` stripes
 37.8 um east of them, from the core's west edge. The SRAM rows are flush with
 the core edges and leave two gaps each, so where a gap's rows begin and end
-follows from the floorplan alone, and the stripes fall where they fall. At
-all four gap edges the nearest stripe over the gap is a ``VDD`` one, and the
-``VSS`` rails run some way to their first stack. We listed, for every rail,
-the distance from each end to its first stack:
+follows from the floorplan alone, while the stripes are laid from the core
+edge without regard to the gaps. At all four gap edges the nearest stripe
+over the gap is a ``VDD`` one, and the ``VSS`` rails run some way to their
+first stack. We listed, for every rail, the distance from each end to its
+first stack:
 
 .. list-table::
    :header-rows: 1
