@@ -49,3 +49,4 @@ spare_cells_5,ce62e51,3,ECO two rounds with the clock balance at both corners (s
 release_1_2_first,ce62e51,3,first clean-clone release run; SIGNOFF FAIL on electrical only (four address pins of SRAM 7 over the slew limit),142228 + 1512 spare,0.051,0.000,0.077,0,0,5899899,release_1_2.rst
 release_1_2,d34c794,3,release run from a clean clone; SIGNOFF PASS with 28 checks (skew 0.257/0.149 ns; 41.99 mW),142234 + 1512 spare,0.053,0.000,0.077,0,0,5899899,release_1_2.rst
 metal_trial_1_2,d34c794 + revision_step,3,metal change revision_step on release 1.2; SIGNOFF PASS with 29 checks; frozen: 0 cells added/removed/resized/moved and 2 nets rerouted,142234 + 1512 spare,0.053,0.000,0.077,0,0,5899899,metal_trial_1_2.rst
+clock_root_trial,d34c794 + fixed root trunk (not committed),3,ECO two rounds with two fixed sg13g2_buf_16 at the clock root (skew 0.216/0.136 ns; mean arrival 2.206/0.944 ns at slow/fast),142060 + 1512 spare,0.148,0.000,0.083,0,0,5899899,trace_clock_root.rst

@@ -195,8 +195,72 @@ came to 0.339 ns at slow and 0.175 ns at fast. The same estimates read 0.642
 (north) and 0.495 ns (south) with the builder's root on 1.2's placement, and
 0.370 ns on 1.1.1's. The builder's report gave the register latencies as
 1,283.4 to 1,900.5 ps, against 1,513.5 to 2,115.2 ps for release 1.2 and
-1,266.2 to 1,870.5 ps for 1.1.1. This run stopped after the tree builder.
-It was not repaired, routed or extracted.
+1,266.2 to 1,870.5 ps for 1.1.1.
+
+We then ran the flow of d34c794 with that change to the clock tree step
+alone, from release 1.2's ``3_place.odb`` through both ECO rounds, on two
+threads in a build folder of its own (``make eco`` with the earlier stages
+held). The change was made in a copy of the sources and is not committed.
+The post-route tree repair and the ECO left both root cells as placed, and
+``make clock-report`` on the result passed::
+
+    PASS register skew of clk_core at slow: 0.216 ns, at most 0.30
+    PASS register skew of clk_core at fast: 0.136 ns, at most 0.15
+    PASS SRAM early tap at slow: 0.602 to 0.655 ns, within 0.10 to 0.70
+    PASS SRAM early tap at fast: 0.223 to 0.282 ns, within 0.03 to 0.33
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1.1
+     - Release 1.2
+     - 1.2 with the fixed root
+   * - Tap inputs, slow (ns)
+     - 0.347
+     - 0.720 north, 0.533 south
+     - 0.323
+   * - Tap inputs, fast (ns)
+     - 0.164
+     - 0.303 north, 0.224 south
+     - 0.150
+   * - Mean register arrival, slow / fast (ns)
+     - 1.925 / 0.852
+     - 2.442 / 1.029
+     - 2.206 / 0.944
+   * - North band, tap input to register mean, slow (ns)
+     - 1.580
+     - 1.724
+     - 1.887
+   * - Register skew, slow / fast (ns)
+     - 0.250 / 0.114
+     - 0.257 / 0.149
+     - 0.216 / 0.136
+   * - Functional setup at slow, hold at fast (ns)
+     - +0.064, +0.081
+     - +0.054, +0.077
+     - +0.148, +0.083
+   * - Shift setup at slow (ns)
+     - +1.576
+     - +1.083
+     - +1.264
+   * - Router violations
+     - 0
+     - 0
+     - 0
+   * - Function's cells, routed
+     - not recorded
+     - 142,234
+     - 142,060
+
+The setup and hold figures are the flow's own reports on the corner
+parasitics (sign-off read +0.053 ns on release 1.2). The fixed root gives the
+taps 1.1.1's arrival, and the mean comes 0.236 ns earlier at slow and 0.085
+ns at fast than release 1.2's. That is less than the 0.38 ns that the root
+parts above add up to, because the bands' trees below the taps came out
+later than 1.2's (1.887 against 1.724 ns in the north band at slow). Why
+the builder made them later on the same placement was not traced. The SRAMs'
+early tap rose with it to within 0.05 ns of its upper limit at slow.
 
 What the next all-layer release should change
 ---------------------------------------------
@@ -205,11 +269,11 @@ The clock tree step should build the root as it builds the taps: one
 buffer beside the clock pin and one repeater on the trunk through the gap,
 driving both taps from the same net, each placed by script, fixed and marked
 dont-touch before the tree builder runs, so that neither the builder nor the
-route step's tree repair can resize or move them. On placement estimates
-that brings the taps back to 1.1.1's arrival, about 0.3 ns earlier at slow
-than 1.2's. The new root must then be judged on the routed block with the
-clock report at both corners, since the early tap of the SRAMs and the
-register skew are measured from the mean. Every port timing model changes
+route step's tree repair can resize or move them. In the routed trial
+above that brings the taps back to 1.1.1's arrival and the mean 0.24 ns
+earlier at slow, with the clock report passing and setup and hold met. The
+later band trees, and the SRAMs' early tap close to its upper limit, should
+be looked at in the same change. Every port timing model changes
 with it, so a chip balanced to 1.2's models must balance again. The
 pin-side buffer should also stand close to a ``VSS`` via stack, since
 release 1.2's root buffer is its worst ``VSS`` point (record *VSS stub
@@ -220,11 +284,11 @@ Open and not checked
 
 - What makes the builder keep to buffers in 1.2 and not in 1.1.1. The
   spares are not it, and the builder's note names no cause.
-- The 0.14 ns at slow in the north band's tree below its tap.
-- The root of our own was judged on placement estimates only. Repair,
-  routing, the ECO, the clock report and sign-off were not run on it, and
-  whether the route step's tree repair leaves fixed, dont-touch cells alone
-  was not tried.
+- The 0.14 ns at slow in the north band's tree below its tap, and why the
+  trial's band trees came out later still.
+- The trial with the fixed root ran the flow and the clock report only.
+  Sign-off, the rule report, the scan shift simulation and the equivalence
+  proof were not run on it, and its power was not measured.
 - The resized root cells were timed on the parasitics extracted with
   ``sg13g2_buf_1`` in place. The wires are the same, but the input pin
   capacitance of a larger cell is not in them.
