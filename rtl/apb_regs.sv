@@ -36,6 +36,7 @@ module apb_regs
   output logic [8:0] cross_bin,
   output logic [63:0] cross_wdata,
   output constants_t cross_constants,
+  output logic [SUPERLAYERS-1:0] cross_superlayer_mask,
   input  logic cross_acknowledge,
   input  logic [63:0] cross_answer,
   input  logic core_ready,
@@ -163,7 +164,7 @@ module apb_regs
       ADDRESS_FORMAT: begin
         held = 1'b1;
         constant_register = 1'b1;
-        register_data = {27'b0, cross_constants.chi2_shift};
+        register_data = {7'b0, cross_superlayer_mask, 11'b0, cross_constants.chi2_shift};
       end
       ADDRESS_COMMIT: begin
         write_only = 1'b1;
@@ -342,6 +343,15 @@ module apb_regs
       default: begin
       end
     endcase
+  end
+
+  // Unlike the other held registers the mask has a reset, so that a block
+  // whose APB side was reset uses every superlayer from its next commit.
+  always_ff @(posedge store_clk or negedge rst_n) begin
+    if (!rst_n)
+      cross_superlayer_mask <= '0;
+    else if (address == ADDRESS_FORMAT)
+      cross_superlayer_mask <= apb_pwdata[24:16];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

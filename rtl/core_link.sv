@@ -18,6 +18,7 @@ module core_link
   input  logic [8:0] cross_bin,
   input  logic [63:0] cross_wdata,
   input  constants_t cross_constants,
+  input  logic [SUPERLAYERS-1:0] cross_superlayer_mask,
   output logic cross_acknowledge,
   output logic [63:0] cross_answer,
   output logic core_ready,
@@ -25,6 +26,7 @@ module core_link
 
   // constant shadow
   output constants_t shadow,
+  output logic [SUPERLAYERS-1:0] shadow_superlayer_mask,
   output logic shadow_valid,
 
   // table access
@@ -142,6 +144,7 @@ module core_link
 
   always_ff @(posedge shadow_clk) begin
     shadow <= cross_constants;
+    shadow_superlayer_mask <= cross_superlayer_mask;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

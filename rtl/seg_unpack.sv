@@ -17,6 +17,7 @@ module seg_unpack
 
   // admission
   input  logic                   shadow_valid,
+  input  logic [SUPERLAYERS-1:0] shadow_superlayer_mask,
   input  logic [CONTEXTS-1:0]    context_free,
 
   // framing
@@ -198,12 +199,37 @@ module seg_unpack
     end
   end
 
+  // Superlayer mask of the event being read
+  // It is taken in the header's cycle, as event_seq takes the other constants
+  // for the event's context.
+  logic [SUPERLAYERS-1:0] event_mask;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      event_mask <= shadow_superlayer_mask;
+    end
+  end
+
   assign done_count = count;
   assign load_phi0 = word[55:32];
   assign load_curv = word[19:0];
   assign load_word_index = word[61:60];
-  assign load_segment[0] = word[19:0];
-  assign load_segment[1] = word[39:20];
-  assign load_segment[2] = word[59:40];
+
+  // A masked superlayer's segment is loaded as absent. Only the present bit
+  // is cleared, and the candidate fields that share its word bits are not.
+  logic [2:0] segment_masked;
+
+  for (genvar k = 0; k < 3; k++) begin : g_segment
+    always_comb begin
+      if (load_word_index[1])
+        segment_masked[k] = event_mask[6 + k];
+      else if (load_word_index[0])
+        segment_masked[k] = event_mask[3 + k];
+      else
+        segment_masked[k] = event_mask[k];
+    end
+
+    assign load_segment[k] = {word[20 * k + 19] && !segment_masked[k], word[20 * k + 18:20 * k]};
+  end
 
 endmodule

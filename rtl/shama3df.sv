@@ -75,6 +75,7 @@ module shama3df
   logic [8:0] cross_bin;
   logic [63:0] cross_wdata;
   constants_t cross_constants;
+  logic [SUPERLAYERS-1:0] cross_superlayer_mask;
   logic cross_acknowledge;
   logic [63:0] cross_answer;
   logic core_ready;
@@ -98,6 +99,7 @@ module shama3df
     .cross_bin(cross_bin),
     .cross_wdata(cross_wdata),
     .cross_constants(cross_constants),
+    .cross_superlayer_mask(cross_superlayer_mask),
     .cross_acknowledge(cross_acknowledge),
     .cross_answer(cross_answer),
     .core_ready(core_ready),
@@ -105,6 +107,7 @@ module shama3df
   );
 
   constants_t shadow;
+  logic [SUPERLAYERS-1:0] shadow_superlayer_mask;
   logic shadow_valid;
   logic table_request;
   logic table_write;
@@ -127,11 +130,13 @@ module shama3df
     .cross_bin(cross_bin),
     .cross_wdata(cross_wdata),
     .cross_constants(cross_constants),
+    .cross_superlayer_mask(cross_superlayer_mask),
     .cross_acknowledge(cross_acknowledge),
     .cross_answer(cross_answer),
     .core_ready(core_ready),
     .core_wants_constants(core_wants_constants),
     .shadow(shadow),
+    .shadow_superlayer_mask(shadow_superlayer_mask),
     .shadow_valid(shadow_valid),
     .table_request(table_request),
     .table_write(table_write),
@@ -168,6 +173,7 @@ module shama3df
     .seg_valid(seg_valid),
     .seg_data(seg_data),
     .shadow_valid(shadow_valid),
+    .shadow_superlayer_mask(shadow_superlayer_mask),
     .context_free(context_free),
     .header_valid(header_valid),
     .done_valid(done_valid),
