@@ -200,13 +200,29 @@ module seg_unpack
   end
 
   // Superlayer mask of the event being read
-  // It is taken in the header's cycle, as event_seq takes the other constants
-  // for the event's context.
+  // The header's pulse comes a cycle after the header, so the mask is taken
+  // from a one-cycle-old copy of the shadow, as event_seq takes the other
+  // constants. Each word's mask bits are picked by its segment index as the
+  // word is registered, so that the load bus is cleared by a register.
+  logic [SUPERLAYERS-1:0] shadow_mask_previous;
   logic [SUPERLAYERS-1:0] event_mask;
+  logic [2:0] segment_masked;
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      event_mask <= shadow_superlayer_mask;
+    shadow_mask_previous <= shadow_superlayer_mask;
+    if (header_valid) begin
+      event_mask <= shadow_mask_previous;
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_segment
+    always_ff @(posedge clk) begin
+      if (seg_data[61])
+        segment_masked[k] <= event_mask[6 + k];
+      else if (seg_data[60])
+        segment_masked[k] <= event_mask[3 + k];
+      else
+        segment_masked[k] <= event_mask[k];
     end
   end
 
@@ -217,18 +233,7 @@ module seg_unpack
 
   // A masked superlayer's segment is loaded as absent. Only the present bit
   // is cleared, and the candidate fields that share its word bits are not.
-  logic [2:0] segment_masked;
-
-  for (genvar k = 0; k < 3; k++) begin : g_segment
-    always_comb begin
-      if (load_word_index[1])
-        segment_masked[k] = event_mask[6 + k];
-      else if (load_word_index[0])
-        segment_masked[k] = event_mask[3 + k];
-      else
-        segment_masked[k] = event_mask[k];
-    end
-
+  for (genvar k = 0; k < 3; k++) begin : g_load_segment
     assign load_segment[k] = {word[20 * k + 19] && !segment_masked[k], word[20 * k + 18:20 * k]};
   end
 
