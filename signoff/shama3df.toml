@@ -65,7 +65,7 @@ reason = "request and acknowledge of the four-phase command channel, and the cor
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.cross_op", "u_apb_regs.cross_superlayer", "u_apb_regs.cross_bin", "u_apb_regs.cross_wdata", "u_apb_regs.cross_constants", "u_core_link.cross_answer"]
+from = ["u_apb_regs.cross_op", "u_apb_regs.cross_superlayer", "u_apb_regs.cross_bin", "u_apb_regs.cross_wdata", "u_apb_regs.cross_constants", "u_apb_regs.cross_superlayer_mask", "u_core_link.cross_answer"]
 reason = "held by the sender from before the request rises until the acknowledge falls, captured only under the synchronized request or acknowledge"
 
 # scan
