@@ -301,11 +301,15 @@ proc loads_of {net} {
     }
 }
 
+# A register's clock pin reports the slack of the paths that it launches,
+# which a buffer on the clock would only make later, so clock pins are left
+# out.
 proc failing_loads {nets} {
     set failing {}
     foreach net $nets {
         foreach iterm [loads_of $net] {
             set pin [sta_pin $iterm]
+            if {[get_property $pin is_register_clock] || [get_property $pin is_clock]} continue
             foreach {check property} {setup slack_max hold slack_min} {
                 set slack [get_property $pin $property]
                 if {$slack ne "INF" && $slack < 0.0} { lappend failing [list $check $iterm $slack] }
@@ -326,15 +330,18 @@ proc centre {iterms} {
     list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
 }
 
+# A spare further than one cluster's reach from the point would add more wire
+# than it takes off, so none is taken then.
+set spare_reach 300000
 proc nearest_spare {masters x y} {
     set best NULL
-    set best_distance 0
+    set best_distance $::spare_reach
     foreach inst [$::block getInsts] {
         if {[[$inst getMaster] getName] ni $masters || ![string match $::spare_pattern [$inst getName]]} continue
         if {[dict exists $::used_spares $inst] || ![is_spare $inst]} continue
         lassign [$inst getLocation] spare_x spare_y
         set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-        if {$best eq "NULL" || $distance < $best_distance} {
+        if {$distance < $best_distance} {
             set best $inst
             set best_distance $distance
         }
@@ -345,7 +352,7 @@ proc nearest_spare {masters x y} {
 # Puts the spare of one of the masters nearest x y between net and the loads
 proc insert_spare {masters x y net loads purpose} {
     set spare [nearest_spare $masters $x $y]
-    if {$spare eq "NULL"} { error "metal change: no free spare cell of $masters left for $purpose" }
+    if {$spare eq "NULL"} { error "metal change: no free spare cell of $masters within [expr {$::spare_reach / 1000}] um for $purpose" }
     dict set ::used_spares $spare $purpose
     dict set ::repair_spares $spare $purpose
     set input [lindex [lmap pin [$spare getITerms] { if {![$pin isInputSignal]} continue; set pin }] 0]
