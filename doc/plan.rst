@@ -1879,6 +1879,12 @@ about 11 fF to a leaf that carries 20 to 40 fF. That delays every register of
 the leaf by a few picoseconds, and the spare itself arrives a little after
 them. A leaf of the right clock gate must be taken (a register under an
 enable joins the leaf of that enable's gate, a free-running one a free leaf).
+A register with an enable can also take a free leaf and hold its value
+through its own scan multiplexer, with ``SCE`` on the enable, ``SCD`` on the
+new value and ``D`` on its own output. That needs no MUX2, and it serves
+where no leaf of the enable's gate with room lies near a cluster with free
+flip-flops (the shadow copy of the superlayer mask in section Metal-only
+changes).
 
 The register skew of ``clk_core`` in the base has little margin (0.30 ns
 allowed at slow, 0.15 ns at fast), so the leaf is chosen from those whose
@@ -1891,8 +1897,9 @@ registers and the spare, in both modes.
 The reset pin moves from the tie to the nearest leaf of its domain's reset
 tree, the same net that resets the registers around it. Where the fix wants
 a register without reset, ``RESET_B`` goes to the output of a spare inverter
-whose input stays on its tie-lo cell. ``D`` takes the fix's logic. ``SCE`` and
-``SCD`` stay tied low.
+whose input stays on its tie-lo cell. ``D`` takes the fix's logic. Unless
+the scan multiplexer holds an enable as above, ``SCE`` and ``SCD`` stay tied
+low.
 
 The base does not give every cluster such a leaf nearby. On the second
 layout of the record *Spare cells in the base*, after its first ECO round,
@@ -2101,6 +2108,63 @@ load of the bit's tie-lo net onto its tie-hi net::
 
 Its ``rtl.patch`` sets ``REVISION`` to ``8'h21`` in ``shama3df_pkg`` and to
 0x21 in the model.
+
+Release 1.2.1 is the first change with new function: the superlayer mask
+(``SL_MASK``, *Shama-3DF interface*, section Register map), in
+``eco/superlayer_mask``. Its ``change.txt`` is written by
+``make_change.py`` beside it from a gate-level patch that names each new
+gate's type and cluster, and the script gives it the next free spare of that
+type there. The patch follows the RTL register for register, so that the
+equivalence proof can match every new register by its function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Registers (RTL)
+     - Spares, clusters
+     - Clock and enable
+   * - APB register
+     - ``u_apb_regs.cross_superlayer_mask``, reset by ``rst_apb_n``
+     - 9 flip-flops in ``spare_apb``, ``spare_n1_2``, ``spare_n1_1``
+     - Leaves of the store gate (a spare BUF2 for the four in
+       ``spare_n1_2``), the address decode of ``FORMAT`` on ``SCE``
+   * - Readback
+     - ``apb_prdata`` bits 24:16
+     - A NOR2 and a NAND2 for a read of ``FORMAT`` in its first cycle, a
+       MUX2 in front of each of the nine ``D`` pins
+     -
+   * - Shadow
+     - ``u_core_link.shadow_superlayer_mask``
+     - 9 flip-flops in ``spare_n0_2``, ``spare_n0_3``, ``spare_n1_1``
+     - Free leaves, ``load_constants`` on ``SCE`` through a BUF2
+   * - One-cycle-old shadow
+     - ``u_seg_unpack.shadow_mask_previous``
+     - 9 flip-flops in ``spare_s1_2``, ``spare_s1_3``, ``spare_s1_0``
+     - Free leaves
+   * - Event mask
+     - ``u_seg_unpack.event_mask``
+     - 9 flip-flops in ``spare_s0_1``, ``spare_s1_1``, ``spare_s0_0``
+     - Free leaves, ``header_valid`` on ``SCE`` through a BUF2
+   * - Segment mask
+     - ``u_seg_unpack.segment_masked``
+     - 3 flip-flops in ``spare_s1_0`` behind six MUX2 on ``seg_data`` bits
+       60 and 61
+     - Free leaf
+   * - Masked present bits
+     -
+     - Three MUX2 in ``spare_west``, each on a word register's present bit
+       (bits 19, 39 and 59), and BUF2 cells
+     -
+
+The masking MUX2 of bits 39 and 59 take over the buffer trees that fed the
+present bits alone. The tree of bit 19 also feeds the candidate's
+curvature, and that of bit 39 feeds lane 1's ``phi0`` bit 7, so for bit 19
+the ports' present gates and the lanes' present registers are moved onto the
+masked net, and lane 1's two ``phi0`` registers get the unmasked bit again
+through two BUF2 cells. Registers without reset take ``RESET_B`` from a
+spare inverter of their cluster. The new registers stay outside the scan
+chains.
 
 Timing
 ~~~~~~
