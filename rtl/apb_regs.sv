@@ -85,6 +85,7 @@ module apb_regs
   logic core_ready_sync;
   logic wants_constants_sync;
   logic [63:0] table_rdata;
+  logic [SUPERLAYERS-1:0] superlayer_mask;
 
   // Synchronizers from the core
   sync_2ff u_acknowledge_sync (
@@ -164,7 +165,7 @@ module apb_regs
       ADDRESS_FORMAT: begin
         held = 1'b1;
         constant_register = 1'b1;
-        register_data = {7'b0, cross_superlayer_mask, 11'b0, cross_constants.chi2_shift};
+        register_data = {7'b0, superlayer_mask, 11'b0, cross_constants.chi2_shift};
       end
       ADDRESS_COMMIT: begin
         write_only = 1'b1;
@@ -347,11 +348,19 @@ module apb_regs
 
   // Unlike the other held registers the mask has a reset, so that a block
   // whose APB side was reset uses every superlayer from its next commit.
+  // The core samples a copy without reset, taken as a transfer is armed, so
+  // that a reset cutting a transfer never changes what the core may be
+  // reading.
   always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n)
-      cross_superlayer_mask <= '0;
+      superlayer_mask <= '0;
     else if (address == ADDRESS_FORMAT)
-      cross_superlayer_mask <= apb_pwdata[24:16];
+      superlayer_mask <= apb_pwdata[24:16];
+  end
+
+  always_ff @(posedge clk) begin
+    if (arm_command || arm_automatic)
+      cross_superlayer_mask <= superlayer_mask;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
