@@ -2,6 +2,11 @@ include = ["signoff/shama3df.limits.toml", "signoff/power_sources.toml"]
 design = "designs/shama3df.json"
 patience = 3
 
+# In shift the tester drives both clock ports from one shift clock, and the
+# shift constraints time the two domains together. In the functional mode
+# the constraints keep them apart, so they stay unrelated there.
+related_clocks = [["clk_apb", "clk_core"]]
+
 # The flow's output folder; a whole run may be given a copy with -D layout=...
 [vars]
 layout = "build/shama3df"

@@ -7,6 +7,11 @@ include = ["signoff/shama3df.limits.toml", "signoff/power_sources.toml"]
 design = "designs/shama3df.json"
 patience = 3
 
+# In shift the tester drives both clock ports from one shift clock, and the
+# shift constraints time the two domains together. In the functional mode
+# the constraints keep them apart, so they stay unrelated there.
+related_clocks = [["clk_apb", "clk_core"]]
+
 # The change's own layout, and the release layout that it starts from, both
 # given by make metal-signoff with -D
 [vars]
@@ -77,8 +82,8 @@ reason = "request and acknowledge of the four-phase command channel, and the cor
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.cross_op", "u_apb_regs.cross_superlayer", "u_apb_regs.cross_bin", "u_apb_regs.cross_wdata", "u_apb_regs.cross_constants", "u_apb_regs.cross_superlayer_mask", "u_core_link.cross_answer"]
-reason = "held by the sender from before the request rises until the acknowledge falls, captured only under the synchronized request or acknowledge"
+from = ["u_apb_regs.cross_op", "u_apb_regs.cross_superlayer", "u_apb_regs.cross_bin", "u_apb_regs.cross_wdata", "u_apb_regs.cross_constants", "spare_n0_1_0", "spare_n0_1_1", "spare_n0_1_2", "spare_n0_1_3", "spare_n1_1_1", "spare_n1_3_0", "spare_n1_3_1", "spare_n1_3_2", "spare_n1_3_3", "u_core_link.cross_answer"]
+reason = "held by the sender from before the request rises until the acknowledge falls, captured only under the synchronized request or acknowledge; the change's spare flip-flops hold the copy of SL_MASK that the core samples, u_apb_regs.cross_superlayer_mask of the changed RTL"
 
 # scan
 [[inserted]]

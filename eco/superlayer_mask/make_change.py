@@ -69,6 +69,11 @@ APB_RESET = {bit: "net123467" for bit in APB_BITS}
 APB_RESET.update(dict(zip(NORTH_BITS, ["net94901", "net94901", "net94901", "net94906"])))
 APB_RESET[8] = "net94906"
 
+ARM = "_072596_"
+COPY_CLOCK = {bit: ("n0_1", "mask_copy_clock_west", "mask_arm_west") for bit in APB_BITS}
+COPY_CLOCK.update({bit: ("n1_3", "mask_copy_clock_east", "mask_arm_east") for bit in NORTH_BITS})
+COPY_CLOCK[8] = ("n1_1", "clknet_leaf_0_clk_apb", "mask_arm_east")
+
 # Core shadow: loaded with the other constants while load_constants
 # (_001687_, the shadow gate's enable) is high. No leaf of that gate lies
 # near a cluster with free flip-flops, so the registers take free leaves and
@@ -115,6 +120,7 @@ def build():
     # constant 1 for the reset pins of registers without reset
     one_clusters = {c for c, _ in list(SHADOW_CLOCK.values()) + list(PREVIOUS_CLOCK.values())
                     + list(EVENT_CLOCK.values()) + [SEGMENT_CLOCK]}
+    one_clusters |= {c for c, _, _ in COPY_CLOCK.values()}
     for cluster in sorted(one_clusters):
         cell(f"one_{cluster}", INVERTER, cluster, {"Y": f"mask_one_{cluster}"}, "tie")
 
@@ -130,7 +136,7 @@ def build():
         cell(f"apb_{bit}", FLOP, cluster,
              {"CLK": clock, "SCE": f"mask_format_{half_of[cluster]}", "SCD": PWDATA[bit], "D": f"mask_apb_{bit}",
               "RESET_B": APB_RESET[bit], "Q": f"mask_apb_{bit}"},
-             f"u_apb_regs.cross_superlayer_mask[{bit}]")
+             f"u_apb_regs.superlayer_mask[{bit}]")
     cell("read_cycle", NOR, "apb", {"A": DECODING_N, "B": PWRITE, "Y": "mask_read_cycle"}, "readback")
     for half in ("apb", "n1_2"):
         cell(f"read_format_n_{half}", NAND, half,
@@ -144,9 +150,24 @@ def build():
              f"u_apb_regs.apb_prdata[{16 + bit}]")
         moves.append((f"u_apb_regs.apb_prdata[{16 + bit}]$_DFFE_PP0P_/D", f"mask_read_{bit}"))
 
-    # In shift mode both clocks are one, and bit 8's register and its shadow
-    # share a cluster, so a delay cell holds the shadow's input.
-    cell("apb_8_hold", "sg13g2_dlygate4sd3_1", "n1_1", {"A": "mask_apb_8", "X": "mask_apb_8_delayed"}, "hold")
+    # Copy for the core, without reset, taken while a transfer is armed
+    # (_072596_, the D input of u_apb_regs.armed), on free leaves of clk_apb.
+    # The leaves lie in the APB logic, so two spare BUF2 there drive the far
+    # copies' clocks.
+    cell("copy_clock_east", BUFFER, "apb", {"A": "clknet_leaf_3_clk_apb", "X": "mask_copy_clock_east"}, "clock")
+    cell("copy_clock_west", BUFFER, "apb", {"A": "clknet_leaf_3_clk_apb", "X": "mask_copy_clock_west"}, "clock")
+    cell("arm_east", BUFFER, "n1_2", {"A": ARM, "X": "mask_arm_east"}, "enable")
+    cell("arm_west", BUFFER, "n1_1", {"A": ARM, "X": "mask_arm_west"}, "enable")
+    for bit in range(9):
+        cluster, clock, enable = COPY_CLOCK[bit]
+        cell(f"copy_{bit}", FLOP, cluster,
+             {"CLK": clock, "SCE": enable, "SCD": f"mask_apb_{bit}", "D": f"mask_copy_{bit}",
+              "RESET_B": f"mask_one_{cluster}", "Q": f"mask_copy_{bit}"},
+             f"u_apb_regs.cross_superlayer_mask[{bit}]")
+
+    # In shift mode both clocks are one, and bit 8's copy and its shadow share
+    # a cluster, so a delay cell holds the shadow's input.
+    cell("copy_8_hold", "sg13g2_dlygate4sd3_1", "n1_1", {"A": "mask_copy_8", "X": "mask_copy_8_delayed"}, "hold")
 
     # core shadow, its enable buffered in two levels under the fanout limit
     cell("load_constants", BUFFER, "n0_2", {"A": LOAD_CONSTANTS, "X": "mask_load_constants"}, "enable")
@@ -155,7 +176,7 @@ def build():
     for bit in range(9):
         cluster, clock = SHADOW_CLOCK[bit]
         enable = "mask_load_constants_east" if cluster == "n0_3" else "mask_load_constants"
-        source = "mask_apb_8_delayed" if bit == 8 else f"mask_apb_{bit}"
+        source = "mask_copy_8_delayed" if bit == 8 else f"mask_copy_{bit}"
         cell(f"shadow_{bit}", FLOP, cluster,
              {"CLK": clock, "SCE": enable, "SCD": source, "D": f"mask_shadow_{bit}",
               "RESET_B": f"mask_one_{cluster}", "Q": f"mask_shadow_{bit}"},
@@ -215,6 +236,11 @@ def build():
     return cells, moves
 
 
+# Metal revision 0x20 to 0x21: bit 0 of the revision field reads its tie-hi
+# cell in place of its tie-lo cell
+REVISION_STEP = "move_loads u_apb_regs.u_revision.g_bit[0].low u_apb_regs.u_revision.g_bit[0].high"
+
+
 def main():
     cells, moves = build()
     taken = {}
@@ -240,6 +266,9 @@ def main():
                 out.append(f"net {net}")
             out.append(f"connect {instance}/{pin} {net}")
         out.append("")
+    out.append("# revision field, ID bits 15:8")
+    out.append(REVISION_STEP)
+    out.append("")
     out.append("# loads moved onto the new nets")
     for pin, net in moves:
         if net.startswith("mask_") and net not in nets:
