@@ -6,7 +6,10 @@ import math
 SUPERLAYERS = 9
 CONTEXTS = 4
 # ID bits 15:8, base revision above metal revision
-REVISION = 0x20
+REVISION = 0x21
+# SL_MASK in FORMAT bits 24:16, the one constant that rst_apb_n clears
+SL_MASK_BITS = 0x1FF
+SL_MASK_SHIFT = 16
 READY_DELAY = 12
 RESULT_DELAY = 6
 HEADER_SPACING = 48
@@ -131,6 +134,14 @@ def decode_segment(bits):
     return Segment((bits >> 19) & 1, (bits >> 18) & 1, (bits >> 9) & 0x1FF, bits & 0x1FF)
 
 
+def masked(candidate, sl_mask):
+    """The candidate as the fit sees it, with the segments of masked superlayers absent."""
+    if not sl_mask:
+        return candidate
+    segments = tuple(ABSENT if sl_mask >> s & 1 else segment for s, segment in enumerate(candidate.segments))
+    return Candidate(candidate.phi0, candidate.curv, segments)
+
+
 # constants
 
 @dataclass(frozen=True)
@@ -140,6 +151,7 @@ class Constants:
     pseudo_weight: int = 4
     pseudo_z: int = 0
     chi2_shift: int = 0
+    sl_mask: int = 0
 
     def weight(self, s):
         return self.weights[WEIGHT_SUPERLAYERS.index(s)]
@@ -152,17 +164,18 @@ class Constants:
             T0_INIT: self.t0_init & 0xFFFF,
             WEIGHTS: weights,
             PSEUDO: (self.pseudo_z & 0xFFFF) << 16 | self.pseudo_weight,
-            FORMAT: self.chi2_shift,
+            FORMAT: self.sl_mask << SL_MASK_SHIFT | self.chi2_shift,
         }
 
     @classmethod
-    def from_registers(cls, t0_init, weights, pseudo, chi2_format):
+    def from_registers(cls, t0_init, weights, pseudo, format_value):
         return cls(
             wrap(t0_init, 16),
             tuple((weights >> (8 * index)) & 0xFF for index in range(4)),
             pseudo & 0xFF,
             wrap(pseudo >> 16, 16),
-            chi2_format & 0x1F,
+            format_value & 0x1F,
+            (format_value >> SL_MASK_SHIFT) & SL_MASK_BITS,
         )
 
 
@@ -385,6 +398,7 @@ def lane_geometry(candidate, constants):
 def fit_event(candidates, constants, lanes, read_table):
     """Fit one non-empty event. read_table(s, bin, iteration, lane) gives the SRAM word."""
     assert 1 <= len(candidates) <= lanes
+    candidates = [masked(candidate, constants.sl_mask) for candidate in candidates]
     geometry = [lane_geometry(candidate, constants) for candidate in candidates]
     t0 = constants.t0_init
     fit = EventFit([], [t0])
@@ -564,7 +578,7 @@ PROTOCOL = 0x058
 CORE_STATUS = 0x05C
 
 REGISTER_MASK = {
-    T0_INIT: 0x0000FFFF, WEIGHTS: 0xFFFFFFFF, PSEUDO: 0xFFFF00FF, FORMAT: 0x0000001F,
+    T0_INIT: 0x0000FFFF, WEIGHTS: 0xFFFFFFFF, PSEUDO: 0xFFFF00FF, FORMAT: 0x01FF001F,
     TBL_ADDR: 0x000F01FF, TBL_WDATA_LO: 0xFFFFFFFF, TBL_WDATA_HI: 0xFFFFFFFF,
 }
 CONSTANT_REGISTERS = (T0_INIT, WEIGHTS, PSEUDO, FORMAT)
@@ -722,6 +736,8 @@ class Shama3DF:
                 self.ready.set(cycle, cycle, False)
                 self.committed.cut(cycle)
                 self.committed.set(cycle, cycle, False)
+                if FORMAT in self.registers:
+                    self.registers[FORMAT] &= ~(SL_MASK_BITS << SL_MASK_SHIFT)
                 if self.busy_until > cycle:
                     self.waits_for_acknowledge = True
             elif kind == "apb active":

@@ -3,14 +3,15 @@
 
 import sys
 import traceback
+from dataclasses import replace
 from pathlib import Path
 
 sys.path.append(str(Path(__file__).resolve().parent))
 
 from shama3df_model import (  # noqa: E402
-    ARC_CORRECTION, DRIFT_Z, GAIN, STEREO, SUPERLAYERS, WIRE_PITCH, Candidate, Constants,
-    FitCoefficients, Segment, derived_geometry, fit_coefficients, fit_event, interpolate, line_fit,
-    t0_step, table_address, table_word, unpack_result,
+    ARC_CORRECTION, COMMIT, DRIFT_Z, FORMAT, GAIN, PSEUDO, STATUS, STEREO, SUPERLAYERS, T0_INIT, WEIGHTS,
+    WIRE_PITCH, Candidate, Constants, FitCoefficients, Segment, Shama3DF, derived_geometry, fit_coefficients,
+    fit_event, identification, interpolate, line_fit, t0_step, table_address, table_word, unpack_result,
 )
 import gen_cases  # noqa: E402
 
@@ -170,6 +171,59 @@ def test_singular_record():
     assert fit_coefficients([], [], 4) == FitCoefficients(True)
     assert fit_coefficients([500], [16], 0) == FitCoefficients(True)
     assert not fit_coefficients([500], [16], 1).singular
+
+
+def test_superlayer_mask():
+    # a masked superlayer is an absent segment in every record of the event
+    rng = gen_cases.random.Random(5)
+    records = [gen_cases.candidate(gen_cases.random_track(rng), 1.0, rng) for _ in range(3)]
+    for sl_mask in [1 << s for s in range(SUPERLAYERS)] + [0x033, 0x0AA, 0x155, 0x1FF]:
+        absent = [replace(value, segments=tuple(Segment() if sl_mask >> s & 1 else segment
+                                                for s, segment in enumerate(value.segments)))
+                  for value in records]
+        masked = fit_event(records, Constants(sl_mask=sl_mask), 3, realistic_table)
+        reference = fit_event(absent, Constants(), 3, realistic_table)
+        assert (masked.words, masked.t0) == (reference.words, reference.t0), hex(sl_mask)
+
+    # all nine masked: singular, no axial hit, T0 left at its start value
+    constants = Constants(t0_init=80, pseudo_z=-32, sl_mask=0x1FF)
+    for fields in map(unpack_result, fit_event(records, constants, 3, realistic_table).words):
+        assert fields.singular and fields.no_axial and not fields.hit_saturated
+        assert (fields.t0, fields.z0, fields.cot, fields.chi2) == (5, -32, 0, 0)
+
+    # one stereo hit left is enough with the pseudo-point and singular without it
+    one = Constants(sl_mask=0x02A)
+    assert not unpack_result(fit_event(records[:1], one, 3, realistic_table).words[0]).singular
+    assert unpack_result(fit_event(records[:1], replace(one, pseudo_weight=0), 3, realistic_table).words[0]).singular
+
+    # a masked hit does not set hit_saturated
+    segments = tuple(Segment(1, 0, 0, 0) if s in (0, 4) else Segment() for s in range(SUPERLAYERS))
+    fields = unpack_result(fit_event([Candidate(0, 0, segments)], Constants(t0_init=16, sl_mask=0x010), 3,
+                                     flat_table).words[0])
+    assert fields.hit_saturated
+    fields = unpack_result(fit_event([Candidate(0, 0, segments)], Constants(t0_init=16, sl_mask=0x011), 3,
+                                     flat_table).words[0])
+    assert not fields.hit_saturated and fields.singular
+
+
+def test_format_register():
+    assert Constants(chi2_shift=5, sl_mask=0x1A5).registers()[FORMAT] == 0x01A5_0005
+    constants = Constants.from_registers(0, 0, 0, 0xFFFF_FFFF)
+    assert (constants.chi2_shift, constants.sl_mask) == (0x1F, 0x1FF)
+    assert identification(3) == 0x3DF0_2103
+
+
+def test_apb_reset_clears_mask():
+    # rst_apb_n clears SL_MASK and committed, keeps CHI2_SHIFT, and the core
+    # keeps the committed mask in its shadow
+    stimulus = [(0, "RA", 4), (0, "RC", 4), (30, "AW", T0_INIT, 0), (40, "AW", WEIGHTS, 0x10101010),
+                (50, "AW", PSEUDO, 4), (60, "AW", FORMAT, 0x0155_0003), (70, "AW", COMMIT, 0),
+                (400, "RA", 5), (405, "AR", FORMAT), (415, "AR", STATUS), (1000, "END")]
+    model = Shama3DF(3, fit=False).run(stimulus)
+    reads = {access.address: access for access in model.accesses if not access.write}
+    assert reads[FORMAT].expected == 3 and reads[FORMAT].err == 0
+    assert reads[STATUS].mask & 1 and not reads[STATUS].expected & 1
+    assert model.shadow.possible(600) == {Constants(0, (16, 16, 16, 16), 4, 0, 3, 0x155)}
 
 
 def main():
