@@ -67,7 +67,9 @@
       "+test=apb_reset",
       "+test=reset_edges",
       "+test=protocol",
-      "+test=random"
+      "+test=random",
+      "+test=mask",
+      "+test=mask_reset"
     ]
   },
   "spec": "doc/plan.rst",

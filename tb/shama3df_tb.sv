@@ -16,6 +16,12 @@ module shama3df_tb;
   // An empty event's word has only these bits: last, empty and t0
   localparam logic [63:0] EMPTY_WORD_BITS = 64'h80FF_F800_0000_0000;
 
+  // Superlayer mask
+  localparam logic [13:0] FORMAT_WORD = 14'h007;
+  localparam logic [13:0] COMMIT_WORD = 14'h008;
+  localparam logic [8:0] AXIAL_SUPERLAYERS = 9'b1_0101_0101;
+  localparam logic [8:0] ALL_SUPERLAYERS = 9'h1ff;
+
   typedef enum logic [2:0] {
     STIM_WORD,
     STIM_CORE_RESET,
@@ -54,10 +60,18 @@ module shama3df_tb;
     int line;
   } result_t;
 
+  // A framed west event, with the mask that its header found in the shadow
+  // and the present bits of its records, nine bits a record
   typedef struct packed {
+    int header_cycle;
     int last_cycle;
     int records;
     logic spacing_kept;
+    logic mask_known;
+    logic [8:0] mask;
+    logic [62:0] present;
+    logic after_core_reset;
+    logic after_apb_reset;
   } west_event_t;
 
   typedef enum logic [1:0] {
@@ -145,6 +159,7 @@ module shama3df_tb;
   int west_position;
   int west_header_cycle;
   bit west_spacing_kept;
+  west_event_t west_header;
   west_event_t west_events[$];
 
   // East event under way
@@ -155,6 +170,7 @@ module shama3df_tb;
   int east_first_cycle;
   logic [11:0] east_t0;
   logic east_no_axial;
+  logic [6:0] east_singular;
 
   // Figures
   int worst_latency;
@@ -173,6 +189,26 @@ module shama3df_tb;
   int apb_quiet_edges;
   bit apb_checks_on;
   bit apb_expect_no_wait;
+
+  // Superlayer mask. The shadow holds the mask of the last COMMIT that ended
+  // without apb_pslverr, through an APB reset and through a core reset with
+  // its automatic transfer.
+  logic [8:0] format_mask;
+  logic [8:0] shadow_mask;
+  bit shadow_mask_known;
+  int core_resets;
+  int core_release_apb_edges;
+  bit apb_reset_since_commit;
+  bit apb_reset_with_mask;
+  bit format_cleared_by_reset;
+  bit previous_known;
+  logic [8:0] previous_mask;
+  int previous_close_cycle;
+
+  // Functional coverage: hits of each item, and the items that the case
+  // names in its expected results
+  int cover_count[string];
+  string cover_goals[$];
 
   // Messages and verdict
 
@@ -213,6 +249,13 @@ module shama3df_tb;
     return $sformatf("%h (last %0d lane %0d vsat %0d hsat %0d noax %0d sing %0d empty %0d t0 %h chi2 %h z0 %h cot %h)",
                      word, word[63], word[62:60], word[59], word[58], word[57], word[56], word[55],
                      word[54:43], word[42:31], word[30:16], word[15:0]);
+  endfunction
+
+  function automatic void count_cover(input string item);
+    if (cover_count.exists(item))
+      cover_count[item]++;
+    else
+      cover_count[item] = 1;
   endfunction
 
   // Case file parsing
@@ -383,6 +426,14 @@ module shama3df_tb;
       split_line(line);
       if (tokens.size() == 0 || tokens[0].getc(0) == 8'h23 || tokens[0] == "C")
         continue;
+      if (tokens[0] == "COVER") begin
+        if (tokens.size() != 2) begin
+          report_error($sformatf("%s line %0d cannot be read: %s", path, number, line));
+          finish_run();
+        end
+        cover_goals.push_back(tokens[1]);
+        continue;
+      end
       entry = '0;
       entry.line = number;
       good = tokens.size() == 3 && parse_hex(tokens[0], entry.word) && parse_decimal(tokens[1], entry.cycle) &&
@@ -421,6 +472,8 @@ module shama3df_tb;
         return;
       end
       if (west_position > 0 && kind == 2'b11 && word[61:60] == 2'(west_position - 1)) begin
+        for (int k = 0; k < 3; k++)
+          west_header.present[9 * west_record + 3 * (west_position - 1) + k] = word[20 * k + 19];
         if (west_position < 3) begin
           west_position++;
         end else if (west_record + 1 < west_records) begin
@@ -428,7 +481,8 @@ module shama3df_tb;
           west_position = 0;
         end else begin
           west_in_event = 0;
-          west_events.push_back('{last_cycle: cycle, records: west_records, spacing_kept: west_spacing_kept});
+          west_header.last_cycle = cycle;
+          west_events.push_back(west_header);
         end
         return;
       end
@@ -440,8 +494,21 @@ module shama3df_tb;
     count = int'(word[58:56]);
     if (count > LANES)
       return;
+
+    // The shadow may change while a COMMIT is under way, so the mask of a
+    // header in that time is not known.
+    west_header = '0;
+    west_header.header_cycle = cycle;
+    west_header.last_cycle = cycle;
+    west_header.records = count;
+    west_header.spacing_kept = west_spacing_kept;
+    west_header.mask = shadow_mask;
+    west_header.mask_known = shadow_mask_known &&
+                             !(apb_state != APB_IDLE && apb_current.write && apb_current.address[15:2] == COMMIT_WORD);
+    west_header.after_core_reset = core_resets > 1;
+    west_header.after_apb_reset = apb_reset_since_commit;
     if (count == 0) begin
-      west_events.push_back('{last_cycle: cycle, records: 0, spacing_kept: west_spacing_kept});
+      west_events.push_back(west_header);
       return;
     end
     west_in_event = 1;
@@ -499,6 +566,10 @@ module shama3df_tb;
               track_west_word(entry.word);
           end
           STIM_CORE_RESET: begin
+            if (core_resets > 0 && shadow_mask_known && shadow_mask != 0 && (west_in_event || west_events.size() != 0))
+              count_cover("mask_core_reset");
+            core_resets++;
+            previous_known = 0;
             rst_core_n = 1'b0;
             core_release = cycle + entry.data;
             core_active_cycle = 32'h7fff_ffff;
@@ -509,6 +580,15 @@ module shama3df_tb;
             east_open = 0;
           end
           STIM_APB_RESET: begin
+            if (cycle > 0) begin
+              if ((format_mask != 0 || (shadow_mask_known && shadow_mask != 0)) &&
+                  (west_in_event || west_events.size() != 0))
+                count_cover("mask_apb_reset");
+              apb_reset_since_commit = 1;
+            end
+            apb_reset_with_mask = format_mask != 0;
+            format_cleared_by_reset = format_mask != 0;
+            format_mask = '0;
             rst_apb_n = 1'b0;
             apb_release = cycle + entry.data;
           end
@@ -529,6 +609,39 @@ module shama3df_tb;
   endtask
 
   // East monitor and scoreboard
+
+  // Coverage of a fitted event under a mask, from its present bits and the
+  // singular and no_axial bits of its words
+  task automatic cover_event(input west_event_t event_info);
+    logic [8:0] record_present;
+    logic [8:0] hits;
+    logic [8:0] axial_present;
+
+    hits = '0;
+    axial_present = '0;
+    for (int r = 0; r < event_info.records; r++) begin
+      record_present = event_info.present[9 * r +: 9];
+      hits |= record_present & event_info.mask;
+      axial_present |= record_present & AXIAL_SUPERLAYERS;
+      if (east_singular[r] && (record_present & event_info.mask & ~AXIAL_SUPERLAYERS) != 0)
+        count_cover("mask_singular");
+    end
+    if (hits == 0)
+      return;
+
+    if ($countones(event_info.mask) == 1)
+      count_cover((event_info.mask & AXIAL_SUPERLAYERS) != 0 ? "mask_axial" : "mask_stereo");
+    else if (event_info.mask == ALL_SUPERLAYERS)
+      count_cover("mask_all");
+    else if ($countones(hits) >= 2)
+      count_cover("mask_several");
+    if (east_no_axial && axial_present != 0 && (axial_present & ~event_info.mask) == 0)
+      count_cover("mask_no_axial");
+    if (event_info.after_core_reset)
+      count_cover("mask_after_core_reset");
+    if (event_info.after_apb_reset)
+      count_cover("mask_after_apb_reset");
+  endtask
 
   task automatic close_east_event(input int at_cycle, input int model_latency);
     int match;
@@ -563,6 +676,23 @@ module shama3df_tb;
       report_error($sformatf("cycle %0d: latency %0d is over %0d", at_cycle, latency, LATENCY_LIMIT));
     if (latency > worst_latency)
       worst_latency = latency;
+
+    // With every superlayer masked no record has a hit left.
+    if (west_events[match].records > 0 && west_events[match].mask_known) begin
+      if (west_events[match].mask == ALL_SUPERLAYERS &&
+          (!east_no_axial || east_singular != 7'((1 << east_words) - 1)))
+        report_error($sformatf("cycle %0d: event with every superlayer masked has a word without singular or no_axial",
+                               at_cycle));
+      cover_event(west_events[match]);
+      if (previous_known && west_events[match].mask != previous_mask &&
+          west_events[match].header_cycle < previous_close_cycle)
+        count_cover("mask_change");
+      previous_known = 1;
+      previous_mask = west_events[match].mask;
+      previous_close_cycle = at_cycle;
+    end else if (west_events[match].records > 0) begin
+      previous_known = 0;
+    end
     for (int i = 0; i <= match; i++)
       void'(west_events.pop_front());
 
@@ -586,6 +716,7 @@ module shama3df_tb;
       east_first_cycle = at_cycle;
       east_t0 = word[54:43];
       east_no_axial = word[57];
+      east_singular = '0;
     end else begin
       if (at_cycle != east_last_cycle + 1)
         report_error($sformatf("cycle %0d: gap of %0d cycles inside an event", at_cycle, at_cycle - east_last_cycle - 1));
@@ -594,6 +725,8 @@ module shama3df_tb;
       if (word[54:43] != east_t0 || word[57] != east_no_axial)
         report_error($sformatf("cycle %0d: t0 or no_axial differs between words of one event", at_cycle));
     end
+    if (lane < 7)
+      east_singular[lane] = word[56];
     east_words++;
     east_last_lane = lane;
     east_last_cycle = at_cycle;
@@ -638,6 +771,11 @@ module shama3df_tb;
       report_error($sformatf("event still open at the END cycle %0d", end_cycle));
     if (apb_queue.size() != 0 || apb_state != APB_IDLE)
       report_error($sformatf("APB commands not finished by the END cycle %0d", end_cycle));
+    foreach (cover_count[item])
+      $display("cover %s %0d", item, cover_count[item]);
+    foreach (cover_goals[i])
+      if (!cover_count.exists(cover_goals[i]))
+        report_error($sformatf("coverage item %s not reached", cover_goals[i]));
     finish_run();
   endtask
 
@@ -675,6 +813,31 @@ module shama3df_tb;
              (ready_data & apb_current.mask) !== apb_current.alternative)
       report_error($sformatf("cycle %0d: %s returned %h, expected %h under mask %h", cycle, name, ready_data,
                              apb_current.data, apb_current.mask));
+    else if (ready_error === 1'b0)
+      follow_mask(ready_data);
+
+    // a COMMIT that ends with apb_pslverr may or may not have loaded the shadow
+    if (apb_current.write && apb_current.address[15:2] == COMMIT_WORD && ready_error !== 1'b0)
+      shadow_mask_known = 0;
+  endtask
+
+  // the mask through FORMAT and COMMIT, after a transfer that passed
+  task automatic follow_mask(input logic [31:0] ready_data);
+    if (apb_current.address[15:2] == FORMAT_WORD && apb_current.write) begin
+      format_mask = apb_current.data[24:16];
+      format_cleared_by_reset = 0;
+      if (apb_waited > 0)
+        count_cover("format_write_wait");
+    end else if (apb_current.address[15:2] == FORMAT_WORD && apb_current.mask[24:16] == ALL_SUPERLAYERS) begin
+      if (ready_data[24:16] != 0)
+        count_cover("format_readback");
+      else if (format_cleared_by_reset)
+        count_cover("format_cleared");
+    end else if (apb_current.address[15:2] == COMMIT_WORD && apb_current.write) begin
+      shadow_mask = format_mask;
+      shadow_mask_known = 1;
+      apb_reset_since_commit = 0;
+    end
   endtask
 
   // Reads of these answer in the access phase, except in the four clk_apb
@@ -708,6 +871,7 @@ module shama3df_tb;
       ready_data = apb_prdata;
       @(posedge clk_apb);
       apb_quiet_edges = (rst_apb_n === 1'b1) ? apb_quiet_edges + 1 : 0;
+      core_release_apb_edges = (rst_core_n === 1'b1) ? core_release_apb_edges + 1 : 0;
 
       // transfer in progress
       if (apb_state != APB_IDLE && (apb_cut || rst_apb_n !== 1'b1)) begin
@@ -743,6 +907,10 @@ module shama3df_tb;
         apb_state = APB_SETUP;
         apb_cut = 0;
         apb_expect_no_wait = !apb_current.write && simple_register(apb_current.address) && apb_quiet_edges >= 4;
+        if (core_resets > 1 && core_release_apb_edges == 1 && (format_mask != 0 || shadow_mask != 0))
+          count_cover("access_after_core_reset");
+        if (apb_quiet_edges == 1 && apb_reset_with_mask)
+          count_cover("access_after_apb_reset");
       end
 
       #1;
@@ -844,6 +1012,19 @@ module shama3df_tb;
     apb_quiet_edges = 0;
     apb_checks_on = 0;
     apb_expect_no_wait = 0;
+    west_header = '0;
+    east_singular = '0;
+    format_mask = '0;
+    shadow_mask = '0;
+    shadow_mask_known = 0;
+    core_resets = 0;
+    core_release_apb_edges = 0;
+    apb_reset_since_commit = 0;
+    apb_reset_with_mask = 0;
+    format_cleared_by_reset = 0;
+    previous_known = 0;
+    previous_mask = '0;
+    previous_close_cycle = 0;
 
     // settings
     test_name = "";
