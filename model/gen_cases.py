@@ -1333,11 +1333,16 @@ def mask(run):
                  "mask_change", "format_readback"]
 
 
+# offsets of rst_apb_n from the queue cycle of a COMMIT, around the core's capture
+COMMIT_CUTS = (4, 6, 8, 10, 12, 14)
+
+
 def mask_reset(run):
     """Each reset alone with a superlayer mask set, in mid-traffic."""
     first = replace(DEFAULT, sl_mask=mask_of((3, 6)))
     second = replace(first, sl_mask=mask_of((0, 4, 8)))
     cleared = replace(second, sl_mask=0)
+    held = replace(cleared, sl_mask=first.sl_mask)
     run.start(first)
     rng = run.random
     pool = Pool(rng, 2)
@@ -1361,8 +1366,11 @@ def mask_reset(run):
         assert_mask_shows(run, candidates, second, cleared)
     for candidates in last:
         assert_mask_shows(run, candidates, cleared, second)
+    cut_events = events(len(COMMIT_CUTS), held.sl_mask)
+    for candidates in cut_events:
+        assert_mask_shows(run, candidates, held, cleared)
     bins = mask_bins(run, before + [early] + after, first) | mask_bins(run, around, second) | \
-        mask_bins(run, last, cleared)
+        mask_bins(run, last, cleared) | mask_bins(run, cut_events, held)
     run.load(bins)
 
     # rst_core_n while the last event loads and the ones before it iterate,
@@ -1424,9 +1432,24 @@ def mask_reset(run):
         run.send(candidates, header)
         header += HEADER_SPACING
     run.read_counters(header + 200)
-    run.read_constants()
+
+    # rst_apb_n while a COMMIT of the set already in the shadow is in flight,
+    # at offsets around the core's capture. The core takes the set in full or
+    # not at all, and both give the same words, unless the shadow gets the
+    # mask that the reset has cleared.
+    for offset, candidates in zip(COMMIT_CUTS, cut_events):
+        run.set_constants(held)
+        cut = run.write(COMMIT, 0)
+        run.apb_reset(cut + offset, 5)
+        run.read(FORMAT)
+        header = max(run.after_apb(20), cut + COMMAND_WINDOW)
+        run.notes.append(f"{cut}: COMMIT of mask {held.sl_mask:03x} cut by rst_apb_n {offset} cycles later")
+        run.send(candidates, header)
+        run.apb = header + HEADER_SPACING
+    run.read_constants(run.west + 200)
     run.cover = ["mask_core_reset", "mask_after_core_reset", "access_after_core_reset", "format_write_wait",
-                 "mask_apb_reset", "mask_after_apb_reset", "access_after_apb_reset", "format_cleared"]
+                 "mask_apb_reset", "mask_after_apb_reset", "access_after_apb_reset", "format_cleared",
+                 "mask_commit_cut"]
 
 
 BUILDERS = {

@@ -72,6 +72,7 @@ module shama3df_tb;
     logic [62:0] present;
     logic after_core_reset;
     logic after_apb_reset;
+    logic after_commit_cut;
   } west_event_t;
 
   typedef enum logic [1:0] {
@@ -201,6 +202,8 @@ module shama3df_tb;
   bit apb_reset_since_commit;
   bit apb_reset_with_mask;
   bit format_cleared_by_reset;
+  logic [8:0] format_mask_at_reset;
+  bit commit_cut_with_mask;
   bit previous_known;
   logic [8:0] previous_mask;
   int previous_close_cycle;
@@ -507,6 +510,7 @@ module shama3df_tb;
                              !(apb_state != APB_IDLE && apb_current.write && apb_current.address[15:2] == COMMIT_WORD);
     west_header.after_core_reset = core_resets > 1;
     west_header.after_apb_reset = apb_reset_since_commit;
+    west_header.after_commit_cut = commit_cut_with_mask;
     if (count == 0) begin
       west_events.push_back(west_header);
       return;
@@ -588,6 +592,7 @@ module shama3df_tb;
             end
             apb_reset_with_mask = format_mask != 0;
             format_cleared_by_reset = format_mask != 0;
+            format_mask_at_reset = format_mask;
             format_mask = '0;
             rst_apb_n = 1'b0;
             apb_release = cycle + entry.data;
@@ -641,6 +646,8 @@ module shama3df_tb;
       count_cover("mask_after_core_reset");
     if (event_info.after_apb_reset)
       count_cover("mask_after_apb_reset");
+    if (event_info.after_commit_cut)
+      count_cover("mask_commit_cut");
   endtask
 
   task automatic close_east_event(input int at_cycle, input int model_latency);
@@ -837,6 +844,7 @@ module shama3df_tb;
       shadow_mask = format_mask;
       shadow_mask_known = 1;
       apb_reset_since_commit = 0;
+      commit_cut_with_mask = 0;
     end
   endtask
 
@@ -878,6 +886,15 @@ module shama3df_tb;
         if (apb_current.error != 2)
           report_error($sformatf("cycle %0d: APB access to %h (stimulus line %0d) cut by rst_apb_n, expected pslverr %0d",
                                  cycle, apb_current.address, apb_current.line, apb_current.error));
+
+        // A cut COMMIT is done in full or not at all, so the mask is still
+        // known when it carried the mask already in the shadow.
+        if (apb_current.write && apb_current.address[15:2] == COMMIT_WORD) begin
+          if (shadow_mask_known && format_mask_at_reset == shadow_mask)
+            commit_cut_with_mask = shadow_mask != 0;
+          else
+            shadow_mask_known = 0;
+        end
         apb_state = APB_IDLE;
       end else if (apb_state == APB_SETUP) begin
         apb_state = APB_ACCESS;
@@ -1022,6 +1039,8 @@ module shama3df_tb;
     apb_reset_since_commit = 0;
     apb_reset_with_mask = 0;
     format_cleared_by_reset = 0;
+    format_mask_at_reset = '0;
+    commit_cut_with_mask = 0;
     previous_known = 0;
     previous_mask = '0;
     previous_close_cycle = 0;
