@@ -315,8 +315,8 @@ the core and hold ``apb_pready`` low until the core has answered.
    * - 0x01C
      - ``FORMAT``
      - RW
-     - 4:0 ``CHI2_SHIFT``
-     - Scale of the ``chi2`` field
+     - 4:0 ``CHI2_SHIFT``, 24:16 ``SL_MASK``
+     - Scale of the ``chi2`` field, superlayers left out of the fit
    * - 0x020
      - ``COMMIT``
      - WO
@@ -379,7 +379,8 @@ stop at 0xFFFF and are cleared only by the core reset.
 ``T0_INIT``, ``WEIGHTS``, ``PSEUDO``, ``FORMAT``, ``TBL_ADDR`` and the two
 ``TBL_WDATA`` registers are not reset by either reset. They are undefined after
 power-up until written. ``TBL_RDATA_LO`` and ``TBL_RDATA_HI`` are also not
-reset.
+reset. The one exception is ``SL_MASK``, which ``rst_apb_n`` clears to 0, so
+that after an APB reset every superlayer is used.
 
 Revision
 ~~~~~~~~
@@ -398,8 +399,8 @@ in metal to one of two tie cells, so a metal-only change can set any value.
      - 0x01, a fixed value from before the field was split
    * - 1.2
      - 0x20, base revision 2, metal revision 0
-
-The next metal-only change of release 1.2 reads 0x21.
+   * - 1.2.1
+     - 0x21, base revision 2, metal revision 1
 
 STATUS bits
 ~~~~~~~~~~~
@@ -416,6 +417,27 @@ STATUS bits
 - ``busy`` is 1 from the start of a transfer to the core until its
   acknowledge has fallen again, which is a few cycles after the APB transfer
   that carried it has ended.
+
+Superlayer mask
+~~~~~~~~~~~~~~~
+
+A superlayer can fail while the experiment runs, for example after a
+high-voltage trip, and the trigger must then fit without it. Bit ``s`` of
+``SL_MASK`` takes superlayer ``s`` out of the fit. In an event fitted under a
+mask, every segment of a masked superlayer is treated as absent (``present``
+0) in every record of the event: in each lane's residuals and fits, in the
+chi-square, in ``hit_saturated`` and in the T0 sums of all three iterations.
+The rules for absent segments then decide every result. For example, with
+superlayers 1 and 3 masked and a ``PSEUDO`` weight of 0, a record whose only
+other stereo hit is in superlayer 5 has one stereo hit left, too few for a z
+fit, and its word is ``singular``. With all nine masked every word of the
+event is ``singular`` and ``no_axial``, and ``t0`` is that of an empty event.
+With ``SL_MASK`` 0 every result is exactly that of release 1.2.
+
+``SL_MASK`` is a constant like the others. It reaches the core only through
+a ``COMMIT`` or the automatic transfer after a core reset, and each event uses
+the mask that was in the shadow at its header's cycle. A ``FORMAT`` read
+returns ``SL_MASK`` as written.
 
 Table word
 ~~~~~~~~~~
@@ -441,9 +463,9 @@ drift times from ``b`` ns to ``b + 1`` ns.
 Commands
 --------
 
-``COMMIT`` copies ``T0_INIT``, ``WEIGHTS``, ``PSEUDO`` and ``FORMAT`` into the
-core's constant shadow and sets ``committed``. The shadow is loaded before the
-``COMMIT`` ends. ``TBL_CMD`` with bit 0 set
+``COMMIT`` copies ``T0_INIT``, ``WEIGHTS``, ``PSEUDO`` and ``FORMAT``, with
+``SL_MASK``, into the core's constant shadow and sets ``committed``. The
+shadow is loaded before the ``COMMIT`` ends. ``TBL_CMD`` with bit 0 set
 writes the 64-bit word ``TBL_WDATA_HI:TBL_WDATA_LO`` to bin ``TBL_ADDR[8:0]``
 of table ``TBL_ADDR[19:16]``. ``TBL_CMD`` with bit 0 clear reads that word into
 ``TBL_RDATA_HI:TBL_RDATA_LO``. A read of ``ACCEPTED``, ``DROPPED``,
@@ -458,10 +480,11 @@ flight, a write to ``T0_INIT``, ``WEIGHTS``, ``PSEUDO``, ``FORMAT``,
 ``TBL_ADDR`` or ``TBL_WDATA_*`` waits (``apb_pready`` low) until it is done.
 
 After a core reset the shadow is invalid and the core asks for constants. The
-APB side then sends the constant registers by itself, as for a ``COMMIT``,
-when ``committed`` is 1 and no command is in flight. If ``committed`` is 0 the
-shadow stays invalid until the next ``COMMIT``, so a set that was never
-committed, or only partly rewritten since, never reaches the core.
+APB side then sends the constant registers by itself, ``SL_MASK`` included,
+as for a ``COMMIT``, when ``committed`` is 1 and no command is in flight. If
+``committed`` is 0 the shadow stays invalid until the next ``COMMIT``, so a
+set that was never committed, or only partly rewritten since, never reaches
+the core.
 
 Resets
 ------
@@ -470,7 +493,9 @@ Each reset may be asserted alone, at any time.
 
 ``rst_core_n`` clears the whole fitter: every event in flight is lost without
 a result, the counters are cleared, the shadow becomes invalid and the east
-port is idle (``trk_valid`` 0). The x-t tables keep their contents. Release
+port is idle (``trk_valid`` 0). The shadow's registers themselves are not
+reset, and the automatic transfer reloads them with the committed set, its
+``SL_MASK`` included. The x-t tables keep their contents. Release
 is synchronized, and the core leaves reset at the second rising edge of
 ``clk_core`` at which ``rst_core_n`` is high. The west port ignores words until
 then, and drops events (counted in ``DROPPED``) until the shadow is valid
@@ -478,13 +503,15 @@ again. A core reset must last at least three rising edges of a running
 ``clk_core``, because the flip-flops at the SRAM enables take the reset
 synchronously and are cleared only at the third edge.
 
-``rst_apb_n`` clears the APB protocol state, ``committed``, the request
-flip-flop of the crossing and the APB side's synchronizers, and nothing else.
+``rst_apb_n`` clears the APB protocol state, ``committed``, ``SL_MASK``, the
+request flip-flop of the crossing and the APB side's synchronizers, and nothing
+else.
 The acknowledge flip-flop belongs to the core and is cleared only by
 ``rst_core_n``. A register write cut by ``rst_apb_n`` may or may not have
 taken effect. While it is
 asserted, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 and no
-transfer completes. The fitter keeps running on its shadow. The constant and
+transfer completes. The fitter keeps running on its shadow, with the mask that
+was committed, until the next ``COMMIT``. The other constant registers and the
 table registers keep their values.
 
 Requests that can meet
@@ -506,12 +533,28 @@ Requests that can meet
      - Each event uses the set that was in the shadow at its header's cycle.
        A shadow load in the same cycle as a header is seen by the next event
        only.
+   * - ``COMMIT`` that changes ``SL_MASK`` while an event loads
+     - The event is fitted with the mask of its header's cycle in all three
+       iterations and in its z fits, even when the new mask reaches the
+       shadow before its last record arrives. Later headers get the new
+       mask, so events under the old and the new mask are in flight together.
    * - Automatic constant transfer and an APB command
      - One at a time. A command in its access phase goes first, else the
        automatic transfer.
    * - APB access in the first cycle after ``rst_apb_n`` ends
      - Handled normally. A command then waits for any acknowledge still high
-       from before the reset to fall.
+       from before the reset to fall. A ``FORMAT`` read gives ``SL_MASK`` 0.
+   * - ``rst_apb_n`` alone with ``SL_MASK`` set
+     - ``SL_MASK`` and ``committed`` read 0 after the reset. The core goes on
+       fitting with the mask in its shadow until the next ``COMMIT``, which
+       carries the cleared mask unless ``FORMAT`` is written first. A core
+       reset before that ``COMMIT`` leaves the shadow invalid, since
+       ``committed`` is 0.
+   * - ``rst_core_n`` alone with ``SL_MASK`` set
+     - Events in flight are lost, and the automatic transfer brings the
+       committed set back with its mask. A ``FORMAT`` write during that
+       transfer waits until it is done, so the shadow gets the committed mask
+       and the written one takes effect at the next ``COMMIT``.
    * - APB command in the first cycle after ``rst_core_n`` ends
      - Ends with ``apb_pslverr`` until ``core_ready`` reads 1, which takes up
        to three ``clk_apb`` cycles after the core leaves reset, and is handled
@@ -529,6 +572,8 @@ Requests that can meet
        so an old acknowledge never completes a newer command. After the reset
        the APB side waits four cycles for its synchronizers to settle, and then
        for any acknowledge still high to fall, before it starts a command.
+       A ``COMMIT`` that the core completes carries ``SL_MASK`` as it was
+       written, although the reset clears the register.
    * - Two events at the 48-cycle limit, with bunched words
      - Both are accepted and fitted, each within 128 cycles.
    * - Command started while ``rst_core_n`` has just fallen

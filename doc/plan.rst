@@ -197,6 +197,18 @@ nearest integer.
 Arithmetic
 ----------
 
+Present segments
+~~~~~~~~~~~~~~~~
+
+A segment is present when its ``present`` bit is set and its superlayer is
+not masked in the event's ``SL_MASK`` (*Shama-3DF interface*, section
+Superlayer mask). Every rule below that speaks of a present segment, hit or
+stereo hit counts only these. A masked superlayer's segment is thus absent in
+every record of the event, in the geometry and z fit coefficients at load
+time, in the lookups and T0 sums of all three iterations, in the z fit, the
+chi-square and ``hit_saturated``. With ``SL_MASK`` 0 every result is that of
+release 1.2, bit for bit.
+
 Candidate geometry
 ~~~~~~~~~~~~~~~~~~
 
@@ -601,12 +613,13 @@ and ``apb_regs``:
   ``sync_2ff``.
 
 The shadow is loaded in the cycle after the core sees a constant transfer's
-request, and a header copies the shadow into its context in the header's
-cycle, so an event sees exactly one constant set.
+request, and a header copies the shadow, ``SL_MASK`` included, into its
+context in the header's cycle, so an event sees exactly one constant set and
+one mask.
 
 A reset never changes a register that the other domain may be sampling.
-``rst_apb_n`` clears only the APB protocol state, ``committed``, the
-request flip-flop and the APB side's synchronizers. ``rst_core_n`` clears the core's state, including the
+``rst_apb_n`` clears only the APB protocol state, ``committed``,
+``SL_MASK``, the request flip-flop and the APB side's synchronizers. ``rst_core_n`` clears the core's state, including the
 acknowledge flip-flop, but not the SRAM contents. Each reset is asserted
 asynchronously and released through a ``reset_sync`` of two flip-flops in its
 own domain. The SRAM enables use the fully synchronous reset described under
