@@ -1334,7 +1334,7 @@ def mask(run):
 
 
 # offsets of rst_apb_n from the queue cycle of a COMMIT, around the core's capture
-COMMIT_CUTS = (4, 6, 8, 10, 12, 14)
+COMMIT_CUTS = range(2, 18)
 
 
 def mask_reset(run):
