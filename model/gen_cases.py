@@ -1333,8 +1333,10 @@ def mask(run):
                  "mask_change", "format_readback"]
 
 
-# offsets of rst_apb_n from the queue cycle of a COMMIT, around the core's capture
-COMMIT_CUTS = range(2, 18)
+# Offsets of rst_apb_n from the queue cycle of a COMMIT, around the core's
+# capture. A COMMIT queued two cycles or less before the reset may start only
+# after it, with the cleared mask, so the offsets start at 3.
+COMMIT_CUTS = range(3, 18)
 
 
 def mask_reset(run):

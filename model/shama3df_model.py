@@ -598,6 +598,7 @@ COMMAND_WINDOW = 154
 BUSY_TAIL = 16
 DECODE_EARLIEST = 2
 DECODE_LATEST = 6
+START_LATEST = 3
 
 # core_ready at the APB side: two clk_apb flip-flops after the core side, at
 # most three clk_apb cycles after it. It drops with either reset.
@@ -800,6 +801,10 @@ class Shama3DF:
         if address == TBL_CMD and (registers.get(TBL_ADDR, 0) >> 16) >= SUPERLAYERS:
             access.err = 1
             return
+        # A command queued just before rst_apb_n may start only after the
+        # release, and then carries the registers as the reset left them.
+        if self.apb_reset_in(cycle + 1, cycle + START_LATEST - 1):
+            raise Ambiguous(f"command at {cycle} may start before or after rst_apb_n")
         window_end = cycle + COMMAND_WINDOW
         if after_cut or self.waits_for_acknowledge:
             window_end += COMMAND_WINDOW
