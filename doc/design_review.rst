@@ -63,14 +63,14 @@ First review of the plan
        between events never loads, or loads while an event is half loaded.
      - The shadow loads on a commit, at any cycle; every event copies the
        constant set at its header.
-     - Bench run ``commit``.
+     - Bench runs ``commit`` and, for ``SL_MASK``, ``mask``.
    * - R6
      - high
      - After ``rst_core_n`` alone the shadow holds reset values while APB
        reads back the programmed set.
      - Constant registers are not reset; after its reset the core asks for
        the committed set and drops events until it has it.
-     - Bench run ``core_reset``.
+     - Bench runs ``core_reset`` and, for ``SL_MASK``, ``mask_reset``.
    * - R7
      - high
      - ``rst_apb_n`` just before the core samples a held table write clears
@@ -78,7 +78,9 @@ First review of the plan
        nobody addressed.
      - Held address, data and constants have no reset; only request,
        acknowledge and protocol state are reset.
-     - Bench run ``reset_edges``.
+     - Bench run ``reset_edges``. ``SL_MASK`` of release 1.2.1 is reset by
+       ``rst_apb_n``, and ``mask_reset`` cuts a ``COMMIT`` of it at 3 to 17
+       cycles. It fails (listed in ``signoff/pending``).
    * - R8
      - high
      - After stitching, ``scan_out`` is driven by a flip-flop in ``func`` with
@@ -157,7 +159,8 @@ Second review of the plan
      - ``committed`` is cleared by every constant write and set only when a
        transfer is acknowledged; constant writes wait during a transfer; the
        shadow stays invalid without a committed set.
-     - Bench run ``reset_edges``.
+     - Bench runs ``reset_edges`` and, for ``FORMAT`` writes during the
+       automatic transfer, ``mask_reset``.
    * - 3
      - medium
      - ``chi2 = S_zz - z0 * S_z - cot * S_sz`` for four hits on a line at
