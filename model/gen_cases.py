@@ -905,6 +905,17 @@ def core_reset(run):
         run.read_bin(s, bin_index)
     run.read_constants()
 
+    # One more event, cut by rst_core_n in the cycle after its last T0
+    # update (cycle P - 3 of the third iteration), while the solver hands
+    # that T0 to the formatter.
+    header = run.after_apb(20)
+    run.send(after[0], header)
+    model = Shama3DF(run.lanes).run(run.items + [(header + 400, "END")])
+    start = next(event.start for event in model.events if event.header == header)
+    reset = start + 3 * period(run.lanes) - 2
+    run.core_reset(reset, 12)
+    run.notes.append(f"rst_core_n {reset} to {reset + 11}, in the last event's result cycle")
+
 
 def apb_reset(run):
     """rst_apb_n alone in mid-traffic."""
