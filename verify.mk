@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/shama3df.toml
 SIGNOFF_JOBS ?= 4
 
-.PHONY: cases model-check bench regression ci power-sources flow-gate congestion-map signoff extra-rules
+.PHONY: cases model-check bench regression monitors ci power-sources flow-gate congestion-map signoff extra-rules
 
 # case files are generated and committed; this target rebuilds them
 cases:
@@ -27,6 +27,11 @@ bench:
 
 regression:
 	sh scripts/lanes_regression.sh
+
+# every run of the bench at the design's lane count, with the unit monitors
+BENCH_RUNS = $(shell python3 -c 'import json, sys; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON))
+monitors:
+	LANES_LIST=default RUNS="$(BENCH_RUNS)" BUILD_DIR=build/tb/monitors sh scripts/lanes_regression.sh
 
 ci:
 	sh scripts/ci.sh

@@ -37,6 +37,8 @@ function_checks() {
     --only ${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants,coverage} -j 4 --out build/signoff-ci
   # the model against the RTL at other lane counts
   step lanes sh scripts/lanes_regression.sh
+  # every bench run with the monitors bound into units
+  step monitors make -s monitors
 }
 function_checks > "$logs/function.out" 2>&1 &
 function_pid=$!
@@ -62,7 +64,7 @@ cat "$logs/function.out"
 
 passed=0
 failed=0
-for name in model signoff-function lanes flow flow-gate checks early equivalence; do
+for name in model signoff-function lanes monitors flow flow-gate checks early equivalence; do
   if [ "$(cat "$logs/$name.result" 2>/dev/null)" = PASS ]; then
     passed=$((passed + 1))
   else

@@ -8,7 +8,7 @@ lanes_list=${LANES_LIST:-"3 4 7 default"}
 runs=${RUNS:-"arith bunched random workload"}
 cases=${CASES:-tests/cases}
 build=${BUILD_DIR:-build/tb/lanes}
-jobs=4
+jobs=${JOBS:-4}
 
 # The simulator takes Verilator's options. tools/tools.mk may name another
 # one in VERILATE.
@@ -25,6 +25,9 @@ fi
 design=${DESIGN_JSON:-designs/shama3df.json}
 sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
 bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") || exit 1
+# Monitors bound into units of the design. Sign-off's bench may not reach
+# inside the design, so they are built here only.
+monitors=${MONITORS-"tb/solver_reset_monitor.sv tb/table_write_monitor.sv"}
 sram_models="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 cell_models=$(ls tb/models/*.v tb/models/*.sv 2>/dev/null)
@@ -58,7 +61,7 @@ for lanes in $lanes_list; do
 
   # build
   if ! $simulator --binary --timing -Wno-fatal -j $jobs -DFUNCTIONAL --top-module shama3df_tb \
-      -Mdir "$folder/obj" $files $sram_models $cell_models $bench > "$folder/build.log" 2>&1; then
+      -Mdir "$folder/obj" $files $sram_models $cell_models $bench $monitors > "$folder/build.log" 2>&1; then
     echo "FAIL: lanes $lanes: build failed, see $folder/build.log"
     failures=$((failures + 1))
     summary="$summary
