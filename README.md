@@ -31,7 +31,8 @@ SIGNOFF PASS with `frozen` passing: 0 cells added, 0 moved, 2 nets rerouted
 0x20. Its hand-off abstract
 leaves exactly the 0.62 um envelope open on each reserved Metal5 line (record
 *Abstract of the reserved Metal5 tracks*), so the LEF check holds with no
-exception. Open: three surviving mutants that no port shows (verification
+exception. Open: three surviving mutants that no port shows, two of them
+caught outside sign-off by monitors bound into their units (verification
 plan, section Mutants), listed in `signoff/pending`; review rows M2 and M3
 (`doc/design_review.rst`), the reach of a spare flip-flop's clock and reset
 from seven and two clusters; the clock's mean register arrival, 0.52 ns
@@ -144,7 +145,7 @@ The test command is
     make ci
 
 which runs the model's self-checks, sign-off's function checks (bench,
-mutants, coverage) and the bench at four to seven lanes on four cores beside
+mutants, coverage), the bench at four to seven lanes and the unit monitors on four cores beside
 the flow on eight: the flow at full size through detailed routing, both ECO
 rounds and the GDS, the gate on slack in both modes at three corners and on
 router violations, the project's own checks (scan shift through all eight
