@@ -489,3 +489,133 @@ takes the unclocked spare flip-flops without an allowance.
        record lists them, and the specification, section Spare cells, says
        it once.
      - Documents only. No change has used a spare flip-flop yet.
+
+Review of the superlayer mask
+-----------------------------
+
+Release 1.2.1's superlayer mask (*Shama-3DF interface*, sections Superlayer
+mask, Commands, Resets and Requests that can meet; specification, sections
+Spare cells and Metal-only changes) was reviewed by a reviewer who had no
+part in it. The review read the RTL change against release 1.2 (``d34c794``),
+the change file, the release 1.2 netlist that it edits (``7_eco.v``) and the
+change's layout netlist (``8_metal.v``), where all 404 ``connect``
+statements, the masters and the revision step were found as written. Pin functions were taken from the kit's Liberty, and each net
+that the change taps was traced back to registers and ports by a script:
+
+- ``_037675_`` is 1 unless ``apb_paddr[15:2]`` addresses ``FORMAT``, so the
+  two spare inverters give the decode.
+- ``_016552_`` is the complement of ``decoding`` (``apb_psel``, state idle,
+  ``settle[3]``) and ``net108368`` is ``apb_pwrite``, so each readback MUX2
+  passes the old ``D`` of ``apb_prdata[16+i]`` except in the first cycle of a
+  ``FORMAT`` read, where the RTL loads ``register_data``.
+- ``_072596_`` is the ``D`` of ``armed`` (``arm_command || arm_automatic``),
+  ``_001687_`` is ``load_constants`` (the enable of the shadow's clock
+  gate), ``net94232`` is a buffer of ``header_valid``'s output, and
+  ``net108433`` and ``net108434`` are ``seg_data[60]`` and ``seg_data[61]``.
+- The buffer trees of ``word[19]`` and ``word[39]`` are two inverters deep,
+  so every load sees the true bit. The masking MUX2 cells take the
+  registers' outputs, and all nine present loads of each bit (the AND2 of
+  three x-t ports and ``segment[k]`` bit 1 of three lanes) moved, while
+  curvature bit 19, ``phi0`` bit 7 of lanes 0 and 2 and the scan hops
+  stayed. Lane 1's two ``phi0[7]`` registers take the true bit from
+  ``net94503`` through two BUF2.
+
+The APB register clocks from leaves of ``u_store_gate`` (four of them
+through one BUF2) and resets from the synchronized ``rst_apb_n``. The copy,
+shadow, one-cycle-old, event and segment registers clock from free leaves of
+their own clock and hold ``RESET_B`` at 1 through a spare inverter, as their
+RTL has no reset. No new or tapped net has more than eight loads, the
+revision reads 0x21, the rule report on the change's DEF passes with 96
+spares in use, and every unrouted net of that DEF is without loads.
+
+Worked cycle by cycle on the RTL, an event uses the shadow of its header's
+cycle. A shadow load in the header's cycle is seen by the next event only,
+as with ``event_seq``'s copies of the other constants, and the earliest
+segment word, two cycles after the header, meets the event mask loaded the
+cycle before. The last segment word before a header, an abandoned event, a
+dropped header (no free context or shadow invalid), an empty event followed
+at once by a header, a ``COMMIT`` while an event loads, and each reset alone
+with a mask set, with a ``FORMAT`` read in the first cycle after it, give the
+outcomes that the interface states (a ``FORMAT`` write there is row E4). In shift mode the new
+registers stay outside every chain and feed only ``D`` pins of chain
+registers, which ignore them. The APB register loads ``apb_pwdata`` whenever
+``apb_paddr`` addresses ``FORMAT``, as in the RTL. The shadow loads only on
+``load_constants``, where the RTL's transparent clock gate loads it in every
+shift cycle, and no output shows the difference. The bench runs ``mask``
+and ``mask_reset`` pass at three lanes on this commit. Not checked: the
+change's netlist against the patched RTL by the equivalence check, the bench
+at other lane counts and on the netlist, timing beyond the change's own
+reports, and the test coverage that the new registers cost, since they hold
+no known value after a shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - medium
+     - ``make metal`` on the change fails its clock report. The register
+       skew of ``clk_core`` at fast is 0.151 ns against 0.15 (release 1.2:
+       0.149). The latest register,
+       ``g_lane[0].u_fit_lane.u_geometry.entry[3].word[29]``, arrives
+       1.1177 ns instead of 1.1151, and the earliest is unchanged. Its clock
+       path is untouched, but the stage rerouted ``net95875`` beside
+       ``clknet_2_1__f__001048_``, which adds 4.7 fF of coupling to that
+       0.18 pF net, and the leaf buffer's input arrives 1.9 ps later with a
+       slower slew. Make stops there, so the rule report is not made on the
+       final layout (run by hand it passes), and ``signoff/pending`` does not
+       list the miss.
+     - Open. The stage must leave untouched nets beside the release's clock
+       nets where they are, or keep its new routes a track away from them,
+       and the change is routed again. With 1 ps of margin in the release,
+       any coupling on the latest leaf's path breaks the limit.
+     - The clock report of ``make metal`` (fails). None yet for a passing
+       layout.
+   * - E2
+     - low
+     - The specification's table in section Metal-only changes names
+       ``u_apb_regs.cross_superlayer_mask`` as the APB register reset by
+       ``rst_apb_n``. In the RTL that register is ``superlayer_mask``, and
+       ``cross_superlayer_mask`` is the copy without reset that the core
+       samples. Built from the table, the core would sample a register that
+       ``rst_apb_n`` clears, the fault of case R7. The table also has no row
+       for the copy (nine flip-flops in ``spare_n1_3``, ``spare_n0_1`` and
+       ``spare_n1_1``, two BUF2 on ``clk_apb``, two BUF2 for the arm enable
+       and a delay cell before shadow bit 8), and the readback takes one
+       NOR2 and two NAND2.
+     - The table follows the change file, with a row for the copy.
+     - Documents only.
+   * - E3
+     - low
+     - ``signoff/pending`` lists ``mask_reset`` as failing on an RTL fault
+       and coverage as unmeasured because of it, and row R7 and the
+       verification plan's Results say the same. The fault was mended by
+       the copy without reset, and ``mask`` and ``mask_reset`` both end in
+       ``BENCH PASS`` on this commit (``scripts/lanes_regression.sh`` at
+       three lanes).
+     - The two rows leave ``signoff/pending`` once sign-off's bench and
+       coverage checks pass on this RTL, and R7 and the Results are brought
+       up to date.
+     - Bench runs ``mask`` and ``mask_reset``.
+   * - E4
+     - low
+     - ``rst_core_n`` alone with a mask set, then a ``FORMAT`` write whose
+       setup phase comes at the first ``clk_apb`` edge after the reset ends.
+       ``core_wants_constants`` reaches the APB side two or three
+       ``clk_apb`` cycles later, so the write is stored first and clears
+       ``committed``, the automatic transfer never starts, and every event
+       is dropped until the next ``COMMIT``. The interface's row for this
+       reset says that the automatic transfer brings the committed mask
+       back and that a ``FORMAT`` write during it waits. The general rule
+       in section Commands gives the outcome, but the row does not.
+     - The row states that a constant write stored before the transfer
+       starts leaves the shadow invalid until the next ``COMMIT``. The logic
+       stays, since a set rewritten after the reset must not reach the core
+       half old.
+     - None yet. In ``mask_reset`` the first access after the core reset
+       is a ``FORMAT`` read, and its writes come during the transfer.
