@@ -17,6 +17,7 @@ module seg_unpack
 
   // admission
   input  logic                   shadow_valid,
+  input  logic [SUPERLAYERS-1:0] shadow_superlayer_mask,
   input  logic [CONTEXTS-1:0]    context_free,
 
   // framing
@@ -198,12 +199,42 @@ module seg_unpack
     end
   end
 
+  // Superlayer mask of the event being read
+  // The header's pulse comes a cycle after the header, so the mask is taken
+  // from a one-cycle-old copy of the shadow, as event_seq takes the other
+  // constants. Each word's mask bits are picked by its segment index as the
+  // word is registered, so that the load bus is cleared by a register.
+  logic [SUPERLAYERS-1:0] shadow_mask_previous;
+  logic [SUPERLAYERS-1:0] event_mask;
+  logic [2:0] segment_masked;
+
+  always_ff @(posedge clk) begin
+    shadow_mask_previous <= shadow_superlayer_mask;
+    if (header_valid) begin
+      event_mask <= shadow_mask_previous;
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_segment
+    always_ff @(posedge clk) begin
+      if (seg_data[61])
+        segment_masked[k] <= event_mask[6 + k];
+      else if (seg_data[60])
+        segment_masked[k] <= event_mask[3 + k];
+      else
+        segment_masked[k] <= event_mask[k];
+    end
+  end
+
   assign done_count = count;
   assign load_phi0 = word[55:32];
   assign load_curv = word[19:0];
   assign load_word_index = word[61:60];
-  assign load_segment[0] = word[19:0];
-  assign load_segment[1] = word[39:20];
-  assign load_segment[2] = word[59:40];
+
+  // A masked superlayer's segment is loaded as absent. Only the present bit
+  // is cleared, and the candidate fields that share its word bits are not.
+  for (genvar k = 0; k < 3; k++) begin : g_load_segment
+    assign load_segment[k] = {word[20 * k + 19] && !segment_masked[k], word[20 * k + 18:20 * k]};
+  end
 
 endmodule

@@ -2,6 +2,11 @@ include = ["signoff/shama3df.limits.toml", "signoff/power_sources.toml"]
 design = "designs/shama3df.json"
 patience = 3
 
+# In shift the tester drives both clock ports from one shift clock, and the
+# shift constraints time the two domains together. In the functional mode
+# the constraints keep them apart, so they stay unrelated there.
+related_clocks = [["clk_apb", "clk_core"]]
+
 # The flow's output folder; a whole run may be given a copy with -D layout=...
 [vars]
 layout = "build/shama3df"
@@ -65,7 +70,7 @@ reason = "request and acknowledge of the four-phase command channel, and the cor
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.cross_op", "u_apb_regs.cross_superlayer", "u_apb_regs.cross_bin", "u_apb_regs.cross_wdata", "u_apb_regs.cross_constants", "u_core_link.cross_answer"]
+from = ["u_apb_regs.cross_op", "u_apb_regs.cross_superlayer", "u_apb_regs.cross_bin", "u_apb_regs.cross_wdata", "u_apb_regs.cross_constants", "u_apb_regs.cross_superlayer_mask", "u_core_link.cross_answer"]
 reason = "held by the sender from before the request rises until the acknowledge falls, captured only under the synchronized request or acknowledge"
 
 # scan
