@@ -82,7 +82,7 @@ reason = "request and acknowledge of the four-phase command channel, and the cor
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.cross_op", "u_apb_regs.cross_superlayer", "u_apb_regs.cross_bin", "u_apb_regs.cross_wdata", "u_apb_regs.cross_constants", "spare_n0_1_0", "spare_n0_1_1", "spare_n0_1_2", "spare_n0_1_3", "spare_n1_1_1", "spare_n1_3_0", "spare_n1_3_1", "spare_n1_3_2", "spare_n1_3_3", "u_core_link.cross_answer"]
+from = ["u_apb_regs.cross_op", "u_apb_regs.cross_superlayer", "u_apb_regs.cross_bin", "u_apb_regs.cross_wdata", "u_apb_regs.cross_constants", "spare_apb_0", "spare_apb_1", "spare_apb_2", "spare_apb_3", "spare_n1_1_1", "spare_n1_3_0", "spare_n1_3_1", "spare_n1_3_2", "spare_n1_3_3", "u_core_link.cross_answer"]
 reason = "held by the sender from before the request rises until the acknowledge falls, captured only under the synchronized request or acknowledge; the change's spare flip-flops hold the copy of SL_MASK that the core samples, u_apb_regs.cross_superlayer_mask of the changed RTL"
 
 # scan

@@ -55,11 +55,11 @@ PWDATA = ["net108343", "net108344", "net108345", "net108346", "net108348",
 PRDATA_LOGIC = ["_094017_", "_094019_", "_094021_", "_094023_", "_094026_",
                 "_094028_", "_094030_", "_094032_", "_094034_"]
 # Bits by cluster, so that each bit's registers stand in a chain of clusters
-# down the die: APB register, shadow, previous shadow, event mask
+# down the die: APB register, its copy for the core, shadow, previous shadow,
+# event mask
 NORTH_BITS = [0, 3, 6, 2]
 APB_BITS = [1, 4, 7, 5]
-APB_CLOCK = {bit: ("apb", leaf) for bit, leaf in zip(APB_BITS, [
-    "clknet_leaf_2__000577_", "clknet_leaf_2__000577_", "clknet_leaf_1__000577_", "clknet_leaf_15__000577_"])}
+APB_CLOCK = {bit: ("n0_1", "mask_apb_clock_west") for bit in APB_BITS}
 APB_CLOCK.update({bit: ("n1_2", "mask_apb_clock") for bit in NORTH_BITS})
 APB_CLOCK[8] = ("n1_1", "clknet_leaf_14__000577_")
 
@@ -70,7 +70,8 @@ APB_RESET.update(dict(zip(NORTH_BITS, ["net94901", "net94901", "net94901", "net9
 APB_RESET[8] = "net94906"
 
 ARM = "_072596_"
-COPY_CLOCK = {bit: ("n0_1", "mask_copy_clock_west", "mask_arm_west") for bit in APB_BITS}
+COPY_CLOCK = {bit: ("apb", leaf, "mask_arm_west") for bit, leaf in zip(APB_BITS, [
+    "clknet_leaf_6_clk_apb", "clknet_leaf_6_clk_apb", "clknet_leaf_3_clk_apb", "clknet_leaf_3_clk_apb"])}
 COPY_CLOCK.update({bit: ("n1_3", "mask_copy_clock_east", "mask_arm_east") for bit in NORTH_BITS})
 COPY_CLOCK[8] = ("n1_1", "clknet_leaf_0_clk_apb", "mask_arm_east")
 
@@ -128,9 +129,10 @@ def build():
     # The FORMAT decode (net114653) has no room for more loads, so it is
     # made again from its complement, once for each half of the register.
     cell("apb_clock", BUFFER, "n1_2", {"A": "clknet_leaf_19__000577_", "X": "mask_apb_clock"}, "clock")
+    cell("apb_clock_west", BUFFER, "apb", {"A": "clknet_leaf_2__000577_", "X": "mask_apb_clock_west"}, "clock")
     for half in ("apb", "n1_2"):
         cell(f"format_{half}", INVERTER, half, {"A": FORMAT_SELECT_N, "Y": f"mask_format_{half}"}, "decode")
-    half_of = {cluster: ("apb" if cluster == "apb" else "n1_2") for cluster in ("apb", "n1_2", "n1_1")}
+    half_of = {"n0_1": "apb", "n1_2": "n1_2", "n1_1": "n1_2"}
     for bit in range(9):
         cluster, clock = APB_CLOCK[bit]
         cell(f"apb_{bit}", FLOP, cluster,
@@ -141,9 +143,11 @@ def build():
     for half in ("apb", "n1_2"):
         cell(f"read_format_n_{half}", NAND, half,
              {"A": "mask_read_cycle", "B": f"mask_format_{half}", "Y": f"mask_read_format_n_{half}"}, "readback")
-    read_half = {cluster: ("n1_2" if cluster == "n1_2" else "apb") for cluster in ("apb", "n1_2", "n1_1")}
+    # The readback sits beside apb_prdata, which is in the APB logic.
+    read_cluster = {"n0_1": "apb", "n1_2": "n1_2", "n1_1": "n1_1"}
+    read_half = {"apb": "apb", "n1_2": "n1_2", "n1_1": "apb"}
     for bit in range(9):
-        cluster = APB_CLOCK[bit][0]
+        cluster = read_cluster[APB_CLOCK[bit][0]]
         cell(f"read_{bit}", MUX, cluster,
              {"S": f"mask_read_format_n_{read_half[cluster]}", "A0": f"mask_apb_{bit}", "A1": PRDATA_LOGIC[bit],
               "X": f"mask_read_{bit}"},
@@ -155,7 +159,6 @@ def build():
     # The leaves lie in the APB logic, so two spare BUF2 there drive the far
     # copies' clocks.
     cell("copy_clock_east", BUFFER, "apb", {"A": "clknet_leaf_3_clk_apb", "X": "mask_copy_clock_east"}, "clock")
-    cell("copy_clock_west", BUFFER, "apb", {"A": "clknet_leaf_3_clk_apb", "X": "mask_copy_clock_west"}, "clock")
     cell("arm_east", BUFFER, "n1_2", {"A": ARM, "X": "mask_arm_east"}, "enable")
     cell("arm_west", BUFFER, "n1_1", {"A": ARM, "X": "mask_arm_west"}, "enable")
     for bit in range(9):
