@@ -80,7 +80,9 @@ First review of the plan
        acknowledge and protocol state are reset.
      - Bench run ``reset_edges``. ``SL_MASK`` of release 1.2.1 is reset by
        ``rst_apb_n``, and ``mask_reset`` cuts a ``COMMIT`` of it at 3 to 17
-       cycles. It fails (listed in ``signoff/pending``).
+       cycles. It failed on the first mask RTL, whose crossing register was
+       the one that the reset clears, and passes since the core samples a
+       copy without reset (``afae156``, verification plan, section Results).
    * - R8
      - high
      - After stitching, ``scan_out`` is driven by a flip-flop in ``func`` with
@@ -588,7 +590,8 @@ no known value after a shift.
        ``spare_n1_1``, two BUF2 on ``clk_apb``, two BUF2 for the arm enable
        and a delay cell before shadow bit 8), and the readback takes one
        NOR2 and two NAND2.
-     - The table follows the change file, with a row for the copy.
+     - The table follows the change file, with a row for the copy
+       (specification, section Metal-only changes).
      - Documents only.
    * - E3
      - low
@@ -598,9 +601,8 @@ no known value after a shift.
        the copy without reset, and ``mask`` and ``mask_reset`` both end in
        ``BENCH PASS`` on this commit (``scripts/lanes_regression.sh`` at
        three lanes).
-     - The two rows leave ``signoff/pending`` once sign-off's bench and
-       coverage checks pass on this RTL, and R7 and the Results are brought
-       up to date.
+     - Both rows have left ``signoff/pending``. Sign-off's bench and
+       coverage checks passed on ``9868285``, and R7 and the Results say so.
      - Bench runs ``mask`` and ``mask_reset``.
    * - E4
      - low
@@ -613,9 +615,9 @@ no known value after a shift.
        reset says that the automatic transfer brings the committed mask
        back and that a ``FORMAT`` write during it waits. The general rule
        in section Commands gives the outcome, but the row does not.
-     - The row states that a constant write stored before the transfer
-       starts leaves the shadow invalid until the next ``COMMIT``. The logic
-       stays, since a set rewritten after the reset must not reach the core
-       half old.
+     - The interface's row now states that a constant write stored before
+       the transfer starts leaves the shadow invalid until the next
+       ``COMMIT``. The logic stays, since a set rewritten after the reset
+       must not reach the core half old.
      - None yet. In ``mask_reset`` the first access after the core reset
        is a ``FORMAT`` read, and its writes come during the transfer.

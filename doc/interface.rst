@@ -554,7 +554,11 @@ Requests that can meet
      - Events in flight are lost, and the automatic transfer brings the
        committed set back with its mask. A ``FORMAT`` write during that
        transfer waits until it is done, so the shadow gets the committed mask
-       and the written one takes effect at the next ``COMMIT``.
+       and the written one takes effect at the next ``COMMIT``. A constant
+       write stored before the transfer starts (for example one whose setup
+       phase comes in the first ``clk_apb`` cycles after the reset ends)
+       clears ``committed``, so no transfer starts and the shadow stays
+       invalid, with every event dropped, until the next ``COMMIT``.
    * - APB command in the first cycle after ``rst_core_n`` ends
      - Ends with ``apb_pslverr`` until ``core_ready`` reads 1, which takes up
        to three ``clk_apb`` cycles after the core leaves reset, and is handled

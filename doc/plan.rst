@@ -2138,15 +2138,22 @@ equivalence proof can match every new register by its function.
      - Spares, clusters
      - Clock and enable
    * - APB register
-     - ``u_apb_regs.cross_superlayer_mask``, reset by ``rst_apb_n``
-     - 9 flip-flops in ``spare_apb``, ``spare_n1_2``, ``spare_n1_1``
-     - Leaves of the store gate (a spare BUF2 for the four in
-       ``spare_n1_2``), the address decode of ``FORMAT`` on ``SCE``
+     - ``u_apb_regs.superlayer_mask``, reset by ``rst_apb_n``
+     - 9 flip-flops in ``spare_n0_1``, ``spare_n1_2``, ``spare_n1_1``
+     - Leaves of the store gate through a spare BUF2 (``spare_apb`` and
+       ``spare_n1_2``) or directly, the address decode of ``FORMAT``, made
+       again by two spare inverters from its complement, on ``SCE``
    * - Readback
      - ``apb_prdata`` bits 24:16
-     - A NOR2 and a NAND2 for a read of ``FORMAT`` in its first cycle, a
+     - A NOR2 and two NAND2 for a read of ``FORMAT`` in its first cycle, a
        MUX2 in front of each of the nine ``D`` pins
      -
+   * - Copy for the core
+     - ``u_apb_regs.cross_superlayer_mask``, no reset
+     - 9 flip-flops in ``spare_apb``, ``spare_n1_3``, ``spare_n1_1``, and a
+       delay cell where copy and shadow share ``spare_n1_1``
+     - Free leaves of ``clk_apb`` (a spare BUF2 for ``spare_n1_3``), the
+       ``D`` input of ``armed`` on ``SCE`` through two BUF2
    * - Shadow
      - ``u_core_link.shadow_superlayer_mask``
      - 9 flip-flops in ``spare_n0_2``, ``spare_n0_3``, ``spare_n1_1``
@@ -2170,7 +2177,9 @@ equivalence proof can match every new register by its function.
        (bits 19, 39 and 59), and BUF2 cells
      -
 
-The masking MUX2 of bits 39 and 59 take over the buffer trees that fed the
+The copy for the core is taken as a transfer is armed and has no reset, so
+that an APB reset that cuts a ``COMMIT`` never changes what the core may be
+sampling. The masking MUX2 of bits 39 and 59 take over the buffer trees that fed the
 present bits alone. The tree of bit 19 also feeds the candidate's
 curvature, and that of bit 39 feeds lane 1's ``phi0`` bit 7, so for bit 19
 the ports' present gates and the lanes' present registers are moved onto the
