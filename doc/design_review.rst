@@ -418,8 +418,16 @@ takes the unclocked spare flip-flops without an allowance.
        the clock report that ``make metal`` runs judges the skew. Open: a
        flow change to the spare placement or the tree builder that leaves a
        leaf with room within 100 um of every cluster.
-     - Figures from a query of the leaf nets of ``7_eco_1.def``. No change
-       has yet clocked a spare flip-flop, so the BUF2 join is untried.
+     - Figures from a query of the leaf nets of ``7_eco_1.def``. Release
+       1.2.1's superlayer mask clocks 48 spare flip-flops (run record
+       *Superlayer mask in metal on release 1.2*): 36 joined directly to
+       leaves 58 to 464 um away, among them ``spare_s0_0`` at 290 um, and 12
+       through a spare BUF2 of their own cluster. Register skew stays at
+       0.258 / 0.149 ns. A BUF2 that drove 1,000 um of clock wire itself gave
+       its registers 335 ps of slew at typical, over sign-off's 150 ps, so
+       the long wire goes to the BUF2's input from a strong leaf. Closed for
+       the clusters that change used. The flow change to the spare
+       placement is left to the next all-layer release.
    * - M3
      - low
      - A register with reset added by ``spare_west`` or ``spare_east`` must
@@ -435,7 +443,10 @@ takes the unclocked spare flip-flops without an allowance.
        change to the spare placement that puts a core-reset register or
        reset leaf within one BUF2's reach of the edge clusters.
      - Figures from a query of the reset nets of ``7_eco_1.def``. The
-       chained reset is untried.
+       chained reset is untried. Release 1.2.1's registers with reset stand
+       in ``spare_n0_1``, ``spare_n1_2`` and ``spare_n1_1`` on APB reset
+       leaves up to 900 um away with no BUF2, and no change has yet used a
+       flip-flop with reset in ``spare_west`` or ``spare_east``. Open.
    * - M4
      - low
      - Every load of a touched net fails setup. The first round puts them all

@@ -129,7 +129,7 @@ def build():
     # The FORMAT decode (net114653) has no room for more loads, so it is
     # made again from its complement, once for each half of the register.
     cell("apb_clock", BUFFER, "n1_2", {"A": "clknet_leaf_19__000577_", "X": "mask_apb_clock"}, "clock")
-    cell("apb_clock_west", BUFFER, "apb", {"A": "clknet_leaf_2__000577_", "X": "mask_apb_clock_west"}, "clock")
+    cell("apb_clock_west", BUFFER, "n0_1", {"A": "clknet_leaf_2__000577_", "X": "mask_apb_clock_west"}, "clock")
     for half in ("apb", "n1_2"):
         cell(f"format_{half}", INVERTER, half, {"A": FORMAT_SELECT_N, "Y": f"mask_format_{half}"}, "decode")
     half_of = {"n0_1": "apb", "n1_2": "n1_2", "n1_1": "n1_2"}
@@ -156,9 +156,10 @@ def build():
 
     # Copy for the core, without reset, taken while a transfer is armed
     # (_072596_, the D input of u_apb_regs.armed), on free leaves of clk_apb.
-    # The leaves lie in the APB logic, so two spare BUF2 there drive the far
-    # copies' clocks.
-    cell("copy_clock_east", BUFFER, "apb", {"A": "clknet_leaf_3_clk_apb", "X": "mask_copy_clock_east"}, "clock")
+    # The leaves lie in the APB logic. A far cluster's clock is a spare BUF2
+    # of that cluster, whose input takes the long wire from a strong leaf,
+    # since a BUF2 driving the long wire gave its registers 335 ps of slew.
+    cell("copy_clock_east", BUFFER, "n1_3", {"A": "clknet_leaf_7_clk_apb", "X": "mask_copy_clock_east"}, "clock")
     cell("arm_east", BUFFER, "n1_2", {"A": ARM, "X": "mask_arm_east"}, "enable")
     cell("arm_west", BUFFER, "n1_1", {"A": ARM, "X": "mask_arm_west"}, "enable")
     for bit in range(9):
