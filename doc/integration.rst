@@ -941,7 +941,7 @@ changes, gives the statements and what the stage may do. A fix that needs
 more gates than the spare cells near it hold, or a change of a cell, can not
 be made this way and needs a new base.
 
-The change is made and judged by two targets:
+The change is made and judged by these targets:
 
 .. list-table::
    :header-rows: 1
@@ -962,6 +962,11 @@ The change is made and judged by two targets:
      - The above, then sign-off's whole run of ``signoff/shama3df_metal.toml``
        from the copy's root. ``METAL_ONLY=frozen,equiv`` runs some checks
        alone, each set into its own folder
+   * - ``make metal-views METAL_CHANGE=NAME``
+     - The hand-off views and their checks, as ``make views`` writes them,
+       from the change's layout into ``build/metal-NAME/layout/views``
+   * - ``make metal-extra-rules METAL_CHANGE=NAME``
+     - The kit's extra DRC rules on the change's GDS
 
 The release is named by its commit everywhere that a build reads, since a
 checkout of ``main`` may carry no tags. A DEF or database whose checksum
@@ -974,8 +979,7 @@ A change is handed over when its whole sign-off gives SIGNOFF PASS with
 with its netlist and DEF beside it. The chip takes the change's GDS and
 netlists in place of the release's. The rerouted nets move the parasitics and
 timing a little, so the timing models and SPEF are to be written again from
-the change's layout (``make views BUILD_DIR=build/metal-NAME/layout
-VIEWS_STAGE=8_metal``, which has not yet been run on a change).
+the change's layout (``make metal-views``).
 
 A trial change on release 1.2 stepped the metal revision to 1 (``ID`` bits
 15:8 read 0x21) by moving one load between the tie pair of bit 8: no cell
@@ -984,7 +988,23 @@ and a whole sign-off of SIGNOFF PASS with ``frozen`` passing (cells added 0,
 cells moved 0, nets rerouted 2; record *Metal-only change on release 1.2: the revision
 step*). The trial is not a release.
 
+Release 1.2.1 is the first change with new function, the superlayer mask
+(``SL_MASK`` in ``FORMAT`` bits 24:16, *Shama-3DF interface*, section
+Register map). A superlayer whose bit is set is treated as absent in every
+fit of the events that start after a ``COMMIT`` of the mask, and with
+``SL_MASK`` 0 every result is release 1.2's. ``ID`` bits 15:8 read 0x21. The
+change uses 96 spare cells in 14 clusters, among them 48 flip-flops, and
+moves no cell (record *Superlayer mask in metal on release 1.2*). The chip
+takes from the change's layout every view that ``make metal-views`` writes:
+the GDS, the LEF (whose outline, pins and reserved tracks are release
+1.2's), both netlists, the timing models, SPEF and mode constraints. The
+abstract and pin table are unchanged, and port timing stays within the same
+budgets (section Checks of the views).
+
 Spare flip-flops that a change takes into use stay outside the eight scan
 chains, because the stage never stitches them. The chip's scan patterns
 therefore neither load nor observe them, and the change's run record lists
-every one of them.
+every one of them. Release 1.2.1's 48 mask registers are of that kind. A
+scan test leaves them, like the constant registers, with no known value, and
+they take their values again from the resets and the next ``COMMIT`` that
+the chip makes after any scan test.
