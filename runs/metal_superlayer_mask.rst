@@ -19,15 +19,15 @@ Frozen figures
 
 From sign-off's whole run of the change (record *Release 1.2.1*)::
 
-    frozen: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 890
-    metal change: 405 pins on 216 nets
+    frozen: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 1082
+    metal change: 405 pins on 218 nets
     metal change: timing round 1, 0 load pins of the touched nets with negative slack
     metal change: 0 cells added, removed, moved or resized
-    metal change: 890 nets with other wires, 674 of them not touched by the change
+    metal change: 986 nets with other wires, 768 of them not touched by the change
     metal change: 0 spare cells taken for timing
 
-The stage took no spare for timing repair. The 674 untouched nets with other
-wires are neighbours that the router moved (below, first layouts).
+The stage took no spare for timing repair. The 768 untouched nets with other
+wires are neighbours that the router moved (below).
 
 Spares in use
 -------------
@@ -91,8 +91,8 @@ their spare names.
      - Reset
    * - ``u_apb_regs.superlayer_mask`` [1, 4, 5, 7]
      - ``spare_n0_1_0`` to ``_3``
-     - ``clknet_leaf_2__000577_`` (store gate) through ``spare_apb_36``
-     - 2.572 / 1.068
+     - ``clknet_leaf_2__000577_`` (store gate) through ``spare_n0_1_36``
+     - 2.354 / 0.994
      - ``rst_apb_n`` tree, ``net123467``, to 0
    * - ``u_apb_regs.superlayer_mask`` [0, 2, 3, 6]
      - ``spare_n1_2_0`` to ``_3``
@@ -102,17 +102,17 @@ their spare names.
    * - ``u_apb_regs.superlayer_mask`` [8]
      - ``spare_n1_1_0``
      - ``clknet_leaf_14__000577_``
-     - 2.144 / 0.905
+     - 2.138 / 0.902
      - ``net94906``, to 0
    * - ``u_apb_regs.cross_superlayer_mask`` [1, 4, 5, 7]
      - ``spare_apb_0`` to ``_3``
      - ``clknet_leaf_6_clk_apb``, ``clknet_leaf_3_clk_apb``
-     - 2.068 to 2.095 / 0.863 to 0.878
+     - 2.069 to 2.089 / 0.864 to 0.876
      - none (spare inverter)
    * - ``u_apb_regs.cross_superlayer_mask`` [0, 2, 3, 6]
      - ``spare_n1_3_0`` to ``_3``
-     - ``clknet_leaf_3_clk_apb`` through ``spare_apb_37``
-     - 2.597 / 1.066
+     - ``clknet_leaf_7_clk_apb`` through ``spare_n1_3_36``
+     - 2.356 / 1.007
      - none
    * - ``u_apb_regs.cross_superlayer_mask`` [8]
      - ``spare_n1_1_1``
@@ -122,12 +122,12 @@ their spare names.
    * - ``u_core_link.shadow_superlayer_mask``
      - ``spare_n0_2_*``, ``spare_n0_3_*``, ``spare_n1_1_2``
      - ``clknet_leaf_108/109/89/96/79_clk_core_north114271``
-     - 2.465 to 2.545 / 1.036 to 1.088
+     - 2.466 to 2.545 / 1.036 to 1.088
      - none
    * - ``u_seg_unpack.shadow_mask_previous``
      - ``spare_s1_2_*``, ``spare_s1_3_*``, ``spare_s1_0_0``
      - ``clknet_leaf_105/107/120/71_clk_core_south114272``
-     - 2.464 to 2.561 / 1.016 to 1.089
+     - 2.464 to 2.565 / 1.016 to 1.090
      - none
    * - ``u_seg_unpack.event_mask``
      - ``spare_s1_1_*``, ``spare_s0_1_*``, ``spare_s0_0_0``
@@ -141,12 +141,11 @@ their spare names.
      - none
 
 Every ``clk_core`` register of the change arrives inside the base's window
-(2.317 to 2.575 ns at slow, 0.967 to 1.116 ns at fast), so the register skew
+(2.317 to 2.575 ns at slow, 0.967 to 1.115 ns at fast), so the register skew
 stays at the base's figures. The ``clk_apb`` registers behind a BUF2 arrive
-up to 0.5 ns after the other APB registers. The specification holds no
+up to 0.29 ns after the other APB registers. The specification holds no
 limit on that clock's skew, and both modes meet setup and hold at all three
-corners. Hold from ``apb_pwdata`` into ``u_apb_regs.superlayer_mask`` is the
-change's tightest functional hold, +0.038 ns at fast.
+corners.
 
 Layouts on the way
 ------------------
@@ -196,13 +195,20 @@ change alone.
        taken as the transfer is armed, nine more spare flip-flops. With
        them the router moved ``net95875`` beside ``clknet_2_1__f__001048_``
        (design review, row E1), 1.9 ps later on the latest register
-   * - 6 (signed off)
+   * - 6
+     - Sign-off's ``clocks``: 335 ps of slew at typical on the eight
+       registers behind a BUF2 that drove 1,000 um of clock wire itself
+       (150 ps allowed)
+     - The APB register and its copy had swapped clusters, so that no new
+       net runs along the middle row of the north band (skew 0.258 / 0.149
+       ns). The two far BUF2 now stand in their registers' clusters, with the
+       long wire on their input from a strong leaf
+   * - 7 (signed off)
      - Nothing
-     - The APB register and its copy swapped clusters, so that no new net
-       runs along the middle row of the north band. Skew 0.258 / 0.149 ns
+     - 
 
 The stage still moves the wires of untouched nets beside the ones it
-routes, 674 of them here, and with 1 ps of skew margin at fast a change can
+routes, 768 of them here, and with 1 ps of skew margin at fast a change can
 fail on a neighbour's coupling. Row E1 of the design review stays open for
 that.
 
@@ -219,13 +225,13 @@ From ``make metal`` of the release run::
     PASS revision_ties           0  of 8 revision tie pairs broken (both cells, fixed, side by side, one reader)
 
     mode   corner check    worst_ns
-    func   slow   setup       0.021
-    func   fast   hold        0.038
-    shift  slow   setup       1.078
-    shift  fast   hold        0.047
+    func   slow   setup       0.019
+    func   fast   hold        0.077
+    shift  slow   setup       1.080
+    shift  fast   hold        0.077
 
-Functional setup fell from the base's +0.054 ns to +0.021 ns, on a path
-inside lane 0 (``sum_vv``) that the change does not touch, whose wires or
+Functional setup fell from the base's +0.054 ns to +0.019 ns, on a path
+inside lane 0 (``u_z_fit.operand_z`` to ``product_b``) that the change does not touch, whose wires or
 clock the change's routing moved. The reports were not read further for the
 cause.
 

@@ -50,3 +50,6 @@ release_1_2_first,ce62e51,3,first clean-clone release run; SIGNOFF FAIL on elect
 release_1_2,d34c794,3,release run from a clean clone; SIGNOFF PASS with 28 checks (skew 0.257/0.149 ns; 41.99 mW),142234 + 1512 spare,0.053,0.000,0.077,0,0,5899899,release_1_2.rst
 metal_trial_1_2,d34c794 + revision_step,3,metal change revision_step on release 1.2; SIGNOFF PASS with 29 checks; frozen: 0 cells added/removed/resized/moved and 2 nets rerouted,142234 + 1512 spare,0.053,0.000,0.077,0,0,5899899,metal_trial_1_2.rst
 clock_root_trial,d34c794 + fixed root trunk (not committed),3,ECO two rounds with two fixed sg13g2_buf_16 at the clock root (skew 0.216/0.136 ns; mean arrival 2.206/0.944 ns at slow/fast),142060 + 1512 spare,0.148,0.000,0.083,0,0,5899899,trace_clock_root.rst
+metal_superlayer_mask_1,d34c794 + superlayer_mask (first gate patch),3,metal change; setup -0.12 to -1.37 ns on the new nets and -5.2 ns after the stage's repair,142234 + 1512 spare,-5.180,n/a,n/a,0,not judged,5899899,metal_superlayer_mask.rst
+metal_superlayer_mask_5,d34c794 + superlayer_mask (copy without reset),3,make metal; clock report FAIL fast skew 0.151 ns (a rerouted neighbour beside a clock net),142234 + 1512 spare,0.045,0.000,0.018,0,0,5899899,metal_superlayer_mask.rst
+release_1_2_1,c8e8325,3,metal-signoff from a clean clone; SIGNOFF PASS with 29 checks; frozen: 0 cells added/removed/resized/moved and 1082 nets rerouted (skew 0.258/0.149 ns; 42.29 mW),142234 + 1512 spare (96 in use),0.019,0.000,0.077,0,0,5899899,release_1_2_1.rst

@@ -21,13 +21,13 @@ shama3df_metal,cell_area_um2,2.31233e+06
 shama3df_metal,core_area_um2,5.82418e+06
 shama3df_metal,die_area_um2,5.8999e+06
 shama3df_metal,die_aspect,1.60005
-shama3df_metal,excepted_endpoints,2148
+shama3df_metal,excepted_endpoints,2202
 shama3df_metal,exceptions,14
 shama3df_metal,hold_slack_ns,0.077248
 shama3df_metal,max_delays_ns,7.86
 shama3df_metal,period_ns,7.86
-shama3df_metal,power_mw,41.9934
-shama3df_metal,setup_slack_ns,0.053117
-shama3df_metal,synth_cells,121819
-shama3df_metal,timed_endpoints,74667
-shama3df_metal,wire_length_um,1.04812e+07
+shama3df_metal,power_mw,42.2922
+shama3df_metal,setup_slack_ns,0.019269
+shama3df_metal,synth_cells,122264
+shama3df_metal,timed_endpoints,74925
+shama3df_metal,wire_length_um,1.05479e+07

@@ -8,55 +8,60 @@ cot theta and chi-square for every track, and sends the results east to the
 decision logic. Nine 512x64 SRAMs hold the x-t tables, which are loaded over
 APB. The block is implemented on IHP SG13G2 for 127.22 MHz.
 
-![Release layout](runs/release_1_2.png)
+![Release layout](runs/metal_superlayer_mask.png)
 
-The release 1.2 layout: the nine SRAMs in three rows, the logic in the two
+The release 1.2.1 layout: the nine SRAMs in three rows, the logic in the two
 bands between them, Metal5 in red.
 
-**Status: release 1.2 is signed off.** It is one `make signoff` of commit
-d34c794 in a clean clone, which gave SIGNOFF PASS with 28 checks passed, the
-power goal met and the project's own checks and the checks of the hand-off
-views passing; the lock comparison, which the clone could not make, passed
-with `signoff lock` in the project's checkout (record *Release 1.2* in
-`runs/`). It is a drop-in for releases 1.0 to 1.1.1: the same function but
-for the revision field, the same latency, outline, pins and reserved tracks,
-and port timing within the same budgets.
+**Status: release 1.2.1 is signed off.** It is release 1.2 with a superlayer
+mask (`SL_MASK` in `FORMAT` bits 24:16, *Shama-3DF interface*, section
+Register map) made in metal and via layers alone from release 1.2's spare
+cells: `make metal-signoff` of sources commit c8e8325 in a clean clone gave
+SIGNOFF PASS with 29 checks passed and `frozen` passing (cells added,
+removed, resized and moved 0, nets rerouted 1,082), and the project's own
+checks on the change's layout and `make metal-views` with its checks passed
+(records *Release 1.2.1* and *Superlayer mask in metal on release 1.2* in
+`runs/`). `ID` bits 15:8 read 0x21. With `SL_MASK` 0 every result is release
+1.2's, and outline, pins, reserved tracks, latency and port budgets are 1.2's.
+The change uses 96 of the 1,512 spare cells (48 of the 112 flip-flops).
 
-Release 1.2 is a base for late fixes made in metal alone: spare cells in the
-base layout, a revision field in `ID` bits 15:8 that a metal change can set,
-and a layout stage that makes such a change (`make metal`, specification,
-section Metal-only changes). A trial change on 1.2's own layout, the metal revision stepped to 0x21, gave
-SIGNOFF PASS with `frozen` passing: 0 cells added, 0 moved, 2 nets rerouted
-(record *Metal-only change on release 1.2: the revision step*); main keeps
-0x20. Its hand-off abstract
-leaves exactly the 0.62 um envelope open on each reserved Metal5 line (record
-*Abstract of the reserved Metal5 tracks*), so the LEF check holds with no
-exception. Open: three surviving mutants that no port shows, two of them
-caught outside sign-off by monitors bound into their units (verification
-plan, section Mutants), listed in `signoff/pending`; review rows M2 and M3
-(`doc/design_review.rst`), the reach of a spare flip-flop's clock and reset
-from seven and two clusters; the clock's mean register arrival, 0.52 ns
-later at slow than 1.1.1's, with the port budgets met and the latency to be
-taken from the 1.2 models (*Shama-3DF integration notes*, section Clocks);
-and the kit's extra DRC rules and density, not run on 1.2.
+Release 1.2 (commit d34c794) is the base of that change and stays the
+signed-off all-layer release: one `make signoff` in a clean clone, SIGNOFF
+PASS with 28 checks (record *Release 1.2*). The main branch carries the
+1.2.1 function in its RTL, model and bench, and CI lays it out on all layers,
+the start of the next all-layer release. Which target builds which release
+is in the table below.
+
+Open: three surviving mutants that no port shows, two of them caught
+outside sign-off by monitors bound into their units (record *Surviving
+mutants 9, 108 and 110*), listed in `signoff/pending`; review row M3, the
+reset reach of the edge clusters, and E1, the metal-change stage moving the
+wires of untouched nets beside the ones it routes (`doc/design_review.rst`);
+the clock's mean register arrival, 0.52 ns later at slow than 1.1.1's,
+traced to the clock root (record *Clock root of release 1.2*), with a fix
+for the next all-layer release; and density, which the block leaves to the
+chip. The shift setup margin's fall from 1.1.1 to 1.2 and the `VSS`
+stripe without a stack near (1939, 1066) um are traced too (records *Shift
+setup of release 1.2* and *VSS stub beside the SRAM rows*). The kit's extra DRC rules on the 1.2.1 GDS: five of its nine decks gave 0 markers (the run was stopped for memory during the release run before the other four ended; record *Release 1.2.1*).
 
 ### Releases
 
 A checkout may carry no tags, so every release is named by its commits. The
-sources commit is the one whose `make signoff` made the release; the release
-commit adds its records. A release is rebuilt by `make signoff` in a checkout
+sources commit is the one whose `make signoff` (for a metal change, `make
+metal-signoff`) made the release; the release commit adds its records. A release is rebuilt by `make signoff` in a checkout
 of its sources commit; for release 1.1.1 such a rebuild from b0871ca gave a
 final DEF byte-equal to the release's (record *Metal-change stage*), and the
 release 1.2 run from d34c794 gave the DEF and database whose checksums
 `eco/revision_step/change.txt` holds.
 
-| Release | Tag | Release commit | Sources commit | `ID` bits 15:8 |
-|---|---|---|---|---|
-| 1.0 | `v1.0` | 9ba0f5e | 337f254 | 0x01 |
-| 1.1 | `v1.1` | f3b2d74 | c0a187c | 0x01 |
-| 1.1.1 | `v1.1.1` | 29efbe6 | b0871ca | 0x01 |
-| 1.2 | `v1.2` | f860b0c | d34c794 | 0x20 (base 2, metal 0) |
-| metal trial on 1.2, not a release | | | d34c794 with `eco/revision_step/rtl.patch` | 0x21 (base 2, metal 1) |
+| Release | Tag | Release commit | Sources commit | Built by | `ID` bits 15:8 |
+|---|---|---|---|---|---|
+| 1.0 | `v1.0` | 9ba0f5e | 337f254 | `make signoff` | 0x01 |
+| 1.1 | `v1.1` | f3b2d74 | c0a187c | `make signoff` | 0x01 |
+| 1.1.1 | `v1.1.1` | 29efbe6 | b0871ca | `make signoff` | 0x01 |
+| 1.2 | `v1.2` | f860b0c | d34c794 | `make signoff` | 0x20 (base 2, metal 0) |
+| metal trial on 1.2, not a release | | | d34c794 with `eco/revision_step/rtl.patch` | `make metal-signoff METAL_CHANGE=revision_step` | 0x21 (base 2, metal 1) |
+| 1.2.1, metal change on 1.2 | `v1.2.1` | the commit tagged `v1.2.1` | c8e8325 | `make metal-signoff` (`METAL_CHANGE=superlayer_mask`, the default) | 0x21 (base 2, metal 1) |
 
 ### Spare cells
 
@@ -72,31 +77,36 @@ placed and fixed before global placement, kept out of the scan chains, and
 never resized or moved by a later stage (record *Spare cells in the base*,
 specification, section Spare cells).
 
+Release 1.2.1 uses 96 of them in 14 clusters: 48 flip-flops, 18 MUX2, 13
+inverters, 13 BUF2, 2 NAND2, a NOR2 and a delay cell. Left for later changes:
+64 flip-flops, 94 MUX2, 99 inverters, 43 BUF2, 166 NAND2, 167 NOR2, 55 delay
+cells and all XOR2, NAND3, AND-OR and OR-AND cells (record *Superlayer mask
+in metal on release 1.2*).
+
 ## Targets and results
 
-The table gives release 1.2, the signed-off release, beside release 1.1.1.
-All figures are from the release 1.2 run (record *Release 1.2*, commit
-d34c794), and the 1.1.1 column from release 1.1.1's (commit b0871ca) unless
-the row says otherwise.
+The table gives release 1.2.1, the metal change with the superlayer mask,
+beside release 1.2, its base. The 1.2.1 figures are from its release run
+(record *Release 1.2.1*, sources commit c8e8325), the 1.2 figures from release
+1.2's (commit d34c794), unless the row says otherwise.
 
-| Target | Specification | Release 1.2 | Release 1.1.1 |
+| Target | Specification | Release 1.2.1 | Release 1.2 |
 |---|---|---|---|
-| Core clock | 7.86 ns at slow 1.08 V 125 C, hold also fast | setup +0.053 ns slow; hold +0.077 ns fast, +0.254 ns slow (both modes) | setup +0.065 ns; hold +0.081 ns fast, +0.270 ns slow |
-| APB clock, shift clock | 20 ns, 40 ns | met in both modes at all three corners; shift setup +1.083 ns slow | met; shift setup +1.576 ns |
+| Core clock | 7.86 ns at slow 1.08 V 125 C, hold also fast | setup +0.019 ns slow; hold +0.077 ns fast, +0.254 ns slow (both modes) | setup +0.053 ns; hold +0.077 ns fast, +0.254 ns slow |
+| APB clock, shift clock | 20 ns, 40 ns | met in both modes at all three corners; shift setup +1.080 ns slow | met; shift setup +1.083 ns |
 | Setup and hold uncertainty | 0.24 ns, 0.05 ns | in the SDC of both modes, checked by sign-off's `sdc` check | the same |
-| Port budgets | west in 3.5 ns, east out 3.1 ns, APB 9 ns | met; port register skew at most 0.052 ns from the mean arrival in the functional mode | met; 0.057 ns |
-| Clock tree | skew at most 0.30 ns slow, 0.15 ns fast (specification, section Clock tree) | 0.257 ns slow, 0.149 ns fast; mean arrival 2.442 ns slow, 1.029 ns fast | 0.250 ns, 0.114 ns; 1.925 ns, 0.852 ns |
-| Power at typical, sustained window | at most 81.09 mW, 85% of the 1.0 layout's | **41.99 mW**, spares included | 42.89 mW |
-| Power at typical, table loading | not specified | 12.31 mW, sign-off's power check alone in that window on the release layout | 13.15 mW |
+| Port budgets | west in 3.5 ns, east out 3.1 ns, APB 9 ns | met (sign-off's `slack`, `clocks` and `constrained` checks) | met; port register skew at most 0.052 ns from the mean arrival |
+| Clock tree | skew at most 0.30 ns slow, 0.15 ns fast (specification, section Clock tree) | 0.258 ns slow, 0.149 ns fast; mean arrival 2.444 ns slow, 1.029 ns fast | 0.257 ns, 0.149 ns; 2.442 ns, 1.029 ns |
+| Power at typical, sustained window | at most 81.09 mW, 85% of the 1.0 layout's | **42.29 mW** (+0.30 mW on 1.2), spares included | 41.99 mW |
 | Event rate | one event every 48 cycles | 48 cycles per event | 48 |
-| Latency | at most 128 cycles | 103 over the bench runs, 97 worst by exhaustive search (`model/check_schedule.py`) | the same |
-| Size | about 104,000 cells | 122,102 synthesized at three lanes, 140,766 placed, plus 1,512 spare cells | 121,966, 144,830 |
+| Latency | at most 128 cycles | 96 in sign-off's bench figure; the schedule is 1.2's (97 worst by exhaustive search) | the same |
+| Size | about 104,000 cells | 140,766 placed function cells of 1.2, with 96 of the 1,512 spare cells in use; the 1.2.1 RTL synthesizes to 122,273 cells | 122,102 synthesized, 140,766 placed |
 | Die area | at most 7 mm2, 1.6:1; at most 5,960,000 um2 at freeze | 5,899,899 um2, 3072.48 x 1920.24 um, 1.60 (1.0's outline) | the same |
-| Utilization | 62% without padding | 62.2% by the floorplan check, of it 0.35 points spare cells | 62.0% |
-| Static IR drop | 3% per rail, shared with the chip | 0.051% (0.62 mV) VDD, 0.061% VSS at the sustained power | 0.091% VDD, 0.075% VSS |
-| Modes and scan | functional and shift, eight chains, clock gating | both modes signed off; 8 chains of 2,205 or 2,206 flip-flops shift cleanly, the 112 spare flip-flops outside them | 8 chains of 2,205 or 2,206 |
-| Manufacturability rules | clean rule report | 0 trunk shapes below Metal4, 0 unpadded cells, 0 reserved-track shapes, spares and revision pairs intact | the same, without spares |
-| DRC, LVS, antennas, routing | no marker | all clean; the kit's extra rules not run on 1.2 | all clean, extra rules too |
+| Utilization | 62% without padding | 62.2%, the base's (no cell added or moved) | 62.2% |
+| Static IR drop | 3% per rail, shared with the chip | 0.051% (0.62 mV) VDD, 0.061% (0.73 mV) VSS at the sustained power | 0.051% VDD, 0.061% VSS |
+| Modes and scan | functional and shift, eight chains, clock gating | both modes signed off; the base's 8 chains, the 48 spare flip-flops in use outside them | 8 chains of 2,205 or 2,206 |
+| Manufacturability rules | clean rule report | 0 trunk shapes below Metal4, 0 unpadded cells, 0 reserved-track shapes, 96 spares in use and the rest intact, revision pairs intact | the same, no spare in use |
+| DRC, LVS, antennas, routing | no marker | all clean; the kit's extra rules: 0 markers in five of nine decks, four not finished | all clean; extra rules not run |
 
 The block is one flat level, so there is no flat-timing script across a
 hierarchy. Its IR drop and the chip's add up, and *Shama-3DF integration
@@ -150,13 +160,18 @@ the flow on eight: the flow at full size through detailed routing, both ECO
 rounds and the GDS, the gate on slack in both modes at three corners and on
 router violations, the project's own checks (scan shift through all eight
 chains, unknown control outputs after reset and from a random start, SRAM pin
-resets, the manufacturability rule report), sign-off's early run on the
+resets, the manufacturability rule report, and the check that the RTL,
+model, bench and run list equal release 1.2's with the metal change's patch
+applied), sign-off's early run on the
 placed DEF, the clock report against the specification's skew and early-tap
 limits (a miss listed in `signoff/pending` reads OPEN there), and the proof
-of the ECO netlist against the RTL. On release 1.2's commit f860b0c, from a
-clean clone with an empty HOME, it took 21.2 minutes (8 passed, 0 failed): the
-flow 11.3 minutes, the proof of the ECO netlist 8.1 minutes (EQUIVALENT) and
-sign-off's function checks 7.3 minutes beside them.
+of the ECO netlist against the RTL. The flow lays out the main branch's RTL,
+which carries the 1.2.1 function, on all layers: on commit 18d5479 it gave
+setup +0.039 ns and hold +0.076 ns, no router violation, and register skew
+0.264 / 0.102 ns. From a clean clone of 18d5479 with an empty HOME, CI
+passed 9 steps of 9 in 37.6 minutes, on a machine that ran a sign-off and the
+kit's extra rules at the same time; release 1.2's commit f860b0c took 21.2
+minutes alone.
 
 | Target | What it does | Time on eight threads |
 |---|---|---|
@@ -165,6 +180,10 @@ sign-off's function checks 7.3 minutes beside them.
 | `make views` | the hand-off views and their four checks (LEF, timing models, drop-in against release 1.0, the chip-side test of the abstract), from the ECO database | a few minutes |
 | `signoff run signoff/shama3df_table_load.toml --only power` | sign-off's power check in the table-load window | about 7 min |
 | `make metal METAL_CHANGE=NAME` | a metal-only change written in `eco/NAME/`: the base rebuilt from its sources commit and compared by checksum, the RTL patch applied to a copy and synthesized, the change made in metal and via layers, extraction, timing, GDS and the slack gate; `make metal-signoff` then runs the whole sign-off on it | the base's `make eco`, then a few minutes |
+| `make metal-signoff` | release 1.2.1: `make metal` of the default change (`superlayer_mask`), then sign-off's whole run of `signoff/shama3df_metal.toml` with its figures recorded | about 60 min from a clean clone |
+| `make metal-views`, `make metal-extra-rules` | the hand-off views with their checks, and the kit's extra DRC rules, from the change's layout | a few minutes; over an hour |
+| `make metal-patch`, `make metal-patch-check` | write the change's patch from this checkout (RTL, model, bench, run list), and check that the checkout equals release 1.2 with the patch | seconds |
+| `make monitors` | every bench run with the two unit monitors bound in | under a minute |
 | `make extra-rules` | the kit's extra DRC rules on the ECO's GDS, which a whole sign-off run leaves out | over an hour |
 
 Only SIGNOFF PASS from `signoff` counts as signed off.
