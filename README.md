@@ -61,7 +61,7 @@ release 1.2 run from d34c794 gave the DEF and database whose checksums
 | 1.1.1 | `v1.1.1` | 29efbe6 | b0871ca | `make signoff` | 0x01 |
 | 1.2 | `v1.2` | f860b0c | d34c794 | `make signoff` | 0x20 (base 2, metal 0) |
 | metal trial on 1.2, not a release | | | d34c794 with `eco/revision_step/rtl.patch` | `make metal-signoff METAL_CHANGE=revision_step` | 0x21 (base 2, metal 1) |
-| 1.2.1, metal change on 1.2 | `v1.2.1` | the commit tagged `v1.2.1` | c8e8325 | `make metal-signoff` (`METAL_CHANGE=superlayer_mask`, the default) | 0x21 (base 2, metal 1) |
+| 1.2.1, metal change on 1.2 | `v1.2.1` | 55c6463 | c8e8325 | `make metal-signoff` (`METAL_CHANGE=superlayer_mask`, the default) | 0x21 (base 2, metal 1) |
 
 ### Spare cells
 
