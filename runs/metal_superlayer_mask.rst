@@ -243,6 +243,16 @@ after ``rtl.patch``. It was seen to fail on a clone with ``REVISION`` set to
     Files /tmp/tmp.WUw7lRi155/rtl/shama3df_pkg.sv and rtl/shama3df_pkg.sv differ
     metal patch check: rtl model tb of this checkout differ from d34c794 with eco/superlayer_mask/rtl.patch
 
-Not run on the change: the scan shift simulation and the four-state checks,
-which the project runs on the all-layer flow's netlist, not on a metal
-change's.
+The scan shift simulation (``make scan-sim`` with the change's netlist) and
+the floorplan check on the change's final database were run by hand in the
+project's checkout after the release run, on the same layout::
+
+    scan shift: all 8 chains pass
+    PASS scan_chains      8 chains hold 17642 of 17642 scan flip-flops, 112 spare flip-flops outside
+    PASS utilization      62.9% (62 +- 2), of it 0.35% spare cells
+
+The chains are the base's, and the 48 spare flip-flops in use are among the
+112 outside them. The 62.9% is the final database's, with the repair cells
+of the base's ECO rounds, where the release figure of 62.2% is the placed
+one. The four-state checks were not run on the change's netlist; CI runs
+them on the all-layer flow's netlist of the main branch, with the same RTL.
