@@ -2140,7 +2140,7 @@ equivalence proof can match every new register by its function.
    * - APB register
      - ``u_apb_regs.superlayer_mask``, reset by ``rst_apb_n``
      - 9 flip-flops in ``spare_n0_1``, ``spare_n1_2``, ``spare_n1_1``
-     - Leaves of the store gate through a spare BUF2 (``spare_apb`` and
+     - Leaves of the store gate through a spare BUF2 (``spare_n0_1`` and
        ``spare_n1_2``) or directly, the address decode of ``FORMAT``, made
        again by two spare inverters from its complement, on ``SCE``
    * - Readback

@@ -57,22 +57,27 @@ PRDATA_LOGIC = ["_094017_", "_094019_", "_094021_", "_094023_", "_094026_",
 # Bits by cluster, so that each bit's registers stand in a chain of clusters
 # down the die: APB register, its copy for the core, shadow, previous shadow,
 # event mask
-NORTH_BITS = [0, 3, 6, 2]
-APB_BITS = [1, 4, 7, 5]
-APB_CLOCK = {bit: ("n0_1", "mask_apb_clock_west") for bit in APB_BITS}
-APB_CLOCK.update({bit: ("n1_2", "mask_apb_clock") for bit in NORTH_BITS})
+EAST_BITS = [0, 3, 6, 2]
+WEST_BITS = [1, 4, 7, 5]
+APB_CLOCK = {bit: ("n0_1", "mask_apb_clock_west") for bit in WEST_BITS}
+APB_CLOCK.update({bit: ("n1_2", "mask_apb_clock") for bit in EAST_BITS})
 APB_CLOCK[8] = ("n1_1", "clknet_leaf_14__000577_")
+
+# By the register's cluster: the half of the FORMAT decode on its SCE, and
+# the cluster and select half of its readback MUX2, which sits beside
+# apb_prdata in the APB logic
+APB_PLACE = {"n0_1": ("apb", "apb", "apb"), "n1_2": ("n1_2", "n1_2", "n1_2"), "n1_1": ("n1_2", "n1_1", "apb")}
 
 # Leaves of the APB reset tree with room under the library's fanout limit of
 # eight
-APB_RESET = {bit: "net123467" for bit in APB_BITS}
-APB_RESET.update(dict(zip(NORTH_BITS, ["net94901", "net94901", "net94901", "net94906"])))
+APB_RESET = {bit: "net123467" for bit in WEST_BITS}
+APB_RESET.update(dict(zip(EAST_BITS, ["net94901", "net94901", "net94901", "net94906"])))
 APB_RESET[8] = "net94906"
 
 ARM = "_072596_"
-COPY_CLOCK = {bit: ("apb", leaf, "mask_arm_west") for bit, leaf in zip(APB_BITS, [
+COPY_CLOCK = {bit: ("apb", leaf, "mask_arm_west") for bit, leaf in zip(WEST_BITS, [
     "clknet_leaf_6_clk_apb", "clknet_leaf_6_clk_apb", "clknet_leaf_3_clk_apb", "clknet_leaf_3_clk_apb"])}
-COPY_CLOCK.update({bit: ("n1_3", "mask_copy_clock_east", "mask_arm_east") for bit in NORTH_BITS})
+COPY_CLOCK.update({bit: ("n1_3", "mask_copy_clock_east", "mask_arm_east") for bit in EAST_BITS})
 COPY_CLOCK[8] = ("n1_1", "clknet_leaf_0_clk_apb", "mask_arm_east")
 
 # Core shadow: loaded with the other constants while load_constants
@@ -80,28 +85,28 @@ COPY_CLOCK[8] = ("n1_1", "clknet_leaf_0_clk_apb", "mask_arm_east")
 # near a cluster with free flip-flops, so the registers take free leaves and
 # the enable drives their scan multiplexers.
 LOAD_CONSTANTS = "_001687_"
-SHADOW_CLOCK = {bit: ("n0_2", leaf) for bit, leaf in zip(APB_BITS, [
+SHADOW_CLOCK = {bit: ("n0_2", leaf) for bit, leaf in zip(WEST_BITS, [
     "clknet_leaf_109_clk_core_north114271", "clknet_leaf_109_clk_core_north114271",
     "clknet_leaf_108_clk_core_north114271", "clknet_leaf_108_clk_core_north114271"])}
-SHADOW_CLOCK.update({bit: ("n0_3", leaf) for bit, leaf in zip(NORTH_BITS, [
+SHADOW_CLOCK.update({bit: ("n0_3", leaf) for bit, leaf in zip(EAST_BITS, [
     "clknet_leaf_89_clk_core_north114271", "clknet_leaf_89_clk_core_north114271",
     "clknet_leaf_96_clk_core_north114271", "clknet_leaf_96_clk_core_north114271"])})
 SHADOW_CLOCK[8] = ("n1_1", "clknet_leaf_79_clk_core_north114271")
 
 # One-cycle-old shadow, on free leaves
-PREVIOUS_CLOCK = {bit: ("s1_2", leaf) for bit, leaf in zip(APB_BITS, [
+PREVIOUS_CLOCK = {bit: ("s1_2", leaf) for bit, leaf in zip(WEST_BITS, [
     "clknet_leaf_107_clk_core_south114272", "clknet_leaf_107_clk_core_south114272",
     "clknet_leaf_107_clk_core_south114272", "clknet_leaf_105_clk_core_south114272"])}
-PREVIOUS_CLOCK.update({bit: ("s1_3", "clknet_leaf_120_clk_core_south114272") for bit in NORTH_BITS})
+PREVIOUS_CLOCK.update({bit: ("s1_3", "clknet_leaf_120_clk_core_south114272") for bit in EAST_BITS})
 PREVIOUS_CLOCK[8] = ("s1_0", "clknet_leaf_71_clk_core_south114272")
 
 # Event mask: taken from the old shadow while u_seg_unpack.header_valid is
 # high, read from its buffered copy net94232 near the south band's middle
 HEADER_VALID = "net94232"
-EVENT_CLOCK = {bit: ("s0_1", leaf) for bit, leaf in zip(APB_BITS, [
+EVENT_CLOCK = {bit: ("s0_1", leaf) for bit, leaf in zip(WEST_BITS, [
     "clknet_leaf_73_clk_core_south114272", "clknet_leaf_73_clk_core_south114272",
     "clknet_leaf_73_clk_core_south114272", "clknet_leaf_89_clk_core_south114272"])}
-EVENT_CLOCK.update({bit: ("s1_1", "clknet_leaf_88_clk_core_south114272") for bit in NORTH_BITS})
+EVENT_CLOCK.update({bit: ("s1_1", "clknet_leaf_88_clk_core_south114272") for bit in EAST_BITS})
 EVENT_CLOCK[8] = ("s0_0", "clknet_leaf_78_clk_core_south114272")
 
 # Segment mask: the event's mask bits of the incoming word, picked by its
@@ -132,24 +137,21 @@ def build():
     cell("apb_clock_west", BUFFER, "n0_1", {"A": "clknet_leaf_2__000577_", "X": "mask_apb_clock_west"}, "clock")
     for half in ("apb", "n1_2"):
         cell(f"format_{half}", INVERTER, half, {"A": FORMAT_SELECT_N, "Y": f"mask_format_{half}"}, "decode")
-    half_of = {"n0_1": "apb", "n1_2": "n1_2", "n1_1": "n1_2"}
     for bit in range(9):
         cluster, clock = APB_CLOCK[bit]
+        decode = APB_PLACE[cluster][0]
         cell(f"apb_{bit}", FLOP, cluster,
-             {"CLK": clock, "SCE": f"mask_format_{half_of[cluster]}", "SCD": PWDATA[bit], "D": f"mask_apb_{bit}",
+             {"CLK": clock, "SCE": f"mask_format_{decode}", "SCD": PWDATA[bit], "D": f"mask_apb_{bit}",
               "RESET_B": APB_RESET[bit], "Q": f"mask_apb_{bit}"},
              f"u_apb_regs.superlayer_mask[{bit}]")
     cell("read_cycle", NOR, "apb", {"A": DECODING_N, "B": PWRITE, "Y": "mask_read_cycle"}, "readback")
     for half in ("apb", "n1_2"):
         cell(f"read_format_n_{half}", NAND, half,
              {"A": "mask_read_cycle", "B": f"mask_format_{half}", "Y": f"mask_read_format_n_{half}"}, "readback")
-    # The readback sits beside apb_prdata, which is in the APB logic.
-    read_cluster = {"n0_1": "apb", "n1_2": "n1_2", "n1_1": "n1_1"}
-    read_half = {"apb": "apb", "n1_2": "n1_2", "n1_1": "apb"}
     for bit in range(9):
-        cluster = read_cluster[APB_CLOCK[bit][0]]
+        _, cluster, select = APB_PLACE[APB_CLOCK[bit][0]]
         cell(f"read_{bit}", MUX, cluster,
-             {"S": f"mask_read_format_n_{read_half[cluster]}", "A0": f"mask_apb_{bit}", "A1": PRDATA_LOGIC[bit],
+             {"S": f"mask_read_format_n_{select}", "A0": f"mask_apb_{bit}", "A1": PRDATA_LOGIC[bit],
               "X": f"mask_read_{bit}"},
              f"u_apb_regs.apb_prdata[{16 + bit}]")
         moves.append((f"u_apb_regs.apb_prdata[{16 + bit}]$_DFFE_PP0P_/D", f"mask_read_{bit}"))
