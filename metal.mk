@@ -31,7 +31,7 @@ METAL_CLEAN_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u TOP -u BUILD_DI
     -u RTL_FILES -u SYNTH_PARAMETERS -u SDC_FILES -u SIGNOFF_SDC_DIR -u SYNTH_DONT_USE -u MACRO_LIB_DIR \
     -u LAYOUT_LIB_DIR -u MIN_ROUTING_LAYER -u MAX_ROUTING_LAYER -u SYNTH_EFFORT -u LAYOUT_HOOKS
 
-.PHONY: metal metal-base metal-source metal-layout metal-reports metal-signoff metal-patch metal-patch-check metal-views metal-extra-rules
+.PHONY: metal metal-base metal-source metal-layout metal-reports metal-signoff metal-patch metal-patch-check metal-crossing-check metal-views metal-extra-rules
 
 # Values that decide a step, kept as content stamps of their own
 $(METAL_BUILD)/stamps/%: FORCE
@@ -158,6 +158,14 @@ metal-patch:
 
 metal-patch-check:
 	sh scripts/metal_patch_check.sh $(METAL_CHANGE_DIR) $(METAL_PATCH_FOLDERS)
+
+# The change's new crossing registers are spare flip-flops, which the
+# sign-off file's crossing entries name by instance. The check fails unless
+# those names are exactly the change file's flip-flops for these registers
+# (of the superlayer mask: the core's copy of SL_MASK).
+METAL_CROSSING_REGISTERS ?= u_apb_regs.cross_superlayer_mask
+metal-crossing-check:
+	$(PYTHON) scripts/metal_crossing_check.py $(METAL_CHANGE_FILE) signoff/$(TOP)_metal.toml $(METAL_CROSSING_REGISTERS)
 
 # Hand-off views of the change's layout, with their checks, taken as it
 # stands (-o), so that this make never starts the stage again

@@ -79,7 +79,10 @@ clock report sets it up. None of the 48 registers is in a scan chain. With
 ``SCE`` on an enable they keep loading their functional value in shift, as
 the others do with ``D``. The crossing is the existing qualified entry of
 ``signoff/shama3df_metal.toml``, which names the nine copy registers by
-their spare names.
+their spare names. Those names repeat the generator's allocation;
+``make metal-crossing-check`` (added after the release, in ``make checks``)
+fails unless they are exactly the change file's flip-flops for
+``u_apb_regs.cross_superlayer_mask``.
 
 .. list-table::
    :header-rows: 1

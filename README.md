@@ -182,7 +182,7 @@ alone.
 | `make metal METAL_CHANGE=NAME` | a metal-only change written in `eco/NAME/`: the base rebuilt from its sources commit and compared by checksum, the RTL patch applied to a copy and synthesized, the change made in metal and via layers, extraction, timing, GDS and the slack gate; `make metal-signoff` then runs the whole sign-off on it | the base's `make eco`, then a few minutes |
 | `make metal-signoff` | release 1.2.1: `make metal` of the default change (`superlayer_mask`), then sign-off's whole run of `signoff/shama3df_metal.toml` with its figures recorded | about 60 min from a clean clone |
 | `make metal-views`, `make metal-extra-rules` | the hand-off views with their checks, and the kit's extra DRC rules, from the change's layout | a few minutes; over an hour |
-| `make metal-patch`, `make metal-patch-check` | write the change's patch from this checkout (RTL, model, bench, run list), and check that the checkout equals release 1.2 with the patch | seconds |
+| `make metal-patch`, `make metal-patch-check`, `make metal-crossing-check` | write the change's patch from this checkout (RTL, model, bench, run list); check that the checkout equals release 1.2 with the patch; check that the spare flip-flops named in the sign-off file's crossing entries are exactly the change file's copies of `SL_MASK` | seconds |
 | `make monitors` | every bench run with the two unit monitors bound in | under a minute |
 | `make extra-rules` | the kit's extra DRC rules on the ECO's GDS, which a whole sign-off run leaves out | over an hour |
 
