@@ -234,9 +234,30 @@ From ``make metal`` of the release run::
     shift  fast   hold        0.077
 
 Functional setup fell from the base's +0.054 ns to +0.019 ns, on a path
-inside lane 0 (``u_z_fit.operand_z`` to ``product_b``) that the change does not touch, whose wires or
-clock the change's routing moved. The reports were not read further for the
-cause.
+inside lane 0 (``u_z_fit.operand_z`` to ``product_b``) that the change does
+not touch.
+
+Traced after the release: the path from
+``g_lane[0].u_fit_lane.u_z_fit.operand_z[0]`` to ``product_b[37]`` was
+reported at the slow corner, with the flow's setup and slow parasitics, once
+on the base (``7_eco``, release 1.2's run) and once on this layout
+(``8_metal``, SHA-256 of the DEF 4d4418c4), and the two reports compared
+stage by stage. The net ``operand_z[0]`` is not among the rerouted nets. Its
+total capacitance rose from 48.3 to 52.5 fF, because the new net
+``mask_copy_7`` (bit 7's copy for the core, from ``spare_apb_3`` to the
+shadow in ``spare_n0_2``) runs beside it and couples 6.3 fF onto it. The
+net's driver is an ``sg13g2_sdfrbpq_1`` with seven loads, whose output slew
+rose from 0.465 to 0.495 ns and its delay by 20 ps. The slower slew then
+costs the next three gates 27 ps. Every other stage and both clock paths
+stay within 2 ps. The data arrive 53 ps later, and the path's slack falls
+from +0.069 to +0.018 ns.
+
+What a next change should do: run long new nets away from weak drivers on
+near-critical paths (the stage's timing repair sees the coupling only after
+extraction). What the next all-layer release should change: the base's
+``operand_z`` registers drive 72 fF from the smallest scan flip-flop, with
+0.47 ns of slew, in a path with 0.07 ns to spare; a stronger flip-flop or a
+buffer there would leave room for a neighbour's wire.
 
 The patch check (``make metal-patch-check``, in ``make checks``) compares
 ``rtl``, ``model``, ``tb`` and ``designs`` of this checkout with d34c794's
