@@ -588,7 +588,11 @@ no known value after a shift.
        and the change is routed again. With 1 ps of margin in the release,
        any coupling on the latest leaf's path breaks the limit.
      - The clock report of ``make metal`` (fails). None yet for a passing
-       layout.
+       layout. A trial after release 1.2.1 held the neighbours' wires during
+       the stage's detailed route (record *Metal change with held neighbour
+       wires*): 511 untouched nets moved against 768 and the skew passed,
+       but a new net coupled 23.8 fF onto a weak register's output and
+       functional setup failed by 0.016 ns, so it was not adopted.
    * - E2
      - low
      - The specification's table in section Metal-only changes names
