@@ -5,10 +5,9 @@ Design review row E1 asks that the metal-change stage leave the wires of
 untouched nets where they are. On release 1.2.1's layout the stage moved
 the wires of 768 nets that the change does not touch (986 nets with other
 wires in all), and one of them, rerouted beside a clock net, cost the fast
-register skew 2.6 ps. This record is a trial of one way to hold them, run
-after release 1.2.1 on the same base, change file and patched RTL. The
-stage's code for it was not committed. The trial is described here with its
-figures.
+register skew 2.6 ps. This record holds two trials, run after release 1.2.1 on
+the same base, change file and patched RTL. The stage's code for them was
+not committed. The trials are described here with their figures.
 
 What was tried
 --------------
@@ -71,11 +70,32 @@ on release 1.2*, ``mask_copy_7`` beside lane 0's ``operand_z[0]``). The
 stage's timing repair looks only at the loads of the touched nets, so it
 never repairs such a victim.
 
+Second trial: the new nets at the clock tree's spacing
+-------------------------------------------------------
+
+Since both setup falls come from a new net's coupling, a second trial gave
+the 198 touched nets that are neither clock-tree nets nor already under a
+rule the clock tree's spacing rule (``CTS_NDR_0``, Metal2 spacing 0.56 um),
+with no nets held, before the round's global route. From ``make metal`` in
+the same way:
+
+- 6,249 nets with other wires, 6,031 of them untouched: the router moved
+  neighbours to make room for the wider spacing.
+- Functional setup +0.009 ns at slow, now on a path into lane 0's
+  ``u_arc_length``; the ``operand_z[0]`` path of the release is at
+  +0.02 ns.
+- Register skew 0.259 / 0.150 ns, on the fast limit.
+- 0 router violations; the clock and rule reports pass.
+
+It was not adopted either.
+
 Conclusion
 ----------
 
-The trial was not adopted: it breaks functional setup, and moves two thirds
-as many untouched wires as before. Row E1 stays open. Two things that a
+Neither trial was adopted. Holding neighbours breaks functional setup and
+still moves two thirds as many untouched wires as before; the spacing rule
+moves eight times as many and leaves less setup and skew margin than the
+release. Row E1 stays open. Two things that a
 next attempt would need were found:
 
 - the timing repair must find victims, that is, failing paths on untouched
