@@ -84,7 +84,8 @@ the same way:
 - Functional setup +0.009 ns at slow, now on a path into lane 0's
   ``u_arc_length``; the ``operand_z[0]`` path of the release is at
   +0.02 ns.
-- Register skew 0.259 / 0.150 ns, on the fast limit.
+- Register skew 0.259 / 0.150 ns, on the fast limit; functional hold
+  +0.045 ns at fast (release: +0.077).
 - 0 router violations; the clock and rule reports pass.
 
 It was not adopted either.
