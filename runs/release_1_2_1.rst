@@ -84,15 +84,45 @@ The kit's extra DRC rules
 -------------------------
 
 ``make metal-extra-rules`` ran on the same layout in the project's checkout
-(its DEF is byte-equal to the clone's, ``4d4418c4...``). Five of its nine
-decks ended with no marker::
+(its DEF is byte-equal to the clone's, ``4d4418c4...``; GDS SHA-256
+``29711fe5...``), alone on the machine, from 03:43 to 05:30 on 24 December
+(an earlier run was stopped while sign-off's LVS needed the memory, and a
+second one by the end of a working session; neither is counted here). Every
+deck ended with no marker, read from the run's ``drc/*.lyrdb`` and logs:
 
-    extra1, extra2, extra3, extra5: Number of DRC errors for maximum rule set: 0
-    wells: KLayout DRC run for tables 'nwell nbulay' completed, 0 items
+.. list-table::
+   :header-rows: 1
 
-The run was stopped while sign-off's LVS needed the memory, before decks
-extra0, extra4, front and back ended. A second full run was started after
-the release run; its result is not part of this record.
+   * - Deck
+     - Rules
+     - Markers
+     - Time (s)
+   * - front, back, wells
+     - the main rules, as in every whole run
+     - 0
+     - front about 3,600 (to 04:49), 966, 619
+   * - extra1 to extra4
+     - latch-up (``LU.*``)
+     - 0
+     - 633, 1,505, 1,760, 3,251
+   * - extra5
+     - metal and via rules beyond the main set
+     - 0
+     - 1,127
+   * - extra0
+     - front-end rules beyond the main set, one thread, flat
+     - 0
+     - 5,973
+
+Sign-off's verdict on the check (``signoff run ... --only drc``)::
+
+    PASS  drc          3 of 3 items passed, 6381 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The run's overall line is ``SIGNOFF PARTIAL`` (drc alone, as asked). Not run:
+the kit's density rules, which need metal fill that the block leaves to the
+chip.
 
 What is not in this release
 ---------------------------

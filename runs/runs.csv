@@ -55,3 +55,4 @@ metal_superlayer_mask_5,d34c794 + superlayer_mask (copy without reset),3,make me
 release_1_2_1,c8e8325,3,metal-signoff from a clean clone; SIGNOFF PASS with 29 checks; frozen: 0 cells added/removed/resized/moved and 1082 nets rerouted (skew 0.258/0.149 ns; 42.29 mW),142234 + 1512 spare (96 in use),0.019,0.000,0.077,0,0,5899899,release_1_2_1.rst
 metal_held_neighbours_trial,d34c794 + superlayer_mask (stage holding neighbour wires; not committed),3,make metal; 511 untouched nets rerouted against 768; setup -0.016 ns from a new net's coupling (skew 0.271/0.149 ns),142234 + 1512 spare,-0.016,-0.016,0.077,0,0,5899899,trial_held_neighbours.rst
 metal_spacing_rule_trial,d34c794 + superlayer_mask (new nets under the clock tree's spacing rule; not committed),3,make metal; 6031 untouched nets rerouted against 768 (skew 0.259/0.150 ns),142234 + 1512 spare,0.009,0.000,0.045,0,0,5899899,trial_held_neighbours.rst
+extra_rules_release_1_2_1,c8e8325,3,kit's extra DRC rules on the 1.2.1 GDS (make metal-extra-rules; 9 decks; 106 min),142234 + 1512 spare (96 in use),,,,,0,5899899,release_1_2_1.rst

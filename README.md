@@ -42,7 +42,7 @@ traced to the clock root (record *Clock root of release 1.2*), with a fix
 for the next all-layer release; and density, which the block leaves to the
 chip. The shift setup margin's fall from 1.1.1 to 1.2 and the `VSS`
 stripe without a stack near (1939, 1066) um are traced too (records *Shift
-setup of release 1.2* and *VSS stub beside the SRAM rows*). The kit's extra DRC rules on the 1.2.1 GDS: five of its nine decks gave 0 markers (the run was stopped for memory during the release run before the other four ended; record *Release 1.2.1*).
+setup of release 1.2* and *VSS stub beside the SRAM rows*). The kit's extra DRC rules on the 1.2.1 GDS: 0 markers in all nine decks, sign-off's drc check PASS in 106 minutes (`make metal-extra-rules`, run alone after the release; record *Release 1.2.1*).
 
 ### Releases
 
@@ -106,7 +106,7 @@ beside release 1.2, its base. The 1.2.1 figures are from its release run
 | Static IR drop | 3% per rail, shared with the chip | 0.051% (0.62 mV) VDD, 0.061% (0.73 mV) VSS at the sustained power | 0.051% VDD, 0.061% VSS |
 | Modes and scan | functional and shift, eight chains, clock gating | both modes signed off; the base's 8 chains, the 48 spare flip-flops in use outside them | 8 chains of 2,205 or 2,206 |
 | Manufacturability rules | clean rule report | 0 trunk shapes below Metal4, 0 unpadded cells, 0 reserved-track shapes, 96 spares in use and the rest intact, revision pairs intact | the same, no spare in use |
-| DRC, LVS, antennas, routing | no marker | all clean; the kit's extra rules: 0 markers in five of nine decks, four not finished | all clean; extra rules not run |
+| DRC, LVS, antennas, routing | no marker | all clean; the kit's extra rules: 0 markers in all nine decks | all clean; extra rules not run |
 
 The block is one flat level, so there is no flat-timing script across a
 hierarchy. Its IR drop and the chip's add up, and *Shama-3DF integration
@@ -181,7 +181,7 @@ alone.
 | `signoff run signoff/shama3df_table_load.toml --only power` | sign-off's power check in the table-load window | about 7 min |
 | `make metal METAL_CHANGE=NAME` | a metal-only change written in `eco/NAME/`: the base rebuilt from its sources commit and compared by checksum, the RTL patch applied to a copy and synthesized, the change made in metal and via layers, extraction, timing, GDS and the slack gate; `make metal-signoff` then runs the whole sign-off on it | the base's `make eco`, then a few minutes |
 | `make metal-signoff` | release 1.2.1: `make metal` of the default change (`superlayer_mask`), then sign-off's whole run of `signoff/shama3df_metal.toml` with its figures recorded | about 60 min from a clean clone |
-| `make metal-views`, `make metal-extra-rules` | the hand-off views with their checks, and the kit's extra DRC rules, from the change's layout | a few minutes; over an hour |
+| `make metal-views`, `make metal-extra-rules` | the hand-off views with their checks, and the kit's extra DRC rules, from the change's layout | a few minutes; about 106 minutes alone |
 | `make metal-patch`, `make metal-patch-check`, `make metal-crossing-check` | write the change's patch from this checkout (RTL, model, bench, run list); check that the checkout equals release 1.2 with the patch; check that the spare flip-flops named in the sign-off file's crossing entries are exactly the change file's copies of `SL_MASK` | seconds |
 | `make monitors` | every bench run with the two unit monitors bound in | under a minute |
 | `make extra-rules` | the kit's extra DRC rules on the ECO's GDS, which a whole sign-off run leaves out | over an hour |
