@@ -278,5 +278,14 @@ project's checkout after the release run, on the same layout::
 The chains are the base's, and the 48 spare flip-flops in use are among the
 112 outside them. The 62.9% is the final database's, with the repair cells
 of the base's ECO rounds, where the release figure of 62.2% is the placed
-one. The four-state checks were not run on the change's netlist; CI runs
-them on the all-layer flow's netlist of the main branch, with the same RTL.
+one. CI runs the four-state checks on the all-layer flow's netlist of the
+main branch, with the same RTL. After the release, the netlist bench was
+also run on the change's own netlist (``make xcheck-netlist
+XCHECK_NETLIST=build/metal-superlayer_mask/layout/8_metal.v``), where the
+mask's 39 registers without reset stand in spare flip-flops with their
+reset pins tied high::
+
+    xcheck: 1434 clk_core and 563 clk_apb edges sampled, 6 result words, 0 unknown control values
+    xcheck: pass
+
+The random-start runs read the RTL alone and were not run on the netlist.

@@ -131,4 +131,4 @@ The three surviving mutants stay listed (record *Surviving mutants 9, 108
 and 110*). Review rows M3 and E1 stay open (``doc/design_review.rst``).
 Density is left to the chip. The scan shift simulation and the floorplan
 check on the change's layout passed (record *Superlayer mask in metal on
-release 1.2*). The four-state checks were not run on the change's netlist.
+release 1.2*). The netlist four-state bench, run on the change's netlist after the release, passed (same record).
