@@ -36,7 +36,12 @@ Open: three surviving mutants that no port shows, two of them caught
 outside sign-off by monitors bound into their units (record *Surviving
 mutants 9, 108 and 110*), listed in `signoff/pending`; review row M3, the
 reset reach of the edge clusters, and E1, the metal-change stage moving the
-wires of untouched nets beside the ones it routes (`doc/design_review.rst`);
+wires of untouched nets beside the ones it routes (`doc/design_review.rst`;
+two trials after the release, holding those wires or spacing the new nets,
+were not adopted: record *Metal change with held neighbour wires*); new nets
+of a metal change couple onto weak registers' outputs, which the stage's
+timing repair does not look at (1.2.1's setup fell from +0.054 to +0.019 ns
+so; record *Superlayer mask in metal on release 1.2*);
 the clock's mean register arrival, 0.52 ns later at slow than 1.1.1's,
 traced to the clock root (record *Clock root of release 1.2*), with a fix
 for the next all-layer release; and density, which the block leaves to the
