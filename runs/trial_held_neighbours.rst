@@ -23,8 +23,8 @@ unmarked, so that each held net kept its own wire unchanged.
   "no access point" error). Nets with a segment within 1 um of a cell that
   the round connects were then left free: 29,958 nets held and 3,945 free in
   the one round of this change.
-- The held route did not close. It came down from 592 to 17 violations in
-  eight iterations and stayed there, beside held wires. A second detailed
+- The held route did not close. It began with 592 violations and ended its
+  eight iterations with 17, beside held wires. A second detailed
   route without holds then closed it, with 0 violations at the stage's last
   check.
 
@@ -43,7 +43,7 @@ From ``make metal`` in a build folder of its own, with the base of record
    * - nets with other wires / of them untouched
      - 986 / 768
      - 729 / 511
-   * - clock nets among the nets with other wires
+   * - clock-tree nets (``clk`` in the name) among the nets with other wires
      - 28
      - 23
    * - register skew of ``clk_core``, slow / fast (ns)
