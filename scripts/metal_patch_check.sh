@@ -18,9 +18,15 @@ if ! patch -d "$work" -p1 --batch --forward --silent < "$change/rtl.patch"; then
   exit 1
 fi
 
+# This checkout's tracked files, as they stand in the working tree. Files
+# that runs leave beside them (a model's __pycache__, for example) are not
+# sources and are left out.
+mkdir "$work/checkout"
+git ls-files -z -- "$@" | xargs -0 cp --parents -t "$work/checkout"
+
 status=0
 for folder in "$@"; do
-  if ! diff -r -q "$work/$folder" "$folder"; then
+  if ! diff -r -q "$work/$folder" "$work/checkout/$folder"; then
     status=1
   fi
 done
