@@ -17,7 +17,6 @@ import re
 import sys
 import tomllib
 
-SPARE = re.compile(r"^spare\s+(\S+)\s+(\S+)\s+(\S+)\s*$")
 FLOP = "sg13g2_sdfrbpq_1"
 
 
@@ -27,28 +26,33 @@ def fail(message):
 
 
 def change_spares(path, registers):
-    """Spare instances of the change file that take the given registers."""
+    """Spare instances of the change file that take the given registers.
+
+    Lines are read as the metal-change stage reads them: a '#' starts a
+    comment, and a spare statement is 'spare INSTANCE MASTER FUNCTION'.
+    """
     taken = {}
+    found = set()
     lines = 0
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
-            if not line.startswith("spare"):
+            words = line.split("#", 1)[0].split()
+            if not words or words[0] != "spare":
                 continue
-            match = SPARE.match(line)
-            if not match:
-                fail(f"{path}:{number}: unparsed spare line: {line.rstrip()}")
+            if len(words) != 4:
+                fail(f"{path}:{number}: spare takes INSTANCE MASTER FUNCTION: {line.rstrip()}")
             lines += 1
-            instance, master, function = match.groups()
+            _, instance, master, function = words
             register = re.sub(r"\[\d+\]$", "", function)
             if register in registers:
                 if master != FLOP:
                     fail(f"{path}:{number}: {instance} takes register {function} but is a {master}")
                 taken[instance] = function
+                found.add(register)
     if lines == 0:
         fail(f"{path} has no spare lines")
-    for register in registers:
-        if register not in taken.values() and not any(f.startswith(register + "[") for f in taken.values()):
-            fail(f"{path} gives no spare flip-flop to {register}")
+    for register in sorted(registers - found):
+        fail(f"{path} gives no spare flip-flop to {register}")
     return taken
 
 
