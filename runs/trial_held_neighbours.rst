@@ -7,7 +7,10 @@ the wires of 768 nets that the change does not touch (986 nets with other
 wires in all), and one of them, rerouted beside a clock net, cost the fast
 register skew 2.6 ps. This record holds two trials, run after release 1.2.1 on
 the same base, change file and patched RTL. The stage's code for them was
-not committed. The trials are described here with their figures.
+not committed. The trials are described here with their figures and report excerpts. No
+layout picture was taken: both layouts have the release's cells and differ
+from it only in wires, and their build folder was removed after the
+trials.
 
 What was tried
 --------------
@@ -56,6 +59,13 @@ From ``make metal`` in a build folder of its own, with the base of record
      - 0
      - 0
 
+Excerpts of the stage's log and the flow's gate::
+
+    metal change: 29958 nets held beside 218 routed nets (27238 cells of 5 um), 3945 left free over the cells that they connect
+    metal change: 729 nets with other wires, 511 of them not touched by the change
+    FAIL setup/func/slow: worst -0.016 ns, total -0.016 ns, 1 failing
+    PASS router violations: 0
+
 The hold removed a third of the untouched reroutes, and most of the rest came
 from the second, free route. The setup miss is a coupling victim. The path
 ``g_lane[2].u_fit_lane.sum_vv[2]`` to ``sum_vv[35]`` was reported at the slow
@@ -87,6 +97,13 @@ the same way:
 - Register skew 0.259 / 0.150 ns, on the fast limit; functional hold
   +0.045 ns at fast (release: +0.077).
 - 0 router violations; the clock and rule reports pass.
+
+Excerpts::
+
+    metal change: 198 nets routed with the spacing rule
+    metal change: 6249 nets with other wires, 6031 of them not touched by the change
+    PASS setup/func/slow: worst 0.009 ns, total 0.000 ns, 0 failing
+    PASS register skew of clk_core at fast: 0.150 ns, at most 0.15
 
 It was not adopted either.
 
