@@ -13,6 +13,7 @@ SPARE_DB ?= $(BUILD_DIR)/7_eco.odb
 
 # Cell views and the kit's simulation models
 CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_FUNCTIONS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 SRAM_MODELS = $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v) \
@@ -63,10 +64,13 @@ xcheck-netlist:
 	$(call simulate,$(CHECKS_DIR)/xcheck/netlist.log,xcheck_tb,$(CHECKS_DIR)/xcheck/netlist.f); \
 	    status=$$?; tail -n 12 $(CHECKS_DIR)/xcheck/netlist.log; exit $$status
 
-# No asynchronous reset on the registers at the SRAM pins
+# No asynchronous reset behind the SRAM pins or behind the enables of the
+# clock gates that load their registers. Address and data are judged as they
+# stand in a write.
 sram-reset-check:
 	mkdir -p $(CHECKS_DIR)
-	$(PYTHON) scripts/sram_reset_check.py --netlist $(SRAM_NETLIST) --lef $(CELL_LEFS) --report $(CHECKS_DIR)/sram_reset.txt
+	$(PYTHON) scripts/sram_reset_check.py --netlist $(SRAM_NETLIST) --lef $(CELL_LEFS) --liberty $(CELL_FUNCTIONS) \
+	    --report $(CHECKS_DIR)/sram_reset.txt
 
 # Manufacturability rules on the layout database
 rule-report:
