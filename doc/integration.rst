@@ -459,9 +459,9 @@ The chip must do the following:
 
 - Keep ``clk_core`` running while ``rst_core_n`` is low, and hold the reset
   low over at least three rising edges of ``clk_core``, at power-up too. The
-  flip-flops that drive the SRAM enables take a copy of the reset that is
-  asserted synchronously (*Shama-3DF specification*, section Memories), and
-  are cleared only at the third edge.
+  command handshake, the counters and the table path down to the SRAM enables
+  take a copy of the reset that is asserted synchronously (*Shama-3DF
+  specification*, section Memories), and are cleared only at the third edge.
 - Bound the delay of each reset net, with no timing relation to either clock.
   The block holds the path from each reset port to its registers to one core
   period (``set_max_delay 7.86 -ignore_clock_latency``) and has no hold check

@@ -589,13 +589,21 @@ corner) is helped by the early SRAM clock. Data and address hold into the
 SRAM is met by the early clock and, where that is not enough, by delay cells,
 since those paths have over 5 ns of setup slack.
 
-The flip-flops that drive the SRAM's enables (``A_MEN``, ``A_WEN``,
-``A_REN``) are cleared by a reset whose assertion as well as its release is
-synchronous to ``clk_core``, and the address and data flip-flops have no
-reset. An asynchronous assertion of ``rst_core_n`` during a table write would
-otherwise change the address and the write enable at unrelated times inside
-the macro's setup and hold window and write a bin nobody addressed, which
-survives the reset because the tables are never reloaded after it.
+Everything that reaches the macro's pins in one cycle comes from one
+sampling that no asynchronous clear can split. The flip-flops that drive the
+SRAM's enables (``A_MEN``, ``A_WEN``, ``A_REN``) are cleared by a reset whose
+assertion as well as its release is synchronous to ``clk_core``, and so is
+every register that decides a table access: the handshake and table request
+in ``core_link``, the table steps of each x-t port and the sequencer's
+free-slot flag. The address and data flip-flops have no reset and are loaded
+through a clock gate whose enable is the port's ``issue``, which is made from
+those registers alone. The enables and the gate therefore always see the same
+``issue``, and a ``rst_core_n`` asserted during a table write either stops
+the write at a clock edge or lets it complete at its own bin. With an
+asynchronous clear among the sources of ``issue``, the enable flip-flops and
+the gate could take different values at one edge, and the macro would write
+a stale word to a bin nobody addressed, which survives the reset because the
+tables are never reloaded after it.
 
 Clocks, resets and crossings
 ----------------------------
@@ -619,11 +627,18 @@ one mask.
 
 A reset never changes a register that the other domain may be sampling.
 ``rst_apb_n`` clears only the APB protocol state, ``committed``,
-``SL_MASK``, the request flip-flop and the APB side's synchronizers. ``rst_core_n`` clears the core's state, including the
-acknowledge flip-flop, but not the SRAM contents. Each reset is asserted
-asynchronously and released through a ``reset_sync`` of two flip-flops in its
-own domain. The SRAM enables use the fully synchronous reset described under
-Memories.
+``SL_MASK``, the request flip-flop and the APB side's synchronizers.
+``rst_core_n`` clears the core's state, including the acknowledge flip-flop,
+but not the SRAM contents. Each reset is asserted asynchronously and released
+through a ``reset_sync`` of two flip-flops in its own domain. The core side of
+the channel, the counters and the table path use the fully synchronous reset
+described under Memories, and the core's request synchronizer has no reset,
+so a core reset never splits the start of a command between the acknowledge,
+the answer, the shadow and the table command. On the APB side the channel is
+not idle in the cycle after a request was armed or up, and the flag that
+marks this is set by ``rst_apb_n``. A reset asserted while the core may still
+take a request can then only stop the loading of the op, the mask copy and
+the held registers, never start it.
 
 Clock gates (``clock_gate``, around ``sg13g2_slgcp_1``) gate the context
 registers of the lanes and x-t ports, which are written only while an event

@@ -110,9 +110,17 @@ module apb_regs
   );
 
   // Channel state
+  // The channel is also not idle in the cycle after a request was armed or
+  // up. Busy and the settling already cover that cycle, except when a core
+  // reset drops the acknowledge early. The flag is set by the reset, so that
+  // a reset asserted while the core may still take a request can only stop
+  // the loading of the op, the mask copy and the held registers, never start
+  // it.
+  logic channel_used;
+
   wire busy = armed || cross_request || acknowledge_sync;
   wire settled = settle[3];
-  wire channel_idle = !busy && settled;
+  wire channel_idle = !busy && settled && !channel_used;
   wire answered = cross_request && acknowledge_sync;
   wire dropped = cross_request && !acknowledge_sync && !core_ready_sync;
 
@@ -253,13 +261,15 @@ module apb_regs
   end
 
   // Channel arbitration
-  // A command that waits in its access phase goes ahead of the automatic
-  // transfer. The automatic transfer also holds off while a transfer is
-  // decoded or waits, so that a constant write cannot change the set it
-  // carries.
+  // The automatic transfer goes first whenever it is due, also ahead of a
+  // command that waits in its access phase, which is carried after it. It
+  // holds off while a transfer is decoded or a register write waits, so that
+  // a constant write cannot change the set it carries.
+  wire automatic_due = committed && wants_constants_sync;
+  wire command_waits = transfer_state == TRANSFER_COMMAND && !command_carried;
   wire between_transfers = transfer_state == TRANSFER_DONE || (transfer_state == TRANSFER_IDLE && !apb_psel);
-  wire arm_command = transfer_state == TRANSFER_COMMAND && !command_carried && channel_idle && core_ready_sync;
-  wire arm_automatic = between_transfers && channel_idle && committed && wants_constants_sync;
+  wire arm_command = command_waits && channel_idle && core_ready_sync && !automatic_due;
+  wire arm_automatic = (between_transfers || command_waits) && channel_idle && automatic_due;
 
   // Channel
   // The op is set one cycle ahead of the request, so the core never samples
@@ -268,7 +278,9 @@ module apb_regs
     if (!rst_n) begin
       armed <= 1'b0;
       cross_request <= 1'b0;
+      channel_used <= 1'b1;
     end else begin
+      channel_used <= armed || cross_request;
       armed <= arm_command || arm_automatic;
       if (armed)
         cross_request <= 1'b1;

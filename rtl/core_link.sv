@@ -9,6 +9,7 @@ module core_link
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_table_n,
   input  logic scan_en,
 
   // crossing from apb_regs
@@ -49,9 +50,17 @@ module core_link
   logic table_closed;
   logic [2:0][15:0] counts;
 
-  sync_2ff u_request_sync (
+  // The request, the handshake, the table request and the counters change
+  // only at clock edges, also as rst_core_n is asserted. The synchronizer has
+  // no reset, and the rest take the synchronously asserted reset of the SRAM
+  // enables. A reset can then never split one command's start between the
+  // acknowledge, the answer, the shadow and the table command, or between an
+  // x-t port's SRAM enables and the address and data registers.
+  sync_2ff #(
+    .RESET(0)
+  ) u_request_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d(cross_request),
     .q(request)
   );
@@ -67,8 +76,8 @@ module core_link
   // A table access whose request fell while it waited for a free slot is
   // still completed, but not acknowledged. The APB side has given it up and
   // may already hold a new command, which must not take this answer.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_table_n) begin
       cross_acknowledge <= 1'b0;
       table_request <= 1'b0;
       table_closed <= 1'b0;
@@ -166,13 +175,13 @@ module core_link
 
   clock_gate u_count_gate (
     .clk(clk),
-    .enable(increments != '0),
+    .enable(increments != '0 || !rst_table_n),
     .test_enable(scan_en),
     .gated_clk(count_clk)
   );
 
-  always_ff @(posedge count_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge count_clk) begin
+    if (!rst_table_n) begin
       counts <= '0;
     end else begin
       for (int i = 0; i < 3; i++) begin

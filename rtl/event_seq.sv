@@ -10,6 +10,7 @@ module event_seq
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                rst_table_n,
   input  logic                scan_en,
 
   // constants
@@ -336,13 +337,19 @@ module event_seq
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ahead_valid <= 1'b0;
-      ahead_free <= 1'b0;
       tag_valid <= 1'b0;
     end else begin
       ahead_valid <= window_valid;
-      ahead_free <= !window;
       tag_valid <= ahead_valid;
     end
+  end
+
+  // The free slot starts table accesses, so it takes the x-t ports' reset.
+  always_ff @(posedge clk) begin
+    if (!rst_table_n)
+      ahead_free <= 1'b0;
+    else
+      ahead_free <= !window;
   end
 
   // Tag fields are only read with their valid, so they hold between slots.

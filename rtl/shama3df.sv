@@ -6,7 +6,7 @@ module shama3df
 ) (
   input  logic        clk_core,
   input  logic        clk_apb,
-  // The SRAM enable reset samples this port synchronously by design.
+  // The table path's reset samples this port synchronously by design.
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_core_n,
   /* verilator lint_on SYNCASYNCNET */
@@ -44,7 +44,7 @@ module shama3df
 
   // resets
   logic rst_core_sync_n;
-  logic rst_sram_sync_n;
+  logic rst_table_sync_n;
   logic rst_apb_sync_n;
 
   reset_sync #(.SYNC_ASSERT(0)) u_reset_core (
@@ -54,11 +54,11 @@ module shama3df
     .rst_n_out(rst_core_sync_n)
   );
 
-  reset_sync #(.SYNC_ASSERT(1)) u_reset_sram (
+  reset_sync #(.SYNC_ASSERT(1)) u_reset_table (
     .clk(clk_core),
     .rst_n_in(rst_core_n),
     .scan_mode(scan_mode),
-    .rst_n_out(rst_sram_sync_n)
+    .rst_n_out(rst_table_sync_n)
   );
 
   reset_sync #(.SYNC_ASSERT(0)) u_reset_apb (
@@ -123,6 +123,7 @@ module shama3df
   core_link u_core_link (
     .clk(clk_core),
     .rst_n(rst_core_sync_n),
+    .rst_table_n(rst_table_sync_n),
     .scan_en(scan_en),
     .cross_request(cross_request),
     .cross_op(cross_op),
@@ -220,6 +221,7 @@ module shama3df
   event_seq #(.LANES(LANES)) u_event_seq (
     .clk(clk_core),
     .rst_n(rst_core_sync_n),
+    .rst_table_n(rst_table_sync_n),
     .scan_en(scan_en),
     .shadow(shadow),
     .context_constants(context_constants),
@@ -264,7 +266,7 @@ module shama3df
     xt_port #(.LANES(LANES), .SUPERLAYER(s)) u_xt_port (
       .clk(clk_core),
       .rst_n(rst_core_sync_n),
-      .rst_sram_n(rst_sram_sync_n),
+      .rst_table_n(rst_table_sync_n),
       .scan_en(scan_en),
       .load_clear(header_valid),
       .load_hit(load_hit[s]),

@@ -13,7 +13,7 @@ module xt_port
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               rst_sram_n,
+  input  logic               rst_table_n,
   input  logic               scan_en,
 
   // loading
@@ -155,8 +155,8 @@ module xt_port
   assign table_busy = table_step != 2'b00 || table_done;
   assign issue = table_request && table_superlayer == 4'(SUPERLAYER) && !table_busy && ahead_free;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_table_n) begin
       table_step <= '0;
       table_done <= 1'b0;
     end else begin
@@ -166,9 +166,10 @@ module xt_port
   end
 
   // SRAM pins
-  // The enable flip-flops take the synchronous reset, so that a reset asserted
-  // during a table write can only stop the write at a clock edge. Address and
-  // data are held by flip-flops without reset.
+  // Every source of issue takes the synchronously asserted reset, like the
+  // enable flip-flops, so the enables and the gate of the address and data
+  // registers always sample the same issue. A reset asserted during a table
+  // write then only stops the write at a clock edge.
   logic sram_enable;
   logic sram_write;
   logic table_select;
@@ -178,7 +179,7 @@ module xt_port
   logic [63:0] sram_rdata;
 
   always_ff @(posedge clk) begin
-    if (!rst_sram_n) begin
+    if (!rst_table_n) begin
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
       table_select <= 1'b0;
@@ -230,7 +231,7 @@ module xt_port
   logic [63:0] captured;
 
   always_ff @(posedge clk) begin
-    if (!rst_sram_n)
+    if (!rst_table_n)
       read_done <= 1'b0;
     else
       read_done <= sram_enable && !sram_write_pin;
