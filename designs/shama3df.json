@@ -63,7 +63,7 @@
       "+test=bunched",
       "+test=commit",
       "+test=table",
-      "+test=core_reset",
+      "+test=core_reset_busy",
       "+test=apb_reset",
       "+test=reset_edges",
       "+test=protocol",

@@ -481,12 +481,16 @@ stated clock rates. While a command or an automatic constant transfer is in
 flight, a write to ``T0_INIT``, ``WEIGHTS``, ``PSEUDO``, ``FORMAT``,
 ``TBL_ADDR`` or ``TBL_WDATA_*`` waits (``apb_pready`` low) until it is done.
 
-After a core reset the shadow is invalid and the core asks for constants. The
-APB side then sends the constant registers by itself, ``SL_MASK`` included,
-as for a ``COMMIT``, when ``committed`` is 1 and no command is in flight. If
-``committed`` is 0 the shadow stays invalid until the next ``COMMIT``, so a
-set that was never committed, or only partly rewritten since, never reaches
-the core.
+After a core reset the shadow is invalid and the core asks for constants.
+When ``committed`` is 1, the APB side then sends the constant registers by
+itself, ``SL_MASK`` included, as for a ``COMMIT``. It starts this automatic
+transfer as soon as no command is in flight, ahead of a command that waits in
+its access phase, which is carried after it. The shadow is therefore valid
+within 32 ``clk_apb`` cycles after the core leaves reset at the stated clock
+rates, however the master keeps the bus busy, unless a constant write clears
+``committed`` first. If ``committed`` is 0 the shadow stays invalid until the
+next ``COMMIT``, so a set that was never committed, or only partly rewritten
+since, never reaches the core.
 
 Resets
 ------
@@ -502,8 +506,9 @@ is synchronized, and the core leaves reset at the second rising edge of
 ``clk_core`` at which ``rst_core_n`` is high. The west port ignores words until
 then, and drops events (counted in ``DROPPED``) until the shadow is valid
 again. A core reset must last at least three rising edges of a running
-``clk_core``, because the flip-flops at the SRAM enables take the reset
-synchronously and are cleared only at the third edge.
+``clk_core``, because the command handshake, the counters and the table path
+down to the SRAM enables take the reset synchronously and are cleared only at
+the third edge.
 
 ``rst_apb_n`` clears the APB protocol state, ``committed``, ``SL_MASK``, the
 request flip-flop of the crossing and the APB side's synchronizers, and nothing
@@ -541,8 +546,10 @@ Requests that can meet
        shadow before its last record arrives. Later headers get the new
        mask, so events under the old and the new mask are in flight together.
    * - Automatic constant transfer and an APB command
-     - One at a time. A command in its access phase goes first, else the
-       automatic transfer.
+     - One at a time. Once the transfer is due it goes first, also ahead of a
+       command that waits in its access phase, which is then carried after
+       it. A register write that waits is stored first, and the transfer
+       starts when it has ended.
    * - APB access in the first cycle after ``rst_apb_n`` ends
      - Handled normally. A command then waits for any acknowledge still high
        from before the reset to fall. A ``FORMAT`` read gives ``SL_MASK`` 0.

@@ -28,6 +28,7 @@ module shama3df_tb;
     STIM_APB_RESET,
     STIM_APB_WRITE,
     STIM_APB_READ,
+    STIM_APB_STREAM,
     STIM_END
   } stimulus_kind_t;
 
@@ -51,6 +52,10 @@ module shama3df_tb;
     logic [31:0] mask;
     logic [31:0] alternative;
     logic [1:0] error;
+    logic stream;
+    logic stream_first;
+    int stream_start;
+    int stream_bound;
   } apb_command_t;
 
   typedef struct packed {
@@ -191,6 +196,16 @@ module shama3df_tb;
   bit apb_checks_on;
   bit apb_expect_no_wait;
 
+  // APB stream after a core reset: start in quarter clk_apb cycles and bound
+  // in clk_apb cycles, both from the edge at which the core left reset
+  int stream_cycle;
+  int stream_start;
+  int stream_bound;
+  bit stream_first;
+  int stream_open;
+  real core_leave_ns;
+  real apb_setup_ns;
+
   // Superlayer mask. The shadow holds the mask of the last COMMIT that ended
   // without apb_pslverr, through an APB reset and through a core reset with
   // its automatic transfer.
@@ -322,6 +337,8 @@ module shama3df_tb;
     int number;
     int fields;
     int length;
+    int start;
+    int bound;
     int previous_cycle;
     bit good;
     bit seen_end;
@@ -356,6 +373,7 @@ module shama3df_tb;
           "RA": begin entry.kind = STIM_APB_RESET; fields = 1; end
           "AW": begin entry.kind = STIM_APB_WRITE; fields = 3; end
           "AR": begin entry.kind = STIM_APB_READ; fields = 5; end
+          "AS": begin entry.kind = STIM_APB_STREAM; fields = 2; end
           "END": begin entry.kind = STIM_END; fields = 0; end
           default: good = 0;
         endcase
@@ -389,6 +407,11 @@ module shama3df_tb;
           entry.error = value[3][1:0];
           entry.alternative = value[4][31:0];
           good = value[3] <= 2;
+        end
+        STIM_APB_STREAM: begin
+          good = parse_decimal(tokens[2], start) && parse_decimal(tokens[3], bound) && start >= 0 && bound > 0;
+          entry.data = start;
+          entry.mask = bound;
         end
         default: seen_end = 1;
       endcase
@@ -553,6 +576,7 @@ module shama3df_tb;
         rst_core_n = 1'b1;
         core_release = -1;
         core_active_cycle = cycle + 2;
+        core_leave_ns = $realtime - drive_delay_ns + 2.0 * period_ns;
       end
       if (cycle == apb_release) begin
         rst_apb_n = 1'b1;
@@ -570,6 +594,9 @@ module shama3df_tb;
               track_west_word(entry.word);
           end
           STIM_CORE_RESET: begin
+            if (stream_open != 0)
+              report_error($sformatf("cycle %0d: core reset while %0d accesses of the APB stream queued in cycle %0d are not done",
+                                     cycle, stream_open, stream_cycle));
             if (core_resets > 0 && shadow_mask_known && shadow_mask != 0 && (west_in_event || west_events.size() != 0))
               count_cover("mask_core_reset");
             core_resets++;
@@ -597,6 +624,12 @@ module shama3df_tb;
             rst_apb_n = 1'b0;
             apb_release = cycle + entry.data;
           end
+          STIM_APB_STREAM: begin
+            stream_cycle = cycle;
+            stream_start = entry.data;
+            stream_bound = entry.mask;
+            stream_first = 1;
+          end
           STIM_APB_WRITE, STIM_APB_READ: begin
             command.line = entry.line;
             command.write = entry.kind == STIM_APB_WRITE;
@@ -605,6 +638,14 @@ module shama3df_tb;
             command.mask = entry.mask;
             command.alternative = entry.alternative;
             command.error = entry.error;
+            command.stream = stream_cycle == cycle;
+            command.stream_first = command.stream && stream_first;
+            command.stream_start = stream_start;
+            command.stream_bound = stream_bound;
+            if (command.stream) begin
+              stream_first = 0;
+              stream_open++;
+            end
             apb_queue.push_back(command);
           end
           default: end_cycle = cycle;
@@ -808,6 +849,10 @@ module shama3df_tb;
 
   task automatic complete_apb(input logic ready_error, input logic [31:0] ready_data);
     string name;
+    bit past_bound;
+
+    // In a stream the alternative stands only before the bound.
+    past_bound = apb_current.stream && apb_setup_ns >= apb_current.stream_bound * 2.0 * APB_HALF_PERIOD_NS;
     if (apb_current.write)
       name = $sformatf("APB write of %h (stimulus line %0d)", apb_current.address, apb_current.line);
     else
@@ -815,6 +860,11 @@ module shama3df_tb;
     if (apb_current.error != 2 && ready_error !== apb_current.error[0])
       report_error($sformatf("cycle %0d: %s ended with pslverr %b, expected %0d", cycle, name, ready_error,
                              apb_current.error));
+    else if (!apb_current.write && ready_error === 1'b0 && past_bound &&
+             (ready_data & apb_current.mask) !== apb_current.data)
+      report_error($sformatf("cycle %0d: %s returned %h, expected %h under mask %h, setup %0.2f ns after the core left reset, past the bound of %0d clk_apb cycles",
+                             cycle, name, ready_data, apb_current.data, apb_current.mask, apb_setup_ns,
+                             apb_current.stream_bound));
     else if (!apb_current.write && ready_error === 1'b0 &&
              (ready_data & apb_current.mask) !== apb_current.data &&
              (ready_data & apb_current.mask) !== apb_current.alternative)
@@ -822,6 +872,11 @@ module shama3df_tb;
                              apb_current.data, apb_current.mask));
     else if (ready_error === 1'b0)
       follow_mask(ready_data);
+
+    if (past_bound && ready_error === 1'b0 && apb_current.data != apb_current.alternative)
+      count_cover("read_after_bound");
+    if (apb_current.stream)
+      stream_open--;
 
     // a COMMIT that ends with apb_pslverr may or may not have loaded the shadow
     if (apb_current.write && apb_current.address[15:2] == COMMIT_WORD && ready_error !== 1'b0)
@@ -871,6 +926,7 @@ module shama3df_tb;
     logic ready_error;
     logic [31:0] ready_data;
     bit start;
+    bit ended;
 
     forever begin
       @(negedge clk_apb);
@@ -882,7 +938,10 @@ module shama3df_tb;
       core_release_apb_edges = (rst_core_n === 1'b1) ? core_release_apb_edges + 1 : 0;
 
       // transfer in progress
+      ended = 0;
       if (apb_state != APB_IDLE && (apb_cut || rst_apb_n !== 1'b1)) begin
+        if (apb_current.stream)
+          stream_open--;
         if (apb_current.error != 2)
           report_error($sformatf("cycle %0d: APB access to %h (stimulus line %0d) cut by rst_apb_n, expected pslverr %0d",
                                  cycle, apb_current.address, apb_current.line, apb_current.error));
@@ -906,12 +965,15 @@ module shama3df_tb;
         if (ready === 1'b1) begin
           complete_apb(ready_error, ready_data);
           apb_state = APB_IDLE;
+          ended = 1;
           if (ready_error === 1'b1 && apb_waited > 0 && command_register(apb_current.write, apb_current.address))
             apb_quiet_edges = 0;
         end else if (apb_waited >= APB_WAIT_LIMIT) begin
           report_error($sformatf("cycle %0d: APB access to %h (stimulus line %0d) not done after %0d clk_apb cycles",
                                  cycle, apb_current.address, apb_current.line, APB_WAIT_LIMIT));
           apb_state = APB_IDLE;
+          if (apb_current.stream)
+            stream_open--;
         end else begin
           apb_waited++;
         end
@@ -928,6 +990,8 @@ module shama3df_tb;
           count_cover("access_after_core_reset");
         if (apb_quiet_edges == 1 && apb_reset_with_mask)
           count_cover("access_after_apb_reset");
+        if (apb_current.stream)
+          check_stream_start(ended);
       end
 
       #1;
@@ -944,6 +1008,22 @@ module shama3df_tb;
         apb_penable = 1'b0;
       end
     end
+  endtask
+
+  // A stream starts at its stated point and has no idle cycle between its
+  // transfers, each setup phase following the previous access phase.
+  task automatic check_stream_start(input bit previous_ended);
+    real start_ns;
+    apb_setup_ns = $realtime - core_leave_ns;
+    start_ns = apb_current.stream_start * APB_HALF_PERIOD_NS / 2.0;
+    if (apb_current.stream_first && (apb_setup_ns < start_ns - 0.1 || apb_setup_ns > start_ns + 0.1))
+      report_error($sformatf("cycle %0d: APB stream (stimulus line %0d) starts %0.2f ns after the core left reset, expected %0.2f ns",
+                             cycle, apb_current.line, apb_setup_ns, start_ns));
+    else if (!apb_current.stream_first && !previous_ended)
+      report_error($sformatf("cycle %0d: idle clk_apb cycle in the APB stream before stimulus line %0d", cycle,
+                             apb_current.line));
+    if (apb_current.stream_first)
+      $display("note: cycle %0d: APB stream starts %0.2f ns after the core left reset", cycle, apb_setup_ns);
   endtask
 
   always @(negedge rst_apb_n)
@@ -1029,6 +1109,13 @@ module shama3df_tb;
     apb_quiet_edges = 0;
     apb_checks_on = 0;
     apb_expect_no_wait = 0;
+    stream_cycle = -1;
+    stream_start = 0;
+    stream_bound = 0;
+    stream_first = 0;
+    stream_open = 0;
+    core_leave_ns = 0.0;
+    apb_setup_ns = 0.0;
     west_header = '0;
     east_singular = '0;
     format_mask = '0;
