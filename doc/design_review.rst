@@ -630,12 +630,13 @@ no known value after a shift.
      - low
      - ``rst_core_n`` alone with a mask set, then a ``FORMAT`` write whose
        setup phase comes at the first ``clk_apb`` edge after the reset ends.
-       ``core_wants_constants`` reaches the APB side two or three
-       ``clk_apb`` cycles later, so the write is stored first and clears
-       ``committed``, the automatic transfer never starts, and every event
-       is dropped until the next ``COMMIT``. The interface's row for this
-       reset says that the automatic transfer brings the committed mask
-       back and that a ``FORMAT`` write during it waits. The general rule
+       ``core_wants_constants`` reaches the APB side later
+       (*Shama-3DF interface*, section STATUS bits), so the write is stored
+       first and clears ``committed``, the automatic transfer never starts,
+       and every event is dropped until the next ``COMMIT``. The
+       interface's row for this reset says that the automatic transfer
+       brings the committed mask back and that a ``FORMAT`` write during it
+       waits. The general rule
        in section Commands gives the outcome, but the row does not.
      - The interface's row now states that a constant write stored before
        the transfer starts leaves the shadow invalid until the next

@@ -312,9 +312,11 @@ Clocks
 The block was closed with 0.24 ns of setup and 0.05 ns of hold uncertainty on
 both clocks. Each crossing between ``clk_core`` and ``clk_apb`` passes a
 two-stage synchronizer or carries held data behind a synchronized request, so
-the chip may run the two clocks from unrelated sources. In scan shift one
-clock drives both domains and the crossings are timed for hold, so the flow
-lengthens the APB tree towards the core tree's mean arrival. In the release
+the chip may run the two clocks from unrelated sources. ``clk_apb`` may run at
+any rate up to 50 MHz. It may stop between APB transfers and need not run
+while ``rst_apb_n`` is low. In scan shift one clock drives both domains and
+the crossings are timed for hold, so the flow lengthens the APB tree towards
+the core tree's mean arrival. In the release
 1.2 run the mean register arrivals at the slow corner were 2.079 ns on
 ``clk_apb`` and 2.442 ns on ``clk_core`` (1.915 and 1.925 ns in 1.1.1), and
 shift hold met by 0.077 ns at the fast corner. The chip must bring the shift clock to both pins with the
@@ -452,8 +454,8 @@ two-stage synchronizer in its own clock domain. What each reset clears, and
 how the ports behave around it, is in *Shama-3DF interface*, section Resets.
 The core leaves reset at the second rising edge of ``clk_core`` at which
 ``rst_core_n`` is high. The APB side is released the same way on ``clk_apb``,
-and makes all accesses wait in the four ``clk_apb`` cycles after ``rst_apb_n``
-is released.
+and accesses then wait while its synchronizers settle (*Shama-3DF interface*,
+section APB register map).
 
 The chip must do the following:
 

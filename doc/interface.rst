@@ -106,7 +106,8 @@ Ports
      - Scan chain outputs, 0 while ``scan_mode`` is 0
 
 Both streams have no backpressure. A word is transferred in every
-``clk_core`` cycle in which its valid is high at the rising edge.
+``clk_core`` cycle in which its valid is high at the rising edge. A word
+belongs to the cycle that ends with the rising edge that samples it.
 
 West segment stream
 -------------------
@@ -192,9 +193,10 @@ a header (after reset, a complete event or an error) every other word is
 such an error and is counted. The records of a dropped event are framed like
 any others, and an unexpected word in them is a protocol error. A header with
 ``n > LANES`` is a protocol error whether or not the shadow is valid or a
-context is free, and is not counted in ``DROPPED``. ``ACCEPTED`` counts
-accepted headers, including events that are abandoned later. The event being read is then
-abandoned: it gives no result and its context is freed. If the unexpected word
+context is free, and is not counted in ``DROPPED``. ``PROTOCOL`` counts each
+word at most once. ``ACCEPTED`` counts accepted headers, including events that
+are abandoned later. The event being read is then abandoned: it gives no
+result and its context is freed. If the unexpected word
 is a header, it starts a new event, otherwise the unpacker waits for the next
 header. Words with ``seg_valid`` low are ignored. While ``rst_core_n`` is
 asserted, and while the core is still in reset after its release, the west port
@@ -269,13 +271,19 @@ only, WO write only. A write to an RO register, a read of a WO register, and
 any access to an unlisted address end with ``apb_pslverr`` and change nothing.
 A read of a WO register returns 0.
 
-Simple registers answer in the access phase with no wait state, except in
-the four ``clk_apb`` cycles after ``rst_apb_n`` is released or after a command
-was refused mid-way, while the crossing's synchronizers settle. Then every
-access waits. The slave decodes each transfer in its setup phase, so
-``apb_penable`` is not needed to tell the phases apart. Commands
-(``COMMIT``, ``TBL_CMD`` and the reads of the core counters) are carried to
-the core and hold ``apb_pready`` low until the core has answered.
+Simple registers answer in the access phase with no wait state, except that
+an access whose access phase falls in the five ``clk_apb`` cycles after the
+APB side leaves reset, or in the four after a command was refused mid-way,
+waits until they have passed, while the crossing's synchronizers settle. The
+second window is five cycles long when ``core_ready`` falls at the ``clk_apb``
+edge at which the crossing takes the command, one cycle before its request
+rises. An access that ends with ``apb_pslverr`` without being carried to the
+core also answers with no wait state, unless it is a command that was refused
+after its setup phase because ``core_ready`` fell before the crossing took it.
+The slave decodes each transfer in its setup phase, so ``apb_penable`` is not
+needed to tell the phases apart. Commands (``COMMIT``, ``TBL_CMD`` and the
+reads of the core counters) are carried to the core and hold ``apb_pready`` low
+until the core has answered.
 
 .. list-table::
    :header-rows: 1
@@ -411,14 +419,16 @@ STATUS bits
   automatic transfer after a core reset completes), and cleared by any write to
   ``T0_INIT``, ``WEIGHTS``, ``PSEUDO`` or ``FORMAT`` and by ``rst_apb_n``.
 - ``core_ready`` is 1 while the core is out of reset, as seen through a
-  synchronizer. It reads 1 within three ``clk_apb`` cycles after the core
+  synchronizer. It reads 1 within four ``clk_apb`` cycles after the core
   leaves reset, and 0 within three ``clk_apb`` cycles after ``rst_core_n``
   falls.
 - ``core_wants_constants`` is 1 while the core is out of reset and its shadow
-  is invalid, as seen through a synchronizer.
+  is invalid, as seen through a synchronizer. It follows each change of that
+  state within four ``clk_apb`` cycles.
 - ``busy`` is 1 from the start of a transfer to the core until its
-  acknowledge has fallen again, which is a few cycles after the APB transfer
-  that carried it has ended.
+  acknowledge has fallen again, which is within three ``clk_apb`` cycles after
+  the APB transfer that carried it has ended, or after ``committed`` is set by
+  an automatic transfer.
 
 Superlayer mask
 ~~~~~~~~~~~~~~~
@@ -471,7 +481,9 @@ shadow is loaded before the ``COMMIT`` ends. ``TBL_CMD`` with bit 0 set
 writes the 64-bit word ``TBL_WDATA_HI:TBL_WDATA_LO`` to bin ``TBL_ADDR[8:0]``
 of table ``TBL_ADDR[19:16]``. ``TBL_CMD`` with bit 0 clear reads that word into
 ``TBL_RDATA_HI:TBL_RDATA_LO``. A read of ``ACCEPTED``, ``DROPPED``,
-``PROTOCOL`` or ``CORE_STATUS`` fetches the current core value.
+``PROTOCOL`` or ``CORE_STATUS`` returns the core's values of one ``clk_core``
+cycle between the command's setup phase and its end, and the counts of that
+cycle include every west word sampled two or more cycles before it.
 
 A command ends with ``apb_pslverr`` and is not carried to the core when the
 core is not ready at its access phase (``core_ready`` is 0), or when
@@ -507,7 +519,8 @@ synchronously and are cleared only at the third edge.
 
 ``rst_apb_n`` clears the APB protocol state, ``committed``, ``SL_MASK``, the
 request flip-flop of the crossing and the APB side's synchronizers, and nothing
-else.
+else. Its release is synchronized in the same way, and the APB side leaves
+reset at the second rising edge of ``clk_apb`` at which ``rst_apb_n`` is high.
 The acknowledge flip-flop belongs to the core and is cleared only by
 ``rst_core_n``. A register write cut by ``rst_apb_n`` may or may not have
 taken effect. While it is
@@ -562,9 +575,9 @@ Requests that can meet
        clears ``committed``, so no transfer starts and the shadow stays
        invalid, with every event dropped, until the next ``COMMIT``.
    * - APB command in the first cycle after ``rst_core_n`` ends
-     - Ends with ``apb_pslverr`` until ``core_ready`` reads 1, which takes up
-       to three ``clk_apb`` cycles after the core leaves reset, and is handled
-       normally after that.
+     - Ends with ``apb_pslverr`` until ``core_ready`` reads 1, which it does
+       within four ``clk_apb`` cycles after the core leaves reset, and is
+       handled normally after that.
    * - ``rst_core_n`` while a command is in flight
      - The command ends normally if its answer arrives first, and with
        ``apb_pslverr`` once ``core_ready`` reads 0 otherwise. A table write or
@@ -576,8 +589,9 @@ Requests that can meet
      - The command is abandoned. The core completes it in full or not at all,
        and acknowledges it only if its request is still high when it is done,
        so an old acknowledge never completes a newer command. After the reset
-       the APB side waits four cycles for its synchronizers to settle, and then
-       for any acknowledge still high to fall, before it starts a command.
+       the APB side waits for its synchronizers to settle (section APB
+       register map), and then for any acknowledge still high to fall, before
+       it starts a command.
        A ``COMMIT`` that the core completes carries ``SL_MASK`` as it was
        written, although the reset clears the register.
    * - Two events at the 48-cycle limit, with bunched words

@@ -372,7 +372,7 @@ Frame and phases
 The iteration period is ``P = LANES + 18`` cycles and the phase spacing is
 ``Q = floor(P / 3)``. A frame counter counts ``0 .. P - 1`` in every cycle. It
 is 0 in the first cycle after the core leaves reset, that is, in the cycle
-that follows the second rising edge of ``clk_core`` at which ``rst_core_n`` is
+that ends with the third rising edge of ``clk_core`` at which ``rst_core_n`` is
 high. The cycles at which the frame counter is 0, Q and 2Q are the starts of
 phases 0, 1 and 2.
 
