@@ -142,18 +142,14 @@ module core_link
   end
 
   // Constant shadow
-  logic shadow_clk;
-
-  clock_gate u_shadow_gate (
-    .clk(clk),
-    .enable(load_constants),
-    .test_enable(scan_en),
-    .gated_clk(shadow_clk)
-  );
-
-  always_ff @(posedge shadow_clk) begin
-    shadow <= cross_constants;
-    shadow_superlayer_mask <= cross_superlayer_mask;
+  // The shadow takes the free clock with a load enable, like the sequencer's
+  // copy of it. Its registers follow that copy over both bands, where behind
+  // one clock gate they would be the latest registers at both corners.
+  always_ff @(posedge clk) begin
+    if (load_constants) begin
+      shadow <= cross_constants;
+      shadow_superlayer_mask <= cross_superlayer_mask;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
