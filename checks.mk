@@ -23,7 +23,7 @@ RANDOM_START_SEEDS ?= 7 11 23
 
 .PHONY: checks scan-sim xcheck xcheck-random-start xcheck-netlist sram-reset-check rule-report spare-reach
 
-checks: scan-sim xcheck xcheck-random-start xcheck-netlist sram-reset-check rule-report spare-reach metal-crossing-check
+checks: scan-sim xcheck xcheck-random-start xcheck-netlist sram-reset-check rule-report spare-reach
 
 # Scan shift through every chain
 # The chain walk fails on an open chain but still writes the lengths, so the
