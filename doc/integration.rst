@@ -438,12 +438,12 @@ is lost from the east budget, and the west inputs then change before the
 block's registers have taken them, which breaks hold. Timing the chip with the
 model shows either case, since the model's arcs start at the clock pins.
 
-The next all-layer release, 1.3, builds its clock root by script. On its
-flow's current layout (run G of record *Clock root, band trees and margin for
-release 1.3*) the mean register arrival of ``clk_core`` is 2.184 ns at slow
-and 0.961 ns at fast, about 0.26 ns (slow) earlier than in releases 1.2 and
-1.2.1. A chip balanced to 1.2.1's models must balance again to 1.3's once it
-is released.
+The next all-layer release, 1.3, builds its clock root by script and has
+no clock gate on the constant shadow. On its flow's current layout (run C of
+record *Table path reset and automatic transfer on all layers*) the mean
+register arrival of ``clk_core`` is 1.922 ns at slow and 0.849 ns at fast,
+about 0.52 ns (slow) earlier than in releases 1.2 and 1.2.1. A chip balanced
+to 1.2.1's models must balance again to 1.3's once it is released.
 
 Resets
 ------

@@ -1434,10 +1434,11 @@ that window every x-t port of an axial superlayer reads 9 times per event
    * - ``core_link``
      - ``shadow``
      - 77
-     - 1
-     - ``load_constants`` (from the synchronized request)
-     - sequencer (``shadow_previous``)
-     - 0
+     - none
+     - 
+     - sequencer (``shadow_previous``); loads under ``load_constants`` (from
+       the synchronized request) on the free clock
+     - every cycle
    * - ``core_link``
      - ``counts``
      - 48
@@ -1600,23 +1601,25 @@ New valid pipelines. ``lane_read_stage[2:0]`` in every port (3 flip-flops,
 asynchronous core reset), ``read_done`` (1 flip-flop, the SRAM enables'
 synchronous reset) and ``ahead_final`` (1 flip-flop in the sequencer).
 
-Groups across the middle row. Three groups were gated at first and then put
-back on the free clock: the top's table answer, the sequencer's slot tag and
-its shadow copy. Their registers lie on both sides of the middle SRAM row,
-so a gate's subtree had to cross the row through a gap, and on the routed
-block their far registers came 0.17 to 0.28 ns off the mean clock arrival,
-which alone broke the skew limits of section Clock tree (record *Clock
-gating*). They load rarely (the answer and the shadow copy never at
-sustained load) and together take 0.8 mW on the free clock.
+Groups across the middle row. Four groups were gated at first and then put
+back on the free clock: the top's table answer, the sequencer's slot tag, its
+shadow copy and the constant shadow. Their registers lie on both sides of
+the middle SRAM row, so a gate's subtree had to cross the row through a gap,
+and on the routed block their far registers came 0.11 to 0.28 ns off the
+mean clock arrival, which alone broke the skew limits of section Clock tree
+(records *Clock gating* and *Table path reset and automatic transfer on all
+layers*). They load rarely (the answer, the shadow and its copy never at
+sustained load).
 
 Enables from ports. The APB enable ``store`` comes from the APB inputs at
 9.0 ns of the 20 ns cycle through the address decode, which leaves over 9 ns
 for the gate's earlier clock and its latch setup.
 
 Crossings. The qualified capture registers in ``core_link`` (``table_*``,
-``shadow``, ``cross_answer``) and in ``apb_regs`` (``table_rdata``) are gated
-with exactly the condition that selected them in 1.0, so each still loads only
-under the synchronized request or acknowledge. The sending registers keep
+``cross_answer``) and in ``apb_regs`` (``table_rdata``) are gated with
+exactly the condition that selected them in 1.0, and the shadow loads under
+that condition as an enable, so each still loads only under the synchronized
+request or acknowledge. The sending registers keep
 their names, and their values are unchanged.
 
 Register read outside its load valid. ``t0_phase`` and the ``trk_format``
