@@ -68,3 +68,6 @@ clock_root_1_3_d,e789f47 + run B + sinks across the middle row moved (not commit
 clock_root_1_3_e,e789f47 + run D + sinks on the other band's tree moved (not committed),3,tree step to ECO (skew 0.231/0.154 ns; mean 2.196 ns; rule report PASS),not recorded,0.153,0.000,0.087,0,0,5899899,clock_root_1_3.rst
 clock_root_1_3_f,e789f47 + run E + early-register pass (the flow of this record's commit),3,ECO two rounds from run E's route (skew 0.210/0.147 ns; mean 2.197 ns; shift setup +1.573 ns; clock report PASS),not recorded,0.144,0.000,0.085,0,0,5899899,clock_root_1_3.rst
 clock_root_1_3_g,8fb713f (run F with the port nets held from global routing on),3,flow to ECO (skew 0.251/0.120 ns; mean 2.184 ns; shift setup +1.559 ns; clock report PASS; rst_core_n drives its port buffer alone),not recorded,0.161,0.000,0.083,0,0,5899899,clock_root_1_3.rst
+table_path_a,9ccb92d with the flow of 2bc08bb,3,flow to ECO (skew 0.228/0.157 ns; mean 2.182 ns; shift setup +1.570 ns; clock report FAIL at fast skew; constant shadow's gated subtree latest),not recorded,0.142,0.000,0.081,0,0,5899899,table_path_reset.rst
+table_path_b,2aa1e8d + constant shadow held in the APB side's gap (not committed),3,global route (stopped: 154 tracks over on 150 gcell edges; 161% near (936; 1152) um),not recorded,not routed,not routed,not routed,154 tracks,not routed,5899899,table_path_reset.rst
+table_path_c,7b5bfdf (constant shadow on the free clock),3,flow to ECO (skew 0.270/0.134 ns; mean 1.922 ns; shift setup +1.554 ns; clock report PASS; spare reset reach over at two clusters),not recorded,0.193,0.000,0.080,0,0,5899899,table_path_reset.rst

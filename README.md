@@ -30,32 +30,40 @@ signed-off all-layer release: one `make signoff` in a clean clone, SIGNOFF
 PASS with 28 checks (record *Release 1.2*). The main branch carries the
 1.2.1 function in its RTL, model and bench with `ID` bits 15:8 at 0x30 (base
 3, metal 0), and CI lays it out on all layers: release 1.3, the next
-all-layer release, is in progress and not signed off. The flow now builds
-the clock root by script (a buffer beside the pin and a repeater, fixed and
-dont-touch with their trunk nets), moves clock sinks that the tree builder
-hung across the middle SRAM row or on the other band's tree, keeps
-placement out of the middle row's top corners, and gives the ECO 0.15 ns of
-setup margin, reset trees held through power recovery and 1.55 ns of shift
-reset margin, and global routing holds the port nets. On that flow's layout
-the clock report passes (register skew 0.251 / 0.120 ns) with functional
-setup +0.161 ns, hold +0.083 ns and shift setup +1.559 ns, the flow's own
-figures (run G of record *Clock root, band trees and margin for release
-1.3*). Still open there, and listed in `signoff/pending`: the mean register
-arrival at slow, 2.184 ns against the specification's 2.00 ns, and seven
-spare clusters over 100 um from a clock leaf with room (review row M2).
-`make signoff` in a clean clone of 8fb713f gave SIGNOFF PASS with 28 checks
-(setup +0.162 ns, hold +0.083 ns, 43.61 mW sustained against 1.2.1's 42.29
-mW) and `make views` passed its checks. It is not a release yet: the kit's
-extra DRC rules, a metal trial on this base and the integration notes for
-the new clock latency are still to come, and nothing is tagged.
+all-layer release, is in progress and not released. Its RTL now takes the
+table path, the command handshake and the counters on the synchronously
+asserted core reset, so a core reset can no longer write a stale word to an
+x-t table, sends the automatic constant transfer ahead of a waiting command,
+so a busy APB bus can no longer keep the shadow invalid after a core reset
+(within 32 `clk_apb` cycles, *Shama-3DF interface*, section Commands), and
+keeps the constant shadow on the free clock. The flow builds the clock root
+by script, moves clock sinks that the tree builder hung across the middle
+SRAM row or on the other band's tree, keeps placement out of the middle
+row's top corners, and gives the ECO 0.15 ns of setup margin, reset trees
+held through power recovery and 1.55 ns of shift reset margin.
+`make signoff` in a clean clone of 9fc3f11 gave **SIGNOFF PASS** with 28
+checks: setup +0.194 ns, hold +0.081 ns, 43.95 mW sustained against 1.2.1's
+42.29 mW, and the clock report passes with register skew 0.270 / 0.134 ns
+and a mean register arrival of 1.922 ns at slow. The project's checks pass
+and `make views` passed its checks (record *Table path reset and automatic
+transfer on all layers*). Open there, and listed in `signoff/pending`: two
+spare clusters beyond one BUF2's reach of a register on the asynchronous
+core reset (494 and 477 um against 432 um, review row M3) and six over 100
+um from a clock leaf with room (review row M2). It is not a release: the
+kit's extra DRC rules, a metal trial on this base and the port figures
+against 1.2.1's are still to come, and nothing is tagged.
+The metal-change targets (`make metal`, `metal-signoff`, `metal-views`,
+`metal-extra-rules`, `metal-patch`, `metal-crossing-check`) and the change
+files in `eco/` serve release 1.2.1 and the trial on 1.2. No layout of main
+needs them, CI does not run them, and they run in a checkout of c8e8325.
 Release 1.2.1 is rebuilt by `make metal-signoff` in a checkout of c8e8325. Which target builds which release
 is in the table below.
 
 Open: three surviving mutants that no port shows, two of them caught
 outside sign-off by monitors bound into their units (record *Surviving
 mutants 9, 108 and 110*), listed in `signoff/pending`; review row M3, the
-reset reach of the edge clusters (met on the 1.3 flow's layout, not yet in a
-release), and E1, the metal-change stage moving the
+reset reach of the edge clusters (met on the layout of 8fb713f, missed at two
+clusters on that of 9fc3f11), and E1, the metal-change stage moving the
 wires of untouched nets beside the ones it routes (`doc/design_review.rst`;
 two trials after the release, holding those wires or spacing the new nets,
 were not adopted: record *Metal change with held neighbour wires*); new nets
@@ -117,23 +125,23 @@ beside release 1.2, its base. The 1.2.1 figures are from its release run
 (record *Release 1.2.1*, sources commit c8e8325), the 1.2 figures from release
 1.2's (commit d34c794), unless the row says otherwise. The last column is the
 layout of the next all-layer release in progress, from `make signoff` in a
-clean clone of commit 8fb713f (run G of record *Clock root, band trees and
-margin for release 1.3*); it is not a release.
+clean clone of commit 9fc3f11 (record *Table path reset and automatic
+transfer on all layers*); it is not a release.
 
-| Target | Specification | Release 1.2.1 | Release 1.2 | 1.3 layout, not a release (run G, 8fb713f) |
+| Target | Specification | Release 1.2.1 | Release 1.2 | 1.3 layout, not a release (9fc3f11) |
 |---|---|---|---|---|
-| Core clock | 7.86 ns at slow 1.08 V 125 C, hold also fast | setup +0.019 ns slow; hold +0.077 ns fast, +0.254 ns slow (both modes) | setup +0.053 ns; hold +0.077 ns fast, +0.254 ns slow | setup +0.162 ns slow; hold +0.083 ns fast (sign-off) |
-| APB clock, shift clock | 20 ns, 40 ns | met in both modes at all three corners; shift setup +1.080 ns slow | met; shift setup +1.083 ns | met; shift setup +1.559 ns slow (flow report) |
+| Core clock | 7.86 ns at slow 1.08 V 125 C, hold also fast | setup +0.019 ns slow; hold +0.077 ns fast, +0.254 ns slow (both modes) | setup +0.053 ns; hold +0.077 ns fast, +0.254 ns slow | setup +0.194 ns slow; hold +0.081 ns fast (sign-off) |
+| APB clock, shift clock | 20 ns, 40 ns | met in both modes at all three corners; shift setup +1.080 ns slow | met; shift setup +1.083 ns | met; shift setup +1.554 ns slow (flow report) |
 | Setup and hold uncertainty | 0.24 ns, 0.05 ns | in the SDC of both modes, checked by sign-off's `sdc` check | the same | the same |
 | Port budgets | west in 3.5 ns, east out 3.1 ns, APB 9 ns | met (sign-off's `slack`, `clocks` and `constrained` checks) | met; port register skew at most 0.052 ns from the mean arrival | met (sign-off's `slack`, `clocks` and `constrained` checks) |
-| Clock tree | skew at most 0.30 ns slow, 0.15 ns fast (specification, section Clock tree) | 0.258 ns slow, 0.149 ns fast; mean arrival 2.444 ns slow, 1.029 ns fast | 0.257 ns, 0.149 ns; 2.442 ns, 1.029 ns | 0.251 ns slow, 0.120 ns fast; mean arrival **2.184 ns** slow (over the 2.00 ns limit), 0.961 ns fast |
-| Power at typical, sustained window | at most 81.09 mW, 85% of the 1.0 layout's | **42.29 mW** (+0.30 mW on 1.2), spares included | 41.99 mW | 43.61 mW (+1.32 mW on 1.2.1), spares included |
+| Clock tree | skew at most 0.30 ns slow, 0.15 ns fast (specification, section Clock tree) | 0.258 ns slow, 0.149 ns fast; mean arrival 2.444 ns slow, 1.029 ns fast | 0.257 ns, 0.149 ns; 2.442 ns, 1.029 ns | 0.270 ns slow, 0.134 ns fast; mean arrival 1.922 ns slow, 0.849 ns fast |
+| Power at typical, sustained window | at most 81.09 mW, 85% of the 1.0 layout's | **42.29 mW** (+0.30 mW on 1.2), spares included | 41.99 mW | 43.95 mW (+1.66 mW on 1.2.1), spares included |
 | Event rate | one event every 48 cycles | 48 cycles per event | 48 | 48 |
 | Latency | at most 128 cycles | 96 in sign-off's bench figure; the schedule is 1.2's (97 worst by exhaustive search) | the same | 96 in sign-off's bench figure |
-| Size | about 104,000 cells | 140,766 placed function cells of 1.2, with 96 of the 1,512 spare cells in use; the 1.2.1 RTL synthesizes to 122,273 cells | 122,102 synthesized, 140,766 placed | 122,291 synthesized |
+| Size | about 104,000 cells | 140,766 placed function cells of 1.2, with 96 of the 1,512 spare cells in use; the 1.2.1 RTL synthesizes to 122,273 cells | 122,102 synthesized, 140,766 placed | 122,652 synthesized |
 | Die area | at most 7 mm2, 1.6:1; at most 5,960,000 um2 at freeze | 5,899,899 um2, 3072.48 x 1920.24 um, 1.60 (1.0's outline) | the same | the same outline |
-| Utilization | 62% without padding | 62.2%, the base's (no cell added or moved) | 62.2% | 62.4% |
-| Static IR drop | 3% per rail, shared with the chip | 0.051% (0.62 mV) VDD, 0.061% (0.73 mV) VSS at the sustained power | 0.051% VDD, 0.061% VSS | 0.07% (0.85 mV) VDD, 0.05% (0.60 mV) VSS |
+| Utilization | 62% without padding | 62.2%, the base's (no cell added or moved) | 62.2% | 62.6% |
+| Static IR drop | 3% per rail, shared with the chip | 0.051% (0.62 mV) VDD, 0.061% (0.73 mV) VSS at the sustained power | 0.051% VDD, 0.061% VSS | 0.066% (0.80 mV) VDD, 0.059% (0.70 mV) VSS |
 | Modes and scan | functional and shift, eight chains, clock gating | both modes signed off; the base's 8 chains, the 48 spare flip-flops in use outside them | 8 chains of 2,205 or 2,206 | both modes signed off; 8 chains of 2,211 or 2,212 |
 | Manufacturability rules | clean rule report | 0 trunk shapes below Metal4, 0 unpadded cells, 0 reserved-track shapes, 96 spares in use and the rest intact, revision pairs intact | the same, no spare in use | 0 trunk shapes below Metal4, 0 unpadded cells, 0 reserved-track shapes, no spare in use, revision pairs intact |
 | DRC, LVS, antennas, routing | no marker | all clean; the kit's extra rules: 0 markers in all nine decks | all clean; extra rules not run | all clean; extra rules not run |
@@ -191,8 +199,7 @@ rounds and the GDS, the gate on slack in both modes at three corners and on
 router violations, the project's own checks (scan shift through all eight
 chains, unknown control outputs after reset and from a random start, SRAM pin
 resets, the manufacturability rule report, the spares' reach to a clock leaf
-and to the core reset, and the check of the metal sign-off file's crossing
-entries), sign-off's early run on the
+and to the core reset), sign-off's early run on the
 placed DEF, the clock report against the specification's skew and early-tap
 limits (a miss listed in `signoff/pending` reads OPEN there), and the proof
 of the ECO netlist against the RTL. The flow lays out the main branch's RTL,
@@ -211,7 +218,7 @@ same flow figures); release 1.2's commit f860b0c took 21.2 minutes alone.
 | `make metal METAL_CHANGE=NAME` | a metal-only change written in `eco/NAME/`: the base rebuilt from its sources commit and compared by checksum, the RTL patch applied to a copy and synthesized, the change made in metal and via layers, extraction, timing, GDS and the slack gate; `make metal-signoff` then runs the whole sign-off on it | the base's `make eco`, then a few minutes |
 | `make metal-signoff` | release 1.2.1: `make metal` of the default change (`superlayer_mask`), then sign-off's whole run of `signoff/shama3df_metal.toml` with its figures recorded | about 60 min from a clean clone |
 | `make metal-views`, `make metal-extra-rules` | the hand-off views with their checks, and the kit's extra DRC rules, from the change's layout | a few minutes; about 106 minutes alone |
-| `make metal-patch METAL_PATCH_COMMIT=c8e8325`, `make metal-crossing-check` | write the change's patch from its sources commit (RTL, model, bench, run list); check that the spare flip-flops named in the sign-off file's crossing entries are exactly the change file's copies of `SL_MASK`. The check that main equals release 1.2 with the patch is retired, since main now carries base revision 3 | seconds |
+| `make metal-patch METAL_PATCH_COMMIT=c8e8325`, `make metal-crossing-check` | write the change's patch from its sources commit (RTL, model, bench, run list); check that the spare flip-flops named in the sign-off file's crossing entries are exactly the change file's copies of `SL_MASK`. The check that main equals release 1.2 with the patch is retired, since main now carries base revision 3, and the crossing check left CI after 2bc08bb, the last commit whose CI ran it | seconds |
 | `make monitors` | every bench run with the two unit monitors bound in | under a minute |
 | `make extra-rules` | the kit's extra DRC rules on the ECO's GDS, which a whole sign-off run leaves out | over an hour |
 
