@@ -202,12 +202,12 @@ resets, the manufacturability rule report, the spares' reach to a clock leaf
 and to the core reset), sign-off's early run on the
 placed DEF, the clock report against the specification's skew and early-tap
 limits (a miss listed in `signoff/pending` reads OPEN there), and the proof
-of the ECO netlist against the RTL. The flow lays out the main branch's RTL,
-which carries the 1.2.1 function, on all layers: on commit 18d5479 it gave
-setup +0.039 ns and hold +0.076 ns, no router violation, and register skew
-0.264 / 0.102 ns. From a clean clone of 22faa36 with an empty HOME, CI
-passed 9 steps of 9 in 25.4 minutes with the machine otherwise idle (the
-same flow figures); release 1.2's commit f860b0c took 21.2 minutes alone.
+of the ECO netlist against the RTL. The flow lays out the main branch's RTL
+on all layers: on commit 9fc3f11 it gave setup +0.193 ns and hold +0.080 ns,
+no router violation, and register skew 0.270 / 0.134 ns. From a clean clone
+of 2b04d7e with an empty HOME, CI passed 9 steps of 9 in 20.0 minutes with
+the machine otherwise idle (the same flow figures);
+release 1.2's commit f860b0c took 21.2 minutes alone.
 
 | Target | What it does | Time on eight threads |
 |---|---|---|
