@@ -1081,8 +1081,43 @@ def apb_reset(run):
     run.read(STATUS)
 
 
+# Counter reads cut by a short core reset
+# Each read is queued so that the bench starts it at a fixed clk_apb phase,
+# in eighths of a clk_apb cycle after the cycle's drive. The core then starts
+# the fetch a fixed number of cycles after the queue cycle (11 or 12), and the
+# offsets place the reset from just before that start until after the core's
+# request has fallen. The other counter addresses are cut once each, a few
+# cycles after the start.
+CUT_READ_PHASES = (1, 5)
+CUT_READ_OFFSETS = range(8, 23)
+CUT_READ_OTHERS = ((DROPPED, 5, 14), (PROTOCOL, 5, 14), (CORE_STATUS, 5, 14))
+# An event is accepted this many cycles before each read, so the answer that
+# a reset would clear holds a count of 1. Its result word leaves before the
+# reset.
+CUT_READ_AFTER_EVENT = 30
+# The phase may come this much later, which keeps the search short (ps)
+CUT_READ_SLACK_PS = 500
+
+
+def apb_phase_queue(earliest, eighths):
+    """First cycle from earliest at which an APB access queued on an idle bus
+    starts at a clk_apb edge eighths/8 clk_apb cycles after the bench drives
+    the cycle's inputs."""
+    period_ps = round(BENCH_PERIOD_NS * 1000)
+    apb_ps = round(BENCH_APB_PERIOD_NS * 1000)
+    apb_first_ps = round(BENCH_APB_FIRST_EDGE_NS * 1000)
+    drive_ps = round(BENCH_DRIVE_NS * 1000)
+    wanted_ps = eighths * apb_ps // 8
+    for cycle in itertools.count(earliest):
+        late = (apb_first_ps - cycle * period_ps - period_ps // 2 - drive_ps) % apb_ps
+        if wanted_ps <= late <= wanted_ps + CUT_READ_SLACK_PS:
+            return cycle
+
+
 def reset_edges(run):
-    """Resets placed just before the core acts on a held command."""
+    """Resets placed just before the core acts on a held command, then
+    counter reads cut by a core reset at every cycle from before the core
+    starts the fetch to after the APB side has taken the answer."""
     constants = DEFAULT
     run.start(constants)
     pool = Pool(run.random, 2)
@@ -1140,6 +1175,25 @@ def reset_edges(run):
     run.read_constants()
     for s, bin_index in sorted(run.loaded)[:2] + [spare, other]:
         run.read_bin(s, bin_index)
+
+    # counter reads cut by rst_core_n
+    # The automatic transfer may wait for the cut read's window, so the
+    # next event comes only after both windows, with the shadow valid again.
+    cuts = [(ACCEPTED, eighths, offset) for eighths in CUT_READ_PHASES for offset in CUT_READ_OFFSETS]
+    for address, eighths, offset in cuts + list(CUT_READ_OTHERS):
+        header = run.after_apb(20)
+        run.send([], header)
+        read = run.read(address, apb_phase_queue(header + CUT_READ_AFTER_EVENT, eighths))
+        reset = read + offset
+        run.core_reset(reset, BUSY_RESET_LENGTH)
+        active = reset + BUSY_RESET_LENGTH + 2
+        run.apb = active + SYNC_WINDOW + 2 * COMMAND_WINDOW
+        run.notes.append(f"read of {address:#05x} at {read}, clk_apb phase {eighths}/8, "
+                         f"rst_core_n {reset} to {reset + BUSY_RESET_LENGTH - 1}")
+    header = run.after_apb(20)
+    run.send([], header)
+    run.read_counters(header + CUT_READ_AFTER_EVENT)
+    run.read(CORE_STATUS)
 
 
 def protocol(run):
