@@ -27,7 +27,7 @@ sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1
 bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") || exit 1
 # Monitors bound into units of the design. Sign-off's bench may not reach
 # inside the design, so they are built here only.
-monitors=${MONITORS-"tb/solver_reset_monitor.sv tb/table_write_monitor.sv"}
+monitors=${MONITORS-"tb/solver_reset_monitor.sv tb/table_write_monitor.sv tb/answer_hold_monitor.sv"}
 sram_models="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 cell_models=$(ls tb/models/*.v tb/models/*.sv 2>/dev/null)
@@ -75,9 +75,13 @@ $lanes	build	FAIL"
       verdict="FAIL no case folder $cases/lanes$lanes/$run"
     else
       log=$folder/$run.log
-      "$folder/obj/Vshama3df_tb" +test=$run +cases=$cases +period_ns=7.86 > "$log" 2>&1
+      # A monitor's $error is counted here and does not stop the run, so
+      # the monitors still print what the whole run covered.
+      "$folder/obj/Vshama3df_tb" +test=$run +cases=$cases +period_ns=7.86 +verilator+error+limit+100 > "$log" 2>&1
       verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
       [ -z "$verdict" ] && verdict="FAIL no verdict, see $log"
+      errors=$(grep -c '%Error' "$log")
+      [ "$errors" -ne 0 ] && verdict="FAIL $errors simulator errors, see $log"
     fi
     case "$verdict" in
       "BENCH PASS") ;;

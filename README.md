@@ -219,7 +219,7 @@ release 1.2's commit f860b0c took 21.2 minutes alone.
 | `make metal-signoff` | release 1.2.1: `make metal` of the default change (`superlayer_mask`), then sign-off's whole run of `signoff/shama3df_metal.toml` with its figures recorded | about 60 min from a clean clone |
 | `make metal-views`, `make metal-extra-rules` | the hand-off views with their checks, and the kit's extra DRC rules, from the change's layout | a few minutes; about 106 minutes alone |
 | `make metal-patch METAL_PATCH_COMMIT=c8e8325`, `make metal-crossing-check` | write the change's patch from its sources commit (RTL, model, bench, run list); check that the spare flip-flops named in the sign-off file's crossing entries are exactly the change file's copies of `SL_MASK`. The check that main equals release 1.2 with the patch is retired, since main now carries base revision 3, and the crossing check left CI after 2bc08bb, the last commit whose CI ran it | seconds |
-| `make monitors` | every bench run with the two unit monitors bound in | under a minute |
+| `make monitors` | every bench run with the three unit monitors bound in | under a minute |
 | `make extra-rules` | the kit's extra DRC rules on the ECO's GDS, which a whole sign-off run leaves out | over an hour |
 
 Only SIGNOFF PASS from `signoff` counts as signed off.
