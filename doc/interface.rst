@@ -587,7 +587,11 @@ Requests that can meet
        handled normally after that.
    * - ``rst_core_n`` while a command is in flight
      - The command ends normally if its answer arrives first, and with
-       ``apb_pslverr`` once ``core_ready`` reads 0 otherwise. A table write or
+       ``apb_pslverr`` once ``core_ready`` reads 0 otherwise. An answer that
+       the core gave before the reset is kept, and offered again once the core
+       leaves reset, so a read returns the values of one ``clk_core`` cycle,
+       whole. A command that the reset cut before its answer is started again
+       after the reset while the APB side still waits for it. A table write or
        commit that it carried is then done in full or not at all. A ``COMMIT``
        that ends with ``apb_pslverr`` does not set ``committed``, even if the
        core loaded the set, and a table read that ends so leaves

@@ -616,7 +616,8 @@ and ``apb_regs``:
   core: a constant transfer, a table write, a table read or a counter fetch.
   The APB side holds the command, address, data and constants stable from
   before the request rises until the acknowledge falls. The core side holds
-  its answer (64 bits) stable while its acknowledge is high.
+  its answer (64 bits) stable from the rise of its acknowledge until it has
+  seen the request fall.
 - ``core_ready`` and ``core_wants_constants`` cross to APB through
   ``sync_2ff``.
 
@@ -634,7 +635,13 @@ through a ``reset_sync`` of two flip-flops in its own domain. The core side of
 the channel, the counters and the table path use the fully synchronous reset
 described under Memories, and the core's request synchronizer has no reset,
 so a core reset never splits the start of a command between the acknowledge,
-the answer, the shadow and the table command. On the APB side the channel is
+the answer, the shadow and the table command. A core reset clears the
+acknowledge while the request may still be high and the APB side may be
+taking the answer. A flag without reset therefore marks a request that the
+core has answered, until the core sees it low. That request is not started
+again, and its answer is not reloaded, and the acknowledge rises again with
+the same answer once the reset has ended. A request that the reset cut before
+its answer is started again if it is still high. On the APB side the channel is
 not idle in the cycle after a request was armed or up, and the flag that
 marks this is set by ``rst_apb_n``. A reset asserted while the core may still
 take a request can then only stop the loading of the op, the mask copy and

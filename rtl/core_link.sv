@@ -2,8 +2,9 @@
 // that apb_regs holds: a constant transfer loads the shadow, a table access is
 // handed to the addressed x-t port, and a counter fetch returns the three
 // event counters. The acknowledge then stays high with its answer held until
-// the request falls. A table read's word arrives one cycle after the port's
-// done, so a table access is closed and acknowledged in the cycle after it.
+// the request falls, and a core reset in between leaves the answer as it is.
+// A table read's word arrives one cycle after the port's done, so a table
+// access is closed and acknowledged in the cycle after it.
 module core_link
   import shama3df_pkg::*;
 (
@@ -66,7 +67,8 @@ module core_link
   );
 
   // Command decode
-  wire start = request && !cross_acknowledge && !table_request && !table_closed;
+  logic answered;
+  wire start = request && !answered && !cross_acknowledge && !table_request && !table_closed;
   wire load_constants = start && cross_op == OP_CONSTANTS;
   wire fetch_counters = start && cross_op == OP_COUNTERS;
   wire start_table = start && (cross_op == OP_TABLE_WRITE || cross_op == OP_TABLE_READ);
@@ -76,6 +78,14 @@ module core_link
   // A table access whose request fell while it waited for a free slot is
   // still completed, but not acknowledged. The APB side has given it up and
   // may already hold a new command, which must not take this answer.
+  // A core reset clears the acknowledge while the APB side may be taking the
+  // answer. The answered flag has no reset, like the synchronizer, so it
+  // keeps that request from being started again, which would reload the
+  // answer, and raises the acknowledge again once the reset has ended.
+  always_ff @(posedge clk) begin
+    answered <= request && (answered || cross_acknowledge);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_table_n) begin
       cross_acknowledge <= 1'b0;
@@ -87,8 +97,8 @@ module core_link
         cross_acknowledge <= 1'b1;
       else if (table_closed)
         cross_acknowledge <= request && !abandoned;
-      else if (!request)
-        cross_acknowledge <= 1'b0;
+      else
+        cross_acknowledge <= request && (cross_acknowledge || answered);
 
       if (start_table)
         table_request <= 1'b1;
