@@ -29,8 +29,11 @@ proc run_hook {step args} {
         route {
             # The clock trees are balanced on placement estimates, which
             # leave out the way round the SRAM rows. laypnr's tree repair
-            # evens the routed trees out on extracted wires first.
-            repair_clock_tree -no_timing -judge_by skew \
+            # evens the routed trees out on extracted wires first. A round
+            # is held against the worst slack too: judged by skew alone, it
+            # kept a round that delayed every register of clk_core by about
+            # 0.1 ns and took 67 ps of setup slack.
+            repair_clock_tree \
                 -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
                 -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 
