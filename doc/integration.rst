@@ -439,11 +439,12 @@ block's registers have taken them, which breaks hold. Timing the chip with the
 model shows either case, since the model's arcs start at the clock pins.
 
 The next all-layer release, 1.3, builds its clock root by script and has
-no clock gate on the constant shadow. On its flow's current layout (run C of
-record *Table path reset and automatic transfer on all layers*) the mean
-register arrival of ``clk_core`` is 1.922 ns at slow and 0.849 ns at fast,
-about 0.52 ns (slow) earlier than in releases 1.2 and 1.2.1. A chip balanced
-to 1.2.1's models must balance again to 1.3's once it is released.
+no clock gate on the constant shadow. On its flow's current layout (run B of
+record *Answer held through a core reset*) the mean register arrival of
+``clk_core`` is 2.105 ns at slow and 0.938 ns at fast, about 0.34 ns (slow)
+earlier than in releases 1.2 and 1.2.1 but over the specification's 2.00 ns,
+which is listed as open. A chip balanced to 1.2.1's models must balance again
+to 1.3's once it is released.
 
 Resets
 ------

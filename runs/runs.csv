@@ -71,3 +71,8 @@ clock_root_1_3_g,8fb713f (run F with the port nets held from global routing on),
 table_path_a,9ccb92d with the flow of 2bc08bb,3,flow to ECO (skew 0.228/0.157 ns; mean 2.182 ns; shift setup +1.570 ns; clock report FAIL at fast skew; constant shadow's gated subtree latest),not recorded,0.142,0.000,0.081,0,0,5899899,table_path_reset.rst
 table_path_b,2aa1e8d + constant shadow held in the APB side's gap (not committed),3,global route (stopped: 154 tracks over on 150 gcell edges; 161% near (936; 1152) um),not recorded,not routed,not routed,not routed,154 tracks,not routed,5899899,table_path_reset.rst
 table_path_c,7b5bfdf (constant shadow on the free clock),3,flow to ECO (skew 0.270/0.134 ns; mean 1.922 ns; shift setup +1.554 ns; clock report PASS; spare reset reach over at two clusters),not recorded,0.193,0.000,0.080,0,0,5899899,table_path_reset.rst
+answer_hold_a,2323134 with the flow of 92afe23,3,flow to ECO (skew 0.260/0.127 ns; mean 2.184 ns; shift setup +1.927 ns; clock report FAIL at mean arrival; a routed tree repair round kept),not recorded,0.150,0.000,0.089,0,0,5899899,answer_hold.rst
+answer_hold_b,b3904c7 (routed tree repair held against the worst slack),3,flow to ECO (skew 0.253/0.134 ns; mean 2.105 ns; shift setup +1.565 ns; clock report OPEN at mean arrival),not recorded,0.153,0.000,0.082,0,0,5899899,answer_hold.rst
+answer_hold_c,b3904c7 + root without repeater (not committed),3,flow to ECO (skew 0.272/0.145 ns; mean 2.163 ns; shift setup +1.555 ns; two routed tree repair rounds kept),not recorded,0.151,0.000,0.084,0,0,5899899,answer_hold.rst
+answer_hold_d,run C without the routed tree repair (not committed),3,flow to ECO (skew 0.259/0.151 ns; mean 2.033 ns; shift setup +1.556 ns; clock report FAIL at fast skew and mean arrival),not recorded,0.013,0.000,0.080,0,0,5899899,answer_hold.rst
+answer_hold_e,run C's tree without the routed tree repair + wide rule on upper clock nets (not committed; four threads),3,final database (routed mean arrival 2.053 ns against 2.010 ns without the rule),not recorded,not timed,not timed,not timed,19 tracks at global route,not checked,5899899,answer_hold.rst

@@ -1,20 +1,20 @@
 name,figure,value
 shama3df,bench_event_cycles,48
 shama3df,bench_latency_cycles,96
-shama3df,cell_area_um2,2.34696e+06
+shama3df,cell_area_um2,2.35345e+06
 shama3df,core_area_um2,5.82418e+06
 shama3df,die_area_um2,5.8999e+06
 shama3df,die_aspect,1.60005
 shama3df,excepted_endpoints,2182
 shama3df,exceptions,14
-shama3df,hold_slack_ns,0.080518
+shama3df,hold_slack_ns,0.081592
 shama3df,max_delays_ns,7.86
 shama3df,period_ns,7.86
-shama3df,power_mw,43.9507
-shama3df,setup_slack_ns,0.193964
-shama3df,synth_cells,122652
-shama3df,timed_endpoints,74717
-shama3df,wire_length_um,1.09749e+07
+shama3df,power_mw,45.3577
+shama3df,setup_slack_ns,0.154052
+shama3df,synth_cells,122453
+shama3df,timed_endpoints,74721
+shama3df,wire_length_um,1.09812e+07
 shama3df_metal,bench_event_cycles,48
 shama3df_metal,bench_latency_cycles,96
 shama3df_metal,cell_area_um2,2.31233e+06

@@ -35,21 +35,26 @@ table path, the command handshake and the counters on the synchronously
 asserted core reset, so a core reset can no longer write a stale word to an
 x-t table, sends the automatic constant transfer ahead of a waiting command,
 so a busy APB bus can no longer keep the shadow invalid after a core reset
-(within 32 `clk_apb` cycles, *Shama-3DF interface*, section Commands), and
-keeps the constant shadow on the free clock. The flow builds the clock root
+(within 32 `clk_apb` cycles, *Shama-3DF interface*, section Commands),
+keeps the constant shadow on the free clock, and keeps an answered command's
+answer through a core reset, so a counter read cut by one returns the values
+of one cycle, whole (*Shama-3DF specification*, section Clocks, resets and
+crossings). The flow builds the clock root
 by script, moves clock sinks that the tree builder hung across the middle
 SRAM row or on the other band's tree, keeps placement out of the middle
 row's top corners, and gives the ECO 0.15 ns of setup margin, reset trees
 held through power recovery and 1.55 ns of shift reset margin.
-`make signoff` in a clean clone of 9fc3f11 gave **SIGNOFF PASS** with 28
-checks: setup +0.194 ns, hold +0.081 ns, 43.95 mW sustained against 1.2.1's
-42.29 mW, and the clock report passes with register skew 0.270 / 0.134 ns
-and a mean register arrival of 1.922 ns at slow. The project's checks pass
-and `make views` passed its checks (record *Table path reset and automatic
-transfer on all layers*). Open there, and listed in `signoff/pending`: two
-spare clusters beyond one BUF2's reach of a register on the asynchronous
-core reset (494 and 477 um against 432 um, review row M3) and six over 100
-um from a clock leaf with room (review row M2). It is not a release: the
+`make signoff` in a clean clone of 666c704 gave **SIGNOFF PASS** with 28
+checks: setup +0.154 ns, hold +0.082 ns, 45.36 mW sustained against 1.2.1's
+42.29 mW, and register skew 0.253 / 0.134 ns. The project's checks pass
+and `make views` passed its checks (record *Answer held through a core
+reset*), apart from three items that stand open in `signoff/pending`: the
+mean register arrival of `clk_core`, 2.105 ns at slow against the
+specification's 2.00 ns, since the tree builder reaches the largest gated
+groups one level deeper than on the previous layout of 9fc3f11 (1.922 ns);
+one spare cluster beyond one BUF2's reach of a register on the asynchronous
+core reset (581 um against 432 um, review row M3); and seven over 100 um from
+a clock leaf with room (review row M2). It is not a release: the
 kit's extra DRC rules, a metal trial on this base and the port figures
 against 1.2.1's are still to come, and nothing is tagged.
 The metal-change targets (`make metal`, `metal-signoff`, `metal-views`,
@@ -62,8 +67,10 @@ is in the table below.
 Open: three surviving mutants that no port shows, two of them caught
 outside sign-off by monitors bound into their units (record *Surviving
 mutants 9, 108 and 110*), listed in `signoff/pending`; review row M3, the
-reset reach of the edge clusters (met on the layout of 8fb713f, missed at two
-clusters on that of 9fc3f11), and E1, the metal-change stage moving the
+reset reach of the edge clusters (met on the layout of 8fb713f, missed at one
+cluster on that of 666c704); the mean register arrival of `clk_core` on that
+layout (2.105 ns against 2.00 ns at slow, record *Answer held through a core
+reset*); and E1, the metal-change stage moving the
 wires of untouched nets beside the ones it routes (`doc/design_review.rst`;
 two trials after the release, holding those wires or spacing the new nets,
 were not adopted: record *Metal change with held neighbour wires*); new nets
@@ -125,23 +132,23 @@ beside release 1.2, its base. The 1.2.1 figures are from its release run
 (record *Release 1.2.1*, sources commit c8e8325), the 1.2 figures from release
 1.2's (commit d34c794), unless the row says otherwise. The last column is the
 layout of the next all-layer release in progress, from `make signoff` in a
-clean clone of commit 9fc3f11 (record *Table path reset and automatic
-transfer on all layers*); it is not a release.
+clean clone of commit 666c704 (record *Answer held through a core reset*);
+it is not a release.
 
-| Target | Specification | Release 1.2.1 | Release 1.2 | 1.3 layout, not a release (9fc3f11) |
+| Target | Specification | Release 1.2.1 | Release 1.2 | 1.3 layout, not a release (666c704) |
 |---|---|---|---|---|
-| Core clock | 7.86 ns at slow 1.08 V 125 C, hold also fast | setup +0.019 ns slow; hold +0.077 ns fast, +0.254 ns slow (both modes) | setup +0.053 ns; hold +0.077 ns fast, +0.254 ns slow | setup +0.194 ns slow; hold +0.081 ns fast (sign-off) |
-| APB clock, shift clock | 20 ns, 40 ns | met in both modes at all three corners; shift setup +1.080 ns slow | met; shift setup +1.083 ns | met; shift setup +1.554 ns slow (flow report) |
+| Core clock | 7.86 ns at slow 1.08 V 125 C, hold also fast | setup +0.019 ns slow; hold +0.077 ns fast, +0.254 ns slow (both modes) | setup +0.053 ns; hold +0.077 ns fast, +0.254 ns slow | setup +0.154 ns slow; hold +0.082 ns fast (sign-off) |
+| APB clock, shift clock | 20 ns, 40 ns | met in both modes at all three corners; shift setup +1.080 ns slow | met; shift setup +1.083 ns | met; shift setup +1.565 ns slow (flow report) |
 | Setup and hold uncertainty | 0.24 ns, 0.05 ns | in the SDC of both modes, checked by sign-off's `sdc` check | the same | the same |
 | Port budgets | west in 3.5 ns, east out 3.1 ns, APB 9 ns | met (sign-off's `slack`, `clocks` and `constrained` checks) | met; port register skew at most 0.052 ns from the mean arrival | met (sign-off's `slack`, `clocks` and `constrained` checks) |
-| Clock tree | skew at most 0.30 ns slow, 0.15 ns fast (specification, section Clock tree) | 0.258 ns slow, 0.149 ns fast; mean arrival 2.444 ns slow, 1.029 ns fast | 0.257 ns, 0.149 ns; 2.442 ns, 1.029 ns | 0.270 ns slow, 0.134 ns fast; mean arrival 1.922 ns slow, 0.849 ns fast |
-| Power at typical, sustained window | at most 81.09 mW, 85% of the 1.0 layout's | **42.29 mW** (+0.30 mW on 1.2), spares included | 41.99 mW | 43.95 mW (+1.66 mW on 1.2.1), spares included |
+| Clock tree | skew at most 0.30 ns slow, 0.15 ns fast; mean arrival at most 2.00 ns slow, a limit newer than releases 1.2 and 1.2.1 (specification, section Clock tree) | 0.258 ns slow, 0.149 ns fast; mean arrival 2.444 ns slow, 1.029 ns fast | 0.257 ns, 0.149 ns; 2.442 ns, 1.029 ns | 0.253 ns slow, 0.134 ns fast; mean arrival **2.105 ns slow, over the limit** (open), 0.938 ns fast |
+| Power at typical, sustained window | at most 81.09 mW, 85% of the 1.0 layout's | **42.29 mW** (+0.30 mW on 1.2), spares included | 41.99 mW | 45.36 mW (+3.07 mW on 1.2.1), spares included |
 | Event rate | one event every 48 cycles | 48 cycles per event | 48 | 48 |
 | Latency | at most 128 cycles | 96 in sign-off's bench figure; the schedule is 1.2's (97 worst by exhaustive search) | the same | 96 in sign-off's bench figure |
-| Size | about 104,000 cells | 140,766 placed function cells of 1.2, with 96 of the 1,512 spare cells in use; the 1.2.1 RTL synthesizes to 122,273 cells | 122,102 synthesized, 140,766 placed | 122,652 synthesized |
+| Size | about 104,000 cells | 140,766 placed function cells of 1.2, with 96 of the 1,512 spare cells in use; the 1.2.1 RTL synthesizes to 122,273 cells | 122,102 synthesized, 140,766 placed | 122,453 synthesized |
 | Die area | at most 7 mm2, 1.6:1; at most 5,960,000 um2 at freeze | 5,899,899 um2, 3072.48 x 1920.24 um, 1.60 (1.0's outline) | the same | the same outline |
-| Utilization | 62% without padding | 62.2%, the base's (no cell added or moved) | 62.2% | 62.6% |
-| Static IR drop | 3% per rail, shared with the chip | 0.051% (0.62 mV) VDD, 0.061% (0.73 mV) VSS at the sustained power | 0.051% VDD, 0.061% VSS | 0.066% (0.80 mV) VDD, 0.059% (0.70 mV) VSS |
+| Utilization | 62% without padding | 62.2%, the base's (no cell added or moved) | 62.2% | 62.5% |
+| Static IR drop | 3% per rail, shared with the chip | 0.051% (0.62 mV) VDD, 0.061% (0.73 mV) VSS at the sustained power | 0.051% VDD, 0.061% VSS | 0.068% (0.82 mV) VDD, 0.048% (0.58 mV) VSS |
 | Modes and scan | functional and shift, eight chains, clock gating | both modes signed off; the base's 8 chains, the 48 spare flip-flops in use outside them | 8 chains of 2,205 or 2,206 | both modes signed off; 8 chains of 2,211 or 2,212 |
 | Manufacturability rules | clean rule report | 0 trunk shapes below Metal4, 0 unpadded cells, 0 reserved-track shapes, 96 spares in use and the rest intact, revision pairs intact | the same, no spare in use | 0 trunk shapes below Metal4, 0 unpadded cells, 0 reserved-track shapes, no spare in use, revision pairs intact |
 | DRC, LVS, antennas, routing | no marker | all clean; the kit's extra rules: 0 markers in all nine decks | all clean; extra rules not run | all clean; extra rules not run |
@@ -203,11 +210,12 @@ and to the core reset), sign-off's early run on the
 placed DEF, the clock report against the specification's skew and early-tap
 limits (a miss listed in `signoff/pending` reads OPEN there), and the proof
 of the ECO netlist against the RTL. The flow lays out the main branch's RTL
-on all layers: on commit 9fc3f11 it gave setup +0.193 ns and hold +0.080 ns,
-no router violation, and register skew 0.270 / 0.134 ns. From a clean clone
-of 2b04d7e with an empty HOME, CI passed 9 steps of 9 in 20.0 minutes with
-the machine otherwise idle (the same flow figures);
-release 1.2's commit f860b0c took 21.2 minutes alone.
+on all layers: on commit 666c704 it gave setup +0.153 ns and hold +0.082 ns,
+no router violation, and register skew 0.253 / 0.134 ns. From a clean clone
+of 666c704 with an empty HOME, CI passed 9 steps of 9 in 26.3 minutes beside
+a whole `make signoff` run (the same flow figures); CI of 2b04d7e took 20.0
+minutes with the machine otherwise idle, and release 1.2's commit f860b0c
+21.2 minutes alone.
 
 | Target | What it does | Time on eight threads |
 |---|---|---|
