@@ -123,6 +123,16 @@ nets that the builder gives a non-default rule made the routed mean 2.053 ns
 against 2.010 ns. The wider wires carry more capacitance, which the lower
 resistance did not make up for here; this was not traced further.
 
+Run F, run B with the band roots taken out: right after the builder, each
+tap drives the loads of the single root buffer that the builder had put below
+it. On placement estimates the trees came 0.10 ns earlier (mean 1.861 ns
+against 1.964 ns) but spread twice as wide (0.27 ns), since the branches
+near the tap gained more than the far ones. The routed tree repair kept two
+rounds, and the layout ended with a mean of 2.135 ns and fast skew 0.167 ns.
+Trial G, run F without the repeater at four threads, gave a routed mean of
+2.007 ns spread from 1.772 to 2.178 ns before the ECO, and was not taken
+further.
+
 .. list-table::
    :header-rows: 1
 
@@ -150,8 +160,12 @@ resistance did not make up for here; this was not traced further.
      - +0.013, +0.080 ns
      - 2.033 ns
      - 0.259 / 0.151 ns
+   * - F, B without band roots
+     - +0.186, +0.083 ns
+     - 2.135 ns
+     - 0.259 / 0.167 ns
 
-Run B is kept. Its mean arrival misses the specification's 2.00 ns and is
+Run B is kept, since it alone meets both skew limits. Its mean arrival misses the specification's 2.00 ns and is
 listed in ``signoff/pending`` (``clock_mean_slow``). The seven spare
 clusters over 100 um from a clock leaf with room and ``spare_west`` at
 581 um from the core reset are listed there as well (review rows M2 and M3).

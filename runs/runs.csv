@@ -75,4 +75,6 @@ answer_hold_a,2323134 with the flow of 92afe23,3,flow to ECO (skew 0.260/0.127 n
 answer_hold_b,b3904c7 (routed tree repair held against the worst slack),3,flow to ECO (skew 0.253/0.134 ns; mean 2.105 ns; shift setup +1.565 ns; clock report OPEN at mean arrival),not recorded,0.153,0.000,0.082,0,0,5899899,answer_hold.rst
 answer_hold_c,b3904c7 + root without repeater (not committed),3,flow to ECO (skew 0.272/0.145 ns; mean 2.163 ns; shift setup +1.555 ns; two routed tree repair rounds kept),not recorded,0.151,0.000,0.084,0,0,5899899,answer_hold.rst
 answer_hold_d,run C without the routed tree repair (not committed),3,flow to ECO (skew 0.259/0.151 ns; mean 2.033 ns; shift setup +1.556 ns; clock report FAIL at fast skew and mean arrival),not recorded,0.013,0.000,0.080,0,0,5899899,answer_hold.rst
-answer_hold_e,run C's tree without the routed tree repair + wide rule on upper clock nets (not committed; four threads),3,final database (routed mean arrival 2.053 ns against 2.010 ns without the rule),not recorded,not timed,not timed,not timed,19 tracks at global route,not checked,5899899,answer_hold.rst
+answer_hold_e,run C's tree without the routed tree repair + wide rule on upper clock nets (not committed; four threads),3,final database (routed mean arrival 2.053 ns against 2.010 ns without the rule),not recorded,not timed,not timed,not timed,19 tracks in global routing (run B: 20),not checked,5899899,answer_hold.rst
+answer_hold_f,b3904c7 + band roots taken out below the taps (not committed),3,flow to ECO (skew 0.259/0.167 ns; mean 2.135 ns; shift setup +1.571 ns; clock report FAIL at fast skew; two routed tree repair rounds kept),not recorded,0.186,0.000,0.083,0,0,5899899,answer_hold.rst
+answer_hold_g,run F without the root repeater (not committed; four threads),3,final database (routed mean arrival 2.007 ns; 1.772 to 2.178 ns before the ECO),not recorded,not timed,not timed,not timed,not checked,not checked,5899899,answer_hold.rst
