@@ -639,7 +639,7 @@ the answer, the shadow and the table command. A core reset clears the
 acknowledge while the request may still be high and the APB side may be
 taking the answer. A flag without reset therefore marks a request that the
 core has answered, until the core sees it low. That request is not started
-again, and its answer is not reloaded, and the acknowledge rises again with
+again, so its answer is not reloaded, and the acknowledge rises again with
 the same answer once the reset has ended. A request that the reset cut before
 its answer is started again if it is still high. On the APB side the channel is
 not idle in the cycle after a request was armed or up, and the flag that
