@@ -951,18 +951,23 @@ def apb_core_cycles(apb_cycles):
     return apb_cycles * BENCH_APB_PERIOD_NS / BENCH_PERIOD_NS
 
 
+def apb_edge_wait_ps(time_ps):
+    """Time from time_ps to the next rising clk_apb edge of the bench (ps)."""
+    apb_ps = round(BENCH_APB_PERIOD_NS * 1000)
+    return (round(BENCH_APB_FIRST_EDGE_NS * 1000) - time_ps) % apb_ps
+
+
 def stream_reset(earliest, quarters):
     """First core reset from cycle earliest after which a clk_apb edge comes
     quarters/4 clk_apb cycles after the core leaves reset. Gives the reset
     cycle and the cycle that queues the stream for that edge."""
     period_ps = round(BENCH_PERIOD_NS * 1000)
     apb_ps = round(BENCH_APB_PERIOD_NS * 1000)
-    apb_first_ps = round(BENCH_APB_FIRST_EDGE_NS * 1000)
     start_ps = quarters * apb_ps // 4
     for reset in itertools.count(earliest):
         active = reset + BUSY_RESET_LENGTH + 2
         leave_ps = active * period_ps + period_ps // 2
-        late = (apb_first_ps - leave_ps - start_ps) % apb_ps
+        late = apb_edge_wait_ps(leave_ps + start_ps)
         if late <= STREAM_START_SLACK_PS:
             edge_ps = leave_ps + start_ps + late
             queue = math.ceil((edge_ps - period_ps // 2 - round(BENCH_DRIVE_NS * 1000)) / period_ps) - 1
@@ -1105,11 +1110,10 @@ def apb_phase_queue(earliest, eighths):
     the cycle's inputs."""
     period_ps = round(BENCH_PERIOD_NS * 1000)
     apb_ps = round(BENCH_APB_PERIOD_NS * 1000)
-    apb_first_ps = round(BENCH_APB_FIRST_EDGE_NS * 1000)
     drive_ps = round(BENCH_DRIVE_NS * 1000)
     wanted_ps = eighths * apb_ps // 8
     for cycle in itertools.count(earliest):
-        late = (apb_first_ps - cycle * period_ps - period_ps // 2 - drive_ps) % apb_ps
+        late = apb_edge_wait_ps(cycle * period_ps + period_ps // 2 + drive_ps)
         if wanted_ps <= late <= wanted_ps + CUT_READ_SLACK_PS:
             return cycle
 
