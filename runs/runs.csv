@@ -78,3 +78,9 @@ answer_hold_d,run C without the routed tree repair (not committed),3,flow to ECO
 answer_hold_e,run C's tree without the routed tree repair + wide rule on upper clock nets (not committed; four threads),3,final database (routed mean arrival 2.053 ns against 2.010 ns without the rule),not recorded,not timed,not timed,not timed,19 tracks in global routing (run B: 20),not checked,5899899,answer_hold.rst
 answer_hold_f,b3904c7 + band roots taken out below the taps (not committed),3,flow to ECO (skew 0.259/0.167 ns; mean 2.135 ns; shift setup +1.571 ns; clock report FAIL at fast skew; two routed tree repair rounds kept),not recorded,0.186,0.000,0.083,0,0,5899899,answer_hold.rst
 answer_hold_g,run F without the root repeater (not committed; four threads),3,final database (routed mean arrival 2.007 ns; 1.772 to 2.178 ns before the ECO),not recorded,not timed,not timed,not timed,not checked,not checked,5899899,answer_hold.rst
+clock_depth_g,5e94029 + unpacker and formatter held in their end zones + cluster size 12 (not committed),3,detailed route stopped (6th iteration 5333 violations; 1.803 ns on placement estimates; inverter tree),not recorded,not timed,not timed,not timed,91 tracks in global routing,not finished,5899899,clock_depth_1_3.rst
+clock_depth_h,5e94029 + unpacker and formatter held in their end zones (not committed),3,flow to ECO (skew 0.312/0.187 ns; mean 2.031 ns; clock report FAIL at both skews and mean arrival; spare reset reach met),not recorded,0.150,0.000,0.080,6 tracks in global routing,0,5899899,clock_depth_1_3.rst
+clock_depth_i,run H + tree of buffers alone (not committed),3,detailed route stopped after 80 minutes (1.837 ns on placement estimates),not recorded,not timed,not timed,not timed,82 tracks in global routing,not finished,5899899,clock_depth_1_3.rst
+clock_depth_j,5e94029 + cluster size 12 + tree of buffers alone (not committed),3,flow to ECO (skew 0.308/0.158 ns; mean 2.021 ns; clock report FAIL at both skews and mean arrival; two routed tree repair rounds kept),not recorded,0.143,0.000,0.077,18 tracks in global routing,0,5899899,clock_depth_1_3.rst
+clock_depth_k,run J + only the unpacker held in its end zone (not committed; six threads),3,clock trees (13 levels; 1.951 ns on placement estimates),not recorded,not timed,not timed,not timed,not routed,not routed,5899899,clock_depth_1_3.rst
+clock_depth_l,run J without the routed tree repair (not committed; seven threads),3,flow to ECO (skew 0.277/0.161 ns; mean 1.992 ns; clock report FAIL at fast skew),not recorded,0.104,0.000,0.079,18 tracks in global routing,0,5899899,clock_depth_1_3.rst
