@@ -9,7 +9,7 @@ from review rows M2 and M3 (specification, section Spare cells): seven
 clusters over 100 um from a ``clk_core`` leaf with room, the farthest
 ``spare_west`` at 327.2 um, and ``spare_west`` 581.2 um from a register on
 the core reset, against six clusters, 282.2 um and 494.0 um on 9fc3f11. This
-record traces both and gives six trial layouts. None of them meets the mean
+record traces both and gives seven trials. None of them meets the mean
 arrival with both skew limits, so the flow is unchanged and the three items
 stay open in ``signoff/pending``.
 
@@ -180,6 +180,11 @@ and comes 0.04 ns after the gate's other leaves. Without those two groups
 the fast spread would be about 0.125 ns. Setup +0.104 ns, hold +0.079 ns,
 and the spare reach of run B (seven clusters, ``spare_west`` 338.0 um from a
 leaf with room and 575.5 um from the core reset).
+
+Run N (three threads, through the clock trees only), run L's settings on
+the end-zone placement of runs G to I: the builder kept to buffers and built
+13 levels with 3,915 cells, 1.915 ns on placement estimates, so the run was
+not routed.
 
 .. list-table::
    :header-rows: 1

@@ -84,3 +84,4 @@ clock_depth_i,run H + tree of buffers alone (not committed),3,detailed route sto
 clock_depth_j,5e94029 + cluster size 12 + tree of buffers alone (not committed),3,flow to ECO (skew 0.308/0.158 ns; mean 2.021 ns; clock report FAIL at both skews and mean arrival; two routed tree repair rounds kept),not recorded,0.143,0.000,0.077,18 tracks in global routing,0,5899899,clock_depth_1_3.rst
 clock_depth_k,run J + only the unpacker held in its end zone (not committed; six threads),3,clock trees (13 levels; 1.951 ns on placement estimates),not recorded,not timed,not timed,not timed,not routed,not routed,5899899,clock_depth_1_3.rst
 clock_depth_l,run J without the routed tree repair (not committed; seven threads),3,flow to ECO (skew 0.277/0.161 ns; mean 1.992 ns; clock report FAIL at fast skew),not recorded,0.104,0.000,0.079,18 tracks in global routing,0,5899899,clock_depth_1_3.rst
+clock_depth_n,run L with the unpacker and formatter held in their end zones (not committed; three threads),3,clock trees (13 levels; 1.915 ns on placement estimates),not recorded,not timed,not timed,not timed,not routed,not routed,5899899,clock_depth_1_3.rst

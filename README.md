@@ -70,7 +70,7 @@ mutants 9, 108 and 110*), listed in `signoff/pending`; review row M3, the
 reset reach of the edge clusters (met on the layout of 8fb713f, missed at one
 cluster on that of 666c704); the mean register arrival of `clk_core` on that
 layout (2.105 ns against 2.00 ns at slow, record *Answer held through a core
-reset*), where six trial layouts of the clock tree step and the placement
+reset*), where seven trials of the clock tree step and the placement
 met the mean arrival with both skew limits in none (the nearest, 1.992 ns
 with fast skew 0.161 ns against 0.15) and the flow stays as it was (record
 *Clock tree depth and spare reach for release 1.3*); and E1, the metal-change stage moving the
