@@ -215,8 +215,9 @@ limits (a miss listed in `signoff/pending` reads OPEN there), and the proof
 of the ECO netlist against the RTL. The flow lays out the main branch's RTL
 on all layers: on commit 666c704 it gave setup +0.153 ns and hold +0.082 ns,
 no router violation, and register skew 0.253 / 0.134 ns. From a clean clone
-of c57ecbe with an empty HOME, CI passed 9 steps of 9 in 20.4 minutes with
-the machine otherwise idle (the same flow figures); release 1.2's commit
+of ce5526c with an empty HOME, CI passed 9 steps of 9 in 25.6 minutes, with
+a three-thread clock tree trial beside it for its first ten minutes (the same
+flow figures); release 1.2's commit
 f860b0c took 21.2 minutes alone.
 
 | Target | What it does | Time on eight threads |
