@@ -20,8 +20,8 @@ X ns`` in its log, X being ``clk_core``'s mean register arrival).
 The clock report without the pending row
 ----------------------------------------
 
-With the ``clock_mean_slow`` row taken out of ``signoff/pending`` in a
-scratch checkout, ``make clock-report`` on run B's ECO database and
+With the ``clock_mean_slow`` row taken out of ``signoff/pending`` in the
+working checkout (not committed), ``make clock-report`` on run B's ECO database and
 parasitics (the clean-clone build of 666c704) failed, as it should::
 
     PASS register skew of clk_core at slow: 0.253 ns, at most 0.30
@@ -208,7 +208,7 @@ not routed.
      - 2.021 ns
      - 0.308 / 0.158 ns
      - +0.143, +0.077 ns
-     - 581.2 um (run B's placement)
+     - not measured (run B's placement; run L, on the same placement, 575.5 um)
    * - L, J without the routed tree repair
      - 1.992 ns
      - 0.277 / 0.161 ns
